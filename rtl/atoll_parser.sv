@@ -1,0 +1,1 @@
+module atoll_parser; endmodule
