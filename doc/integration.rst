@@ -1,0 +1,169 @@
+Atoll-TC integration notes
+==========================
+
+Atoll-TC is delivered as one hard block, ``atoll_tc``, which the switch places four times on one fabric, all four sharing core_clk and ``fab_time_load``. The ports, registers and their rules are in the interface specification, and the derivations behind the figures below are in the specification.
+
+Hand-off views
+--------------
+
+The hand-off consists of the views below, built from a clean checkout and matching one clean sign-off run. The GDS, netlist and SPEF are built, never committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - View
+     - Content
+   * - GDS
+     - layout of the block with the seven SRAM macros merged
+   * - LEF
+     - abstract with the pins, the M7 supply straps as pins and the obstructions
+   * - Liberty
+     - timing model per mode (``func``, ``shift``) and corner (SS 0.63 V 100 C, FF), with the clock insertion delays
+   * - Netlist
+     - final Verilog netlist with scan flip-flops and stitched chains
+   * - SPEF
+     - parasitics of the routed block, maximum RC for SS and minimum RC for FF
+   * - SDC
+     - ``constraints/atoll_tc_func.sdc`` and ``constraints/atoll_tc_shift.sdc``
+   * - Compensation table
+     - ``tests/cases/atoll_compensation.svh``, the INGRESS_COMP and EGRESS_COMP values of the three ports, generated from the calibration run by ``tests/cases/make_compensation.tcl``
+   * - Scan chains
+     - chain, clock and length of each of the 8 chains (to be measured)
+
+The SRAM macros have only a typical timing model, so every figure that rests on them (the SRAM paths in the Liberty model, the statistics loop slack, the macro power) is an estimate.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Clock
+     - Period
+     - Requirement at the block's pins
+   * - core_clk
+     - 888.889 ps
+     - common to the four blocks and the fabric, balanced to the block's mean insertion delay
+   * - cfg_clk
+     - 1777.778 ps
+     - core_clk divided by two, rising edges aligned with core_clk at the block's pins
+   * - rx_clk_X
+     - 2559.744 ps
+     - recovered clock of port X, 390.625 MHz within 100 ppm
+   * - tx_clk
+     - 2559.744 ps
+     - transmit reference of the three ports, balanced with the PCS capture registers
+
+The block's trees reach their registers within 350 ps with at most 80 ps of skew within each domain and between core_clk and cfg_clk. The measured insertion delays (to be measured) go into the Liberty model. Every budget below counts from the mean arrival of the clock at the block's registers, so the chip must balance its own trees to that arrival. In the shift mode every clock runs at 5000 ps.
+
+The six resets are active low and may be asserted and released at any time, because each passes a synchronizer in every domain that sees it. A reset pulse must last at least 8 ns (three cycles of the slowest clock that samples it) and the clocks of both sides of each elastic buffer must run during the pulse and for about ten cycles after it, or the buffer's clearing handshake does not complete. After core_rst_n is released the block clears its SRAMs, and AXI answers SLVERR until ``core_ready``, about 150 core cycles later. Software retries until it gets OKAY, then programs CLOCK_IDENTITY, DOMAIN, the compensation table, the intervals and CONTROL, because a core reset clears them all.
+
+``fab_time_load`` must be high for exactly one core cycle and reach all four blocks on the same core_clk edge. A pulse held for two cycles loads twice.
+
+Timing budgets
+--------------
+
+The external delay is the top's share of the period. The block's share is what is left after the external delay and the setup uncertainty, and it covers the block's input or output buffer, its wire and the boundary register. All inputs may change right after the clock edge (minimum external delay 0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 14 14 26
+
+   * - Interface
+     - Clock
+     - External
+     - Block
+     - Notes
+   * - ``fab_*``, ``fab_time_load`` in and out
+     - core_clk
+     - 440 ps
+     - 422 ps
+     - north edge, registered at the boundary
+   * - ``axi_*`` in and out
+     - cfg_clk
+     - 980 ps
+     - 745 ps
+     - west edge, the master is across the die
+   * - ``pcs_rx_X_*`` in
+     - rx_clk_X
+     - 1000 ps
+     - 1485 ps
+     - south edge beside rx_clk_X
+   * - ``pcs_tx_X_*`` out
+     - tx_clk
+     - 1000 ps
+     - 1485 ps
+     - south edge, captured by the PCS on tx_clk
+   * - ``scan_*`` in and out, shift mode
+     - each chain's clock
+     - 2000 ps
+     - 3000 ps less uncertainty
+     - west edge
+
+Inputs are assumed to be driven by the equivalent of a BUFx4_ASAP7_75t_R, and each output may see 10 fF. The top must meet the external share with its own wire and registers, counted from the same mean arrival.
+
+Power
+-----
+
+The block is fed only through its M7 straps, 0.544 um wide, one VDD and one VSS strap every 10.8 um, running north to south over the whole block (the LEF abstract gives their exact positions). The top must cross them with M8 straps at most 20 um apart and no more than 10 um from the north and south edges, which takes seven VDD and seven VSS M8 straps over the 124.5 um height, with at least four V7 cuts at every crossing.
+
+The pitch follows from the drop along an M7 strap between two crossings, i x r x P^2 / 8 for a strap fed at both ends. With an estimated block power of about 60 mW at 0.7 V (cells about 50 mW, and the seven SRAMs counted at 1.5 mW each), about 86 mA spread over the 186.7 x 124.5 um block, a strap carries i = 40 uA per um, and with the platform's M7 figure of about 0.4 ohm per square it has r = 0.74 ohm per um. At P = 20 um the drop is 1.5 mV, 0.21% of the supply. Each of the roughly 120 crossings per net then carries about 0.7 mA, and four cuts (about 2 ohm) add another 1.5 mV. The power figure is an estimate until the sign-off power check gives it for the workload.
+
+Static IR drop is limited to 2% of the supply per rail, and the limit is shared between the levels because their drops add. The block's sign-off measures the drop from its M7 pins to its cells (figure to be measured). The top's drop, from its bumps to the M7 pins including the two terms above, must stay within 2% minus the block's figure.
+
+Time load and adjust
+--------------------
+
+The four blocks keep equal local time only by loading it together. To load time and increment:
+
+1. In every block, write INCREMENT_FRAC, INCREMENT_NS, LOAD_SEC_HIGH, LOAD_SEC_LOW and LOAD_NS, and set CONTROL.load_arm.
+2. Pulse ``fab_time_load`` once. If the pulse is sampled at core edge n, local time after edge n+1 equals the loaded value in all four blocks.
+3. Clear CONTROL.load_arm in every block, so that later pulses only capture.
+4. Check STATUS.time_valid in every block.
+
+A new increment takes effect only through such a load, which steps local time, so it is loaded while no event message is in flight between the blocks.
+
+When the core of one block alone was reset, its local time restarts from zero and ``time_valid`` is 0. The block marks received event frames with ``_error`` and aborts transmitted ones until it is repaired as follows, without touching the other blocks:
+
+1. Wait until the reset block answers OKAY, and program its registers again, leaving CONTROL.load_arm clear. Check that load_arm is clear in the healthy blocks too.
+2. Pulse ``fab_time_load`` once. Every block copies its local time into CAPTURE_*.
+3. Read CAPTURE_SEC_HIGH, CAPTURE_SEC_LOW, CAPTURE_NS and CAPTURE_FRAC from the reset block and from one healthy block, with no other pulse in between.
+4. Compute the healthy capture minus the reset block's capture, rounded to the nanosecond, as seconds (two's complement, 48 bits) and nanoseconds below 10^9.
+5. Write ADJUST_SEC_HIGH and ADJUST_SEC_LOW, then ADJUST_NS, in the reset block. The write of ADJUST_NS applies the difference once.
+6. Check that STATUS.time_valid is 1 in the reset block.
+
+The repaired block stays within 0.5 ns of the others, because the adjustment has no fraction. It restarts with the nominal increment, so the repair holds only while the switch runs the nominal increment. Otherwise all four blocks must be loaded again.
+
+Compensation
+------------
+
+Software programs INGRESS_COMP and EGRESS_COMP of each port from the compensation table after every core reset. The table is measured in simulation of the RTL, which has no clock-tree or wire delay. In silicon, each port's ingress offset also contains the difference between the core and receive clock insertion delays at the time copy and the input register, and the mean delay of the Gray bus of that time copy. These offsets are taken per corner from the routed design (to be measured) and added to the table before hand-off.
+
+Scan
+----
+
+The block has 8 mux-D scan chains of ASAP7 SDFH flip-flops. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and each chain stays in one clock domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Chains
+     - Clock
+     - Length
+   * - 0, 1, 2
+     - core_clk
+     - to be measured
+   * - 3
+     - cfg_clk
+     - to be measured
+   * - 4, 5, 6
+     - rx_clk_a, rx_clk_b, rx_clk_i
+     - to be measured
+   * - 7
+     - tx_clk
+     - to be measured
+
+For test, ``scan_mode`` is held at 1. It bypasses the reset synchronizers, so the reset ports act directly and the tester controls every reset. ``scan_en`` is 1 during shift, which also turns on every clock gate through its test enable, and 0 during capture. In the functional mode both are held at 0 and ``scan_out`` stays low. Shift runs at 5000 ps on every clock with 2.0 ns budgets on the scan ports. The SRAM macros are not on the chains and the block has no memory self-test.
