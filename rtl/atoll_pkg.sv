@@ -125,10 +125,10 @@ package atoll_pkg;
   } sync_verdict_t;
 
   // receive and transmit elastic buffer entries
-  localparam int RX_ENTRY_WIDTH = 92;
-  localparam int RX_TAP_LSB = 72;
-  localparam int RX_TAP_WIDTH = 20;
-  localparam int TX_ENTRY_WIDTH = 92;
+  localparam int RX_ENTRY_WIDTH = 89;
+  localparam int RX_TAP_LSB = 71;
+  localparam int RX_TAP_WIDTH = 18;
+  localparam int TX_ENTRY_WIDTH = 78;
 
   // configuration registers held in the core domain
   typedef struct packed {
