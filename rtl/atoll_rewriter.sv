@@ -28,10 +28,1230 @@ module atoll_rewriter
   input  logic [$clog2(ELASTIC_DEPTH+1)-1:0] wr_free,
   output port_events_t events
 );
-  assign fab_ready = 1'b0;
-  assign engine_ready = 1'b0;
-  assign egress_report = '0;
-  assign wr_valid = 1'b0;
-  assign wr_data = '0;
-  assign events = '0;
+
+  // entry fields, shared with the formatter
+  localparam int SIZE_LSB = 64;
+  localparam int LAST_BIT = 67;
+  localparam int ABORT_BIT = 68;
+  localparam int START_BIT = 69;
+  localparam int SLOT_LSB = 70;
+
+  // fixed latency in slots, and the parser's output delay after the word it sees
+  localparam logic [15:0] LATENCY_SLOTS = 16'd16;
+  localparam int PARSER_LAG = 2;
+  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_INDEX = $clog2(QUEUE_DEPTH);
+
+  // a word must be in the buffer 6 slots (3 transmit cycles) before the edge that reads it:
+  // one cycle for the phase of the write, two for the pointer synchronizer. a metastable
+  // extra cycle is not covered, and then the formatter ends the frame with /E/ itself.
+  localparam logic [15:0] START_MARGIN = 16'd6;
+  localparam logic [15:0] ABORT_SPAN = 16'd16;
+
+  localparam logic [31:0] CRC_POLY = 32'hEDB8_8320;
+  localparam logic [31:0] CRC_INIT = 32'hFFFF_FFFF;
+  localparam logic [31:0] CRC_RESIDUE = 32'hDEBB_20E3;
+  localparam logic [31:0] NS_PER_SECOND = 32'd1_000_000_000;
+
+  // CRC-32 in reflected form, data in wire order (bit 0 of byte 0 first)
+  function automatic logic [31:0] crc_data_step(input logic [31:0] crc, input logic [63:0] data);
+    logic [31:0] value;
+    value = crc;
+    for (int i = 0; i < 64; i++) begin
+      value = (value >> 1) ^ ((value[0] ^ data[i]) ? CRC_POLY : 32'd0);
+    end
+    return value;
+  endfunction
+
+  function automatic logic [31:0] crc_zero_bits(input logic [31:0] crc, input int count);
+    logic [31:0] value;
+    value = crc;
+    for (int i = 0; i < count; i++) begin
+      value = (value >> 1) ^ (value[0] ? CRC_POLY : 32'd0);
+    end
+    return value;
+  endfunction
+
+  // undoes zero bits appended after a message
+  function automatic logic [31:0] crc_remove_bits(input logic [31:0] crc, input int count);
+    logic [31:0] value;
+    value = crc;
+    for (int i = 0; i < count; i++) begin
+      value = ((value ^ (value[31] ? CRC_POLY : 32'd0)) << 1) | {31'd0, value[31]};
+    end
+    return value;
+  endfunction
+
+  localparam logic [31:0] CRC_INIT_WORD = crc_zero_bits(CRC_INIT, 64);
+
+  // the CRC steps are linear, so each is kept as one row mask per output bit, which
+  // becomes a balanced XOR tree instead of a 64-deep chain of shifts
+  function automatic logic [31:0][31:0] zero_rows(input int count);
+    logic [31:0][31:0] rows;
+    logic [31:0] column;
+    for (int j = 0; j < 32; j++) begin
+      column = crc_zero_bits(32'd1 << j, count);
+      for (int i = 0; i < 32; i++) begin
+        rows[i][j] = column[i];
+      end
+    end
+    return rows;
+  endfunction
+
+  function automatic logic [31:0][31:0] remove_rows(input int count);
+    logic [31:0][31:0] rows;
+    logic [31:0] column;
+    for (int j = 0; j < 32; j++) begin
+      column = crc_remove_bits(32'd1 << j, count);
+      for (int i = 0; i < 32; i++) begin
+        rows[i][j] = column[i];
+      end
+    end
+    return rows;
+  endfunction
+
+  function automatic logic [31:0][63:0] data_rows();
+    logic [31:0][63:0] rows;
+    logic [31:0] column;
+    for (int j = 0; j < 64; j++) begin
+      column = crc_data_step(32'd0, 64'd1 << j);
+      for (int i = 0; i < 32; i++) begin
+        rows[i][j] = column[i];
+      end
+    end
+    return rows;
+  endfunction
+
+  localparam logic [31:0][31:0] ZERO_WORD_ROWS = zero_rows(64);
+  localparam logic [31:0][63:0] DATA_ROWS = data_rows();
+  localparam logic [31:0][31:0] REMOVE_8_ROWS = remove_rows(8);
+  localparam logic [31:0][31:0] REMOVE_16_ROWS = remove_rows(16);
+  localparam logic [31:0][31:0] REMOVE_24_ROWS = remove_rows(24);
+  localparam logic [31:0][31:0] REMOVE_32_ROWS = remove_rows(32);
+  localparam logic [31:0][31:0] REMOVE_64_ROWS = remove_rows(64);
+
+  function automatic logic [31:0] apply_rows(input logic [31:0][31:0] rows, input logic [31:0] value);
+    logic [31:0] result;
+    for (int i = 0; i < 32; i++) begin
+      result[i] = ^(rows[i] & value);
+    end
+    return result;
+  endfunction
+
+  function automatic logic [31:0] data_term(input logic [63:0] data);
+    logic [31:0] result;
+    for (int i = 0; i < 32; i++) begin
+      result[i] = ^(DATA_ROWS[i] & data);
+    end
+    return result;
+  endfunction
+
+  function automatic logic [63:0] keep_bytes(input logic [63:0] data, input logic [2:0] size);
+    logic [63:0] value;
+    for (int k = 0; k < 8; k++) begin
+      value[8*k +: 8] = (k <= int'(size)) ? data[8*k +: 8] : 8'd0;
+    end
+    return value;
+  endfunction
+
+  // residue of a good frame after 0 to 7 zero bytes of padding
+  function automatic logic [31:0] padded_residue(input logic [2:0] pad);
+    logic [31:0] value;
+    case (pad)
+      3'd0: value = CRC_RESIDUE;
+      3'd1: value = crc_zero_bits(CRC_RESIDUE, 8);
+      3'd2: value = crc_zero_bits(CRC_RESIDUE, 16);
+      3'd3: value = crc_zero_bits(CRC_RESIDUE, 24);
+      3'd4: value = crc_zero_bits(CRC_RESIDUE, 32);
+      3'd5: value = crc_zero_bits(CRC_RESIDUE, 40);
+      3'd6: value = crc_zero_bits(CRC_RESIDUE, 48);
+      default: value = crc_zero_bits(CRC_RESIDUE, 56);
+    endcase
+    return value;
+  endfunction
+
+  // slot numbers are compared modulo 2^16; every pair compared lies well within 2^15
+  function automatic logic slot_reached(input logic [15:0] now_slot, input logic [15:0] target);
+    return $signed(now_slot - target) >= 0;
+  endfunction
+
+  // boundary handshakes
+  logic fab_fire;
+  logic engine_fire;
+  logic fire;
+  frame_word_t fire_word;
+  logic fab_ready_next;
+  logic engine_ready_next;
+
+  assign fab_fire = fab_valid && fab_ready;
+  assign engine_fire = engine_word.valid && engine_ready;
+  assign fire = fab_fire || engine_fire;
+  assign fire_word = engine_ready ? engine_word.word : fab_word;
+
+  // transmit side reset or closed buffer: drop everything in flight
+  logic flush;
+  logic flush_seen;
+
+  assign flush = tx_reset || !wr_open;
+
+  // queue between the boundary register and the buffer
+  logic [QUEUE_DEPTH-1:0][63:0] queue_data;
+  logic [QUEUE_DEPTH-1:0][2:0] queue_size;
+  logic [QUEUE_DEPTH-1:0] queue_last;
+  logic [QUEUE_DEPTH-1:0] queue_error;
+  logic [QUEUE_DEPTH-1:0] queue_first;
+  logic [QUEUE_DEPTH-1:0] queue_frame;
+  logic [QUEUE_DEPTH-1:0][4:0] queue_word;
+  logic [QUEUE_DEPTH-1:0][31:0] queue_part;
+  logic [QUEUE_INDEX:0] tail;
+  logic [QUEUE_INDEX:0] parsed_limit;
+  logic [QUEUE_INDEX:0] process_pointer;
+  logic [QUEUE_INDEX:0] output_pointer;
+  logic [QUEUE_INDEX:0] queue_count;
+
+  assign queue_count = tail - output_pointer;
+
+  // frame records, one per frame bit, for the frame at the output and the next one
+  logic [1:0] record_valid;
+  logic [1:0][15:0] record_slot;
+  logic [1:0] record_engine;
+  logic [1:0] record_fcs_mode;
+  logic [1:0][31:0] record_fcs;
+  logic [1:0] record_fcs_ready;
+  logic [1:0] record_abort;
+
+  // boundary register
+  logic in_any;
+  logic in_keep;
+  frame_word_t in_word;
+  logic in_first;
+  logic in_frame_bit;
+  logic in_engine;
+  logic in_silent;
+  logic [4:0] in_word_number;
+  logic keep_fire;
+  logic first_fire;
+
+  logic cf_busy;
+  logic process_write;
+  logic [31:0] original_part;
+  logic [63:0] processed_data;
+
+  // input scheduling
+  typedef enum logic [2:0] {
+    IN_IDLE,
+    IN_OFFER,
+    IN_BUSY,
+    IN_FINISH,
+    IN_DROP,
+    IN_SILENT
+  } input_state_t;
+
+  input_state_t input_state;
+  logic offer_engine;
+  logic candidate_valid;
+  logic candidate_continues;
+  logic [15:0] candidate_slot;
+  logic [15:0] previous_end;
+  logic previous_end_valid;
+  logic [15:0] abort_limit;
+  logic abort_limit_valid;
+  logic [15:0] last_ref_slot;
+  logic [1:0] deficit;
+  logic [15:0] frame_slot;
+  logic frame_bit;
+  logic frame_engine;
+  logic frame_time_valid;
+  logic frame_add_residence;
+  logic [15:0] frame_words;
+  logic [2:0] frame_size;
+  logic [79:0] frame_ts;
+  logic [31:0] frame_link_delay;
+  local_time_t decision_time;
+  logic [47:0] decision_next_second;
+  increment_t decision_period;
+  logic schedule_ok;
+  logic [15:0] acceptance_slot;
+  logic [15:0] fresh_slot;
+  logic [15:0] fresh_floor;
+  logic room;
+  logic burst_break;
+  logic [15:0] break_limit;
+
+  logic [15:0] ref_slot;
+
+  assign ref_slot = slot_ref.slot[15:0];
+  assign schedule_ok = core_ready && !close && slot_ref.valid && !flush;
+  assign acceptance_slot = candidate_slot - LATENCY_SLOTS;
+  assign fresh_floor = (previous_end_valid && !slot_reached(ref_slot + LATENCY_SLOTS + 16'd1, previous_end)) ?
+                       previous_end : ref_slot + LATENCY_SLOTS + 16'd1;
+  assign fresh_slot = (abort_limit_valid && !slot_reached(fresh_floor, abort_limit)) ? abort_limit : fresh_floor;
+  assign room = 5'(queue_count) + 5'(in_keep) + 5'(fire) + 5'd1 <= 5'(QUEUE_DEPTH);
+
+  assign first_fire = input_state == IN_OFFER && fire;
+  assign keep_fire = fire && (input_state == IN_OFFER || input_state == IN_BUSY) && !flush;
+
+  // burst length with the deficit idle count
+  logic [15:0] frame_bytes;
+  logic [15:0] wire_bytes;
+  logic [15:0] wire_length;
+  logic [15:0] next_slot;
+  logic [1:0] next_deficit;
+  logic input_drained;
+
+  assign frame_bytes = {frame_words[12:0] - 13'd1, 3'd0} + {13'd0, frame_size} + 16'd1 + (frame_engine ? 16'd4 : 16'd0);
+  assign wire_bytes = frame_bytes + 16'd20;
+
+  always_ff @(posedge clk) begin
+    wire_length <= wire_bytes;
+  end
+
+  logic round_up;
+
+  assign round_up = wire_length[1:0] != 2'd0 && {1'b0, wire_length[1:0]} > 3'd3 - {1'b0, deficit};
+  assign next_slot = frame_slot + {2'd0, wire_length[15:2]} + {15'd0, round_up};
+  assign next_deficit = round_up ? deficit - (2'd0 - wire_length[1:0]) : deficit + wire_length[1:0];
+
+  always_comb begin
+    fab_ready_next = 1'b0;
+    engine_ready_next = 1'b0;
+
+    case (input_state)
+      IN_IDLE: begin
+        if (core_ready && !close && !flush && !port_enable && (fab_valid || engine_word.valid)) begin
+          engine_ready_next = engine_word.valid;
+          fab_ready_next = !engine_word.valid;
+        end else if (schedule_ok && candidate_valid && slot_reached(ref_slot, acceptance_slot) &&
+                     !slot_reached(last_ref_slot, acceptance_slot) &&
+                     !(burst_break && candidate_continues)) begin
+          engine_ready_next = engine_word.valid;
+          fab_ready_next = !engine_word.valid;
+        end
+      end
+
+      IN_OFFER: begin
+        if (fire && !fire_word.last) begin
+          engine_ready_next = offer_engine && room;
+          fab_ready_next = !offer_engine && room;
+        end
+      end
+
+      IN_BUSY: begin
+        if (!(fire && fire_word.last)) begin
+          if (flush || record_abort[frame_bit]) begin
+            engine_ready_next = offer_engine;
+            fab_ready_next = !offer_engine;
+          end else begin
+            engine_ready_next = offer_engine && room;
+            fab_ready_next = !offer_engine && room;
+          end
+        end
+      end
+
+      IN_DROP, IN_SILENT: begin
+        if (!(fire && fire_word.last)) begin
+          engine_ready_next = offer_engine;
+          fab_ready_next = !offer_engine;
+        end
+      end
+
+      default: begin
+      end
+    endcase
+
+    if (close || !core_ready) begin
+      fab_ready_next = 1'b0;
+      engine_ready_next = 1'b0;
+    end
+  end
+
+  assign input_drained = process_pointer == tail && !in_keep;
+
+  // a frame accepted at or before the end of an aborted one is aborted as well
+  logic inside_abort;
+
+  assign inside_abort = (abort_limit_valid && !slot_reached(candidate_slot, abort_limit)) ||
+                        (burst_break && !slot_reached(candidate_slot, break_limit));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fab_ready <= 1'b0;
+      engine_ready <= 1'b0;
+      input_state <= IN_IDLE;
+      offer_engine <= 1'b0;
+      candidate_valid <= 1'b0;
+      candidate_continues <= 1'b0;
+      candidate_slot <= '0;
+      previous_end <= '0;
+      previous_end_valid <= 1'b0;
+      abort_limit <= '0;
+      abort_limit_valid <= 1'b0;
+      last_ref_slot <= '0;
+      deficit <= '0;
+      frame_slot <= '0;
+      frame_bit <= 1'b0;
+      frame_engine <= 1'b0;
+      frame_time_valid <= 1'b0;
+      frame_add_residence <= 1'b0;
+      frame_words <= '0;
+      frame_size <= '0;
+    end else begin
+      fab_ready <= fab_ready_next;
+      engine_ready <= engine_ready_next;
+      last_ref_slot <= ref_slot;
+
+      if (fab_ready_next || engine_ready_next) begin
+        offer_engine <= engine_ready_next;
+      end
+
+      if (burst_break) begin
+        if (!abort_limit_valid || slot_reached(break_limit, abort_limit)) begin
+          abort_limit <= break_limit;
+        end
+        abort_limit_valid <= 1'b1;
+      end else if (abort_limit_valid && slot_reached(ref_slot, abort_limit)) begin
+        abort_limit_valid <= 1'b0;
+      end
+
+      if (previous_end_valid && slot_ref.valid && slot_reached(ref_slot, previous_end)) begin
+        previous_end_valid <= 1'b0;
+      end
+
+      if (burst_break && candidate_continues) begin
+        candidate_valid <= 1'b0;
+      end
+
+      if (fire) begin
+        frame_words <= frame_words + 16'd1;
+        frame_size <= fire_word.keep[7] ? 3'd7 : fire_word.keep[6] ? 3'd6 : fire_word.keep[5] ? 3'd5 :
+                      fire_word.keep[4] ? 3'd4 : fire_word.keep[3] ? 3'd3 : fire_word.keep[2] ? 3'd2 :
+                      fire_word.keep[1] ? 3'd1 : 3'd0;
+      end
+
+      case (input_state)
+        IN_IDLE: begin
+          if (fab_ready_next || engine_ready_next) begin
+            input_state <= (port_enable && candidate_valid) ? IN_OFFER : IN_SILENT;
+            frame_words <= '0;
+            decision_time <= slot_ref.slot_time;
+            decision_next_second <= slot_ref.slot_time.sec + 48'd1;
+            decision_period <= slot_ref.slot_period;
+          end else if (flush) begin
+            candidate_valid <= 1'b0;
+            previous_end_valid <= 1'b0;
+            abort_limit_valid <= 1'b0;
+          end else if (candidate_valid && slot_reached(ref_slot, acceptance_slot)) begin
+            // the continuing slot passed without a frame: the burst ends there
+            candidate_valid <= 1'b0;
+            if (candidate_continues) begin
+              previous_end <= candidate_slot;
+              previous_end_valid <= 1'b1;
+            end
+          end else if (!candidate_valid && schedule_ok && port_enable && (fab_valid || engine_word.valid)) begin
+            candidate_valid <= 1'b1;
+            candidate_continues <= 1'b0;
+            candidate_slot <= fresh_slot;
+          end
+        end
+
+        IN_OFFER: begin
+          candidate_valid <= 1'b0;
+          if (fire) begin
+            frame_slot <= candidate_slot;
+            frame_bit <= !frame_bit;
+            frame_engine <= engine_fire;
+            frame_time_valid <= time_valid;
+            frame_add_residence <= engine_word.add_residence;
+            frame_ts <= engine_fire ? {engine_word.ts.sec, engine_word.ts.ns} : fab_ts;
+            frame_link_delay <= engine_fire ? 32'd0 : fab_link_delay;
+            if (!candidate_continues) begin
+              deficit <= '0;
+            end
+            if (flush) begin
+              input_state <= fire_word.last ? IN_IDLE : IN_DROP;
+            end else begin
+              input_state <= fire_word.last ? IN_FINISH : IN_BUSY;
+            end
+          end else begin
+            input_state <= IN_IDLE;
+            if (candidate_continues) begin
+              previous_end <= candidate_slot;
+              previous_end_valid <= 1'b1;
+            end
+          end
+        end
+
+        IN_BUSY: begin
+          if (flush || record_abort[frame_bit]) begin
+            input_state <= (fire && fire_word.last) ? IN_IDLE : IN_DROP;
+          end else if (fire && fire_word.last) begin
+            input_state <= IN_FINISH;
+          end
+        end
+
+        IN_FINISH: begin
+          if (flush) begin
+            input_state <= IN_IDLE;
+          end else if (input_drained && !cf_busy) begin
+            input_state <= IN_IDLE;
+            previous_end <= next_slot;
+            previous_end_valid <= 1'b1;
+            if (!record_abort[frame_bit] && !burst_break) begin
+              candidate_valid <= 1'b1;
+              candidate_continues <= 1'b1;
+              candidate_slot <= next_slot;
+              deficit <= next_deficit;
+            end
+          end
+        end
+
+        IN_DROP, IN_SILENT: begin
+          if (fire && fire_word.last) begin
+            input_state <= IN_IDLE;
+          end
+        end
+
+        default: begin
+          input_state <= IN_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // boundary register and queue write
+  logic squash;
+
+  assign squash = flush || record_abort[in_frame_bit];
+
+  always_ff @(posedge clk) begin
+    in_word <= fire_word;
+    if (rst) begin
+      in_any <= 1'b0;
+      in_keep <= 1'b0;
+      in_first <= 1'b0;
+      in_frame_bit <= 1'b0;
+      in_engine <= 1'b0;
+      in_silent <= 1'b0;
+      in_word_number <= '0;
+    end else begin
+      in_any <= fire;
+      in_keep <= keep_fire;
+      in_first <= first_fire;
+      in_frame_bit <= first_fire ? !frame_bit : frame_bit;
+      in_engine <= engine_fire;
+      in_silent <= input_state == IN_SILENT;
+      if (fire) begin
+        in_word_number <= first_fire ? 5'd0 : (in_word_number == 5'd31 ? 5'd31 : in_word_number + 5'd1);
+      end
+    end
+  end
+
+  logic [QUEUE_INDEX:0] tail_history [PARSER_LAG-1];
+
+  always_ff @(posedge clk) begin
+    if (in_keep && !squash) begin
+      queue_data[tail[QUEUE_INDEX-1:0]] <= in_word.data;
+      queue_size[tail[QUEUE_INDEX-1:0]] <= in_word.keep[7] ? 3'd7 : in_word.keep[6] ? 3'd6 : in_word.keep[5] ? 3'd5 :
+                               in_word.keep[4] ? 3'd4 : in_word.keep[3] ? 3'd3 : in_word.keep[2] ? 3'd2 :
+                               in_word.keep[1] ? 3'd1 : 3'd0;
+      queue_last[tail[QUEUE_INDEX-1:0]] <= in_word.last;
+      queue_error[tail[QUEUE_INDEX-1:0]] <= in_word.error;
+      queue_first[tail[QUEUE_INDEX-1:0]] <= in_first;
+      queue_frame[tail[QUEUE_INDEX-1:0]] <= in_frame_bit;
+      queue_word[tail[QUEUE_INDEX-1:0]] <= in_word_number;
+    end
+
+    if (process_write) begin
+      queue_data[process_pointer[QUEUE_INDEX-1:0]] <= processed_data;
+    end
+
+    // the CRC data term of each word follows its data by one cycle
+    if (part_write) begin
+      queue_part[tail_history[0][QUEUE_INDEX-1:0]] <= original_part;
+    end
+  end
+
+  logic part_write;
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      part_write <= 1'b0;
+    end else begin
+      part_write <= in_keep && !squash;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      tail <= '0;
+      for (int i = 0; i < PARSER_LAG - 1; i++) begin
+        tail_history[i] <= '0;
+      end
+    end else begin
+      if (in_keep && !squash) begin
+        tail <= tail + 1'b1;
+      end
+      tail_history[0] <= tail;
+      for (int i = 1; i < PARSER_LAG - 1; i++) begin
+        tail_history[i] <= tail_history[i-1];
+      end
+    end
+  end
+
+  // a queued word has been seen by the parser once its info is out
+  assign parsed_limit = tail_history[PARSER_LAG-2];
+
+  // parser tap
+  ptp_info_t info;
+
+  atoll_parser u_parser (
+    .clk(clk),
+    .rst(rst),
+    .word_valid(in_any),
+    .word(in_word),
+    .info(info)
+  );
+
+  // original FCS check, the data term a cycle ahead of the state term
+  logic [31:0] crc_original;
+  logic [31:0] original_final;
+  logic [63:0] in_masked;
+  logic [2:0] in_size;
+  logic original_valid;
+  logic original_first;
+  logic original_last;
+  logic [2:0] original_pad;
+  logic [31:0] original_next;
+  logic original_check;
+  logic [2:0] check_pad;
+  logic bad_fcs;
+
+  assign in_size = in_word.keep[7] ? 3'd7 : in_word.keep[6] ? 3'd6 : in_word.keep[5] ? 3'd5 :
+                   in_word.keep[4] ? 3'd4 : in_word.keep[3] ? 3'd3 : in_word.keep[2] ? 3'd2 :
+                   in_word.keep[1] ? 3'd1 : 3'd0;
+  assign in_masked = in_word.last ? keep_bytes(in_word.data, in_size) : in_word.data;
+  assign original_next = (original_first ? CRC_INIT_WORD : apply_rows(ZERO_WORD_ROWS, crc_original)) ^ original_part;
+
+  always_ff @(posedge clk) begin
+    original_part <= data_term(in_masked);
+    original_first <= in_first;
+    original_last <= in_word.last;
+    original_pad <= 3'd7 - in_size;
+    if (original_valid) begin
+      crc_original <= original_next;
+    end
+    if (original_valid && original_last) begin
+      original_final <= original_next;
+      check_pad <= original_pad;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      original_valid <= 1'b0;
+      original_check <= 1'b0;
+      bad_fcs <= 1'b0;
+    end else begin
+      original_valid <= in_any && !in_engine && !in_silent;
+      original_check <= original_valid && original_last;
+      bad_fcs <= original_check && original_final != padded_residue(check_pad);
+    end
+  end
+
+  // residence time: T is the local time of the frame's slot, 16 slots after the decision slot
+  logic [6:0] residence_stage;
+  logic [31:0] time_frac;
+  logic time_carry;
+  logic [30:0] time_ns_sum;
+  logic [30:0] time_ns_wrapped;
+  local_time_t egress_time;
+  logic [32:0] ns_difference;
+  logic [32:0] comp_base;
+  logic [33:0] comp_sync;
+  logic [31:0] ns_residence;
+  logic [24:0] residence_low_base;
+  logic [24:0] residence_low_sync;
+  logic [47:0] residence_value;
+  logic [47:0] addend_base;
+  logic [47:0] addend_sync;
+  logic [63:0] residence_base;
+  logic [63:0] residence_sync;
+  logic residence_ready;
+
+  assign time_ns_wrapped = time_ns_sum - NS_PER_SECOND[30:0];
+  assign residence_value = {ns_residence[31:0], egress_time.frac[31:16]};
+  assign addend_base = {{15{comp_base[32]}}, comp_base};
+  assign addend_sync = {{14{comp_sync[33]}}, comp_sync};
+
+  logic report_valid;
+
+  assign egress_report.valid = report_valid;
+  assign egress_report.egress_time = egress_time;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      residence_stage <= '0;
+      residence_ready <= 1'b0;
+      report_valid <= 1'b0;
+    end else begin
+      residence_stage <= {residence_stage[5:0], first_fire};
+      report_valid <= residence_stage[2] && frame_engine;
+
+      if (first_fire) begin
+        residence_ready <= 1'b0;
+      end
+
+      if (residence_stage[0]) begin
+        {time_carry, time_frac} <= {1'b0, decision_time.frac} + {1'b0, decision_period[27:0], 4'd0};
+      end
+
+      if (residence_stage[1]) begin
+        time_ns_sum <= {1'b0, decision_time.ns} + {23'd0, decision_period[35:28]} + {30'd0, time_carry};
+      end
+
+      if (residence_stage[2]) begin
+        egress_time.frac <= time_frac;
+        if (!time_ns_wrapped[30]) begin
+          egress_time.ns <= time_ns_wrapped[29:0];
+          egress_time.sec <= decision_next_second;
+        end else begin
+          egress_time.ns <= time_ns_sum[29:0];
+          egress_time.sec <= decision_time.sec;
+        end
+      end
+
+      if (residence_stage[3]) begin
+        ns_difference <= {3'd0, egress_time.ns} - {1'b0, frame_ts[31:0]};
+        comp_base <= {egress_comp[31], egress_comp};
+        comp_sync <= {{2{egress_comp[31]}}, egress_comp} + {2'd0, frame_link_delay};
+      end
+
+      // the residence lies within half a second, so a wrap of the nanoseconds is undone
+      if (residence_stage[4]) begin
+        if (!ns_difference[32] && ns_difference[29]) begin
+          ns_residence <= ns_difference[31:0] - NS_PER_SECOND;
+        end else if (ns_difference[32] && !ns_difference[29]) begin
+          ns_residence <= ns_difference[31:0] + NS_PER_SECOND;
+        end else begin
+          ns_residence <= ns_difference[31:0];
+        end
+      end
+
+      if (residence_stage[5]) begin
+        residence_low_base <= {1'b0, residence_value[23:0]} + {1'b0, addend_base[23:0]};
+        residence_low_sync <= {1'b0, residence_value[23:0]} + {1'b0, addend_sync[23:0]};
+      end
+
+      if (residence_stage[6]) begin
+        residence_base[23:0] <= residence_low_base[23:0];
+        residence_base[63:24] <= {{16{residence_value[47]}}, residence_value[47:24]} +
+                                 {{16{addend_base[47]}}, addend_base[47:24]} + {39'd0, residence_low_base[24]};
+        residence_sync[23:0] <= residence_low_sync[23:0];
+        residence_sync[63:24] <= {{16{residence_value[47]}}, residence_value[47:24]} +
+                                 {{16{addend_sync[47]}}, addend_sync[47:24]} + {39'd0, residence_low_sync[24]};
+        residence_ready <= 1'b1;
+      end
+    end
+  end
+
+  // what the frame at the process pointer needs
+  logic [63:0] process_word;
+  logic [63:0] next_word;
+  logic [4:0] process_index;
+  logic process_present;
+  logic process_parsed;
+  logic next_present;
+  logic next_parsed;
+  logic process_frame;
+  logic frame_event;
+  logic frame_modify;
+  logic frame_stale;
+  logic [4:0] cf_word;
+  logic cf_span;
+  logic [4:0] checksum_word;
+  logic checksum_span;
+  logic checksum_needs_next;
+  logic has_cf;
+  logic has_checksum;
+  logic [7:0] cf_position;
+  logic [7:0] checksum_position;
+  logic process_ready;
+
+  assign process_word = queue_data[process_pointer[QUEUE_INDEX-1:0]];
+  assign next_word = queue_data[process_pointer[QUEUE_INDEX-1:0] + 1'b1];
+  assign process_index = queue_word[process_pointer[QUEUE_INDEX-1:0]];
+  assign process_present = process_pointer != tail;
+  assign process_parsed = process_pointer != parsed_limit;
+  assign next_present = process_pointer + 1'b1 != tail && process_present;
+  assign next_parsed = process_pointer + 1'b1 != parsed_limit && process_parsed;
+  assign process_frame = queue_frame[process_pointer[QUEUE_INDEX-1:0]];
+
+  assign frame_event = info.is_ptp && info.is_event;
+  assign frame_modify = frame_event && frame_time_valid && (!frame_engine || frame_add_residence);
+  assign frame_stale = frame_event && !frame_time_valid;
+  assign cf_word = {1'b0, info.cf_offset[6:3]};
+  assign cf_span = info.cf_offset[2:0] != 3'd0;
+  assign checksum_word = {1'b0, info.udp_checksum_offset[6:3]};
+  assign checksum_span = info.udp_checksum_offset[2:0] == 3'd7;
+  assign checksum_needs_next = info.udp_checksum_offset[2:1] == 2'b11;
+  assign has_cf = info.is_ptp && (process_index == cf_word || (cf_span && process_index == cf_word + 5'd1));
+  assign has_checksum = info.is_ptp && info.is_udp &&
+                        (process_index == checksum_word || (checksum_span && process_index == checksum_word + 5'd1));
+  assign cf_position = {process_index, 3'd0} - {1'b0, info.cf_offset};
+  assign checksum_position = {process_index, 3'd0} - {1'b0, info.udp_checksum_offset};
+
+  // correction field update, three cycles while the process pointer waits on the first word
+  logic [1:0] cf_state;
+  logic cf_done;
+  logic cf_start;
+  logic [63:0] cf_old;
+  logic [63:0] cf_add;
+  logic [31:0] cf_low;
+  logic cf_carry;
+  logic [63:0] cf_new;
+  logic [127:0] cf_window;
+
+  assign cf_busy = cf_state != 2'd0;
+  assign cf_window = {next_word, process_word};
+  assign cf_start = process_present && process_parsed && frame_modify && has_cf && process_index == cf_word &&
+                    !cf_done && !cf_busy && residence_ready &&
+                    (!cf_span || next_present || queue_last[process_pointer[QUEUE_INDEX-1:0]]) &&
+                    !record_abort[process_frame];
+
+  always_ff @(posedge clk) begin
+    if (rst || flush || first_fire) begin
+      cf_state <= 2'd0;
+      cf_done <= 1'b0;
+    end else begin
+      case (cf_state)
+        2'd0: begin
+          if (cf_start) begin
+            for (int k = 0; k < 8; k++) begin
+              cf_old[63-8*k -: 8] <= cf_window[8*(int'(info.cf_offset[2:0]) + k) +: 8];
+            end
+            cf_add <= (info.msg_type == MSG_SYNC && !frame_engine) ? residence_sync : residence_base;
+            cf_state <= 2'd1;
+          end
+        end
+        2'd1: begin
+          {cf_carry, cf_low} <= {1'b0, cf_old[31:0]} + {1'b0, cf_add[31:0]};
+          cf_state <= 2'd2;
+        end
+        2'd2: begin
+          cf_new <= {cf_old[63:32] + cf_add[63:32] + {31'd0, cf_carry}, cf_low};
+          cf_state <= 2'd0;
+          cf_done <= 1'b1;
+        end
+        default: begin
+          cf_state <= 2'd0;
+        end
+      endcase
+    end
+  end
+
+  // a word that is rewritten waits one more cycle for the bytes it changes
+  logic word_modified;
+  logic base_ready;
+  logic [1:0] difference_state;
+  logic [63:0] difference_data;
+  logic [31:0] difference_term;
+
+  assign word_modified = frame_modify && (has_cf || has_checksum);
+
+  always_comb begin
+    base_ready = process_present && process_parsed;
+    if (has_checksum && checksum_needs_next && process_index == checksum_word &&
+        !queue_last[process_pointer[QUEUE_INDEX-1:0]] && !next_parsed) begin
+      base_ready = 1'b0;
+    end
+    if (frame_modify && has_cf && !cf_done) begin
+      base_ready = 1'b0;
+    end
+    process_ready = base_ready && (!word_modified || difference_state == 2'd1);
+    if (record_abort[process_frame] && process_present) begin
+      process_ready = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || flush || process_ready) begin
+      difference_state <= 2'd0;
+    end else if (base_ready && word_modified && difference_state == 2'd0) begin
+      difference_state <= 2'd1;
+    end
+    difference_data <= processed_data ^ process_word;
+  end
+
+  assign difference_term = data_term(difference_data);
+
+  always_comb begin
+    processed_data = process_word;
+    for (int k = 0; k < 8; k++) begin
+      if (frame_modify && has_checksum && (checksum_position + 8'(k) <= 8'd1)) begin
+        processed_data[8*k +: 8] = 8'd0;
+      end
+      if (frame_modify && has_cf && (cf_position + 8'(k) <= 8'd7)) begin
+        processed_data[8*k +: 8] = cf_new[63 - 8*int'(3'(cf_position[2:0] + 3'(k))) -: 8];
+      end
+    end
+  end
+
+  assign process_write = process_ready && !record_abort[process_frame] && !flush;
+
+  // the rewritten words go through the second CRC, the original FCS still in place
+  logic [31:0] crc_modified;
+  logic [31:0] modified_next;
+  logic [31:0] process_part;
+  logic [63:0] process_previous;
+  logic [2:0] process_size;
+  logic process_last;
+  logic fcs_stage1;
+  logic fcs_stage2;
+  logic [31:0] fcs_value;
+  logic [2:0] fcs_pad;
+  logic fcs_engine;
+  logic fcs_frame;
+  logic [31:0] fcs_incoming;
+  logic [31:0] process_incoming;
+  logic [127:0] fcs_window;
+  logic [31:0] fcs_trimmed;
+  logic [31:0] fcs_result;
+
+  assign process_size = queue_size[process_pointer[QUEUE_INDEX-1:0]];
+  assign process_last = queue_last[process_pointer[QUEUE_INDEX-1:0]];
+  assign process_part = queue_part[process_pointer[QUEUE_INDEX-1:0]] ^ (word_modified ? difference_term : 32'd0);
+  assign modified_next = (queue_first[process_pointer[QUEUE_INDEX-1:0]] ? CRC_INIT_WORD :
+                          apply_rows(ZERO_WORD_ROWS, crc_modified)) ^ process_part;
+  assign fcs_window = {process_word, process_previous};
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      process_incoming[8*k +: 8] = fcs_window[8*(int'(process_size) + 5 + k) +: 8];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      process_pointer <= '0;
+    end else if (process_ready) begin
+      process_pointer <= process_pointer + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (process_write) begin
+      process_previous <= processed_data;
+      crc_modified <= modified_next;
+    end
+    if (process_write && process_last) begin
+      fcs_value <= frame_engine ? modified_next : modified_next ^ original_final;
+      fcs_pad <= 3'd7 - process_size;
+      fcs_engine <= frame_engine;
+      fcs_frame <= process_frame;
+      fcs_incoming <= process_incoming;
+    end
+    if (fcs_stage1) begin
+      case ({fcs_engine, fcs_pad[2]})
+        2'b00: fcs_value <= apply_rows(REMOVE_32_ROWS, fcs_value);
+        2'b01: fcs_value <= apply_rows(REMOVE_64_ROWS, fcs_value);
+        2'b11: fcs_value <= apply_rows(REMOVE_32_ROWS, fcs_value);
+        default: fcs_value <= fcs_value;
+      endcase
+    end
+  end
+
+  always_comb begin
+    case (fcs_pad[1:0])
+      2'd1: fcs_trimmed = apply_rows(REMOVE_8_ROWS, fcs_value);
+      2'd2: fcs_trimmed = apply_rows(REMOVE_16_ROWS, fcs_value);
+      2'd3: fcs_trimmed = apply_rows(REMOVE_24_ROWS, fcs_value);
+      default: fcs_trimmed = fcs_value;
+    endcase
+  end
+
+  assign fcs_result = fcs_engine ? ~fcs_trimmed : fcs_incoming ^ fcs_trimmed;
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      fcs_stage1 <= 1'b0;
+      fcs_stage2 <= 1'b0;
+    end else begin
+      fcs_stage1 <= process_write && process_last;
+      fcs_stage2 <= fcs_stage1;
+    end
+  end
+
+  // output to the buffer
+  logic out_active;
+  logic out_bit;
+  logic out_first;
+  logic out_discard;
+  logic out_append;
+  logic [15:0] out_deadline;
+  logic [15:0] out_late_mark;
+  logic [15:0] out_break_mark;
+  logic [2:0] append_size;
+  logic [31:0] append_fcs;
+  logic out_free;
+  logic out_present;
+  logic [QUEUE_INDEX-1:0] out_index;
+  logic [QUEUE_INDEX-1:0] out_next_index;
+  logic out_next_present;
+  logic out_fcs_mode;
+  logic out_engine;
+  logic out_bearing;
+  logic out_known;
+  logic out_late;
+  logic write_word;
+  logic write_abort;
+  logic write_append;
+  logic discard_word;
+  logic out_finish;
+  logic [63:0] out_data;
+  logic [2:0] out_size;
+  logic out_last;
+  logic [31:0] fcs_now;
+
+  assign out_free = !wr_valid || wr_ready;
+  assign out_index = output_pointer[QUEUE_INDEX-1:0];
+  assign out_next_index = output_pointer[QUEUE_INDEX-1:0] + 1'b1;
+  assign out_present = output_pointer != process_pointer;
+  assign out_next_present = output_pointer + 1'b1 != tail && output_pointer != tail;
+  assign out_fcs_mode = record_fcs_mode[out_bit];
+  assign out_engine = record_engine[out_bit];
+  assign fcs_now = record_fcs[out_bit];
+  assign out_late = slot_reached(ref_slot, out_late_mark);
+
+  always_comb begin
+    out_bearing = 1'b0;
+    out_known = 1'b1;
+    if (queue_last[out_index]) begin
+      out_bearing = 1'b1;
+    end else if (!out_engine) begin
+      if (out_next_present) begin
+        out_bearing = queue_last[out_next_index] && queue_size[out_next_index] < 3'd3;
+      end else begin
+        out_known = 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    out_data = queue_data[out_index];
+    out_size = queue_size[out_index];
+    out_last = queue_last[out_index];
+
+    if (out_fcs_mode && out_bearing && !out_engine) begin
+      for (int k = 0; k < 8; k++) begin
+        for (int f = 0; f < 4; f++) begin
+          if (queue_last[out_index] && k == int'(queue_size[out_index]) - 3 + f) begin
+            out_data[8*k +: 8] = fcs_now[8*f +: 8];
+          end
+          if (!queue_last[out_index] && k == int'(queue_size[out_next_index]) + 5 + f) begin
+            out_data[8*k +: 8] = fcs_now[8*f +: 8];
+          end
+        end
+      end
+    end
+
+    if (out_engine && queue_last[out_index]) begin
+      for (int k = 0; k < 8; k++) begin
+        for (int f = 0; f < 4; f++) begin
+          if (k == int'(queue_size[out_index]) + 1 + f) begin
+            out_data[8*k +: 8] = fcs_now[8*f +: 8];
+          end
+        end
+      end
+      out_size = (queue_size[out_index] > 3'd3) ? 3'd7 : queue_size[out_index] + 3'd4;
+      out_last = queue_size[out_index] <= 3'd3;
+    end
+  end
+
+  always_comb begin
+    write_word = 1'b0;
+    write_abort = 1'b0;
+    write_append = 1'b0;
+    discard_word = 1'b0;
+    out_finish = 1'b0;
+
+    if (out_active && !flush) begin
+      if (out_discard) begin
+        if (out_present && queue_frame[out_index] == out_bit) begin
+          discard_word = 1'b1;
+          out_finish = queue_last[out_index];
+        end else if ((out_present && queue_frame[out_index] != out_bit) ||
+                     (output_pointer == tail && !(in_keep && in_frame_bit == out_bit))) begin
+          out_finish = 1'b1;
+        end
+      end else if (out_append) begin
+        if (out_free) begin
+          write_append = 1'b1;
+          out_finish = 1'b1;
+        end
+      end else if (record_abort[out_bit] ||
+                   (out_present && queue_error[out_index] && queue_last[out_index])) begin
+        write_abort = out_free;
+      end else if (out_free && out_present && out_known &&
+                   !(out_fcs_mode && out_bearing && !record_fcs_ready[out_bit])) begin
+        write_word = 1'b1;
+        out_finish = out_last;
+      end else if (out_late) begin
+        write_abort = out_free;
+      end
+    end
+  end
+
+  assign burst_break = write_abort;
+  assign break_limit = out_break_mark;
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      output_pointer <= '0;
+      out_active <= 1'b0;
+      out_bit <= 1'b0;
+      out_first <= 1'b0;
+      out_discard <= 1'b0;
+      out_append <= 1'b0;
+      out_deadline <= '0;
+      out_late_mark <= '0;
+      out_break_mark <= '0;
+      wr_valid <= 1'b0;
+    end else begin
+      if (wr_valid && wr_ready) begin
+        wr_valid <= 1'b0;
+      end
+
+      if (!out_active) begin
+        if (out_present && queue_first[out_index]) begin
+          out_active <= 1'b1;
+          out_bit <= queue_frame[out_index];
+          out_first <= 1'b1;
+          out_discard <= 1'b0;
+          out_append <= 1'b0;
+          out_deadline <= {record_slot[queue_frame[out_index]][15:1], 1'b0} - START_MARGIN;
+          out_late_mark <= {record_slot[queue_frame[out_index]][15:1], 1'b0} - START_MARGIN - 16'd2;
+          out_break_mark <= {record_slot[queue_frame[out_index]][15:1], 1'b0} - START_MARGIN + ABORT_SPAN;
+        end else if (out_present) begin
+          output_pointer <= output_pointer + 1'b1;
+        end
+      end
+
+      if (write_word || write_abort || write_append) begin
+        wr_valid <= 1'b1;
+      end
+
+      if (write_word) begin
+        wr_data[63:0] <= out_data;
+        wr_data[SIZE_LSB +: 3] <= out_size;
+        wr_data[LAST_BIT] <= out_last;
+        wr_data[ABORT_BIT] <= 1'b0;
+        wr_data[START_BIT] <= out_first;
+        wr_data[SLOT_LSB +: 8] <= record_slot[out_bit][7:0];
+        output_pointer <= output_pointer + 1'b1;
+        out_first <= 1'b0;
+        out_deadline <= out_deadline + (out_first ? 16'd4 : 16'd2);
+        out_late_mark <= out_late_mark + (out_first ? 16'd4 : 16'd2);
+        out_break_mark <= out_break_mark + (out_first ? 16'd4 : 16'd2);
+        if (out_engine && queue_last[out_index] && queue_size[out_index] > 3'd3) begin
+          out_append <= 1'b1;
+          append_size <= queue_size[out_index] - 3'd4;
+          append_fcs <= fcs_now >> {3'd7 - queue_size[out_index], 3'd0};
+        end
+      end
+
+      if (write_append) begin
+        wr_data[63:0] <= {32'd0, append_fcs};
+        wr_data[SIZE_LSB +: 3] <= append_size;
+        wr_data[LAST_BIT] <= 1'b1;
+        wr_data[ABORT_BIT] <= 1'b0;
+        wr_data[START_BIT] <= 1'b0;
+        out_append <= 1'b0;
+      end
+
+      if (write_abort) begin
+        wr_data[63:0] <= '0;
+        wr_data[SIZE_LSB +: 3] <= 3'd7;
+        wr_data[LAST_BIT] <= 1'b1;
+        wr_data[ABORT_BIT] <= 1'b1;
+        wr_data[START_BIT] <= 1'b0;
+        out_discard <= 1'b1;
+      end
+
+      if (discard_word) begin
+        output_pointer <= output_pointer + 1'b1;
+      end
+
+      if (out_finish) begin
+        out_active <= 1'b0;
+      end
+    end
+  end
+
+  // frame records
+  logic new_bit;
+
+  assign new_bit = !frame_bit;
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      record_valid <= '0;
+      record_fcs_ready <= '0;
+      record_abort <= '0;
+      record_fcs_mode <= '0;
+      record_engine <= '0;
+    end else begin
+      if (first_fire) begin
+        record_valid[new_bit] <= 1'b1;
+        record_slot[new_bit] <= candidate_slot;
+        record_engine[new_bit] <= engine_fire;
+        record_fcs_mode[new_bit] <= engine_fire;
+        record_fcs_ready[new_bit] <= 1'b0;
+        record_abort[new_bit] <= inside_abort;
+      end
+
+      if (process_write && frame_modify && has_cf) begin
+        record_fcs_mode[process_frame] <= 1'b1;
+      end
+
+      if (process_ready && process_present && !record_abort[process_frame] && frame_stale && has_cf) begin
+        record_abort[process_frame] <= 1'b1;
+      end
+
+      if (fcs_stage2) begin
+        record_fcs[fcs_frame] <= fcs_result;
+        record_fcs_ready[fcs_frame] <= 1'b1;
+      end
+
+      if (write_abort) begin
+        record_abort[out_bit] <= 1'b1;
+        if (record_valid[!out_bit] && !slot_reached(record_slot[!out_bit], break_limit)) begin
+          record_abort[!out_bit] <= 1'b1;
+        end
+      end
+
+      if (out_finish) begin
+        record_valid[out_bit] <= 1'b0;
+      end
+    end
+  end
+
+  // event counters
+  logic flush_abort;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flush_seen <= 1'b0;
+      events <= '0;
+    end else begin
+      flush_seen <= flush;
+      events <= '0;
+      events.tx_frame <= (write_word && out_last) || write_append;
+      events.tx_abort <= write_abort || flush_abort;
+      events.tx_bad_fcs <= bad_fcs;
+    end
+  end
+
+  assign flush_abort = flush && !flush_seen &&
+                       (out_active || input_state == IN_BUSY || input_state == IN_FINISH || input_state == IN_OFFER);
+
 endmodule
