@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# builds every unit bench once in Verilator and runs the cases of tests/unit/runs.txt
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+build=${UNIT_BUILD:-build/unit}
+jobs=${UNIT_JOBS:-4}
+mkdir -p "$build"
+passed=0
+failed=0
+
+# build
+for top in $(awk '{print $1}' tests/unit/runs.txt | sort -u); do
+  if ! verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style \
+      --top-module "$top" -f "tests/unit/$top.f" --Mdir "$build/$top" -o sim \
+      > "$build/$top.build.log" 2>&1; then
+    echo "unit $top: FAIL (build, see $build/$top.build.log)"
+    failed=$((failed + 1))
+  fi
+done
+
+# run
+while read -r top arguments; do
+  [ -z "$top" ] && continue
+  name="$top ${arguments:-}"
+  log="$build/$top.$(echo "${arguments:-default}" | tr -c 'a-zA-Z0-9=.-' '_').log"
+  if [ ! -x "$build/$top/sim" ]; then
+    echo "unit $name: FAIL (not built)"
+    failed=$((failed + 1))
+    continue
+  fi
+  start=$(date +%s)
+  timeout 600 "$build/$top/sim" $arguments > "$log" 2>&1
+  status=$?
+  seconds=$(( $(date +%s) - start ))
+  if [ $status -eq 0 ] && grep -qw PASS "$log" && ! grep -qE "FAIL|%Error|Assertion failed" "$log"; then
+    echo "unit $name: PASS (${seconds} s)"
+    passed=$((passed + 1))
+  else
+    echo "unit $name: FAIL (exit $status, see $log)"
+    tail -3 "$log"
+    failed=$((failed + 1))
+  fi
+done < tests/unit/runs.txt
+
+echo "unit: $passed passed, $failed failed"
+[ $failed -eq 0 ]

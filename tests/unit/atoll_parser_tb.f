@@ -1,0 +1,3 @@
+rtl/atoll_pkg.sv
+rtl/atoll_parser.sv
+tests/unit/atoll_parser_tb.sv
