@@ -5,7 +5,7 @@ package atoll_pkg;
   localparam int PORT_A = 0;
   localparam int PORT_B = 1;
   localparam int PORT_I = 2;
-  localparam int ELASTIC_DEPTH = 8;
+  localparam int ELASTIC_DEPTH = 6;
   localparam int SCAN_CHAINS = 8;
 
   // PCS control characters
