@@ -438,8 +438,9 @@ module atoll_pdelay
         end
 
         // ((t4 - t1) - correction) / 2, in ns with 16 fraction bits until the end
+        // t1 arrives as the slot time, without the egress compensation that the wire time carries
         SECONDS: begin
-          total <= total + ((seconds_apart == 8'd1) ? SECOND_SCALED : 64'd0);
+          total <= total + ((seconds_apart == 8'd1) ? SECOND_SCALED : 64'd0) - {{32{cfg.egress_comp[work_port][31]}}, cfg.egress_comp[work_port]};
           in_range <= seconds_apart == 8'd0 || seconds_apart == 8'd1;
           state <= CORRECT;
         end
