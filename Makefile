@@ -1,0 +1,110 @@
+# Atoll-TC implementation flow. A stage reruns only when the content of its inputs changes.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+include flow/config.mk
+include tools/tools.mk
+
+BUILD ?= build/atoll_tc
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC := constraints/atoll_tc_func.sdc
+SHIFT_SDC := constraints/atoll_tc_shift.sdc
+SIGNOFF_CONFIG := signoff/atoll_tc.toml
+
+export STAGE_DIR := $(BUILD)
+export FUNC_SDC
+export SHIFT_SDC
+export TIMING_LIBS := $(SS_LIBS)
+export SYNTH_NETLIST := $(BUILD)/synth/atoll_tc.v
+
+LAYOUT_COMMON := flow/config.mk flow/common.tcl
+STAMP = scripts/stamp $@ $^ $(1)
+
+.PHONY: all synth floorplan global-place place timing cell-count picture
+.PHONY: flow-checks check-floorplan gray-report equiv early ci-flow FORCE
+all: place
+
+# synthesis
+$(BUILD)/synth/inputs.sha: $(RTL_FILES) $(FUNC_SDC) flow/config.mk tools/synth.tcl tools/tools.mk FORCE
+	@$(call STAMP,$(SS_LIBS))
+$(SYNTH_NETLIST): $(BUILD)/synth/inputs.sha
+	$(call run_synth,$(BUILD)/synth)
+synth: $(SYNTH_NETLIST)
+
+cell-count: $(BUILD)/synth/inputs.sha
+	$(call run_cell_count,$(BUILD)/count)
+	python3 tools/unit_cells.py $(BUILD)/count/count.log | tee $(BUILD)/count/unit_cells.rst
+
+# floorplan: macros, pins, taps, scan flops and power grid
+$(BUILD)/1_floorplan.sha: $(SYNTH_NETLIST) $(LAYOUT_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl FORCE
+	@$(call STAMP)
+$(BUILD)/1_floorplan.odb: $(BUILD)/1_floorplan.sha
+	$(call run_pnr,flow/floorplan.tcl,$(BUILD)/1_floorplan.log)
+floorplan: $(BUILD)/1_floorplan.odb
+
+# global placement and scan stitching
+$(BUILD)/2_gpl.sha: $(BUILD)/1_floorplan.odb $(LAYOUT_COMMON) flow/global_place.tcl flow/scan_stitch.tcl FORCE
+	@$(call STAMP)
+$(BUILD)/2_gpl.odb: $(BUILD)/2_gpl.sha
+	$(call run_pnr,flow/global_place.tcl,$(BUILD)/2_gpl.log)
+global-place: $(BUILD)/2_gpl.odb
+
+# timing-driven placement
+$(BUILD)/3_tdp.sha: $(BUILD)/2_gpl.odb $(LAYOUT_COMMON) $(FUNC_SDC) flow/timing_place.tcl FORCE
+	@$(call STAMP)
+$(BUILD)/3_tdp.odb: $(BUILD)/3_tdp.sha
+	$(call run_pnr,flow/timing_place.tcl,$(BUILD)/3_tdp.log)
+
+# port buffers, repair and detailed placement
+$(BUILD)/4_place.sha: $(BUILD)/3_tdp.odb $(LAYOUT_COMMON) $(FUNC_SDC) flow/detail_place.tcl FORCE
+	@$(call STAMP)
+$(BUILD)/4_place.odb: $(BUILD)/4_place.sha
+	$(call run_pnr,flow/detail_place.tcl,$(BUILD)/4_place.log)
+place: $(BUILD)/4_place.odb
+
+# reports
+timing: $(BUILD)/4_place.odb
+	$(call run_pnr,flow/report_timing.tcl,$(BUILD)/timing.log)
+	cat $(BUILD)/timing.rpt
+
+PICTURE_STAGE ?= 4_place
+picture: $(BUILD)/$(PICTURE_STAGE).odb
+	klayout -zz -r flow/picture.py -rd def_in=$(BUILD)/$(PICTURE_STAGE).def -rd png=$(BUILD)/$(PICTURE_STAGE).png
+
+# checks of the placed design
+flow-checks: $(BUILD)/2_gpl.odb
+	$(call run_pnr,flow/ci_checks.tcl,$(BUILD)/flow_checks.log)
+	tail -1 $(BUILD)/flow_checks.log
+
+CHECK_STAGE ?= 2_gpl
+check-floorplan: export CHECK_DB = $(BUILD)/$(CHECK_STAGE).odb
+check-floorplan: $(BUILD)/$(CHECK_STAGE).odb
+	$(call run_pnr,scripts/check_floorplan.tcl,$(BUILD)/check_floorplan.log)
+	grep -E "^(utilization|chain|SKIP|FAIL|floorplan check)" $(BUILD)/check_floorplan.log
+
+gray-report: export GRAY_DB = $(BUILD)/2_gpl.odb
+gray-report: export GRAY_PORTS = 3
+gray-report: $(BUILD)/2_gpl.odb
+	$(call run_pnr,scripts/gray_report.tcl,$(BUILD)/gray_report.log)
+	sed -n '/^bus /,$$p' $(BUILD)/gray_report.log
+
+EQUIV_DIR = $(realpath $(dir $(BUILD)))/$(notdir $(BUILD))/equiv
+equiv: export EQUIV_NETLIST = $(BUILD)/2_gpl_equiv.v
+equiv: $(BUILD)/2_gpl.odb
+	$(call run_pnr,flow/equiv_netlist.tcl,$(BUILD)/equiv_netlist.log)
+	$(call run_equiv,$(EQUIV_DIR),$(BUILD)/2_gpl_equiv.v)
+
+EARLY_STAGE ?= 2_gpl
+EARLY_OUT ?= build/flow/signoff_early
+early: $(BUILD)/$(EARLY_STAGE).odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/$(EARLY_STAGE).def --out $(EARLY_OUT) -j $(THREADS)
+
+# every landing: synthesis through global placement, its checks, equivalence and the early sign-off
+ci-flow:
+	$(MAKE) --no-print-directory flow-checks
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory gray-report
+	$(MAKE) --no-print-directory equiv
+	$(MAKE) --no-print-directory early
