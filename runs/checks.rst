@@ -1,0 +1,53 @@
+Checks seen failing
+===================
+
+Each check of the flow was run once on an input made bad on purpose, from the
+databases of run ``wt-0542``. None of these inputs is kept.
+
+Flow checks and floorplan check
+-------------------------------
+
+A copy of ``2_gpl.odb`` was changed in a scratch session: the VDD pin of one
+inverter was disconnected, the north statistics SRAM was turned to R0, the
+pending table A was moved to the die's origin, ``fab_time_load`` was moved to
+the east edge, and ``scan_in[3]`` was cut from its chain.
+
+``make flow-checks`` failed with 4 failures::
+
+    FAIL timing setup: u_axi.axi_rdata[20]$_DFFE_PP_/SI
+    FAIL macro u_sync_track.u_pending_a.u_macro lies outside the core
+    FAIL macro u_sync_track.u_pending_a.u_macro overlaps u_sync_track.g_stats\[1\].u_stats.u_macro
+    FAIL supply pin _164108_/VDD is not on a POWER net
+
+``make check-floorplan`` failed with 189 failures, among them::
+
+    FAIL u_sync_track.g_stats\[0\].u_stats.u_macro is R0, its pins must face east (MY)
+    FAIL u_sync_track.g_stats\[0\].u_stats.u_macro is not flush with the west edge of the core
+    FAIL u_sync_track.u_pending_a.u_macro does not sit on the boundary of slices A and B
+    FAIL row ROW_..._2 runs into the halo of u_sync_track.g_stats\[0\].u_stats.u_macro
+    FAIL port fab_time_load is on the east edge, the plan puts it on the north edge
+    FAIL chain 3 does not end through an AND gate on scan_out[3]
+    FAIL 232 scan flops are on no chain
+
+An SDC constraint that matches nothing was seen on the committed tree
+(``head-80ec195.rst``).
+
+Gray-bus report
+---------------
+
+With a copy of the functional constraints that leaves the receive buffers'
+write pointers to the 800 ps bound of the other crossings,
+``make gray-report`` failed::
+
+    g_port[0].u_rx_buffer.wr_gray   4   105.5   101.5   4.0   757.8   652.2  FAIL
+    gray buses: 16 checked, 3 failures (limits: skew 400 ps, delay 800 ps)
+
+Equivalence
+-----------
+
+In a copy of the netlist of ``2_gpl`` one XOR2 cell was replaced by an XNOR2.
+The equivalence checker did not find the difference within its wall budget,
+then 900 s, and ended without an answer (exit 2), which fails the target. The
+budget is now 600 s. The unchanged netlist proves equivalent in about two
+minutes, so a fault costs CI at most ten minutes more, and it is reported as a
+failure, never as a pass.
