@@ -108,3 +108,14 @@ ci-flow:
 	$(MAKE) --no-print-directory gray-report
 	$(MAKE) --no-print-directory equiv
 	$(MAKE) --no-print-directory early
+
+# landing checks: sign-off's function checks, the flow through global placement, unit benches
+.PHONY: ci unit check-reset-x
+ci:
+	scripts/ci.sh
+
+unit:
+	scripts/run_unit_tests.sh
+
+check-reset-x:
+	scripts/check_reset_x.sh

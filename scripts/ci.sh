@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# the landing checks, three groups side by side: sign-off's function checks, the flow through
+# global placement with its checks, and the project's unit benches and four-state reset check
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+signoff_checks=${CI_SIGNOFF_CHECKS:-lock,design,bench}
+
+( signoff run signoff/atoll_tc.toml --only "$signoff_checks" --out "$out/function" > "$out/function.log" 2>&1 ) &
+function_job=$!
+( make ci-flow THREADS=8 > "$out/flow.log" 2>&1 ) &
+flow_job=$!
+( UNIT_JOBS=4 scripts/run_unit_tests.sh > "$out/unit.log" 2>&1 && scripts/check_reset_x.sh > "$out/reset_x.log" 2>&1 ) &
+unit_job=$!
+
+passed=0
+failed=0
+report() {
+  local name=$1 status=$2 log=$3
+  if [ "$status" -eq 0 ]; then
+    echo "ci $name: PASS"
+    passed=$((passed + 1))
+  else
+    echo "ci $name: FAIL (exit $status, see $log)"
+    failed=$((failed + 1))
+  fi
+  tail -25 "$log"
+}
+
+wait $function_job
+report "sign-off $signoff_checks" $? "$out/function.log"
+wait $unit_job
+status=$?
+report "unit benches" $status "$out/unit.log"
+[ -f "$out/reset_x.log" ] && tail -2 "$out/reset_x.log"
+wait $flow_job
+report "flow through global placement" $? "$out/flow.log"
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
