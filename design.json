@@ -42,12 +42,12 @@
   ],
   "bench": {
     "top": "atoll_tc_tb",
-    "files": ["tb/models/fakeram7_128x64.sv", "tb/models/fakeram7_64x256.sv", "tb/models/fakeram7_64x28.sv", "/tmp/smoke/tb/smoke_tb.sv"],
-    "inc": [],
-    "data": [],
+    "files": ["tb/models/fakeram7_128x64.sv", "tb/models/fakeram7_64x256.sv", "tb/models/fakeram7_64x28.sv", "tb/atoll_model_pkg.sv", "tb/atoll_tc_tb.sv"],
+    "inc": ["tests/cases"],
+    "data": ["tests/cases/atoll_compensation.svh"],
     "seconds": 40,
     "timescale": "1ns/1fs",
-    "plusargs": ["+test=smoke"]
+    "plusargs": ["+test=workload", "+test=calibration", "+test=burst_ppm", "+test=stall", "+test=backpressure", "+test=time", "+test=resets", "+test=errors", "+test=pdelay", "+test=sync"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/atoll_model_pkg.sv",
