@@ -201,8 +201,6 @@ module atoll_rewriter
   logic [QUEUE_DEPTH-1:0] queue_error;
   logic [QUEUE_DEPTH-1:0] queue_first;
   logic [QUEUE_DEPTH-1:0] queue_frame;
-  logic [QUEUE_DEPTH-1:0][4:0] queue_word;
-  logic [QUEUE_DEPTH-1:0][31:0] queue_part;
   logic [QUEUE_INDEX:0] tail;
   logic [QUEUE_INDEX:0] parsed_limit;
   logic [QUEUE_INDEX:0] process_pointer;
@@ -228,7 +226,6 @@ module atoll_rewriter
   logic in_frame_bit;
   logic in_engine;
   logic in_silent;
-  logic [4:0] in_word_number;
   logic keep_fire;
   logic first_fire;
 
@@ -265,11 +262,13 @@ module atoll_rewriter
   logic frame_add_residence;
   logic [15:0] frame_words;
   logic [2:0] frame_size;
-  logic [79:0] frame_ts;
+  logic [31:0] frame_ts;
   logic [31:0] frame_link_delay;
-  local_time_t decision_time;
-  logic [47:0] decision_next_second;
-  increment_t decision_period;
+  logic [47:0] decision_sec;
+  logic [29:0] decision_ns;
+  logic [7:0] decision_period_ns;
+  logic [31:0] time_frac;
+  logic time_carry;
   logic schedule_ok;
   logic [15:0] acceptance_slot;
   logic [15:0] fresh_slot;
@@ -433,9 +432,6 @@ module atoll_rewriter
           if (fab_ready_next || engine_ready_next) begin
             input_state <= (port_enable && candidate_valid) ? IN_OFFER : IN_SILENT;
             frame_words <= '0;
-            decision_time <= slot_ref.slot_time;
-            decision_next_second <= slot_ref.slot_time.sec + 48'd1;
-            decision_period <= slot_ref.slot_period;
           end else if (flush) begin
             candidate_valid <= 1'b0;
             previous_end_valid <= 1'b0;
@@ -462,7 +458,7 @@ module atoll_rewriter
             frame_engine <= engine_fire;
             frame_time_valid <= time_valid;
             frame_add_residence <= engine_word.add_residence;
-            frame_ts <= engine_fire ? {engine_word.ts.sec, engine_word.ts.ns} : fab_ts;
+            frame_ts <= engine_fire ? engine_word.ts.ns : fab_ts[31:0];
             frame_link_delay <= engine_fire ? 32'd0 : fab_link_delay;
             if (!candidate_continues) begin
               deficit <= '0;
@@ -532,7 +528,6 @@ module atoll_rewriter
       in_frame_bit <= 1'b0;
       in_engine <= 1'b0;
       in_silent <= 1'b0;
-      in_word_number <= '0;
     end else begin
       in_any <= fire;
       in_keep <= keep_fire;
@@ -540,9 +535,6 @@ module atoll_rewriter
       in_frame_bit <= first_fire ? !frame_bit : frame_bit;
       in_engine <= engine_fire;
       in_silent <= input_state == IN_SILENT;
-      if (fire) begin
-        in_word_number <= first_fire ? 5'd0 : (in_word_number == 5'd31 ? 5'd31 : in_word_number + 5'd1);
-      end
     end
   end
 
@@ -558,26 +550,10 @@ module atoll_rewriter
       queue_error[tail[QUEUE_INDEX-1:0]] <= in_word.error;
       queue_first[tail[QUEUE_INDEX-1:0]] <= in_first;
       queue_frame[tail[QUEUE_INDEX-1:0]] <= in_frame_bit;
-      queue_word[tail[QUEUE_INDEX-1:0]] <= in_word_number;
     end
 
     if (process_write) begin
       queue_data[process_pointer[QUEUE_INDEX-1:0]] <= processed_data;
-    end
-
-    // the CRC data term of each word follows its data by one cycle
-    if (part_write) begin
-      queue_part[tail_history[0][QUEUE_INDEX-1:0]] <= original_part;
-    end
-  end
-
-  logic part_write;
-
-  always_ff @(posedge clk) begin
-    if (rst || flush) begin
-      part_write <= 1'b0;
-    end else begin
-      part_write <= in_keep && !squash;
     end
   end
 
@@ -612,7 +588,7 @@ module atoll_rewriter
     .info(info)
   );
 
-  // original FCS check, the data term a cycle ahead of the state term
+  // CRC of the incoming words, the data term a cycle ahead of the state term
   logic [31:0] crc_original;
   logic [31:0] original_final;
   logic [63:0] in_masked;
@@ -622,6 +598,7 @@ module atoll_rewriter
   logic original_last;
   logic [2:0] original_pad;
   logic [31:0] original_next;
+  logic original_engine;
   logic original_check;
   logic [2:0] check_pad;
   logic bad_fcs;
@@ -649,44 +626,73 @@ module atoll_rewriter
   always_ff @(posedge clk) begin
     if (rst) begin
       original_valid <= 1'b0;
+      original_engine <= 1'b0;
       original_check <= 1'b0;
       bad_fcs <= 1'b0;
     end else begin
-      original_valid <= in_any && !in_engine && !in_silent;
-      original_check <= original_valid && original_last;
+      original_valid <= in_any && !in_silent;
+      original_engine <= in_engine;
+      original_check <= original_valid && original_last && !original_engine;
       bad_fcs <= original_check && original_final != padded_residue(check_pad);
     end
   end
 
-  // residence time: T is the local time of the frame's slot, 16 slots after the decision slot
+  // residence time: T is the local time of the frame's slot, 16 slots after the decision slot.
+  // the decision registers become T in place, because the next decision comes at least five
+  // slots later, after the egress report has been read.
+  logic decision;
   logic [6:0] residence_stage;
-  logic [31:0] time_frac;
-  logic time_carry;
   logic [30:0] time_ns_sum;
   logic [30:0] time_ns_wrapped;
-  local_time_t egress_time;
   logic [32:0] ns_difference;
-  logic [32:0] comp_base;
-  logic [33:0] comp_sync;
-  logic [31:0] ns_residence;
-  logic [24:0] residence_low_base;
-  logic [24:0] residence_low_sync;
+  logic [15:0] difference_frac;
+  logic [31:0] second_fix;
   logic [47:0] residence_value;
-  logic [47:0] addend_base;
-  logic [47:0] addend_sync;
-  logic [63:0] residence_base;
-  logic [63:0] residence_sync;
+  logic [47:0] addend;
+  logic [24:0] residence_low;
+  logic [24:0] residence_top;
+  logic [63:0] residence;
   logic residence_ready;
 
+  assign decision = input_state == IN_IDLE && (fab_ready_next || engine_ready_next) && port_enable && candidate_valid;
+  assign time_ns_sum = {1'b0, decision_ns} + {23'd0, decision_period_ns} + {30'd0, time_carry};
   assign time_ns_wrapped = time_ns_sum - NS_PER_SECOND[30:0];
-  assign residence_value = {ns_residence[31:0], egress_time.frac[31:16]};
-  assign addend_base = {{15{comp_base[32]}}, comp_base};
-  assign addend_sync = {{14{comp_sync[33]}}, comp_sync};
+
+  // the residence lies within half a second, so a wrap of the nanoseconds is undone
+  always_comb begin
+    if (!ns_difference[32] && ns_difference[29]) begin
+      second_fix = 32'd0 - NS_PER_SECOND;
+    end else if (ns_difference[32] && !ns_difference[29]) begin
+      second_fix = NS_PER_SECOND;
+    end else begin
+      second_fix = 32'd0;
+    end
+  end
+
+  assign residence_value = {ns_difference[31:0], difference_frac};
+  assign addend = {{16{egress_comp[31]}}, egress_comp};
+  assign residence = {{15{residence_top[24]}}, residence_top, residence_low[23:0]};
 
   logic report_valid;
 
   assign egress_report.valid = report_valid;
-  assign egress_report.egress_time = egress_time;
+  assign egress_report.egress_time = {decision_sec, decision_ns, time_frac};
+
+  always_ff @(posedge clk) begin
+    if (decision) begin
+      {time_carry, time_frac} <= {1'b0, slot_ref.slot_time.frac} + {1'b0, slot_ref.slot_period[27:0], 4'd0};
+      decision_ns <= slot_ref.slot_time.ns;
+      decision_sec <= slot_ref.slot_time.sec;
+      decision_period_ns <= slot_ref.slot_period[35:28];
+    end else if (residence_stage[1]) begin
+      if (!time_ns_wrapped[30]) begin
+        decision_ns <= time_ns_wrapped[29:0];
+        decision_sec <= decision_sec + 48'd1;
+      end else begin
+        decision_ns <= time_ns_sum[29:0];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -701,54 +707,19 @@ module atoll_rewriter
         residence_ready <= 1'b0;
       end
 
-      if (residence_stage[0]) begin
-        {time_carry, time_frac} <= {1'b0, decision_time.frac} + {1'b0, decision_period[27:0], 4'd0};
-      end
-
-      if (residence_stage[1]) begin
-        time_ns_sum <= {1'b0, decision_time.ns} + {23'd0, decision_period[35:28]} + {30'd0, time_carry};
-      end
-
-      if (residence_stage[2]) begin
-        egress_time.frac <= time_frac;
-        if (!time_ns_wrapped[30]) begin
-          egress_time.ns <= time_ns_wrapped[29:0];
-          egress_time.sec <= decision_next_second;
-        end else begin
-          egress_time.ns <= time_ns_sum[29:0];
-          egress_time.sec <= decision_time.sec;
-        end
-      end
-
       if (residence_stage[3]) begin
-        ns_difference <= {3'd0, egress_time.ns} - {1'b0, frame_ts[31:0]};
-        comp_base <= {egress_comp[31], egress_comp};
-        comp_sync <= {{2{egress_comp[31]}}, egress_comp} + {2'd0, frame_link_delay};
-      end
-
-      // the residence lies within half a second, so a wrap of the nanoseconds is undone
-      if (residence_stage[4]) begin
-        if (!ns_difference[32] && ns_difference[29]) begin
-          ns_residence <= ns_difference[31:0] - NS_PER_SECOND;
-        end else if (ns_difference[32] && !ns_difference[29]) begin
-          ns_residence <= ns_difference[31:0] + NS_PER_SECOND;
-        end else begin
-          ns_residence <= ns_difference[31:0];
-        end
+        ns_difference <= {3'd0, decision_ns} - {1'b0, frame_ts};
+        difference_frac <= time_frac[31:16];
       end
 
       if (residence_stage[5]) begin
-        residence_low_base <= {1'b0, residence_value[23:0]} + {1'b0, addend_base[23:0]};
-        residence_low_sync <= {1'b0, residence_value[23:0]} + {1'b0, addend_sync[23:0]};
+        residence_low <= {1'b0, residence_value[23:0]} + {1'b0, second_fix[7:0], 16'd0} + {1'b0, addend[23:0]};
       end
 
+      // the upper part is summed at full width and extended, as the residence fits easily in 25 bits there
       if (residence_stage[6]) begin
-        residence_base[23:0] <= residence_low_base[23:0];
-        residence_base[63:24] <= {{16{residence_value[47]}}, residence_value[47:24]} +
-                                 {{16{addend_base[47]}}, addend_base[47:24]} + {39'd0, residence_low_base[24]};
-        residence_sync[23:0] <= residence_low_sync[23:0];
-        residence_sync[63:24] <= {{16{residence_value[47]}}, residence_value[47:24]} +
-                                 {{16{addend_sync[47]}}, addend_sync[47:24]} + {39'd0, residence_low_sync[24]};
+        residence_top <= {residence_value[47], residence_value[47:24]} + {second_fix[31], second_fix[31:8]} +
+                         {addend[47], addend[47:24]} + {24'd0, residence_low[24]};
         residence_ready <= 1'b1;
       end
     end
@@ -758,6 +729,7 @@ module atoll_rewriter
   logic [63:0] process_word;
   logic [63:0] next_word;
   logic [4:0] process_index;
+  logic [4:0] process_count;
   logic process_present;
   logic process_parsed;
   logic next_present;
@@ -779,7 +751,7 @@ module atoll_rewriter
 
   assign process_word = queue_data[process_pointer[QUEUE_INDEX-1:0]];
   assign next_word = queue_data[process_pointer[QUEUE_INDEX-1:0] + 1'b1];
-  assign process_index = queue_word[process_pointer[QUEUE_INDEX-1:0]];
+  assign process_index = queue_first[process_pointer[QUEUE_INDEX-1:0]] ? 5'd0 : process_count;
   assign process_present = process_pointer != tail;
   assign process_parsed = process_pointer != parsed_limit;
   assign next_present = process_pointer + 1'b1 != tail && process_present;
@@ -800,19 +772,31 @@ module atoll_rewriter
   assign cf_position = {process_index, 3'd0} - {1'b0, info.cf_offset};
   assign checksum_position = {process_index, 3'd0} - {1'b0, info.udp_checksum_offset};
 
-  // correction field update, three cycles while the process pointer waits on the first word
+  // correction field update in place, three cycles while the process pointer waits on the first word.
+  // a Sync gets the link delay as a third term of the low half.
   logic [1:0] cf_state;
   logic cf_done;
   logic cf_start;
-  logic [63:0] cf_old;
-  logic [63:0] cf_add;
-  logic [31:0] cf_low;
-  logic cf_carry;
+  logic cf_sync;
   logic [63:0] cf_new;
-  logic [127:0] cf_window;
+  logic [1:0] cf_carry;
+  logic [63:0] cf_merged;
+  logic [63:0] lane_source;
+  logic [63:0] cf_lanes;
 
   assign cf_busy = cf_state != 2'd0;
-  assign cf_window = {next_word, process_word};
+
+  // the field's bytes from the two words, then one byte rotation that serves both ways: it puts
+  // the field in numeric order for the adder and the sum back into its lanes
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      cf_merged[8*k +: 8] = (3'(k) >= info.cf_offset[2:0]) ? process_word[8*k +: 8] : next_word[8*k +: 8];
+    end
+    lane_source = cf_done ? cf_new : cf_merged;
+    for (int k = 0; k < 8; k++) begin
+      cf_lanes[8*k +: 8] = lane_source[8*int'(3'(info.cf_offset[2:0] + 3'd7 - 3'(k))) +: 8];
+    end
+  end
   assign cf_start = process_present && process_parsed && frame_modify && has_cf && process_index == cf_word &&
                     !cf_done && !cf_busy && residence_ready &&
                     (!cf_span || next_present || queue_last[process_pointer[QUEUE_INDEX-1:0]]) &&
@@ -826,19 +810,18 @@ module atoll_rewriter
       case (cf_state)
         2'd0: begin
           if (cf_start) begin
-            for (int k = 0; k < 8; k++) begin
-              cf_old[63-8*k -: 8] <= cf_window[8*(int'(info.cf_offset[2:0]) + k) +: 8];
-            end
-            cf_add <= (info.msg_type == MSG_SYNC && !frame_engine) ? residence_sync : residence_base;
+            cf_new <= cf_lanes;
+            cf_sync <= info.msg_type == MSG_SYNC && !frame_engine;
             cf_state <= 2'd1;
           end
         end
         2'd1: begin
-          {cf_carry, cf_low} <= {1'b0, cf_old[31:0]} + {1'b0, cf_add[31:0]};
+          {cf_carry, cf_new[31:0]} <= {2'd0, cf_new[31:0]} + {2'd0, residence[31:0]} +
+                                      {2'd0, cf_sync ? frame_link_delay : 32'd0};
           cf_state <= 2'd2;
         end
         2'd2: begin
-          cf_new <= {cf_old[63:32] + cf_add[63:32] + {31'd0, cf_carry}, cf_low};
+          cf_new[63:32] <= cf_new[63:32] + residence[63:32] + {30'd0, cf_carry};
           cf_state <= 2'd0;
           cf_done <= 1'b1;
         end
@@ -852,7 +835,7 @@ module atoll_rewriter
   // a word that is rewritten waits one more cycle for the bytes it changes
   logic word_modified;
   logic base_ready;
-  logic [1:0] difference_state;
+  logic difference_wait;
   logic [63:0] difference_data;
   logic [31:0] difference_term;
 
@@ -867,7 +850,7 @@ module atoll_rewriter
     if (frame_modify && has_cf && !cf_done) begin
       base_ready = 1'b0;
     end
-    process_ready = base_ready && (!word_modified || difference_state == 2'd1);
+    process_ready = base_ready && (!word_modified || difference_wait);
     if (record_abort[process_frame] && process_present) begin
       process_ready = 1'b1;
     end
@@ -875,9 +858,9 @@ module atoll_rewriter
 
   always_ff @(posedge clk) begin
     if (rst || flush || process_ready) begin
-      difference_state <= 2'd0;
-    end else if (base_ready && word_modified && difference_state == 2'd0) begin
-      difference_state <= 2'd1;
+      difference_wait <= 1'b0;
+    end else if (base_ready && word_modified) begin
+      difference_wait <= 1'b1;
     end
     difference_data <= processed_data ^ process_word;
   end
@@ -891,17 +874,17 @@ module atoll_rewriter
         processed_data[8*k +: 8] = 8'd0;
       end
       if (frame_modify && has_cf && (cf_position + 8'(k) <= 8'd7)) begin
-        processed_data[8*k +: 8] = cf_new[63 - 8*int'(3'(cf_position[2:0] + 3'(k))) -: 8];
+        processed_data[8*k +: 8] = cf_lanes[8*k +: 8];
       end
     end
   end
 
   assign process_write = process_ready && !record_abort[process_frame] && !flush;
 
-  // the rewritten words go through the second CRC, the original FCS still in place
-  logic [31:0] crc_modified;
-  logic [31:0] modified_next;
-  logic [31:0] process_part;
+  // the CRC is linear, so CRC(modified) xor CRC(original) is the CRC of the changed bits alone with a zero
+  // start, and only that is kept here. an engine frame adds its own CRC to get the CRC of what it sends.
+  logic [31:0] crc_change;
+  logic [31:0] change_next;
   logic [63:0] process_previous;
   logic [2:0] process_size;
   logic process_last;
@@ -919,9 +902,8 @@ module atoll_rewriter
 
   assign process_size = queue_size[process_pointer[QUEUE_INDEX-1:0]];
   assign process_last = queue_last[process_pointer[QUEUE_INDEX-1:0]];
-  assign process_part = queue_part[process_pointer[QUEUE_INDEX-1:0]] ^ (word_modified ? difference_term : 32'd0);
-  assign modified_next = (queue_first[process_pointer[QUEUE_INDEX-1:0]] ? CRC_INIT_WORD :
-                          apply_rows(ZERO_WORD_ROWS, crc_modified)) ^ process_part;
+  assign change_next = (queue_first[process_pointer[QUEUE_INDEX-1:0]] ? 32'd0 : apply_rows(ZERO_WORD_ROWS, crc_change)) ^
+                       (word_modified ? difference_term : 32'd0);
   assign fcs_window = {process_word, process_previous};
 
   always_comb begin
@@ -938,13 +920,22 @@ module atoll_rewriter
     end
   end
 
+  // word number within the frame, saturating
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      process_count <= '0;
+    end else if (process_ready) begin
+      process_count <= (process_index == 5'd31) ? 5'd31 : process_index + 5'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (process_write) begin
       process_previous <= processed_data;
-      crc_modified <= modified_next;
+      crc_change <= change_next;
     end
     if (process_write && process_last) begin
-      fcs_value <= frame_engine ? modified_next : modified_next ^ original_final;
+      fcs_value <= frame_engine ? change_next ^ original_final : change_next;
       fcs_pad <= 3'd7 - process_size;
       fcs_engine <= frame_engine;
       fcs_frame <= process_frame;
@@ -987,11 +978,8 @@ module atoll_rewriter
   logic out_first;
   logic out_discard;
   logic out_append;
-  logic [15:0] out_deadline;
   logic [15:0] out_late_mark;
-  logic [15:0] out_break_mark;
   logic [2:0] append_size;
-  logic [31:0] append_fcs;
   logic out_free;
   logic out_present;
   logic [QUEUE_INDEX-1:0] out_index;
@@ -1102,7 +1090,7 @@ module atoll_rewriter
   end
 
   assign burst_break = write_abort;
-  assign break_limit = out_break_mark;
+  assign break_limit = out_late_mark + 16'd2 + ABORT_SPAN;
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
@@ -1112,9 +1100,7 @@ module atoll_rewriter
       out_first <= 1'b0;
       out_discard <= 1'b0;
       out_append <= 1'b0;
-      out_deadline <= '0;
       out_late_mark <= '0;
-      out_break_mark <= '0;
       wr_valid <= 1'b0;
     end else begin
       if (wr_valid && wr_ready) begin
@@ -1128,9 +1114,7 @@ module atoll_rewriter
           out_first <= 1'b1;
           out_discard <= 1'b0;
           out_append <= 1'b0;
-          out_deadline <= {record_slot[queue_frame[out_index]][15:1], 1'b0} - START_MARGIN;
           out_late_mark <= {record_slot[queue_frame[out_index]][15:1], 1'b0} - START_MARGIN - 16'd2;
-          out_break_mark <= {record_slot[queue_frame[out_index]][15:1], 1'b0} - START_MARGIN + ABORT_SPAN;
         end else if (out_present) begin
           output_pointer <= output_pointer + 1'b1;
         end
@@ -1149,18 +1133,15 @@ module atoll_rewriter
         wr_data[SLOT_LSB +: 8] <= record_slot[out_bit][7:0];
         output_pointer <= output_pointer + 1'b1;
         out_first <= 1'b0;
-        out_deadline <= out_deadline + (out_first ? 16'd4 : 16'd2);
         out_late_mark <= out_late_mark + (out_first ? 16'd4 : 16'd2);
-        out_break_mark <= out_break_mark + (out_first ? 16'd4 : 16'd2);
         if (out_engine && queue_last[out_index] && queue_size[out_index] > 3'd3) begin
           out_append <= 1'b1;
           append_size <= queue_size[out_index] - 3'd4;
-          append_fcs <= fcs_now >> {3'd7 - queue_size[out_index], 3'd0};
         end
       end
 
       if (write_append) begin
-        wr_data[63:0] <= {32'd0, append_fcs};
+        wr_data[63:0] <= {32'd0, fcs_now >> {3'd3 - append_size[1:0], 3'd0}};
         wr_data[SIZE_LSB +: 3] <= append_size;
         wr_data[LAST_BIT] <= 1'b1;
         wr_data[ABORT_BIT] <= 1'b0;
@@ -1238,17 +1219,29 @@ module atoll_rewriter
   // event counters
   logic flush_abort;
 
+  logic event_frame;
+  logic event_abort;
+  logic event_bad_fcs;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       flush_seen <= 1'b0;
-      events <= '0;
+      event_frame <= 1'b0;
+      event_abort <= 1'b0;
+      event_bad_fcs <= 1'b0;
     end else begin
       flush_seen <= flush;
-      events <= '0;
-      events.tx_frame <= (write_word && out_last) || write_append;
-      events.tx_abort <= write_abort || flush_abort;
-      events.tx_bad_fcs <= bad_fcs;
+      event_frame <= (write_word && out_last) || write_append;
+      event_abort <= write_abort || flush_abort;
+      event_bad_fcs <= bad_fcs;
     end
+  end
+
+  always_comb begin
+    events = '0;
+    events.tx_frame = event_frame;
+    events.tx_abort = event_abort;
+    events.tx_bad_fcs = event_bad_fcs;
   end
 
   assign flush_abort = flush && !flush_seen &&

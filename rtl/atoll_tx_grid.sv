@@ -23,11 +23,17 @@ module atoll_tx_grid
   localparam logic [41:0] SAMPLE_CENTRE = 42'd1536;
   localparam logic [31:0] SAMPLE_SLOT_DELAY = 32'd6;
 
+  // the bundle is loaded 1,026 cycles after the first sample of its window, so its slot follows from the count
+  localparam logic [31:0] BUNDLE_SLOT_LAG = 32'd2 * 32'd1026 - 32'd1023 + SAMPLE_SLOT_DELAY;
+
   // rebase targets: a new anchor is placed this many slots ahead of the generator, or
   // ahead of the measured reference when the generator is not running yet
   localparam logic [31:0] REBASE_LEAD = 32'd192;
   localparam logic [31:0] FIRST_ANCHOR_LEAD = 32'd3072;
-  localparam int FIFO_DEPTH = 8;
+  // three entries cover the cycle in which the generator takes a new base; with two the
+  // reference falls behind the slots
+  localparam int FIFO_DEPTH = 3;
+  localparam int FIFO_INDEX = $clog2(FIFO_DEPTH);
 
   function automatic logic [15:0] gray_to_binary(input logic [15:0] gray);
     logic [15:0] value;
@@ -80,9 +86,7 @@ module atoll_tx_grid
   // transmit side: average over 1,024 samples
   logic [9:0] window_index;
   logic [31:0] window_base;
-  logic [31:0] window_base_slot;
   logic [22:0] window_sum;
-  logic [22:0] window_total;
   logic window_done;
   logic [11:0] sample_offset;
 
@@ -92,9 +96,7 @@ module atoll_tx_grid
     if (tx_rst || !unwrapped_valid) begin
       window_index <= '0;
       window_base <= '0;
-      window_base_slot <= '0;
       window_sum <= '0;
-      window_total <= '0;
       window_done <= 1'b0;
     end else begin
       window_index <= window_index + 10'd1;
@@ -102,21 +104,16 @@ module atoll_tx_grid
 
       if (window_index == 10'd0) begin
         window_base <= unwrapped;
-        window_base_slot <= slot_count - SAMPLE_SLOT_DELAY;
         window_sum <= '0;
       end else begin
         window_sum <= window_sum + 23'(sample_offset);
       end
-
-      if (window_index == 10'd1023) begin
-        window_total <= window_sum + 23'(sample_offset);
-      end
     end
   end
 
-  // transmit side: reference count at the window centre, period, and the bundle
+  // transmit side: reference count at the window centre, period, and the bundle. the window's sum and
+  // base are still whole in the cycle that restarts the window.
   logic [41:0] reference_count;
-  logic [31:0] reference_slot;
   logic reference_ready;
   logic [41:0] previous_count;
   logic have_previous;
@@ -142,7 +139,6 @@ module atoll_tx_grid
   always_ff @(posedge tx_clk) begin
     if (tx_rst || !unwrapped_valid) begin
       reference_count <= '0;
-      reference_slot <= '0;
       reference_ready <= 1'b0;
       previous_count <= '0;
       have_previous <= 1'b0;
@@ -158,8 +154,7 @@ module atoll_tx_grid
     end else begin
       reference_ready <= window_done;
       if (window_done) begin
-        reference_count <= {window_base, 10'd0} + 42'(window_total) + SAMPLE_CENTRE;
-        reference_slot <= window_base_slot + 32'd1023;
+        reference_count <= {window_base, 10'd0} + 42'(window_sum) + SAMPLE_CENTRE;
       end
 
       ratio_ready <= reference_ready;
@@ -190,7 +185,7 @@ module atoll_tx_grid
       if (ratio_ready) begin
         bundle_valid <= measured;
         bundle_count <= reference_count[25:0];
-        bundle_slot <= reference_slot;
+        bundle_slot <= slot_count - BUNDLE_SLOT_LAG;
         bundle_step <= ratio[27:3];
       end
     end
@@ -211,7 +206,7 @@ module atoll_tx_grid
   logic toggle_seen;
   logic new_bundle;
   logic captured_valid;
-  logic [39:0] captured_count;
+  logic [25:0] captured_count;
   logic [31:0] captured_slot;
   logic [24:0] captured_step;
   logic [15:0] bundle_age;
@@ -238,7 +233,7 @@ module atoll_tx_grid
       bundle_age <= '0;
     end else if (new_bundle) begin
       captured_valid <= bundle_valid;
-      captured_count <= {bundle_count, 14'd0};
+      captured_count <= bundle_count;
       captured_slot <= bundle_slot;
       captured_step <= bundle_step;
       bundle_age <= '0;
@@ -249,9 +244,9 @@ module atoll_tx_grid
 
   assign have_bundle = captured_valid && !bundle_age[14];
 
-  // core side: shared serial multiplier, product = a x b after 36 steps
+  // core side: shared serial multiplier, product = a x b after 36 steps. b is shifted out of the low
+  // half as the product's low bits are shifted in.
   logic [31:0] multiplier_a;
-  logic [35:0] multiplier_b;
   logic [31:0] product_high;
   logic [35:0] product_low;
   logic [5:0] multiplier_steps;
@@ -262,7 +257,7 @@ module atoll_tx_grid
   logic multiplier_done;
   logic [67:0] product;
 
-  assign partial_sum = {1'b0, product_high} + (multiplier_b[0] ? {1'b0, multiplier_a} : 33'd0);
+  assign partial_sum = {1'b0, product_high} + (product_low[0] ? {1'b0, multiplier_a} : 33'd0);
   assign multiplier_done = multiplier_steps == 6'd0;
   assign product = {product_high, product_low};
 
@@ -270,19 +265,16 @@ module atoll_tx_grid
     if (core_rst) begin
       multiplier_steps <= '0;
       multiplier_a <= '0;
-      multiplier_b <= '0;
       product_high <= '0;
       product_low <= '0;
     end else if (multiplier_start) begin
       multiplier_a <= start_a;
-      multiplier_b <= start_b;
       product_high <= '0;
-      product_low <= '0;
+      product_low <= start_b;
       multiplier_steps <= 6'd36;
     end else if (!multiplier_done) begin
       product_high <= partial_sum[32:1];
       product_low <= {partial_sum[0], product_low[35:1]};
-      multiplier_b <= {1'b0, multiplier_b[35:1]};
       multiplier_steps <= multiplier_steps - 6'd1;
     end
   end
@@ -291,12 +283,13 @@ module atoll_tx_grid
   typedef enum logic [3:0] {
     REBASE_IDLE,
     REBASE_POSITION,
+    REBASE_PERIOD,
     REBASE_SNAPSHOT,
     REBASE_OFFSET,
-    REBASE_PERIOD,
     REBASE_FRACTION,
     REBASE_NANOSECOND,
-    REBASE_WRAP
+    REBASE_WRAP,
+    REBASE_SECOND
   } rebase_state_t;
 
   rebase_state_t rebase_state;
@@ -306,14 +299,13 @@ module atoll_tx_grid
   logic [31:0] gen_slot;
   logic [31:0] target_choice;
   logic [31:0] target_span;
-  logic [39:0] rebase_count;
+  logic [25:0] rebase_count;
   logic [39:0] target_distance;
-  increment_t snapshot_increment;
-  logic [47:0] time_offset;
   logic [7:0] lead_left;
   logic frac_carry;
-  logic [30:0] ns_sum;
+  logic ns_sum_high;
   logic [30:0] ns_wrapped;
+  logic second_carry;
   logic anchor_ready;
   logic [31:0] anchor_slot;
   logic [39:0] anchor_position;
@@ -325,7 +317,7 @@ module atoll_tx_grid
   assign target_choice = gen_active ? gen_slot + REBASE_LEAD : captured_slot + FIRST_ANCHOR_LEAD;
   assign target_span = target_choice - captured_slot;
   assign target_distance = anchor_position - {cycle_count, 24'd0};
-  assign ns_wrapped = ns_sum - NS_PER_SECOND;
+  assign ns_wrapped = {ns_sum_high, anchor_time.ns} - NS_PER_SECOND;
 
   always_comb begin
     multiplier_start = 1'b0;
@@ -346,6 +338,16 @@ module atoll_tx_grid
         end
       end
 
+      // the period is formed before the snapshot, with the increment of that cycle; the two increments
+      // differ only across a time load
+      REBASE_POSITION: begin
+        if (multiplier_done) begin
+          multiplier_start = 1'b1;
+          start_a = {7'd0, anchor_step};
+          start_b = increment;
+        end
+      end
+
       REBASE_SNAPSHOT: begin
         if (target_distance[39:36] != 4'd0) begin
           rebase_error = 1'b1;
@@ -353,14 +355,6 @@ module atoll_tx_grid
           multiplier_start = 1'b1;
           start_a = target_distance[35:4];
           start_b = increment;
-        end
-      end
-
-      REBASE_OFFSET: begin
-        if (multiplier_done) begin
-          multiplier_start = 1'b1;
-          start_a = {7'd0, anchor_step};
-          start_b = snapshot_increment;
         end
       end
 
@@ -390,20 +384,7 @@ module atoll_tx_grid
 
         REBASE_POSITION: begin
           if (multiplier_done) begin
-            anchor_position <= rebase_count + product[39:0];
-            rebase_state <= REBASE_SNAPSHOT;
-          end
-        end
-
-        REBASE_SNAPSHOT: begin
-          anchor_time <= time_now;
-          snapshot_increment <= increment;
-          rebase_state <= REBASE_OFFSET;
-        end
-
-        REBASE_OFFSET: begin
-          if (multiplier_done) begin
-            time_offset <= product[67:20];
+            anchor_position <= {rebase_count, 14'd0} + product[39:0];
             rebase_state <= REBASE_PERIOD;
           end
         end
@@ -411,26 +392,43 @@ module atoll_tx_grid
         REBASE_PERIOD: begin
           if (multiplier_done) begin
             anchor_period <= product[59:24];
+            rebase_state <= REBASE_SNAPSHOT;
+          end
+        end
+
+        REBASE_SNAPSHOT: begin
+          anchor_time <= time_now;
+          rebase_state <= REBASE_OFFSET;
+        end
+
+        REBASE_OFFSET: begin
+          if (multiplier_done) begin
             rebase_state <= REBASE_FRACTION;
           end
         end
 
+        // the offset product is the last one, so it stays in the multiplier until the next rebase
         REBASE_FRACTION: begin
-          {frac_carry, anchor_time.frac} <= {1'b0, anchor_time.frac} + {1'b0, time_offset[31:0]};
+          {frac_carry, anchor_time.frac} <= {1'b0, anchor_time.frac} + {1'b0, product[51:20]};
           rebase_state <= REBASE_NANOSECOND;
         end
 
         REBASE_NANOSECOND: begin
-          ns_sum <= {1'b0, anchor_time.ns} + {15'd0, time_offset[47:32]} + {30'd0, frac_carry};
+          {ns_sum_high, anchor_time.ns} <= {1'b0, anchor_time.ns} + {15'd0, product[67:52]} + {30'd0, frac_carry};
           rebase_state <= REBASE_WRAP;
         end
 
         REBASE_WRAP: begin
           if (!ns_wrapped[30]) begin
             anchor_time.ns <= ns_wrapped[29:0];
+          end
+          second_carry <= !ns_wrapped[30];
+          rebase_state <= REBASE_SECOND;
+        end
+
+        REBASE_SECOND: begin
+          if (second_carry) begin
             anchor_time.sec <= anchor_time.sec + 48'd1;
-          end else begin
-            anchor_time.ns <= ns_sum[29:0];
           end
           anchor_ready <= 1'b1;
           rebase_state <= REBASE_IDLE;
@@ -459,18 +457,16 @@ module atoll_tx_grid
   logic gen_hold;
   logic gen_room;
   logic gen_emit;
-  logic gen_drained;
+  logic slot_valid;
   logic [20:0] position_low_sum;
   logic [32:0] offset_frac_sum;
-  logic [3:0] fifo_count;
-  logic [1:0] pipeline_count;
+  logic [FIFO_INDEX:0] fifo_count;
   logic [39:0] position_now;
 
-  // the base changes only with no slot in flight, so the stages below need no copy of it
-  assign gen_drained = pipeline_count == 2'd0;
-  assign anchor_take = anchor_ready && (!gen_active || (lead_left == 8'd0 && gen_drained));
+  // the slot stage holds a complete time, so a new base can be taken while a slot is in flight
+  assign anchor_take = anchor_ready && (!gen_active || lead_left == 8'd0);
   assign gen_hold = gen_active && (rebase_state != REBASE_IDLE || anchor_ready) && lead_left == 8'd0;
-  assign gen_room = fifo_count + 4'(pipeline_count) < 4'(FIFO_DEPTH);
+  assign gen_room = 4'(fifo_count) + 4'(slot_valid) < 4'(FIFO_DEPTH);
   assign gen_emit = gen_active && !gen_hold && gen_room;
   assign position_low_sum = {1'b0, position_low} + {1'b0, gen_step[19:0]};
   assign offset_frac_sum = {1'b0, offset_frac} + {1'b0, gen_period[31:0]};
@@ -517,41 +513,29 @@ module atoll_tx_grid
     end
   end
 
-  // core side: slot time, two stages
-  logic first_valid;
-  logic [15:0] first_start_cycle;
-  logic [31:0] first_frac;
-  logic first_carry;
-  logic [15:0] first_ns_add;
-  logic first_pending;
-  logic second_valid;
-  logic [15:0] second_start_cycle;
-  logic [31:0] second_frac;
-  logic [30:0] second_ns_sum;
-  logic [30:0] second_ns_wrapped;
+  // core side: slot time, one stage
+  logic slot_tag;
+  logic [15:0] slot_start_cycle;
+  logic [32:0] slot_frac_sum;
+  logic [31:0] slot_frac;
+  logic [30:0] slot_ns_sum;
+  logic [30:0] slot_ns_wrapped;
 
-  assign second_ns_wrapped = second_ns_sum - NS_PER_SECOND;
+  assign slot_frac_sum = {1'b0, gen_base_frac} + {1'b0, offset_frac};
+  assign slot_ns_wrapped = slot_ns_sum - NS_PER_SECOND;
 
   always_ff @(posedge core_clk) begin
     if (restart) begin
-      first_valid <= 1'b0;
-      second_valid <= 1'b0;
+      slot_valid <= 1'b0;
     end else begin
-      first_valid <= gen_emit;
-      first_start_cycle <= position_now[39:24] + {15'd0, |position_now[23:0]};
-      {first_carry, first_frac} <= {1'b0, gen_base_frac} + {1'b0, offset_frac};
-      first_ns_add <= offset_ns;
-      first_pending <= offset_carry;
-
-      second_valid <= first_valid;
-      second_start_cycle <= first_start_cycle;
-      second_frac <= first_frac;
-      second_ns_sum <= {1'b0, gen_base_ns} + {15'd0, first_ns_add} +
-                       {29'd0, first_carry && first_pending, first_carry ^ first_pending};
+      slot_valid <= gen_emit;
+      slot_tag <= gen_tag;
+      slot_start_cycle <= position_now[39:24] + {15'd0, |position_now[23:0]};
+      slot_frac <= slot_frac_sum[31:0];
+      slot_ns_sum <= {1'b0, gen_base_ns} + {15'd0, offset_ns} +
+                     {29'd0, slot_frac_sum[32] && offset_carry, slot_frac_sum[32] ^ offset_carry};
     end
   end
-
-  assign pipeline_count = 2'(first_valid) + 2'(second_valid);
 
   // core side: slots waiting for their start cycle
   logic [FIFO_DEPTH-1:0][15:0] fifo_start_cycle;
@@ -559,20 +543,46 @@ module atoll_tx_grid
   logic [FIFO_DEPTH-1:0][31:0] fifo_frac;
   logic [FIFO_DEPTH-1:0] fifo_next_second;
   logic [FIFO_DEPTH-1:0] fifo_tag;
-  logic [2:0] fifo_write;
-  logic [2:0] fifo_read;
+  logic [FIFO_INDEX-1:0] fifo_write;
+  logic [FIFO_INDEX-1:0] fifo_read;
   logic [31:0] head_slot;
+  logic [15:0] head_start_cycle;
+  logic [29:0] head_ns;
+  logic [31:0] head_frac;
+  logic head_next_second;
+  logic head_tag;
   logic pop;
 
-  assign pop = fifo_count != 4'd0 && $signed(cycle_count + 16'd2 - fifo_start_cycle[fifo_read]) >= 0;
+  // entries are selected by comparison, as an index into three entries could name a fourth
+  always_comb begin
+    head_start_cycle = fifo_start_cycle[0];
+    head_ns = fifo_ns[0];
+    head_frac = fifo_frac[0];
+    head_next_second = fifo_next_second[0];
+    head_tag = fifo_tag[0];
+    for (int i = 1; i < FIFO_DEPTH; i++) begin
+      if (32'(fifo_read) == i) begin
+        head_start_cycle = fifo_start_cycle[i];
+        head_ns = fifo_ns[i];
+        head_frac = fifo_frac[i];
+        head_next_second = fifo_next_second[i];
+        head_tag = fifo_tag[i];
+      end
+    end
+  end
+
+  assign pop = fifo_count != '0 && $signed(cycle_count + 16'd2 - head_start_cycle) >= 0;
+
   // an entry keeps only whether it lies in the second after its base
   always_ff @(posedge core_clk) begin
-    if (second_valid) begin
-      fifo_start_cycle[fifo_write] <= second_start_cycle;
-      fifo_ns[fifo_write] <= second_ns_wrapped[30] ? second_ns_sum[29:0] : second_ns_wrapped[29:0];
-      fifo_frac[fifo_write] <= second_frac;
-      fifo_next_second[fifo_write] <= !second_ns_wrapped[30];
-      fifo_tag[fifo_write] <= gen_tag;
+    for (int i = 0; i < FIFO_DEPTH; i++) begin
+      if (slot_valid && 32'(fifo_write) == i) begin
+        fifo_start_cycle[i] <= slot_start_cycle;
+        fifo_ns[i] <= slot_ns_wrapped[30] ? slot_ns_sum[29:0] : slot_ns_wrapped[29:0];
+        fifo_frac[i] <= slot_frac;
+        fifo_next_second[i] <= !slot_ns_wrapped[30];
+        fifo_tag[i] <= slot_tag;
+      end
     end
   end
 
@@ -583,13 +593,13 @@ module atoll_tx_grid
       fifo_count <= '0;
       slot_ref <= '0;
     end else begin
-      if (second_valid) begin
-        fifo_write <= fifo_write + 3'd1;
+      if (slot_valid) begin
+        fifo_write <= (32'(fifo_write) == FIFO_DEPTH - 1) ? '0 : fifo_write + 1'b1;
       end
       if (pop) begin
-        fifo_read <= fifo_read + 3'd1;
+        fifo_read <= (32'(fifo_read) == FIFO_DEPTH - 1) ? '0 : fifo_read + 1'b1;
       end
-      fifo_count <= fifo_count + 4'(second_valid) - 4'(pop);
+      fifo_count <= fifo_count + (FIFO_INDEX+1)'(slot_valid) - (FIFO_INDEX+1)'(pop);
 
       if (anchor_ready && !gen_active) begin
         head_slot <= anchor_slot;
@@ -600,9 +610,9 @@ module atoll_tx_grid
       if (pop) begin
         slot_ref.valid <= 1'b1;
         slot_ref.slot <= head_slot;
-        slot_ref.slot_time.sec <= base_second[fifo_tag[fifo_read]] + {47'd0, fifo_next_second[fifo_read]};
-        slot_ref.slot_time.ns <= fifo_ns[fifo_read];
-        slot_ref.slot_time.frac <= fifo_frac[fifo_read];
+        slot_ref.slot_time.sec <= base_second[head_tag] + {47'd0, head_next_second};
+        slot_ref.slot_time.ns <= head_ns;
+        slot_ref.slot_time.frac <= head_frac;
         slot_ref.slot_period <= gen_period;
       end
     end

@@ -248,8 +248,10 @@ module atoll_rewriter_tb;
   local_time_t reported;
   int count_frames;
   int count_aborts;
+  int count_bad;
 
   always @(posedge clk) begin
+    if (events.tx_bad_fcs) count_bad++;
     if (egress_report.valid) begin
       reports++;
       reported = egress_report.egress_time;
@@ -262,9 +264,8 @@ module atoll_rewriter_tb;
 
   always @(posedge clk) begin
     if ($test$plusargs("trace") && u_rewriter.residence_stage[6]) begin
-      $display("%0t residence value %h addend %h low %h ns_diff %h ns_res %h egress %0d.%h", $realtime, u_rewriter.residence_value,
-               u_rewriter.addend_base, u_rewriter.residence_low_base, u_rewriter.ns_difference, u_rewriter.ns_residence,
-               u_rewriter.egress_time.ns, u_rewriter.egress_time.frac);
+      $display("%0t residence value %h addend %h low %h ns_diff %h fix %h", $realtime, u_rewriter.residence_value,
+               u_rewriter.addend, u_rewriter.residence_low, u_rewriter.ns_difference, u_rewriter.second_fix);
     end
   end
 
@@ -287,6 +288,7 @@ module atoll_rewriter_tb;
     reports = 0;
     count_frames = 0;
     count_aborts = 0;
+    count_bad = 0;
     out_frames = 0;
     out_aborts = 0;
     fab_length = 0;
@@ -391,6 +393,9 @@ module atoll_rewriter_tb;
     expect_true(fab_length == 64, "no word accepted while closed");
     close <= 1'b0;
     wait_idle();
+
+    // every frame above carries a good FCS, and engine frames carry none to check
+    expect_true(count_bad == 0, $sformatf("%0d frames counted with a bad FCS", count_bad));
 
     if (errors == 0) begin
       $display("PASS rewriter");

@@ -604,15 +604,54 @@ module atoll_tx_path_tb;
 
   always @(posedge core_clk) begin
     if ($test$plusargs("aborttrace") && u_rewriter.write_abort) begin
-      $display("%0t abort: ref %0d deadline %0d late_mark %0d present %0d known %0d fcs_mode %0d bearing %0d fcs_ready %0d rec_abort %0d out_first %0d o %0d c %0d tail %0d input %0d",
-               $realtime, slot_ref.slot[15:0], u_rewriter.out_deadline, u_rewriter.out_late_mark, u_rewriter.out_present,
+      $display("%0t abort: ref %0d late_mark %0d present %0d known %0d fcs_mode %0d bearing %0d fcs_ready %0d rec_abort %0d out_first %0d o %0d c %0d tail %0d input %0d",
+               $realtime, slot_ref.slot[15:0], u_rewriter.out_late_mark, u_rewriter.out_present,
                u_rewriter.out_known, u_rewriter.out_fcs_mode, u_rewriter.out_bearing, u_rewriter.record_fcs_ready[u_rewriter.out_bit],
                u_rewriter.record_abort[u_rewriter.out_bit], u_rewriter.out_first, u_rewriter.output_pointer, u_rewriter.process_pointer,
                u_rewriter.tail, u_rewriter.input_state);
       $display("   process: parsed_limit %0d base_ready %0d modify %0d has_cf %0d cf_done %0d cf_state %0d residence_ready %0d diff %0d index %0d cf_word %0d stage %b",
                u_rewriter.parsed_limit, u_rewriter.base_ready, u_rewriter.frame_modify, u_rewriter.has_cf, u_rewriter.cf_done,
-               u_rewriter.cf_state, u_rewriter.residence_ready, u_rewriter.difference_state, u_rewriter.process_index, u_rewriter.cf_word,
+               u_rewriter.cf_state, u_rewriter.residence_ready, u_rewriter.difference_wait, u_rewriter.process_index, u_rewriter.cf_word,
                u_rewriter.residence_stage);
+    end
+  end
+
+  // every slot is published ahead of its start: a grid reference that arrives late moves the acceptance of a
+  // frame by a core cycle, which the latency check alone does not always see
+  real slot_lead_min;
+  real slot_lead_max;
+  int slot_steps;
+  int slot_total;
+  logic [31:0] slot_seen;
+
+  initial begin
+    slot_lead_min = 1.0e9;
+    slot_lead_max = -1.0e9;
+    slot_steps = 0;
+    slot_total = 0;
+    slot_seen = '0;
+  end
+
+  always @(posedge core_clk) begin
+    real lead;
+    if (core_rst || !slot_ref.valid) begin
+      slot_steps = 0;
+    end else if (slot_ref.slot != slot_seen || slot_steps == 0) begin
+      lead = (real'(slot_ref.slot_time.ns) - real'(time_now.ns)) + 1.0e9 * (real'(slot_ref.slot_time.sec) - real'(time_now.sec)) +
+             (real'(slot_ref.slot_time.frac) - real'(time_now.frac)) / 4294967296.0;
+      if (slot_steps > 0 && slot_ref.slot != slot_seen + 32'd1) begin
+        $display("ERROR slot reference steps from %0d to %0d", slot_seen, slot_ref.slot);
+        errors++;
+      end
+      if (lead < -0.1 || lead > 1.0) begin
+        $display("ERROR slot %0d published %0.3f ns before its start", slot_ref.slot, lead);
+        errors++;
+      end
+      if (lead < slot_lead_min) slot_lead_min = lead;
+      if (lead > slot_lead_max) slot_lead_max = lead;
+      slot_steps++;
+      slot_total++;
+      slot_seen = slot_ref.slot;
     end
   end
 
@@ -648,6 +687,8 @@ module atoll_tx_path_tb;
              frames_checked, worst_error, latency_min, latency_max);
     $display("counters: frames %0d aborts %0d bad fcs %0d, /E/ seen %0d", count_frames, count_aborts, count_bad,
              aborts_seen);
+    $display("slot reference: %0d steps, slot start %0.6f to %0.6f ns after the local time", slot_total, slot_lead_min,
+             slot_lead_max);
     if (count_bad != bad_expected) begin
       $display("ERROR bad FCS count %0d expected %0d", count_bad, bad_expected);
       errors++;
