@@ -20,7 +20,8 @@ module atoll_reset_sync (
   end
 
   // ports close one cycle before the logic behind them is reset, and open only after it is released
-  assign close = scan_mode ? ~rst_n_in : ~(synced_n & delayed_n);
-  assign rst = scan_mode ? ~rst_n_in : ~delayed_n;
+  // scan_mode holds both released, so the raw reset reaches nothing but the synchronizer
+  assign close = !scan_mode && !(synced_n && delayed_n);
+  assign rst = !scan_mode && !delayed_n;
 
 endmodule
