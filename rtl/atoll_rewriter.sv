@@ -285,7 +285,15 @@ module atoll_rewriter
   assign fresh_floor = (previous_end_valid && !slot_reached(ref_slot + LATENCY_SLOTS + 16'd1, previous_end)) ?
                        previous_end : ref_slot + LATENCY_SLOTS + 16'd1;
   assign fresh_slot = (abort_limit_valid && !slot_reached(fresh_floor, abort_limit)) ? abort_limit : fresh_floor;
-  assign room = 5'(queue_count) + 5'(in_keep) + 5'(fire) + 5'd1 <= 5'(QUEUE_DEPTH);
+
+  // queue room for the boundary word and one more, worked out for both outcomes of this cycle's handshake so
+  // that the fabric's valid, which arrives late, only selects between them
+  logic room_held;
+  logic room_fired;
+
+  assign room_held = 5'(queue_count) + 5'(in_keep) + 5'd1 <= 5'(QUEUE_DEPTH);
+  assign room_fired = 5'(queue_count) + 5'(in_keep) + 5'd2 <= 5'(QUEUE_DEPTH);
+  assign room = fire ? room_fired : room_held;
 
   assign first_fire = input_state == IN_OFFER && fire;
   assign keep_fire = fire && (input_state == IN_OFFER || input_state == IN_BUSY) && !flush;
@@ -311,18 +319,25 @@ module atoll_rewriter
   assign next_slot = frame_slot + {2'd0, wire_length[15:2]} + {15'd0, round_up};
   assign next_deficit = round_up ? deficit - (2'd0 - wire_length[1:0]) : deficit + wire_length[1:0];
 
+  // the scheduled frame's acceptance cycle, or anything offered while the port is disabled
+  logic offered;
+  logic silent_open;
+  logic schedule_go;
+  logic idle_start;
+
+  assign offered = fab_valid || engine_word.valid;
+  assign silent_open = !port_enable && core_ready && !close && !flush;
+  assign schedule_go = schedule_ok && candidate_valid && slot_reached(ref_slot, acceptance_slot) &&
+                       !slot_reached(last_ref_slot, acceptance_slot) && !(burst_break && candidate_continues);
+  assign idle_start = schedule_go || (silent_open && offered);
+
   always_comb begin
     fab_ready_next = 1'b0;
     engine_ready_next = 1'b0;
 
     case (input_state)
       IN_IDLE: begin
-        if (core_ready && !close && !flush && !port_enable && (fab_valid || engine_word.valid)) begin
-          engine_ready_next = engine_word.valid;
-          fab_ready_next = !engine_word.valid;
-        end else if (schedule_ok && candidate_valid && slot_reached(ref_slot, acceptance_slot) &&
-                     !slot_reached(last_ref_slot, acceptance_slot) &&
-                     !(burst_break && candidate_continues)) begin
+        if (idle_start) begin
           engine_ready_next = engine_word.valid;
           fab_ready_next = !engine_word.valid;
         end
@@ -337,7 +352,7 @@ module atoll_rewriter
 
       IN_BUSY: begin
         if (!(fire && fire_word.last)) begin
-          if (flush || record_abort[frame_bit]) begin
+          if (record_abort[frame_bit]) begin
             engine_ready_next = offer_engine;
             fab_ready_next = !offer_engine;
           end else begin
@@ -358,7 +373,9 @@ module atoll_rewriter
       end
     endcase
 
-    if (close || !core_ready) begin
+    // a reset on either side closes the port at once, and the rest of a frame that it cuts is dropped after the
+    // buffer reopens
+    if (close || !core_ready || flush) begin
       fab_ready_next = 1'b0;
       engine_ready_next = 1'b0;
     end
@@ -429,7 +446,7 @@ module atoll_rewriter
 
       case (input_state)
         IN_IDLE: begin
-          if (fab_ready_next || engine_ready_next) begin
+          if (idle_start) begin
             input_state <= (port_enable && candidate_valid) ? IN_OFFER : IN_SILENT;
             frame_words <= '0;
           end else if (flush) begin
@@ -443,7 +460,10 @@ module atoll_rewriter
               previous_end <= candidate_slot;
               previous_end_valid <= 1'b1;
             end
-          end else if (!candidate_valid && schedule_ok && port_enable && (fab_valid || engine_word.valid)) begin
+          end
+
+          // a fresh burst excludes every branch above, so the late valid gates only this enable
+          if (!candidate_valid && schedule_ok && port_enable && offered) begin
             candidate_valid <= 1'b1;
             candidate_continues <= 1'b0;
             candidate_slot <= fresh_slot;
@@ -654,7 +674,7 @@ module atoll_rewriter
   logic [63:0] residence;
   logic residence_ready;
 
-  assign decision = input_state == IN_IDLE && (fab_ready_next || engine_ready_next) && port_enable && candidate_valid;
+  assign decision = input_state == IN_IDLE && port_enable && schedule_go;
   assign time_ns_sum = {1'b0, decision_ns} + {23'd0, decision_period_ns} + {30'd0, time_carry};
   assign time_ns_wrapped = time_ns_sum - NS_PER_SECOND[30:0];
 
@@ -810,18 +830,13 @@ module atoll_rewriter
       case (cf_state)
         2'd0: begin
           if (cf_start) begin
-            cf_new <= cf_lanes;
-            cf_sync <= info.msg_type == MSG_SYNC && !frame_engine;
             cf_state <= 2'd1;
           end
         end
         2'd1: begin
-          {cf_carry, cf_new[31:0]} <= {2'd0, cf_new[31:0]} + {2'd0, residence[31:0]} +
-                                      {2'd0, cf_sync ? frame_link_delay : 32'd0};
           cf_state <= 2'd2;
         end
         2'd2: begin
-          cf_new[63:32] <= cf_new[63:32] + residence[63:32] + {30'd0, cf_carry};
           cf_state <= 2'd0;
           cf_done <= 1'b1;
         end
@@ -830,6 +845,28 @@ module atoll_rewriter
         end
       endcase
     end
+  end
+
+  // the sum is read only in states 1 and 2 and once done, so it ignores a reset or a new frame, which keeps the
+  // fabric's valid off its enables
+  always_ff @(posedge clk) begin
+    case (cf_state)
+      2'd0: begin
+        if (cf_start) begin
+          cf_new <= cf_lanes;
+          cf_sync <= info.msg_type == MSG_SYNC && !frame_engine;
+        end
+      end
+      2'd1: begin
+        {cf_carry, cf_new[31:0]} <= {2'd0, cf_new[31:0]} + {2'd0, residence[31:0]} +
+                                    {2'd0, cf_sync ? frame_link_delay : 32'd0};
+      end
+      2'd2: begin
+        cf_new[63:32] <= cf_new[63:32] + residence[63:32] + {30'd0, cf_carry};
+      end
+      default: begin
+      end
+    endcase
   end
 
   // a word that is rewritten waits one more cycle for the bytes it changes

@@ -476,7 +476,7 @@ module atoll_tc
       .close(core_close),
       .core_ready(core_ready),
       .port_enable(cfg.port_enable[p]),
-      .tx_reset(tx_rst_at_core),
+      .tx_reset(tx_close_at_core),
       .fab_word(fab_tx_word[p]),
       .fab_ts(fab_tx_ts[p]),
       .fab_link_delay(fab_tx_link_delay[p]),
@@ -524,6 +524,8 @@ module atoll_tc
     atoll_tx_format u_tx_format (
       .clk(tx_clk),
       .rst(tx_rst),
+      .close(tx_close),
+      .peer_close(core_close_at_tx),
       .slot_count(tx_slot_count),
       .rd_valid(tx_rd_valid),
       .rd_data(tx_rd_data),

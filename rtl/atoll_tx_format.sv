@@ -3,6 +3,8 @@ module atoll_tx_format
 (
   input  logic clk,
   input  logic rst,
+  input  logic close,
+  input  logic peer_close,
   input  logic [31:0] slot_count,
   input  logic rd_valid,
   input  logic [TX_ENTRY_WIDTH-1:0] rd_data,
@@ -23,6 +25,7 @@ module atoll_tx_format
   localparam logic [63:0] IDLE_WORD = {8{PCS_IDLE}};
   localparam logic [63:0] ERROR_WORD = {8{PCS_ERROR}};
   localparam logic [63:0] TERMINATE_WORD = {{7{PCS_IDLE}}, PCS_TERMINATE};
+  localparam logic [63:0] CUT_WORD = {{6{PCS_IDLE}}, PCS_TERMINATE, PCS_ERROR};
 
   typedef enum logic [2:0] {
     IDLE,
@@ -167,6 +170,22 @@ module atoll_tx_format
         state_next = IDLE;
       end
     endcase
+
+    // a reset on either side ends the frame on the wire in a single word, before this domain's reset or the
+    // buffer's clearing acts, and nothing is read until it is over
+    if (close || peer_close) begin
+      state_next = IDLE;
+      rd_ready = 1'b0;
+      frame_start = 1'b0;
+      stage_ctrl = 8'hFF;
+      if (state == DATA) begin
+        stage_data = CUT_WORD;
+      end else if (state == TERMINATE || state == TERMINATE_DROP) begin
+        stage_data = TERMINATE_WORD;
+      end else begin
+        stage_data = IDLE_WORD;
+      end
+    end
   end
 
   // lane 4 frames leave four bytes later than their alignment

@@ -412,4 +412,19 @@ module atoll_rewriter_tb;
     end
   end
 
+  // a transmit reset or a closed buffer drops the ready at the next edge, so the rest of a cut frame waits
+  logic shut;
+
+  initial begin
+    shut = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (shut && fab_valid && fab_ready) begin
+      $display("ERROR word accepted during a transmit reset at %0t", $realtime);
+      errors++;
+    end
+    shut <= !rst && (tx_reset || !wr_open);
+  end
+
 endmodule

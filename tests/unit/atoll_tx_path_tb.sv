@@ -11,8 +11,21 @@ module atoll_tx_path_tb;
   string test_name;
   logic core_clk;
   logic tx_clk;
+  logic core_rst_n;
+  logic tx_rst_n;
+  int resets_done;
+  int core_edges_held;
+  int tx_edges_held;
+  logic port_enable;
+  real time_reset_at;
+  logic core_close;
   logic core_rst;
+  logic tx_close;
   logic tx_rst;
+  logic tx_close_at_core;
+  logic tx_rst_at_core;
+  logic core_close_at_tx;
+  logic core_rst_at_tx;
 
   initial begin
     if (!$value$plusargs("ppm=%f", ppm)) ppm = 0.0;
@@ -38,15 +51,46 @@ module atoll_tx_path_tb;
     end
   end
 
+  // raw resets, synchronized into each domain as at the top
   initial begin
-    core_rst = 1'b1;
-    tx_rst = 1'b1;
+    core_rst_n = 1'b0;
+    tx_rst_n = 1'b0;
     #40;
-    @(posedge tx_clk);
-    tx_rst <= 1'b0;
-    @(posedge core_clk);
-    core_rst <= 1'b0;
+    tx_rst_n = 1'b1;
+    core_rst_n = 1'b1;
   end
+
+  atoll_reset_sync u_core_reset (
+    .clk(core_clk),
+    .rst_n_in(core_rst_n),
+    .scan_mode(1'b0),
+    .close(core_close),
+    .rst(core_rst)
+  );
+
+  atoll_reset_sync u_tx_reset (
+    .clk(tx_clk),
+    .rst_n_in(tx_rst_n),
+    .scan_mode(1'b0),
+    .close(tx_close),
+    .rst(tx_rst)
+  );
+
+  atoll_reset_sync u_tx_reset_at_core (
+    .clk(core_clk),
+    .rst_n_in(tx_rst_n),
+    .scan_mode(1'b0),
+    .close(tx_close_at_core),
+    .rst(tx_rst_at_core)
+  );
+
+  atoll_reset_sync u_core_reset_at_tx (
+    .clk(tx_clk),
+    .rst_n_in(core_rst_n),
+    .scan_mode(1'b0),
+    .close(core_close_at_tx),
+    .rst(core_rst_at_tx)
+  );
 
   // local time and the time copy
   cfg_t cfg;
@@ -70,17 +114,19 @@ module atoll_tx_path_tb;
     cfg = '0;
     time_load = 1'b0;
     cfg.increment_stage = (trim > 0) ? 36'h0_E394_0C33 : (trim < 0) ? 36'h0_E388_6595 : 36'h0_E38E_38E4;
-    @(negedge core_rst);
-    @(posedge core_clk);
-    if (trim != 0) begin
-      cfg.load_arm <= 1'b1;
-      time_load <= 1'b1;
+    forever begin
+      @(negedge core_rst);
       @(posedge core_clk);
-      time_load <= 1'b0;
-    end else begin
-      cfg.adjust_strobe <= 1'b1;
-      @(posedge core_clk);
-      cfg.adjust_strobe <= 1'b0;
+      if (trim != 0) begin
+        cfg.load_arm <= 1'b1;
+        time_load <= 1'b1;
+        @(posedge core_clk);
+        time_load <= 1'b0;
+      end else begin
+        cfg.adjust_strobe <= 1'b1;
+        @(posedge core_clk);
+        cfg.adjust_strobe <= 1'b0;
+      end
     end
   end
 
@@ -149,10 +195,10 @@ module atoll_tx_path_tb;
   atoll_rewriter #(.PORT(0)) u_rewriter (
     .clk(core_clk),
     .rst(core_rst),
-    .close(core_rst),
+    .close(core_close),
     .core_ready(!core_rst),
-    .port_enable(1'b1),
-    .tx_reset(1'b0),
+    .port_enable(port_enable),
+    .tx_reset(tx_close_at_core),
     .fab_word(fab_word),
     .fab_ts(fab_ts),
     .fab_link_delay(fab_link_delay),
@@ -179,7 +225,7 @@ module atoll_tx_path_tb;
   ) u_buffer (
     .wr_clk(core_clk),
     .wr_rst(core_rst),
-    .wr_peer_reset(1'b0),
+    .wr_peer_reset(tx_rst_at_core),
     .wr_valid(wr_valid),
     .wr_data(wr_data),
     .wr_ready(wr_ready),
@@ -187,7 +233,7 @@ module atoll_tx_path_tb;
     .wr_free(wr_free),
     .rd_clk(tx_clk),
     .rd_rst(tx_rst),
-    .rd_peer_reset(1'b0),
+    .rd_peer_reset(core_rst_at_tx),
     .rd_valid(rd_valid),
     .rd_data(rd_data),
     .rd_ready(rd_ready),
@@ -200,6 +246,8 @@ module atoll_tx_path_tb;
   atoll_tx_format u_format (
     .clk(tx_clk),
     .rst(tx_rst),
+    .close(tx_close),
+    .peer_close(core_close_at_tx),
     .slot_count(slot_count),
     .rd_valid(rd_valid),
     .rd_data(rd_data),
@@ -412,6 +460,7 @@ module atoll_tx_path_tb;
   longint start_position;
   int expect_frame;
   int frames_checked;
+  int frames_missing;
   int errors;
   real worst_error;
   real latency_min;
@@ -428,6 +477,7 @@ module atoll_tx_path_tb;
     in_frame = 1'b0;
     expect_frame = 0;
     frames_checked = 0;
+    frames_missing = 0;
     errors = 0;
     worst_error = 0.0;
     latency_min = 1.0e9;
@@ -469,6 +519,15 @@ module atoll_tx_path_tb;
         wire_count++;
       end
     end
+    if (tx_edges_held >= 3 && in_frame) begin
+      $display("ERROR frame still open on transmit edge %0d of a reset at %0t", tx_edges_held, $realtime);
+      errors++;
+    end
+    if (tx_edges_held >= 4 && (pcs_data != {8{PCS_IDLE}} || pcs_ctrl != 8'hFF)) begin
+      $display("ERROR word %h control %h instead of idles on transmit edge %0d of a reset at %0t", pcs_data, pcs_ctrl,
+               tx_edges_held, $realtime);
+      errors++;
+    end
   end
 
 
@@ -503,6 +562,7 @@ module atoll_tx_path_tb;
           int'(wire_bytes[(frame_kind(expect_frame) == 1 ? 42 : 14) + 31]);
       while ((expect_frame & 16'hFFFF) != n && expect_frame < frame_total) begin
         $display("frame %0d missing on the wire", expect_frame);
+        frames_missing++;
         expect_frame++;
         have_previous = 1'b0;
       end
@@ -542,7 +602,8 @@ module atoll_tx_path_tb;
         break;
       end
     end
-    if (kind == 0 || kind == 1 || kind == 4) begin
+    // the bench's local time restarts with a core reset, so a frame accepted before one is not timed
+    if ((kind == 0 || kind == 1 || kind == 4) && !(accept_time.exists(n) && accept_time[n] < time_reset_at)) begin
       for (int i = 0; i < 8; i++) begin
         cf_new[63 - 8 * i -: 8] = wire_bytes[h + 8 + i];
       end
@@ -655,6 +716,61 @@ module atoll_tx_path_tb;
     end
   end
 
+  // the rewriter cannot tell the rest of a frame cut by a core reset from a new frame, so the port stays
+  // disabled after a core reset until the fabric has moved past that frame
+  initial begin
+    port_enable = 1'b1;
+    time_reset_at = -1.0;
+    @(negedge core_rst);
+    forever begin
+      @(posedge core_rst);
+      time_reset_at = $realtime;
+      port_enable = 1'b0;
+      @(negedge core_rst);
+      wait (send_word == 0);
+      port_enable = 1'b1;
+    end
+  end
+
+  // +test=reset: a transmit, a core and another transmit reset, each alone, while frames flow. a port closes
+  // through a two-flop synchronizer and a register, so a handshake may still happen on the first three core
+  // edges that see a raw reset, and the wire may carry the end of a cut frame up to the third transmit edge
+  initial begin
+    resets_done = 0;
+    if (test_name == "reset") begin
+      #15000.3;
+      tx_rst_n = 1'b0;
+      #10.2;
+      tx_rst_n = 1'b1;
+      resets_done++;
+      #20000.9;
+      core_rst_n = 1'b0;
+      #10.1;
+      core_rst_n = 1'b1;
+      resets_done++;
+      #20001.7;
+      tx_rst_n = 1'b0;
+      #13.4;
+      tx_rst_n = 1'b1;
+      resets_done++;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    core_edges_held <= (!core_rst_n || !tx_rst_n) ? core_edges_held + 1 : 0;
+  end
+
+  always @(posedge tx_clk) begin
+    tx_edges_held <= (!core_rst_n || !tx_rst_n) ? tx_edges_held + 1 : 0;
+  end
+
+  always @(posedge core_clk) begin
+    if (fab_valid && fab_ready && core_edges_held >= 3 && (!core_rst_n || !tx_rst_n)) begin
+      $display("ERROR fabric word accepted on core edge %0d of a reset at %0t", core_edges_held + 1, $realtime);
+      errors++;
+    end
+  end
+
   // counters
   int count_frames;
   int count_aborts;
@@ -703,6 +819,13 @@ module atoll_tx_path_tb;
     end else if (test_name == "stall") begin
       if (aborts_seen != 1 || count_aborts != 1 || frames_checked != frame_total - 1) begin
         $display("ERROR stall case: expected one abort and %0d good frames", frame_total - 1);
+        errors++;
+      end
+    end else if (test_name == "reset") begin
+      $display("reset: %0d intact, %0d ended with /E/, %0d missing", frames_checked, aborts_seen, frames_missing);
+      if (resets_done != 3 || frames_checked + aborts_seen + frames_missing != frame_total ||
+          frames_checked < frame_total - 12) begin
+        $display("ERROR reset case: every frame must leave intact, end with /E/ or be missing, and few may be lost");
         errors++;
       end
     end else if (frames_checked != frame_total || count_frames != frame_total || count_aborts != 0) begin
