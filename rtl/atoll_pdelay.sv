@@ -105,32 +105,43 @@ module atoll_pdelay
     logic message_ok;
     logic got_request;
     logic got_response;
-    logic response_match;
+    logic response_ok;
 
     assign own_port = {cfg.clock_identity, 16'(p + 1)};
     assign message_ok = rx_msg[p].valid && !rx_msg[p].frame_error && rx_msg[p].domain == cfg.domain_number;
     assign got_request = message_ok && rx_msg[p].msg_type == MSG_PDELAY_REQ;
     assign got_response = message_ok && rx_msg[p].msg_type == MSG_PDELAY_RESP;
+    assign response_ok = got_response && !rx_msg[p].two_step && rx_msg[p].requesting_port == own_port;
 
-    // request waiting for its answer
-    logic answer_pending;
-    logic [15:0] answer_sequence;
-    logic [63:0] answer_correction;
-    logic [79:0] answer_requester;
-    timestamp_t answer_receipt;
+    // requests waiting for their answers, oldest in entry 0
+    logic [1:0] answer_count;
+    logic [1:0] answers_left;
+    logic answer_take;
+    logic answer_done;
+    logic [1:0][15:0] answer_sequence;
+    logic [1:0][63:0] answer_correction;
+    logic [1:0][79:0] answer_requester;
+    timestamp_t [1:0] answer_receipt;
 
-    // own request in flight
+    // the latest own request with a known egress time, and the one before it
     logic request_pending;
     logic [15:0] request_sequence;
-    logic awaiting;
+    logic [15:0] reported_sequence;
     short_time_t t1;
+    short_time_t earlier_t1;
+    logic awaiting;
+    logic earlier_awaiting;
+    logic latest_match;
+    logic earlier_match;
+
+    // sample handed to the sequencer
+    short_time_t sample_t1;
     short_time_t t4;
     logic [63:0] correction;
     logic measured;
 
-    assign response_match = got_response && awaiting && !rx_msg[p].two_step
-                         && rx_msg[p].sequence_id == request_sequence
-                         && rx_msg[p].requesting_port == own_port;
+    assign latest_match = response_ok && awaiting && rx_msg[p].sequence_id == reported_sequence;
+    assign earlier_match = response_ok && earlier_awaiting && rx_msg[p].sequence_id + 16'd1 == reported_sequence;
 
     // frame source
     logic sending;
@@ -140,21 +151,32 @@ module atoll_pdelay
     frame_word_t word;
     logic accepted;
     logic start;
+    logic request_waiting;
 
     // egress reports come back in frame order; bit 0 of report_kind is the oldest
     logic [1:0] report_count;
     logic [1:0] report_kind;
     logic report_pop;
     logic report_push;
+    logic request_report;
     logic [1:0] kind_left;
     logic [1:0] count_left;
 
     assign accepted = word_valid && engine_ready[p];
-    assign start = !sending && (answer_pending || request_pending) && report_count != 2'd2;
+    assign start = !sending && (answer_count != 2'd0 || request_pending) && report_count != 2'd2;
     assign report_push = accepted && next_word == 4'd1;
     assign report_pop = egress_report[p].valid && report_count != 2'd0;
+    assign request_report = report_pop && report_kind[0];
     assign kind_left = report_pop ? {1'b0, report_kind[1]} : report_kind;
     assign count_left = report_count - {1'b0, report_pop};
+
+    assign answer_done = accepted && word.last && send_answer;
+    assign answers_left = answer_count - {1'b0, answer_done};
+    assign answer_take = got_request && answers_left != 2'd2;
+
+    // a request held back by the rewriter takes up the interval ticks that pass meanwhile, so that
+    // no second request follows it straight away and cuts short the wait for its response
+    assign request_waiting = request_pending || (sending && !send_answer && next_word <= 4'd1);
 
     logic [63:0] frame_bytes;
 
@@ -162,14 +184,38 @@ module atoll_pdelay
       case (next_word)
         4'd0: frame_bytes = {PEER_DELAY_ADDRESS, cfg.clock_identity[63:48]};
         4'd1: frame_bytes = {cfg.clock_identity[47:40], cfg.clock_identity[23:0], TYPE_PTP, 4'd0, send_answer ? MSG_PDELAY_RESP : MSG_PDELAY_REQ, PTP_VERSION};
-        4'd2: frame_bytes = {MESSAGE_LENGTH, cfg.domain_number, 8'd0, 16'd0, send_answer ? answer_correction[63:48] : 16'd0};
-        4'd3: frame_bytes = {send_answer ? answer_correction[47:0] : 48'd0, 16'd0};
+        4'd2: frame_bytes = {MESSAGE_LENGTH, cfg.domain_number, 8'd0, 16'd0, send_answer ? answer_correction[0][63:48] : 16'd0};
+        4'd3: frame_bytes = {send_answer ? answer_correction[0][47:0] : 48'd0, 16'd0};
         4'd4: frame_bytes = {16'd0, cfg.clock_identity[63:16]};
-        4'd5: frame_bytes = {cfg.clock_identity[15:0], 16'(p + 1), send_answer ? answer_sequence : request_sequence, CONTROL_OTHER, LOG_INTERVAL_NONE};
-        4'd7: frame_bytes = {16'd0, send_answer ? answer_requester[79:32] : 48'd0};
-        4'd8: frame_bytes = {send_answer ? answer_requester[31:0] : 32'd0, 32'd0};
+        4'd5: frame_bytes = {cfg.clock_identity[15:0], 16'(p + 1), send_answer ? answer_sequence[0] : request_sequence, CONTROL_OTHER, LOG_INTERVAL_NONE};
+        4'd7: frame_bytes = {16'd0, send_answer ? answer_requester[0][79:32] : 48'd0};
+        4'd8: frame_bytes = {send_answer ? answer_requester[0][31:0] : 32'd0, 32'd0};
         default: frame_bytes = '0;
       endcase
+    end
+
+    // answer queue
+    always_ff @(posedge clk) begin
+      if (answer_done) begin
+        answer_sequence[0] <= answer_sequence[1];
+        answer_correction[0] <= answer_correction[1];
+        answer_requester[0] <= answer_requester[1];
+        answer_receipt[0] <= answer_receipt[1];
+      end
+      if (answer_take) begin
+        answer_sequence[answers_left[0]] <= rx_msg[p].sequence_id;
+        answer_correction[answers_left[0]] <= rx_msg[p].correction;
+        answer_requester[answers_left[0]] <= rx_msg[p].source_port;
+        answer_receipt[answers_left[0]] <= round_to_ns(rx_msg[p].ingress_time);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        answer_count <= '0;
+      end else begin
+        answer_count <= answers_left + {1'b0, answer_take};
+      end
     end
 
     always_ff @(posedge clk) begin
@@ -178,44 +224,28 @@ module atoll_pdelay
         send_answer <= 1'b0;
         next_word <= '0;
         word_valid <= 1'b0;
-        answer_pending <= 1'b0;
         request_pending <= 1'b0;
         request_sequence <= 16'hFFFF;
-        awaiting <= 1'b0;
         report_count <= '0;
         report_kind <= '0;
-        measured <= 1'b0;
       end else begin
-        // answer slot
-        if (got_request && !answer_pending) begin
-          answer_pending <= 1'b1;
-          answer_sequence <= rx_msg[p].sequence_id;
-          answer_correction <= rx_msg[p].correction;
-          answer_requester <= rx_msg[p].source_port;
-          answer_receipt <= round_to_ns(rx_msg[p].ingress_time);
-        end
-
-        if (interval_fire && cfg.pdelay_enable[p]) begin
+        if (interval_fire && cfg.pdelay_enable[p] && !request_waiting) begin
           request_pending <= 1'b1;
         end
 
         // frame words
         if (start) begin
           sending <= 1'b1;
-          send_answer <= answer_pending;
+          send_answer <= answer_count != 2'd0;
           next_word <= '0;
-          if (!answer_pending) begin
+          if (answer_count == 2'd0) begin
             request_pending <= 1'b0;
             request_sequence <= request_sequence + 16'd1;
-            awaiting <= 1'b0;
           end
         end else if (sending && (!word_valid || engine_ready[p])) begin
           if (word_valid && word.last) begin
             sending <= 1'b0;
             word_valid <= 1'b0;
-            if (send_answer) begin
-              answer_pending <= 1'b0;
-            end
           end else begin
             word_valid <= 1'b1;
             word.data <= wire_order(frame_bytes);
@@ -226,21 +256,40 @@ module atoll_pdelay
           end
         end
 
-        // t1 from the report of a request frame
         report_kind <= kind_left;
         report_count <= count_left + {1'b0, report_push};
         if (report_push) begin
           report_kind[count_left[0]] <= !send_answer;
         end
-        if (report_pop && report_kind[0]) begin
+      end
+    end
+
+    // t1 of each request from its report, kept until the next one has been reported as well
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        reported_sequence <= 16'hFFFF;
+        awaiting <= 1'b0;
+        earlier_awaiting <= 1'b0;
+        measured <= 1'b0;
+      end else begin
+        if (latest_match) begin
+          awaiting <= 1'b0;
+        end
+        if (earlier_match) begin
+          earlier_awaiting <= 1'b0;
+        end
+        if (request_report) begin
+          earlier_t1 <= t1;
+          earlier_awaiting <= awaiting && !latest_match;
           t1 <= shorten(egress_report[p].egress_time);
           awaiting <= 1'b1;
+          reported_sequence <= reported_sequence + 16'd1;
         end
 
-        // t4 and the turnaround of the answer to own request
-        if (response_match) begin
-          awaiting <= 1'b0;
+        // t1 is copied with the response, since the next report may replace it before the sequencer comes
+        if (latest_match || earlier_match) begin
           measured <= 1'b1;
+          sample_t1 <= latest_match ? t1 : earlier_t1;
           t4 <= shorten(rx_msg[p].ingress_time);
           correction <= rx_msg[p].correction;
         end else if (sample_take[p]) begin
@@ -250,17 +299,17 @@ module atoll_pdelay
     end
 
     assign sample_pending[p] = measured;
-    assign request_time[p] = t1;
+    assign request_time[p] = sample_t1;
     assign response_time[p] = t4;
     assign response_correction[p] = correction;
 
     assign engine_word[p].valid = word_valid;
     assign engine_word[p].word = word;
-    assign engine_word[p].ts = send_answer ? answer_receipt : '0;
+    assign engine_word[p].ts = send_answer ? answer_receipt[0] : '0;
     assign engine_word[p].add_residence = send_answer;
 
     assign request_sent[p] = accepted && word.last && !send_answer;
-    assign answer_sent[p] = accepted && word.last && send_answer;
+    assign answer_sent[p] = answer_done;
     assign response_seen[p] = got_response;
   end
 
@@ -445,7 +494,7 @@ module atoll_pdelay
           state <= CORRECT;
         end
 
-        // the port's correction stays put until its next request has been sent and answered
+        // the port's correction holds until its next response, at least a frame later
         CORRECT: begin
           total <= total - work_correction;
           state <= CHECK;

@@ -7,6 +7,12 @@ module atoll_pdelay_tb;
   localparam logic [7:0] DOMAIN = 8'd4;
   localparam int RUN_CYCLES = 90_000;
   localparam int PORT_I_STOP = 20_000;
+  localparam int STALL_PORT = 1;
+  localparam int STALL_FROM = 40_000;
+  localparam int STALL_LENGTH = 6_000;
+  localparam int LATE_DELAY = 600;
+  // frames apart, and time for the sequencer to take the late sample
+  localparam int LATE_SPACING = 100;
   localparam longint SCALE = 64'd1 << 32;
   localparam int BAD_NONE = 0;
   localparam int BAD_SEQUENCE = 1;
@@ -198,6 +204,14 @@ module atoll_pdelay_tb;
   int count_resp_tx [PORTS];
   int count_resp_rx [PORTS];
   int second_requests = 0;
+  int third_requests = 0;
+  bit stall [PORTS];
+  bit late_answer [PORTS];
+  bit late_pending [PORTS];
+  int injection_hold [PORTS];
+  logic [15:0] late_sequence [PORTS];
+  int stall_requests = 0;
+  int late_checked = 0;
   int updates = 0;
   int expected_updates = 0;
 
@@ -242,6 +256,9 @@ module atoll_pdelay_tb;
     injection_t wrong;
     injection_t right;
     bad = ($urandom_range(9, 0) < 7) ? BAD_NONE : 1 + $urandom_range(8, 0);
+    if (late_answer[p]) begin
+      bad = BAD_NONE;
+    end
     bad_cases[bad]++;
     delay = base_delay[p] + longint'($urandom_range(199999, 0));
     if (bad == BAD_LARGE) begin
@@ -257,6 +274,12 @@ module atoll_pdelay_tb;
       correction = turnaround + 3 * delay;
     end
     right.due = cycle + 20 + $urandom_range(299, 0);
+    if (late_answer[p]) begin
+      right.due = cycle + LATE_DELAY;
+      late_sequence[p] = sequence_id;
+      late_pending[p] = 1;
+      late_answer[p] = 0;
+    end
     right.message = response_message(p, sequence_id, t4, correction);
     // a wrong message that slips through would also give a different sample
     wrong = right;
@@ -298,7 +321,7 @@ module atoll_pdelay_tb;
   endtask
 
   // link partner: its own request, now and then a bad one
-  task automatic partner_request(int p);
+  task automatic partner_request(int p, bit plain);
     injection_t request;
     int kind;
     request.due = cycle + 1;
@@ -310,7 +333,7 @@ module atoll_pdelay_tb;
     request.message.source_port = {$urandom, $urandom, 16'($urandom)};
     request.message.sequence_id = 16'($urandom);
     request.message.ingress_time = random_time();
-    kind = $urandom_range(9, 0);
+    kind = plain ? 9 : $urandom_range(9, 0);
     if (kind == 0) begin
       request.message.domain = DOMAIN + 8'd3;
     end else if (kind == 1) begin
@@ -324,14 +347,25 @@ module atoll_pdelay_tb;
     injections[p][injection_tail[p] % RING] = request;
     injection_tail[p]++;
 
-    // a second request while the first waits for its answer is not answered
-    if (kind >= 3 && $urandom_range(9, 0) == 0) begin
+    // a second request while the first waits is answered too, a third is not
+    if (!plain && kind >= 3 && $urandom_range(9, 0) == 0) begin
       request.due = cycle + 2 + $urandom_range(3, 0);
       request.message.sequence_id = request.message.sequence_id + 16'd1;
       request.message.source_port = ~request.message.source_port;
+      request.message.ingress_time = add_time(request.message.ingress_time, longint'($urandom_range(9999, 1)) << 16);
+      answers[p][answer_tail[p] % RING] = '{request.message.sequence_id, request.message.correction, request.message.source_port, rounded(request.message.ingress_time)};
+      answer_tail[p]++;
       injections[p][injection_tail[p] % RING] = request;
       injection_tail[p]++;
       second_requests++;
+      if (second_requests % 2 == 0) begin
+        request.due = request.due + 1;
+        request.message.sequence_id = request.message.sequence_id + 16'd1;
+        request.message.correction = ~request.message.correction;
+        injections[p][injection_tail[p] % RING] = request;
+        injection_tail[p]++;
+        third_requests++;
+      end
     end
   endtask
 
@@ -457,7 +491,7 @@ module atoll_pdelay_tb;
       cycle++;
       for (int p = 0; p < PORTS; p++) begin
         // rewriter side
-        engine_ready[p] = ($urandom_range(9, 0)) < 7;
+        engine_ready[p] = !stall[p] && $urandom_range(9, 0) < 7;
         if (engine_word[p].valid && engine_ready[p]) begin
           if (word_count[p] == 0) begin
             first_ts[p] = engine_word[p].ts;
@@ -484,12 +518,21 @@ module atoll_pdelay_tb;
 
         // link partner side
         rx_msg[p] = '0;
-        if (injection_head[p] != injection_tail[p] && injections[p][injection_head[p] % RING].due <= cycle) begin
+        if (injection_head[p] != injection_tail[p] && injections[p][injection_head[p] % RING].due <= cycle && cycle >= injection_hold[p]) begin
           rx_msg[p] = injections[p][injection_head[p] % RING].message;
           injection_head[p]++;
+          if (late_pending[p] && rx_msg[p].msg_type == MSG_PDELAY_RESP && rx_msg[p].sequence_id == late_sequence[p]
+              && rx_msg[p].requesting_port == {CLOCK_IDENTITY, 16'(p + 1)}) begin
+            late_pending[p] = 0;
+            late_checked++;
+            injection_hold[p] = cycle + LATE_SPACING;
+            if (next_sequence[p] != late_sequence[p] + 16'd2) begin
+              fail($sformatf("port %0d: the late response to %0d came with %0d requests sent", p, late_sequence[p], next_sequence[p]));
+            end
+          end
         end
-        if (cycle >= next_request_at[p] && answer_head[p] == answer_tail[p] && injection_head[p] == injection_tail[p]) begin
-          partner_request(p);
+        if (!stall[p] && cycle >= next_request_at[p] && answer_head[p] == answer_tail[p] && injection_head[p] == injection_tail[p]) begin
+          partner_request(p, 0);
           next_request_at[p] = cycle + 1500 + $urandom_range(2999, 0);
         end
 
@@ -539,6 +582,45 @@ module atoll_pdelay_tb;
     end
   end
 
+  // the rewriter holds back the engine's frames on one port, as before its first slot reference, while two
+  // requests arrive. both are answered, the held request takes up the ticks, and its late response still counts.
+  task automatic stall_phase();
+    int requests_before;
+    int waited;
+    wait (cycle >= STALL_FROM);
+    waited = 0;
+    while (answer_head[STALL_PORT] != answer_tail[STALL_PORT] || injection_head[STALL_PORT] != injection_tail[STALL_PORT]
+           || word_count[STALL_PORT] != 0 || dut.g_port[STALL_PORT].sending) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 10_000) begin
+        fail($sformatf("port %0d never became idle for the stall", STALL_PORT));
+        return;
+      end
+    end
+    stall[STALL_PORT] = 1;
+    repeat (500) @(negedge clk);
+    partner_request(STALL_PORT, 1);
+    repeat (2800) @(negedge clk);
+    partner_request(STALL_PORT, 1);
+    repeat (STALL_LENGTH - 3300) @(negedge clk);
+
+    // release 200 cycles ahead of an interval tick
+    while (dut.prescale != 10'd824) begin
+      @(negedge clk);
+    end
+    requests_before = requests_seen[STALL_PORT];
+    late_answer[STALL_PORT] = 1;
+    stall[STALL_PORT] = 0;
+    while (!dut.interval_fire && cycle < RUN_CYCLES) begin
+      @(negedge clk);
+    end
+    stall_requests = requests_seen[STALL_PORT] - requests_before;
+    if (answer_head[STALL_PORT] != answer_tail[STALL_PORT]) begin
+      fail($sformatf("port %0d: %0d requests still unanswered after the stall", STALL_PORT, answer_tail[STALL_PORT] - answer_head[STALL_PORT]));
+    end
+  endtask
+
   logic [27:0] data;
   int clear_length;
 
@@ -562,6 +644,10 @@ module atoll_pdelay_tb;
       expected_head[p] = 0;
       expected_tail[p] = 0;
       next_request_at[p] = 3000 + 700 * p;
+      stall[p] = 0;
+      late_answer[p] = 0;
+      late_pending[p] = 0;
+      injection_hold[p] = 0;
       history_count[p] = 0;
       history_pointer[p] = 0;
       history_sum[p] = 0;
@@ -598,6 +684,7 @@ module atoll_pdelay_tb;
     running = 1;
     wait (cycle >= PORT_I_STOP);
     cfg.pdelay_enable = 3'b011;
+    stall_phase();
     wait (cycle >= RUN_CYCLES);
     cfg.pdelay_enable = 3'b000;
     wait (cycle >= RUN_CYCLES + 3000);
@@ -630,7 +717,11 @@ module atoll_pdelay_tb;
         fail($sformatf("port %0d: %0d requests never answered", p, answer_tail[p] - answer_head[p]));
       end
     end
-    $display("bad partner cases: %p, second requests %0d", bad_cases, second_requests);
+    $display("bad partner cases: %p, second requests %0d, third requests %0d", bad_cases, second_requests, third_requests);
+    if (second_requests == 0 || third_requests == 0 || late_checked != 1 || stall_requests != 1) begin
+      fail($sformatf("cases not exercised: second %0d, third %0d, late response %0d, stall requests %0d",
+                     second_requests, third_requests, late_checked, stall_requests));
+    end
     if (updates != expected_updates) begin
       fail($sformatf("%0d updates, expected %0d", updates, expected_updates));
     end
