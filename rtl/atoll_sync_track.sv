@@ -16,12 +16,11 @@ module atoll_sync_track
   output core_events_t core_events
 );
 
-  localparam int IDENTITIES = 64;
-  localparam int QUERY_DEPTH = 4;
+  localparam int QUERY_DEPTH = 2;
   localparam int WRITE_DEPTH = 4;
   localparam int UPDATE_DEPTH = 2;
-  localparam int TICK_BITS = 24;
-  localparam logic [TICK_BITS-1:0] EXPIRY_MAX = 24'h3F_FFFF;
+  localparam int TICK_BITS = 15;
+  localparam logic [TICK_BITS-1:0] EXPIRY_MAX = 15'h3FFE;
 
   // offset constants in ns x 2^16, each with half a nanosecond added for rounding
   localparam logic signed [65:0] ROUND_HALF = 66'sd32768;
@@ -34,9 +33,8 @@ module atoll_sync_track
 
   typedef struct packed {
     logic live;
-    logic [16:0] reserved;
     logic [TICK_BITS-1:0] deadline;
-    logic [5:0] identity_slot;
+    logic [31:0] tag;
     logic [15:0] sequence_id;
   } pending_entry_t;
 
@@ -52,8 +50,9 @@ module atoll_sync_track
 
   typedef struct packed {
     logic port;
-    logic [79:0] source_port;
+    logic [31:0] tag;
     logic [15:0] sequence_id;
+    logic [6:0] index;
   } query_t;
 
   typedef struct packed {
@@ -71,6 +70,55 @@ module atoll_sync_track
     return folded;
   endfunction
 
+  // CRC-32 with the IEEE 802.3 polynomial, zero start, most significant bit first
+  function automatic logic [31:0] identity_tag(input logic [79:0] identity);
+    logic [31:0] remainder;
+    remainder = '0;
+    for (int bit_index = 79; bit_index >= 0; bit_index--) begin
+      if (remainder[31] ^ identity[bit_index]) begin
+        remainder = {remainder[30:0], 1'b0} ^ 32'h04C1_1DB7;
+      end else begin
+        remainder = {remainder[30:0], 1'b0};
+      end
+    end
+    return remainder;
+  endfunction
+
+  // the tag as one balanced XOR per bit, from the CRC of each single identity bit
+  function automatic logic [31:0][79:0] tag_masks();
+    logic [31:0][79:0] masks;
+    logic [31:0] column;
+    for (int bit_index = 0; bit_index < 80; bit_index++) begin
+      column = identity_tag(80'(1) << bit_index);
+      for (int tag_bit = 0; tag_bit < 32; tag_bit++) begin
+        masks[tag_bit][bit_index] = column[tag_bit];
+      end
+    end
+    return masks;
+  endfunction
+
+  localparam logic [31:0][79:0] TAG_MASKS = tag_masks();
+
+  function automatic logic [31:0] fast_tag(input logic [79:0] identity);
+    logic [31:0] tag;
+    for (int tag_bit = 0; tag_bit < 32; tag_bit++) begin
+      tag[tag_bit] = ^(identity & TAG_MASKS[tag_bit]);
+    end
+    return tag;
+  endfunction
+
+  // a plain fold keeps the first table read a few gates from the query port
+  function automatic logic [6:0] pending_index(input logic [79:0] identity, input logic [15:0] sequence_id);
+    logic [95:0] key;
+    logic [6:0] folded;
+    key = {identity, sequence_id};
+    folded = '0;
+    for (int bit_index = 0; bit_index < 96; bit_index++) begin
+      folded[bit_index % 7] = folded[bit_index % 7] ^ key[bit_index];
+    end
+    return folded;
+  endfunction
+
   // ticks wrap, so a deadline counts as ahead while it is less than half the
   // tick range ahead; SYNC_EXPIRY is clamped to EXPIRY_MAX to keep it there
   function automatic logic alive(input logic [TICK_BITS-1:0] deadline, input logic [TICK_BITS-1:0] now);
@@ -79,8 +127,20 @@ module atoll_sync_track
     return !remaining[TICK_BITS-1] && remaining != '0;
   endfunction
 
-  function automatic logic tag_match(input pending_entry_t entry, input logic [5:0] slot, input logic [15:0] sequence_id, input logic [TICK_BITS-1:0] now);
-    return entry.live && entry.identity_slot == slot && entry.sequence_id == sequence_id && alive(entry.deadline, now);
+  function automatic logic entry_match(input pending_entry_t entry, input logic [31:0] tag, input logic [15:0] sequence_id, input logic [TICK_BITS-1:0] now);
+    return entry.live && entry.tag == tag && entry.sequence_id == sequence_id && alive(entry.deadline, now);
+  endfunction
+
+  // first set way of a group, in probe order from the start way
+  function automatic logic [1:0] first_way(input logic [3:0] ways, input logic [1:0] start);
+    logic [1:0] way;
+    way = start;
+    for (int step = 3; step >= 0; step--) begin
+      if (ways[2'(start + 2'(step))]) begin
+        way = 2'(start + 2'(step));
+      end
+    end
+    return way;
   endfunction
 
   // clear after reset
@@ -110,7 +170,6 @@ module atoll_sync_track
   logic [TICK_BITS-1:0] tick;
   logic [TICK_BITS-1:0] expiry_ticks;
   logic [TICK_BITS-1:0] deadline_offset;
-  logic [TICK_BITS-1:0] reuse_age;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -118,7 +177,6 @@ module atoll_sync_track
       tick <= '0;
       expiry_ticks <= '0;
       deadline_offset <= '0;
-      reuse_age <= '0;
     end else begin
       tick_phase <= tick_phase + 10'd1;
       if (tick_phase == 10'd1023) begin
@@ -129,34 +187,130 @@ module atoll_sync_track
       end else begin
         expiry_ticks <= cfg.sync_expiry[TICK_BITS-1:0];
       end
-      deadline_offset <= expiry_ticks + 24'd1;
-      reuse_age <= expiry_ticks + 24'd3;
+      deadline_offset <= expiry_ticks + 1'b1;
     end
   end
 
-  // query queue in arrival order, port A first within a cycle
+  // pending table state; slot 0 serves port A and reads table B, slot 1 the reverse
+  logic [1:0][127:0] occupied;
+  logic [1:0] occupy_set;
+  logic [1:0] occupy_clear;
+  logic [6:0] occupy_set_slot [2];
+  logic [6:0] occupy_clear_slot [2];
+  logic [2:0] write_count [2];
+  logic [6:0] write_slot [2][WRITE_DEPTH];
+  pending_entry_t write_data [2][WRITE_DEPTH];
+  logic [1:0] drain;
+  pending_entry_t [1:0] pending_read_data;
+  logic [1:0] pending_enable;
+  logic [1:0] pending_write;
+  logic [6:0] pending_address [2];
+  pending_entry_t pending_write_data [2];
+  logic scrub_check;
+  logic pending_axi;
+  logic [1:0] pending_axi_go;
+
+  // queries, hashed at the port
+  query_t [1:0] incoming;
+
+  always_comb begin
+    for (int port = 0; port < 2; port++) begin
+      incoming[port].port = 1'(port);
+      incoming[port].tag = fast_tag(sync_query[port].source_port);
+      incoming[port].sequence_id = sync_query[port].sequence_id;
+      incoming[port].index = pending_index(sync_query[port].source_port, sync_query[port].sequence_id);
+    end
+  end
+
+  // lookup slots
+  logic [1:0] slot_busy;
+  logic [1:0] slot_active;
+  logic [1:0] slot_older;
+  logic [1:0] slot_reading;
+  logic [31:0] slot_tag [2];
+  logic [15:0] slot_sequence [2];
+  logic [6:0] slot_index [2];
+  logic [3:0] slot_todo [2];
+  logic [3:0] slot_flags [2];
+  logic [1:0] slot_read_way [2];
+
+  logic [1:0] match_now;
+  logic [3:0] read_window [2];
+  logic [3:0] own_window [2];
+  logic [3:0] candidates [2];
+  logic [1:0] next_way [2];
+  logic [1:0] more;
+  logic [1:0] ready;
+  logic [1:0] deciding;
+  logic [1:0] available;
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      match_now[slot] = slot_reading[slot] && entry_match(pending_read_data[1 - slot], slot_tag[slot], slot_sequence[slot], tick);
+      read_window[slot] = occupied[1 - slot][{slot_index[slot][6:2], 2'b00} +: 4];
+      own_window[slot] = occupied[slot][{slot_index[slot][6:2], 2'b00} +: 4];
+      if (occupy_clear[slot] && occupy_clear_slot[slot][6:2] == slot_index[slot][6:2]) begin
+        own_window[slot][occupy_clear_slot[slot][1:0]] = 1'b0;
+      end
+      if (occupy_set[slot] && occupy_set_slot[slot][6:2] == slot_index[slot][6:2]) begin
+        own_window[slot][occupy_set_slot[slot][1:0]] = 1'b1;
+      end
+      candidates[slot] = slot_todo[slot] & read_window[slot];
+      next_way[slot] = first_way(candidates[slot], slot_index[slot][1:0]);
+      more[slot] = slot_busy[slot] && candidates[slot] != 4'd0;
+      ready[slot] = slot_busy[slot] && candidates[slot] == 4'd0;
+    end
+    for (int slot = 0; slot < 2; slot++) begin
+      deciding[slot] = ready[slot] && (!slot_busy[1 - slot] || slot_older[slot] || ready[1 - slot]);
+      available[slot] = !slot_busy[slot] || deciding[slot];
+    end
+  end
+
+  // query queue in arrival order, port A first within a cycle; a query starts
+  // straight from the port when nothing waits ahead of it
   query_t query_queue [QUERY_DEPTH];
+  query_t head;
   logic [2:0] query_count;
+  logic [3:0] write_load [2];
+  logic room_one;
+  logic room_two;
+  logic head_start;
   logic query_pop;
+  logic [1:0] direct;
+  logic [1:0] slot_start;
+  query_t [1:0] start_query;
   logic [2:0] query_base;
   logic [2:0] query_second;
   logic accept_a;
   logic accept_b;
-  query_t query_a;
-  query_t query_b;
-  query_t head;
 
-  assign query_a.port = 1'b0;
-  assign query_a.source_port = sync_query[0].source_port;
-  assign query_a.sequence_id = sync_query[0].sequence_id;
-  assign query_b.port = 1'b1;
-  assign query_b.source_port = sync_query[1].source_port;
-  assign query_b.sequence_id = sync_query[1].sequence_id;
   assign head = query_queue[0];
+
+  // a slot starts only if every write that the busy slots and the scrub may still add fits the queues
+  always_comb begin
+    for (int table_index = 0; table_index < 2; table_index++) begin
+      write_load[table_index] = {1'b0, write_count[table_index]} + {3'b0, slot_busy[0]} + {3'b0, slot_busy[1]} + {3'b0, scrub_check};
+    end
+  end
+
+  assign room_one = write_load[0] < 4'(WRITE_DEPTH) && write_load[1] < 4'(WRITE_DEPTH);
+  assign room_two = write_load[0] < 4'(WRITE_DEPTH - 1) && write_load[1] < 4'(WRITE_DEPTH - 1);
+  assign head_start = query_count != 3'd0 && available[head.port] && room_one;
+  assign query_pop = head_start;
+  assign direct[0] = query_count == 3'd0 && sync_query[0].valid && available[0] && room_one && !pending_axi_go[1];
+  assign direct[1] = query_count == 3'd0 && sync_query[1].valid && available[1] && (direct[0] ? room_two : room_one) && !pending_axi_go[0] && (!sync_query[0].valid || direct[0]);
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      slot_start[slot] = direct[slot] || (head_start && head.port == 1'(slot));
+      start_query[slot] = direct[slot] ? incoming[slot] : head;
+    end
+  end
+
   assign query_base = query_count - {2'b0, query_pop};
-  assign accept_a = sync_query[0].valid && query_base < 3'(QUERY_DEPTH);
+  assign accept_a = sync_query[0].valid && !direct[0] && query_base < 3'(QUERY_DEPTH);
   assign query_second = query_base + {2'b0, accept_a};
-  assign accept_b = sync_query[1].valid && query_second < 3'(QUERY_DEPTH);
+  assign accept_b = sync_query[1].valid && !direct[1] && query_second < 3'(QUERY_DEPTH);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -173,223 +327,128 @@ module atoll_sync_track
       end
     end
     if (accept_a) begin
-      query_queue[query_base[1:0]] <= query_a;
+      query_queue[query_base[$clog2(QUERY_DEPTH)-1:0]] <= incoming[0];
     end
     if (accept_b) begin
-      query_queue[query_second[1:0]] <= query_b;
+      query_queue[query_second[$clog2(QUERY_DEPTH)-1:0]] <= incoming[1];
     end
   end
 
-  // identity register file; a new identity is written into the lowest free
-  // entry whenever a query issues, and that entry becomes valid one cycle later
-  // only if the query missed, which keeps the compare off the enables
-  logic [IDENTITIES-1:0] identity_valid;
-  logic [IDENTITIES-1:0][79:0] identity_value;
-  logic [IDENTITIES-1:0] identity_recent;
-  logic [IDENTITIES-1:0] identity_match;
-  logic [IDENTITIES-1:0] identity_free_lowest;
-  logic [IDENTITIES-1:0] identity_claim;
-  logic [IDENTITIES-1:0] identity_present;
-  logic [IDENTITIES-1:0] identity_use;
-  logic identity_hit;
-  logic identity_has_free;
-  logic [5:0] match_slot;
-  logic [5:0] free_slot;
-  logic [5:0] head_slot;
-
-  assign identity_present = identity_valid | identity_claim;
+  // window state at the decision: a queued write to a way is newer than the
+  // table, and later queue entries newer still
+  logic queued_match [2][WRITE_DEPTH];
+  logic [3:0] window_match [2];
+  logic [1:0] window_found;
+  logic [1:0] found_way [2];
+  logic [1:0] insert_way [2];
+  logic [1:0] has_free;
 
   always_comb begin
-    identity_match = '0;
-    match_slot = '0;
-    free_slot = '0;
-    for (int index = 0; index < IDENTITIES; index++) begin
-      identity_match[index] = identity_present[index] && identity_value[index] == head.source_port;
-    end
-    identity_free_lowest = ~identity_present & (identity_present + 1'b1);
-    for (int index = 0; index < IDENTITIES; index++) begin
-      if (identity_match[index]) begin
-        match_slot = match_slot | 6'(index);
-      end
-      if (identity_free_lowest[index]) begin
-        free_slot = free_slot | 6'(index);
-      end
-    end
-  end
-
-  assign identity_hit = |identity_match;
-  assign identity_has_free = !(&identity_present);
-  assign head_slot = identity_hit ? match_slot : free_slot;
-
-  // pending table state
-  logic [1:0][127:0] occupied;
-  logic [2:0] write_count [2];
-  logic [6:0] write_slot [2][WRITE_DEPTH];
-  pending_entry_t write_data [2][WRITE_DEPTH];
-  logic [1:0] drain;
-  logic [1:0] enqueue;
-  logic [6:0] enqueue_slot [2];
-  pending_entry_t enqueue_data [2];
-  pending_entry_t [1:0] pending_read_data;
-  logic [1:0] pending_enable;
-  logic [1:0] pending_write;
-  logic [6:0] pending_address [2];
-  pending_entry_t pending_write_data [2];
-
-  // lookup pipeline
-  logic lookup1_valid;
-  logic lookup1_active;
-  logic lookup1_port;
-  logic lookup1_slot_ok;
-  logic [5:0] lookup1_slot;
-  logic [15:0] lookup1_sequence;
-  logic [6:0] lookup1_address;
-  logic lookup2_valid;
-  logic lookup2_active;
-  logic lookup2_port;
-  logic lookup2_slot_ok;
-  logic [5:0] lookup2_slot;
-  logic [15:0] lookup2_sequence;
-  logic [6:0] lookup2_address;
-  logic [6:0] lookup2_second;
-  pending_entry_t lookup2_first;
-  logic head_table;
-  logic [6:0] head_address;
-  logic [2:0] in_flight;
-  logic room;
-  logic issue;
-  logic issue_read;
-  logic lookup1_read;
-
-  assign head_table = !head.port;
-  assign head_address = {head_slot, head.sequence_id[0]};
-  assign in_flight = {2'b0, lookup1_valid} + {2'b0, lookup2_valid};
-  assign room = write_count[0] + in_flight < 3'(WRITE_DEPTH) && write_count[1] + in_flight < 3'(WRITE_DEPTH);
-  assign issue = query_count != 3'd0 && !(lookup1_valid && lookup1_active && !lookup1_port == head_table) && room;
-  assign query_pop = issue;
-  assign issue_read = issue && active;
-  assign lookup1_read = lookup1_valid && lookup1_active;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      lookup1_valid <= 1'b0;
-      lookup2_valid <= 1'b0;
-    end else begin
-      lookup1_valid <= issue;
-      lookup2_valid <= lookup1_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    lookup1_active <= active;
-    lookup1_port <= head.port;
-    lookup1_slot_ok <= identity_hit || identity_has_free;
-    lookup1_slot <= head_slot;
-    lookup1_sequence <= head.sequence_id;
-    lookup1_address <= head_address;
-    lookup2_active <= lookup1_active;
-    lookup2_port <= lookup1_port;
-    lookup2_slot_ok <= lookup1_slot_ok;
-    lookup2_slot <= lookup1_slot;
-    lookup2_sequence <= lookup1_sequence;
-    lookup2_address <= lookup1_address;
-    lookup2_second <= lookup1_address + 7'd1;
-    lookup2_first <= pending_read_data[!lookup1_port];
-  end
-
-  // identity release; a slot not used for a whole epoch of SYNC_EXPIRY + 3
-  // ticks is freed, by which time every pending entry that names it is past
-  // its deadline
-  logic [TICK_BITS-1:0] epoch_ticks;
-  logic epoch_end;
-
-  assign identity_use = (issue_read ? identity_match : '0) | identity_claim;
-  assign epoch_end = tick_phase == 10'd1023 && epoch_ticks + 24'd1 >= reuse_age;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      identity_valid <= '0;
-      identity_recent <= '0;
-      identity_claim <= '0;
-      epoch_ticks <= '0;
-    end else begin
-      if (tick_phase == 10'd1023) begin
-        epoch_ticks <= epoch_end ? '0 : epoch_ticks + 24'd1;
-      end
-      if (epoch_end) begin
-        identity_valid <= identity_present & (identity_recent | identity_use);
-        identity_recent <= identity_use;
-      end else begin
-        identity_valid <= identity_present;
-        identity_recent <= identity_recent | identity_use;
-      end
-      identity_claim <= issue_read && !identity_hit ? identity_free_lowest : '0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < IDENTITIES; index++) begin
-      if (issue_read && identity_free_lowest[index]) begin
-        identity_value[index] <= head.source_port;
-      end
-    end
-  end
-
-  // pairing decision
-  logic lookup2_table;
-  pending_entry_t [1:0] probe_raw;
-  logic [1:0] probe_match;
-  logic [6:0] probe_address [2];
-  logic decide;
-  logic found;
-  logic insert_possible;
-  logic do_insert;
-  logic pair_overflow;
-  logic [6:0] insert_address;
-  logic [6:0] free_address;
-  pending_entry_t insert_entry;
-
-  assign lookup2_table = !lookup2_port;
-  assign probe_address[0] = lookup2_address;
-  assign probe_address[1] = lookup2_second;
-  assign probe_raw[0] = lookup2_first;
-  assign probe_raw[1] = pending_read_data[lookup2_table];
-
-  // queued writes are newer than the table and later queue entries newer still;
-  // each source is compared on its own so that only the table's data is late
-  logic [1:0] raw_match;
-  logic [1:0] queued_hit;
-  logic [1:0] queued_match;
-
-  always_comb begin
-    for (int probe = 0; probe < 2; probe++) begin
-      raw_match[probe] = tag_match(probe_raw[probe], lookup2_slot, lookup2_sequence, tick);
-      queued_hit[probe] = 1'b0;
-      queued_match[probe] = 1'b0;
+    for (int slot = 0; slot < 2; slot++) begin
       for (int index = 0; index < WRITE_DEPTH; index++) begin
-        if (3'(index) < write_count[lookup2_table] && write_slot[lookup2_table][index] == probe_address[probe]) begin
-          queued_hit[probe] = 1'b1;
-          queued_match[probe] = tag_match(write_data[lookup2_table][index], lookup2_slot, lookup2_sequence, tick);
+        queued_match[slot][index] = entry_match(write_data[1 - slot][index], slot_tag[slot], slot_sequence[slot], tick);
+      end
+      for (int way = 0; way < 4; way++) begin
+        if (slot_reading[slot] && slot_read_way[slot] == 2'(way)) begin
+          window_match[slot][way] = match_now[slot];
+        end else begin
+          window_match[slot][way] = slot_flags[slot][way];
+        end
+        for (int index = 0; index < WRITE_DEPTH; index++) begin
+          if (3'(index) < write_count[1 - slot] && write_slot[1 - slot][index] == {slot_index[slot][6:2], 2'(way)}) begin
+            window_match[slot][way] = queued_match[slot][index];
+          end
         end
       end
-      probe_match[probe] = queued_hit[probe] ? queued_match[probe] : raw_match[probe];
+      window_found[slot] = slot_active[slot] && window_match[slot] != 4'd0;
+      found_way[slot] = first_way(window_match[slot], slot_index[slot][1:0]);
+      insert_way[slot] = first_way(~own_window[slot], slot_index[slot][1:0]);
+      has_free[slot] = own_window[slot] != 4'hF;
     end
   end
 
-  assign decide = lookup2_valid && lookup2_active;
-  assign found = decide && lookup2_slot_ok && |probe_match;
-  assign free_address = probe_match[0] ? probe_address[0] : probe_address[1];
-  assign insert_possible = !occupied[lookup2_port][probe_address[0]] || !occupied[lookup2_port][probe_address[1]];
-  assign insert_address = occupied[lookup2_port][probe_address[0]] ? probe_address[1] : probe_address[0];
-  assign do_insert = decide && lookup2_slot_ok && !found && insert_possible;
-  assign pair_overflow = decide && !found && !(lookup2_slot_ok && insert_possible);
+  // pairing decision; when both slots decide together and hold the same key,
+  // the younger pairs with the older one's insert, which is then not written
+  logic same_key;
+  logic [1:0] want_insert;
+  logic [1:0] joins;
+  logic [1:0] found;
+  logic [1:0] insert;
+  logic [1:0] pair_overflow;
+  pending_entry_t [1:0] insert_entry;
+
+  assign same_key = slot_tag[0] == slot_tag[1] && slot_sequence[0] == slot_sequence[1];
 
   always_comb begin
-    insert_entry = '0;
-    insert_entry.live = 1'b1;
-    insert_entry.deadline = tick + deadline_offset;
-    insert_entry.identity_slot = lookup2_slot;
-    insert_entry.sequence_id = lookup2_sequence;
+    for (int slot = 0; slot < 2; slot++) begin
+      want_insert[slot] = deciding[slot] && slot_active[slot] && !window_found[slot] && has_free[slot];
+    end
+    for (int slot = 0; slot < 2; slot++) begin
+      joins[slot] = deciding[slot] && deciding[1 - slot] && !slot_older[slot] && same_key && slot_active[slot] && !window_found[slot] && want_insert[1 - slot];
+      found[slot] = deciding[slot] && (window_found[slot] || joins[slot]);
+      pair_overflow[slot] = deciding[slot] && slot_active[slot] && !window_found[slot] && !joins[slot] && !has_free[slot];
+      insert_entry[slot].live = 1'b1;
+      insert_entry[slot].deadline = tick + deadline_offset;
+      insert_entry[slot].tag = slot_tag[slot];
+      insert_entry[slot].sequence_id = slot_sequence[slot];
+    end
+    for (int slot = 0; slot < 2; slot++) begin
+      insert[slot] = want_insert[slot] && !joins[slot] && !joins[1 - slot];
+    end
+  end
+
+  // slot registers
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 2; slot++) begin
+      if (rst) begin
+        slot_busy[slot] <= 1'b0;
+        slot_reading[slot] <= 1'b0;
+      end else if (slot_start[slot]) begin
+        slot_busy[slot] <= 1'b1;
+        slot_reading[slot] <= active;
+      end else if (deciding[slot]) begin
+        slot_busy[slot] <= 1'b0;
+        slot_reading[slot] <= 1'b0;
+      end else begin
+        slot_reading[slot] <= more[slot];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 2; slot++) begin
+      if (slot_start[slot]) begin
+        slot_active[slot] <= active;
+        slot_tag[slot] <= start_query[slot].tag;
+        slot_sequence[slot] <= start_query[slot].sequence_id;
+        slot_index[slot] <= start_query[slot].index;
+        slot_todo[slot] <= active ? ~(4'd1 << start_query[slot].index[1:0]) : 4'd0;
+        slot_flags[slot] <= '0;
+        slot_read_way[slot] <= start_query[slot].index[1:0];
+        if (slot_start[1 - slot]) begin
+          slot_older[slot] <= slot == 0;
+        end else begin
+          slot_older[slot] <= !(slot_busy[1 - slot] && !deciding[1 - slot]);
+        end
+      end else begin
+        if (slot_start[1 - slot] && slot_busy[slot] && !deciding[slot]) begin
+          slot_older[slot] <= 1'b1;
+        end
+        if (slot_reading[slot]) begin
+          slot_flags[slot][slot_read_way[slot]] <= match_now[slot];
+        end
+        if (more[slot]) begin
+          slot_read_way[slot] <= next_way[slot];
+          slot_todo[slot][next_way[slot]] <= 1'b0;
+        end else begin
+          slot_todo[slot] <= '0;
+        end
+        // a queued write that reaches the table after its way was read is taken over here
+        if (drain[1 - slot] && write_slot[1 - slot][0][6:2] == slot_index[slot][6:2]) begin
+          slot_flags[slot][write_slot[1 - slot][0][1:0]] <= queued_match[slot][0];
+        end
+      end
+    end
   end
 
   sync_verdict_t [1:0] verdict;
@@ -398,29 +457,28 @@ module atoll_sync_track
     if (rst) begin
       verdict <= '0;
     end else begin
-      verdict <= '0;
-      if (lookup2_valid) begin
-        verdict[lookup2_port].valid <= 1'b1;
-        verdict[lookup2_port].selected <= !found;
-        verdict[lookup2_port].duplicate <= found;
+      for (int slot = 0; slot < 2; slot++) begin
+        verdict[slot].valid <= deciding[slot];
+        verdict[slot].selected <= deciding[slot] && !found[slot];
+        verdict[slot].duplicate <= found[slot];
       end
     end
   end
 
   assign sync_verdict = verdict;
 
-  // expiry scrub, alternating between the two tables
+  // expiry scrub, alternating between the two tables, only while no query is in flight
   logic [7:0] scrub_pointer;
-  logic scrub_check;
   logic scrub_table;
   logic [6:0] scrub_address;
+  logic quiet;
   logic scrub_go;
   logic scrub_expire;
-  logic pending_axi;
 
   assign scrub_table = scrub_pointer[0];
   assign scrub_address = scrub_pointer[7:1];
-  assign scrub_go = !clearing && !scrub_check && !pending_axi && write_count[scrub_table] == 3'd0 && !lookup1_valid && !lookup2_valid && !(issue_read && head_table == scrub_table);
+  assign quiet = slot_busy == 2'b00 && query_count == 3'd0;
+  assign scrub_go = !clearing && !scrub_check && !pending_axi && write_count[scrub_table] == 3'd0 && quiet && !sync_query[0].valid && !sync_query[1].valid;
   assign scrub_expire = scrub_check && pending_read_data[scrub_table].live && !alive(pending_read_data[scrub_table].deadline, tick);
 
   always_ff @(posedge clk) begin
@@ -435,83 +493,63 @@ module atoll_sync_track
     end
   end
 
-  // enqueue into the write queues; the entry is written at the free position
-  // whenever an enqueue is possible, and only the count waits for the match
-  logic [1:0] enqueue_possible;
+  // writes into the queues: a free (by the other slot or the scrub) first, then an insert;
+  // entries are written wherever a write is possible and only the count waits for the match
+  logic [1:0] free_possible;
+  logic [1:0] free_write;
+  logic [1:0] insert_possible;
+  logic [6:0] free_slot [2];
+  logic [6:0] insert_slot [2];
 
   always_comb begin
     for (int table_index = 0; table_index < 2; table_index++) begin
-      enqueue_possible[table_index] = (decide && lookup2_slot_ok) || (scrub_check && scrub_table == 1'(table_index));
-      enqueue[table_index] = 1'b0;
-      enqueue_slot[table_index] = insert_address;
-      enqueue_data[table_index] = insert_entry;
-      if (do_insert && lookup2_port == 1'(table_index)) begin
-        enqueue[table_index] = 1'b1;
-      end
-      if (lookup2_table == 1'(table_index)) begin
-        enqueue_slot[table_index] = free_address;
-        enqueue_data[table_index] = '0;
-      end
-      if (found && lookup2_table == 1'(table_index)) begin
-        enqueue[table_index] = 1'b1;
-      end
-      if (scrub_check && scrub_table == 1'(table_index)) begin
-        enqueue_slot[table_index] = scrub_address;
-        enqueue_data[table_index] = '0;
-      end
-      if (scrub_expire && scrub_table == 1'(table_index)) begin
-        enqueue[table_index] = 1'b1;
-      end
+      free_possible[table_index] = deciding[1 - table_index] || (scrub_check && scrub_table == 1'(table_index));
+      free_write[table_index] = (deciding[1 - table_index] && window_found[1 - table_index]) || (scrub_expire && scrub_table == 1'(table_index));
+      free_slot[table_index] = scrub_check ? scrub_address : {slot_index[1 - table_index][6:2], found_way[1 - table_index]};
+      insert_possible[table_index] = deciding[table_index] && slot_active[table_index];
+      insert_slot[table_index] = {slot_index[table_index][6:2], insert_way[table_index]};
     end
   end
 
-  // indirect access to the pending tables, only while the pairing engine is quiet
-  logic [1:0] pending_axi_go;
+  // indirect access to the pending tables, only while the pairing engine is quiet and never
+  // to the entry that the scrub may free; a query that arrives with it for the same table
+  // waits in the queue for one cycle, which keeps mem_ready independent of the query ports
 
   assign pending_axi = mem_req.valid && mem_req.table_id[2:1] == 2'b01;
 
   always_comb begin
     for (int table_index = 0; table_index < 2; table_index++) begin
-      pending_axi_go[table_index] = pending_axi && mem_req.table_id[0] == 1'(table_index) && !clearing && write_count[table_index] == 3'd0 && !lookup2_valid && !scrub_check && !(issue_read && head_table == 1'(table_index)) && !(lookup1_read && !lookup1_port == 1'(table_index));
+      pending_axi_go[table_index] = pending_axi && mem_req.table_id[0] == 1'(table_index) && !clearing && write_count[table_index] == 3'd0 && quiet && !(scrub_check && scrub_table == 1'(table_index) && scrub_address == mem_req.index);
     end
   end
 
-  // occupancy, set and cleared bit by bit so that the late match only gates an enable
-  logic [1:0][127:0] occupied_set;
-  logic [1:0][127:0] occupied_clear;
-  logic first_hit;
-  logic second_hit;
-
-  assign first_hit = found && probe_match[0];
-  assign second_hit = found && !probe_match[0];
+  // write queues; occupancy follows a cycle later, and the own window above sees it at once
+  logic [2:0] write_base [2];
 
   always_comb begin
     for (int table_index = 0; table_index < 2; table_index++) begin
-      for (int index = 0; index < 128; index++) begin
-        occupied_set[table_index][index] = do_insert && lookup2_port == 1'(table_index) && insert_address == 7'(index);
-        occupied_clear[table_index][index] = lookup2_table == 1'(table_index) && ((first_hit && probe_address[0] == 7'(index)) || (second_hit && probe_address[1] == 7'(index)));
-        if (scrub_expire && scrub_table == 1'(table_index) && scrub_address == 7'(index)) begin
-          occupied_clear[table_index][index] = 1'b1;
-        end
-      end
+      write_base[table_index] = write_count[table_index] - {2'b0, drain[table_index]};
     end
   end
 
-  // write queues and occupancy
   always_ff @(posedge clk) begin
     if (rst) begin
       write_count[0] <= '0;
       write_count[1] <= '0;
+      occupy_set <= '0;
+      occupy_clear <= '0;
       occupied <= '0;
     end else begin
       for (int table_index = 0; table_index < 2; table_index++) begin
-        write_count[table_index] <= write_count[table_index] - {2'b0, drain[table_index]} + {2'b0, enqueue[table_index]};
+        write_count[table_index] <= write_base[table_index] + {2'b0, free_write[table_index]} + {2'b0, insert[table_index]};
+        occupy_set[table_index] <= insert[table_index];
+        occupy_clear[table_index] <= free_write[table_index];
         for (int index = 0; index < 128; index++) begin
           if (pending_axi_go[table_index] && mem_req.write && mem_req.index == 7'(index)) begin
             occupied[table_index][index] <= mem_req.wdata[63];
-          end else if (occupied_set[table_index][index]) begin
+          end else if (occupy_set[table_index] && occupy_set_slot[table_index] == 7'(index)) begin
             occupied[table_index][index] <= 1'b1;
-          end else if (occupied_clear[table_index][index]) begin
+          end else if (occupy_clear[table_index] && occupy_clear_slot[table_index] == 7'(index)) begin
             occupied[table_index][index] <= 1'b0;
           end
         end
@@ -521,20 +559,36 @@ module atoll_sync_track
 
   always_ff @(posedge clk) begin
     for (int table_index = 0; table_index < 2; table_index++) begin
+      occupy_set_slot[table_index] <= insert_slot[table_index];
+      occupy_clear_slot[table_index] <= free_slot[table_index];
       if (drain[table_index]) begin
         for (int index = 0; index < WRITE_DEPTH - 1; index++) begin
           write_slot[table_index][index] <= write_slot[table_index][index + 1];
           write_data[table_index][index] <= write_data[table_index][index + 1];
         end
       end
-      if (enqueue_possible[table_index] && write_count[table_index] - {2'b0, drain[table_index]} < 3'(WRITE_DEPTH)) begin
-        write_slot[table_index][2'(write_count[table_index] - {2'b0, drain[table_index]})] <= enqueue_slot[table_index];
-        write_data[table_index][2'(write_count[table_index] - {2'b0, drain[table_index]})] <= enqueue_data[table_index];
+      if (free_possible[table_index]) begin
+        write_slot[table_index][2'(write_base[table_index])] <= free_slot[table_index];
+        write_data[table_index][2'(write_base[table_index])] <= '0;
+      end
+      if (insert_possible[table_index]) begin
+        write_slot[table_index][2'(write_base[table_index] + {2'b0, free_write[table_index]})] <= insert_slot[table_index];
+        write_data[table_index][2'(write_base[table_index] + {2'b0, free_write[table_index]})] <= insert_entry[table_index];
       end
     end
   end
 
   // pending table ports: clear, lookup reads, queued writes, indirect access, scrub
+  logic [1:0] read_issue;
+  logic [6:0] read_address [2];
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      read_issue[slot] = (slot_start[slot] && active) || more[slot];
+      read_address[slot] = slot_start[slot] ? start_query[slot].index : {slot_index[slot][6:2], next_way[slot]};
+    end
+  end
+
   always_comb begin
     for (int table_index = 0; table_index < 2; table_index++) begin
       pending_enable[table_index] = 1'b0;
@@ -547,12 +601,9 @@ module atoll_sync_track
         pending_write[table_index] = 1'b1;
         pending_address[table_index] = clear_index;
         pending_write_data[table_index] = '0;
-      end else if (issue_read && head_table == 1'(table_index)) begin
+      end else if (read_issue[1 - table_index]) begin
         pending_enable[table_index] = 1'b1;
-        pending_address[table_index] = head_address;
-      end else if (lookup1_read && !lookup1_port == 1'(table_index)) begin
-        pending_enable[table_index] = 1'b1;
-        pending_address[table_index] = lookup1_address + 7'd1;
+        pending_address[table_index] = read_address[1 - table_index];
       end else if (write_count[table_index] != 3'd0) begin
         pending_enable[table_index] = 1'b1;
         pending_write[table_index] = 1'b1;
@@ -635,34 +686,7 @@ module atoll_sync_track
       end
     end
 
-    // offset and its square, ahead of the table
-    logic m0_valid;
-    logic [47:0] m0_ingress_sec;
-    logic [29:0] m0_ingress_ns;
-    logic [15:0] m0_ingress_frac;
-    logic [47:0] m0_origin_sec;
-    logic [31:0] m0_origin_ns;
-    logic [63:0] m0_correction;
-    logic [31:0] m0_link_delay;
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        m0_valid <= 1'b0;
-      end else begin
-        m0_valid <= sync_accept;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      m0_ingress_sec <= rx_msg[path].ingress_time.sec;
-      m0_ingress_ns <= rx_msg[path].ingress_time.ns;
-      m0_ingress_frac <= rx_msg[path].ingress_time.frac[31:16];
-      m0_origin_sec <= rx_msg[path].body_timestamp[79:32];
-      m0_origin_ns <= rx_msg[path].body_timestamp[31:0];
-      m0_correction <= rx_msg[path].correction;
-      m0_link_delay <= link_delay[path];
-    end
-
+    // offset and its square, ahead of the table; the message fields come from registers of the receive path
     logic m1_valid;
     logic m1_saturate;
     logic m1_negative;
@@ -672,13 +696,13 @@ module atoll_sync_track
     logic signed [64:0] m1_adjust;
     logic [47:0] seconds_difference;
 
-    assign seconds_difference = m0_ingress_sec - m0_origin_sec;
+    assign seconds_difference = rx_msg[path].ingress_time.sec - rx_msg[path].body_timestamp[79:32];
 
     always_ff @(posedge clk) begin
       if (rst) begin
         m1_valid <= 1'b0;
       end else begin
-        m1_valid <= m0_valid;
+        m1_valid <= sync_accept;
       end
     end
 
@@ -686,30 +710,9 @@ module atoll_sync_track
       m1_saturate <= !(seconds_difference[47:2] == '0 || (seconds_difference[47:2] == '1 && seconds_difference[1:0] != 2'b00));
       m1_negative <= seconds_difference[47];
       m1_seconds <= seconds_difference[2:0];
-      m1_nanoseconds <= $signed({4'b0, m0_ingress_ns}) - $signed({2'b0, m0_origin_ns});
-      m1_frac <= m0_ingress_frac;
-      m1_adjust <= $signed({m0_correction[63], m0_correction}) + $signed({33'b0, m0_link_delay});
-    end
-
-    logic m2_valid;
-    logic m2_saturate;
-    logic m2_negative;
-    logic [2:0] m2_seconds;
-    logic signed [65:0] m2_partial;
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        m2_valid <= 1'b0;
-      end else begin
-        m2_valid <= m1_valid;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      m2_saturate <= m1_saturate;
-      m2_negative <= m1_negative;
-      m2_seconds <= m1_seconds;
-      m2_partial <= 66'($signed({m1_nanoseconds, m1_frac})) - 66'(m1_adjust);
+      m1_nanoseconds <= $signed({4'b0, rx_msg[path].ingress_time.ns}) - $signed({2'b0, rx_msg[path].body_timestamp[31:0]});
+      m1_frac <= rx_msg[path].ingress_time.frac[31:16];
+      m1_adjust <= $signed({rx_msg[path].correction[63], rx_msg[path].correction}) + $signed({33'b0, link_delay[path]});
     end
 
     logic m3_valid;
@@ -719,7 +722,7 @@ module atoll_sync_track
     logic signed [65:0] seconds_term;
 
     always_comb begin
-      case (m2_seconds)
+      case (m1_seconds)
         3'd1: seconds_term = SECONDS_1;
         3'd2: seconds_term = SECONDS_2;
         3'd3: seconds_term = SECONDS_3;
@@ -734,88 +737,42 @@ module atoll_sync_track
       if (rst) begin
         m3_valid <= 1'b0;
       end else begin
-        m3_valid <= m2_valid;
+        m3_valid <= m1_valid;
       end
     end
 
     always_ff @(posedge clk) begin
-      m3_saturate <= m2_saturate;
-      m3_negative <= m2_negative;
-      m3_total <= m2_partial + seconds_term;
-    end
-
-    logic m4_valid;
-    logic [31:0] m4_low_bits;
-    logic m4_high;
-    logic m4_low;
-    logic m4_high_short;
-    logic m4_low_short;
-    logic signed [49:0] whole_ns;
-
-    assign whole_ns = m3_total[65:16];
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        m4_valid <= 1'b0;
-      end else begin
-        m4_valid <= m3_valid;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      m4_low_bits <= whole_ns[31:0];
-      m4_high <= (m3_saturate && !m3_negative) || (!m3_saturate && !whole_ns[49] && whole_ns[48:31] != '0);
-      m4_low <= (m3_saturate && m3_negative) || (!m3_saturate && whole_ns[49] && whole_ns[48:31] != '1);
-      m4_high_short <= (m3_saturate && !m3_negative) || (!m3_saturate && !whole_ns[49] && whole_ns[48:23] != '0);
-      m4_low_short <= (m3_saturate && m3_negative) || (!m3_saturate && whole_ns[49] && whole_ns[48:23] != '1);
+      m3_saturate <= m1_saturate;
+      m3_negative <= m1_negative;
+      m3_total <= 66'($signed({m1_nanoseconds, m1_frac})) - 66'(m1_adjust) + seconds_term;
     end
 
     logic m5_valid;
     logic signed [31:0] m5_offset;
-    logic signed [23:0] m5_offset_short;
+    logic signed [49:0] whole_ns;
+    logic offset_high;
+    logic offset_low;
+
+    assign whole_ns = m3_total[65:16];
+    assign offset_high = (m3_saturate && !m3_negative) || (!m3_saturate && !whole_ns[49] && whole_ns[48:31] != '0);
+    assign offset_low = (m3_saturate && m3_negative) || (!m3_saturate && whole_ns[49] && whole_ns[48:31] != '1);
 
     always_ff @(posedge clk) begin
       if (rst) begin
         m5_valid <= 1'b0;
       end else begin
-        m5_valid <= m4_valid;
+        m5_valid <= m3_valid;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (m4_high) begin
+      if (offset_high) begin
         m5_offset <= 32'sh7FFF_FFFF;
-      end else if (m4_low) begin
+      end else if (offset_low) begin
         m5_offset <= 32'sh8000_0000;
       end else begin
-        m5_offset <= m4_low_bits;
+        m5_offset <= whole_ns[31:0];
       end
-      if (m4_high_short) begin
-        m5_offset_short <= 24'sh7F_FFFF;
-      end else if (m4_low_short) begin
-        m5_offset_short <= 24'sh80_0000;
-      end else begin
-        m5_offset_short <= m4_low_bits[23:0];
-      end
-    end
-
-    logic m6_valid;
-    logic signed [31:0] m6_offset;
-    logic signed [23:0] m6_offset_short;
-    logic [31:0] m6_magnitude;
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        m6_valid <= 1'b0;
-      end else begin
-        m6_valid <= m5_valid;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      m6_offset <= m5_offset;
-      m6_offset_short <= m5_offset_short;
-      m6_magnitude <= m5_offset[31] ? 32'd0 - m5_offset : m5_offset;
     end
 
     // square by four 32 x 8 products, high byte first, each added a cycle
@@ -823,11 +780,10 @@ module atoll_sync_track
     logic square_busy;
     logic [2:0] square_step;
     logic [31:0] square_magnitude;
-    logic [31:0] square_bytes;
+    logic [7:0] square_byte;
     logic [39:0] square_product;
     logic [63:0] square_sum;
     logic signed [31:0] square_offset;
-    logic signed [23:0] square_offset_short;
     logic m7_valid;
 
     always_ff @(posedge clk) begin
@@ -837,7 +793,7 @@ module atoll_sync_track
         m7_valid <= 1'b0;
       end else begin
         m7_valid <= square_busy && square_step == 3'd4;
-        if (m6_valid) begin
+        if (m5_valid) begin
           square_busy <= 1'b1;
           square_step <= '0;
         end else if (square_busy) begin
@@ -849,24 +805,31 @@ module atoll_sync_track
       end
     end
 
+    always_comb begin
+      case (square_step)
+        3'd0: square_byte = square_magnitude[31:24];
+        3'd1: square_byte = square_magnitude[23:16];
+        3'd2: square_byte = square_magnitude[15:8];
+        default: square_byte = square_magnitude[7:0];
+      endcase
+    end
+
     always_ff @(posedge clk) begin
-      if (m6_valid) begin
-        square_magnitude <= m6_magnitude;
-        square_bytes <= m6_magnitude;
+      if (m5_valid) begin
+        square_magnitude <= m5_offset[31] ? 32'd0 - m5_offset : m5_offset;
         square_sum <= '0;
-        square_offset <= m6_offset;
-        square_offset_short <= m6_offset_short;
+        square_offset <= m5_offset;
       end else if (square_busy) begin
-        square_bytes <= {square_bytes[23:0], 8'd0};
-        square_product <= square_magnitude * square_bytes[31:24];
+        square_product <= square_magnitude * square_byte;
         if (square_step != 3'd0) begin
           square_sum <= {square_sum[55:0], 8'd0} + {24'd0, square_product};
         end
       end
     end
 
-    // results wait beside their identities
-    update_t number_queue [UPDATE_DEPTH];
+    // results wait beside their identities; a second result waits in the square
+    // registers, which no new Sync can reach while two are held
+    update_t number_head;
     logic [1:0] number_count;
     logic [1:0] number_base;
     update_t number_next;
@@ -875,7 +838,13 @@ module atoll_sync_track
 
     always_comb begin
       number_next.offset = square_offset;
-      number_next.offset_short = square_offset_short;
+      number_next.offset_short = square_offset[23:0];
+      if (!square_offset[31] && square_offset[30:23] != '0) begin
+        number_next.offset_short = 24'sh7F_FFFF;
+      end
+      if (square_offset[31] && square_offset[30:23] != '1) begin
+        number_next.offset_short = 24'sh80_0000;
+      end
       number_next.square = square_sum;
     end
 
@@ -888,11 +857,8 @@ module atoll_sync_track
     end
 
     always_ff @(posedge clk) begin
-      if (update_done) begin
-        number_queue[0] <= number_queue[1];
-      end
-      if (m7_valid) begin
-        number_queue[number_base[0]] <= number_next;
+      if ((m7_valid && number_base == 2'd0) || (update_done && number_count == 2'd2)) begin
+        number_head <= number_next;
       end
     end
 
@@ -931,7 +897,7 @@ module atoll_sync_track
     stats_entry_t claimed_entry;
 
     assign current_identity = identity_queue[0];
-    assign current = number_queue[0];
+    assign current = number_head;
     assign axi_here = mem_req.valid && mem_req.table_id == 3'(path);
     assign axi_issue = !clearing && state == STATE_ISSUE && axi_here;
     assign axi_merge = state == STATE_WRITE && axi_here && mem_req.write && mem_req.index[5:0] == probe_index;
@@ -1029,7 +995,7 @@ module atoll_sync_track
       table_enable = 1'b0;
       table_write = 1'b0;
       table_address = probe_index;
-      table_write_data = entry;
+      table_write_data = {entry[255:81], 1'b1, current_identity};
       if (clearing) begin
         table_enable = 1'b1;
         table_write = 1'b1;
@@ -1109,15 +1075,19 @@ module atoll_sync_track
 
   // events, merged so that none is lost when several fall in one cycle
   logic [3:0] overflow_backlog;
-  logic [1:0] overflow_new;
+  logic [2:0] overflow_new;
   logic [4:0] overflow_total;
+  logic [3:0] paired_backlog;
+  logic [4:0] paired_total;
 
-  assign overflow_new = {1'b0, pair_overflow} + {1'b0, stats_overflow[0]} + {1'b0, stats_overflow[1]};
-  assign overflow_total = {1'b0, overflow_backlog} + {3'b0, overflow_new};
+  assign overflow_new = {2'b0, pair_overflow[0]} + {2'b0, pair_overflow[1]} + {2'b0, stats_overflow[0]} + {2'b0, stats_overflow[1]};
+  assign overflow_total = {1'b0, overflow_backlog} + {2'b0, overflow_new};
+  assign paired_total = {1'b0, paired_backlog} + {4'b0, found[0]} + {4'b0, found[1]};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       overflow_backlog <= '0;
+      paired_backlog <= '0;
       core_events <= '0;
     end else begin
       if (overflow_total == 5'd0) begin
@@ -1127,8 +1097,15 @@ module atoll_sync_track
       end else begin
         overflow_backlog <= 4'(overflow_total - 5'd1);
       end
+      if (paired_total == 5'd0) begin
+        paired_backlog <= '0;
+      end else if (paired_total > 5'd16) begin
+        paired_backlog <= 4'd15;
+      end else begin
+        paired_backlog <= 4'(paired_total - 5'd1);
+      end
       core_events.stats_overflow <= overflow_total != 5'd0;
-      core_events.sync_paired <= found;
+      core_events.sync_paired <= paired_total != 5'd0;
       core_events.sync_expired <= scrub_expire;
       core_events.link_delay_update <= 1'b0;
     end

@@ -47,7 +47,8 @@ module atoll_sync_track_tb;
     $display("ERROR at cycle %0d: %s", cycle, message);
   endfunction
 
-  // identities: masters 0..63 share one statistics hash, master 64 too, master 65 does not
+  // identities: masters 0..63 share one statistics hash, master 64 too, master 65 does not;
+  // masters 66..70 share one pending index at any sequence id, each with its own tag
   function automatic logic [79:0] identity(input int master);
     logic [79:0] value;
     value = IDENTITY_BASE;
@@ -57,12 +58,37 @@ module atoll_sync_track_tb;
     end else if (master == 64) begin
       value[12] = ~value[12];
       value[18] = ~value[18];
-    end else begin
+    end else if (master == 65) begin
       value[12] = ~value[12];
       value[40] = ~value[40];
       value[41] = ~value[41];
+    end else begin
+      value[50] = ~value[50];
+      if (master > 66) begin
+        value[master - 37] = ~value[master - 37];
+        value[master - 30] = ~value[master - 30];
+      end
     end
     return value;
+  endfunction
+
+  // pending entry key as the tracker forms it
+  function automatic logic [31:0] model_tag(input logic [79:0] value);
+    logic [31:0] crc;
+    crc = '0;
+    for (int i = 79; i >= 0; i--) begin
+      crc = {crc[30:0], 1'b0} ^ ((crc[31] ^ value[i]) ? 32'h04C1_1DB7 : 32'h0);
+    end
+    return crc;
+  endfunction
+
+  function automatic logic [6:0] model_index(input logic [79:0] value, input logic [15:0] sequence_id);
+    logic [95:0] key;
+    logic [6:0] result;
+    key = {value, sequence_id};
+    result = '0;
+    for (int i = 0; i < 96; i++) result[i % 7] ^= key[i];
+    return result;
   endfunction
 
   function automatic logic [5:0] fold(input logic [79:0] value);
@@ -124,6 +150,25 @@ module atoll_sync_track_tb;
     end
   endfunction
 
+  // an insert finds its group of four entries full; entries that may or may not be scrubbed by now must not decide it
+  function automatic bit group_full(input int port, input logic [6:0] index);
+    int certain;
+    int uncertain;
+    certain = 0;
+    uncertain = 0;
+    foreach (pending_port[key]) begin
+      if (pending_port[key] == port && model_index(key[95:16], key[15:0]) >> 2 == index >> 2) begin
+        case (expiry_state(key))
+          0: certain++;
+          2: uncertain++;
+          default: ;
+        endcase
+      end
+    end
+    if (certain < 4 && certain + uncertain >= 4) fail("test inserts into a full group inside the expiry uncertainty");
+    return certain >= 4;
+  endfunction
+
   function automatic void model_query(input int port, input int master, input int sequence_id);
     logic [95:0] key;
     int duplicate;
@@ -148,9 +193,14 @@ module atoll_sync_track_tb;
       pending_units.delete(key);
       expect_paired++;
     end else if (model_pairing && !forced_no_insert) begin
-      pending_port[key] = port;
-      pending_cycle[key] = cycle;
-      pending_units[key] = expiry_units;
+      if (pending_port.exists(key)) fail("test repeats a pending copy on its own port");
+      if (group_full(port, model_index(identity(master), 16'(sequence_id)))) begin
+        expect_overflow++;
+      end else begin
+        pending_port[key] = port;
+        pending_cycle[key] = cycle;
+        pending_units[key] = expiry_units;
+      end
     end
     expect_duplicate[port].push_back(verdict_free ? 2 : duplicate);
     expect_cycle[port].push_back(latency_free ? cycle - 1000000 : cycle);
@@ -267,6 +317,35 @@ module atoll_sync_track_tb;
     $display("%s: %0d errors so far, worst verdict latency %0d, expiries %0s", name, errors, worst_latency, expiry_uncertain ? "not checked" : "checked");
   endtask
 
+  // every live entry of a pending table belongs to a copy that the model holds, in the group of its index
+  task automatic check_pending(input int port, input string name);
+    logic [255:0] entry;
+    int live;
+    int expected;
+    live = 0;
+    expected = 0;
+    foreach (pending_port[key]) begin
+      if (pending_port[key] == port) expected++;
+    end
+    for (int index = 0; index < 128; index++) begin
+      table_access(1'b0, port == 0 ? TABLE_PENDING_A : TABLE_PENDING_B, index, '0, entry);
+      if (entry[63]) begin
+        int owners;
+        owners = 0;
+        live++;
+        foreach (pending_port[key]) begin
+          if (pending_port[key] == port && model_tag(key[95:16]) == entry[47:16] && key[15:0] == entry[15:0]) begin
+            owners++;
+            if (model_index(key[95:16], key[15:0]) >> 2 != 7'(index) >> 2) fail($sformatf("%s: entry %0d outside the group of its index", name, index));
+          end
+        end
+        if (owners != 1) fail($sformatf("%s: entry %0d (%h) matches %0d pending copies", name, index, entry[63:0], owners));
+      end
+    end
+    if (live != expected) fail($sformatf("%s: %0d live entries, %0d copies pending", name, live, expected));
+    $display("%s: %0d live entries in pending table %0d", name, live, port);
+  endtask
+
   // indirect table access through the sequencer
   task automatic table_access(input bit write, input logic [2:0] table_id, input int index, input logic [255:0] wdata, output logic [255:0] rdata);
     int wait_cycles;
@@ -276,9 +355,11 @@ module atoll_sync_track_tb;
     mem_req.table_id = table_id;
     mem_req.index = 7'(index);
     mem_req.wdata = wdata;
+    #0.1;
     wait_cycles = 0;
     while (!mem_ready) begin
       @(negedge clk);
+      #0.1;
       wait_cycles++;
       if (wait_cycles > 2000) begin
         fail("mem_ready never rose");
@@ -454,6 +535,206 @@ module atoll_sync_track_tb;
   longint release_cycle;
   longint death_cycle;
   int expired_before;
+  int overflow_before;
+  int expected_before;
+  event statistics_start;
+  event pairing_start;
+
+  task automatic late_pairs();
+    // partners 7.5 ticks apart with an expiry of 8, staggered across the tick phase
+    fork
+      begin
+        query(0, 30, 2500);
+        idle(7680);
+        query(1, 30, 2500);
+      end
+      begin
+        idle(3072);
+        query(0, 31, 2501);
+        idle(7680);
+        query(1, 31, 2501);
+      end
+      begin
+        idle(6144);
+        query(0, 32, 2502);
+        idle(7680);
+        query(1, 32, 2502);
+      end
+    join
+    check_events("pairs late in the expiry time");
+  endtask
+
+  task automatic index_tests();
+    // masters whose keys share the index but not the tag are not partners, also when they come together
+    if (model_index(identity(66), 16'd5100) != model_index(identity(67), 16'd5100) || model_tag(identity(66)) == model_tag(identity(67))) fail("masters 66 and 67 do not share the index alone");
+    query(0, 66, 5100);
+    idle(10);
+    query(1, 67, 5100);
+    idle(10);
+    @(negedge clk);
+    sync_query[0].valid = 1'b1;
+    sync_query[0].source_port = identity(68);
+    sync_query[0].sequence_id = 16'd5101;
+    model_query(0, 68, 5101);
+    sync_query[1].valid = 1'b1;
+    sync_query[1].source_port = identity(69);
+    sync_query[1].sequence_id = 16'd5101;
+    model_query(1, 69, 5101);
+    @(negedge clk);
+    sync_query[0].valid = 1'b0;
+    sync_query[1].valid = 1'b0;
+    idle(10);
+    query(1, 66, 5100);
+    idle(10);
+    query(0, 67, 5100);
+    idle(10);
+    query_staggered(1, 68, 5101);
+    idle(10);
+    query_staggered(0, 69, 5101);
+    idle(10);
+    check_events("index shared, tags differ");
+
+    // five copies for one group: the fifth finds it full, is counted and answered as a first copy
+    overflow_before = expect_overflow;
+    for (int master = 66; master < 71; master++) begin
+      query(0, master, 5200);
+      idle(20);
+    end
+    if (expect_overflow != overflow_before + 1) fail("the fifth copy did not find its group full");
+    check_pending(0, "probe bound exhausted");
+    query(1, 70, 5200);
+    idle(20);
+    for (int master = 69; master > 65; master--) begin
+      query(1, master, 5200);
+      idle(20);
+    end
+    query(0, 70, 5200);
+    idle(20);
+    check_events("probe bound exhausted");
+  endtask
+
+  task automatic close_tests();
+    // a partner whose lookup waits behind an older one on the other port while the first copy
+    // leaves the write queue for the table
+    for (int master = 66; master < 70; master++) begin
+      query(0, master, 5300);
+      idle(6);
+    end
+    if (model_index(identity(40), 16'd5301) >> 2 == model_index(identity(66), 16'd5300) >> 2) fail("test places the first copy in the full group");
+    @(negedge clk);
+    sync_query[1].valid = 1'b1;
+    sync_query[1].source_port = identity(40);
+    sync_query[1].sequence_id = 16'd5301;
+    model_query(1, 40, 5301);
+    @(negedge clk);
+    sync_query[1].source_port = identity(70);
+    sync_query[1].sequence_id = 16'd5300;
+    model_query(1, 70, 5300);
+    @(negedge clk);
+    sync_query[1].valid = 1'b0;
+    sync_query[0].valid = 1'b1;
+    sync_query[0].source_port = identity(40);
+    sync_query[0].sequence_id = 16'd5301;
+    model_query(0, 40, 5301);
+    @(negedge clk);
+    sync_query[0].valid = 1'b0;
+    idle(10);
+    for (int master = 66; master < 71; master++) begin
+      query(master == 70 ? 0 : 1, master, 5300);
+      idle(6);
+    end
+    check_events("partner behind an older lookup");
+
+    // inserts into one group in consecutive cycles, each seeing the one before
+    for (int master = 66; master < 70; master++) begin
+      @(negedge clk);
+      sync_query[0].valid = 1'b1;
+      sync_query[0].source_port = identity(master);
+      sync_query[0].sequence_id = 16'd5500;
+      model_query(0, master, 5500);
+    end
+    @(negedge clk);
+    sync_query[0].valid = 1'b0;
+    idle(10);
+    check_pending(0, "inserts in consecutive cycles");
+
+    // an insert into a full group in the cycle after a pairing frees one of its entries
+    query(1, 67, 5500);
+    idle(2);
+    query(0, 70, 5500);
+    idle(10);
+    check_pending(0, "insert after a free");
+    for (int master = 66; master < 71; master++) begin
+      if (master != 67) begin
+        query(1, master, 5500);
+        idle(10);
+      end
+    end
+    check_events("inserts close together");
+  endtask
+
+  task automatic scrub_test();
+    // a live entry written through the table over an expired one, in any phase of the scrub;
+    // the scrub may free some of the expired entries first, and those count as expiries
+    idle(20000);
+    model_expire();
+    expected_before = expect_expired;
+    expired_before = seen_expired;
+    torn = 0;
+    for (int trial = 0; trial < 3000; trial++) begin
+      logic [255:0] stale;
+      logic [255:0] fresh;
+      stale = '0;
+      stale[63] = 1'b1;
+      stale[62:48] = 15'((cycle - release_cycle) / 1024 - 20);
+      stale[15:0] = 16'hDEAD;
+      fresh = stale;
+      fresh[62:48] = 15'((cycle - release_cycle) / 1024 + 100);
+      table_access(1'b1, TABLE_PENDING_A, 5, stale, data);
+      table_access(1'b1, TABLE_PENDING_A, 5, fresh, data);
+      table_access(1'b0, TABLE_PENDING_A, 5, '0, data);
+      if (data[63:0] != fresh[63:0]) torn++;
+    end
+    table_access(1'b1, TABLE_PENDING_A, 5, '0, data);
+
+    // the same write aimed at the cycle in which the scrub finds the expired entry; the
+    // handshake samples mem_ready after the falling edge, as the tracker takes it at the next rising edge
+    begin
+      logic [255:0] stale;
+      logic [255:0] fresh;
+      stale = '0;
+      stale[63] = 1'b1;
+      stale[62:48] = 15'((cycle - release_cycle) / 1024 - 20);
+      stale[15:0] = 16'hDEAD;
+      fresh = stale;
+      fresh[62:48] = 15'((cycle - release_cycle) / 1024 + 100);
+      table_access(1'b1, TABLE_PENDING_A, 5, stale, data);
+      do @(negedge clk); while (!(dut.scrub_check && dut.scrub_pointer == 8'd10));
+      mem_req.valid = 1'b1;
+      mem_req.write = 1'b1;
+      mem_req.table_id = TABLE_PENDING_A;
+      mem_req.index = 7'd5;
+      mem_req.wdata = fresh;
+      #0.1;
+      while (!mem_ready) begin
+        @(negedge clk);
+        #0.1;
+      end
+      @(negedge clk);
+      mem_req.valid = 1'b0;
+      while (!mem_rsp.valid) @(negedge clk);
+      idle(10);
+      table_access(1'b0, TABLE_PENDING_A, 5, '0, data);
+      if (data[63:0] != fresh[63:0]) torn++;
+      table_access(1'b1, TABLE_PENDING_A, 5, '0, data);
+    end
+    if (torn != 0) fail($sformatf("%0d live entries written over an expired one were lost", torn));
+    idle(40);
+    model_expire();
+    expect_expired += seen_expired - expired_before - (expect_expired - expected_before);
+    $display("writes over expired entries: %0d expiries on the way", seen_expired - expired_before);
+    check_events("writes over expired entries");
+  endtask
 
   initial begin
     cfg = '0;
@@ -484,6 +765,11 @@ module atoll_sync_track_tb;
     table_access(1'b0, TABLE_STATS_B, 63, '0, data);
     if (data != '0) fail("statistics B not cleared");
     check_events("clear");
+    for (int master = 0; master < 71; master++) begin
+      for (int other = 0; other < master; other++) begin
+        if (model_tag(identity(master)) == model_tag(identity(other))) fail($sformatf("masters %0d and %0d share a tag", master, other));
+      end
+    end
 
     // pairs in both orders, together and in neighbouring cycles
     for (int round = 0; round < 8; round++) begin
@@ -508,12 +794,14 @@ module atoll_sync_track_tb;
     idle(10);
     check_events("pairs");
 
-    // partners in the second probe position while the first is still in the write queue
-    for (int master = 42; master < 46; master++) begin
+    // partners in later ways of a group, some while the first copy is still in the write queue
+    for (int master = 67; master < 71; master++) begin
       query(0, master, 600);
       idle(6);
       query(1, master, 700);
       idle(6);
+    end
+    for (int master = 67; master < 71; master++) begin
       query_both(master, 602);
       idle(6);
       query_staggered(master % 2, master, 604);
@@ -522,14 +810,24 @@ module atoll_sync_track_tb;
       idle(1);
       query(0, master, 606);
       idle(6);
+    end
+    for (int master = 70; master > 66; master--) begin
       query(1, master, 600);
       idle(6);
       query(0, master, 700);
       idle(6);
     end
-    check_events("second probe position");
+    check_events("later ways of a group");
+    -> pairing_start;
+  end
 
-    // 64 masters pending together, two Syncs each in colliding entries
+  initial begin
+    @(pairing_start);
+
+    close_tests();
+
+    // 64 masters with two Syncs each fill table A, so the copy of a 65th master overflows;
+    // the partners then come at the pace of one Sync per port every 22 cycles
     for (int master = 0; master < 64; master++) begin
       query(0, master, 1000);
       idle(2);
@@ -538,24 +836,24 @@ module atoll_sync_track_tb;
       query(0, master, 1002);
       idle(2);
     end
-    table_access(1'b0, TABLE_PENDING_A, 0, '0, data);
-    if (!data[63]) fail("pending A entry 0 not live with 128 copies pending");
-    forced_selected = 1'b1;
-    forced_no_insert = 1'b1;
+    check_pending(0, "64 masters pending");
+    overflow_before = expect_overflow;
     query(0, 64, 1000);
     idle(6);
     query(1, 64, 1000);
     idle(6);
-    forced_selected = 1'b0;
-    forced_no_insert = 1'b0;
-    expect_overflow += 2;
+    if (expect_overflow != overflow_before + 1) fail("the copy of a 65th master did not find its group full");
     for (int master = 63; master >= 0; master--) begin
       query(1, master, 1002);
-      idle(2);
+      idle(20);
       query(1, master, 1000);
-      idle(2);
+      idle(20);
     end
+    check_pending(0, "64 masters paired");
+    check_pending(1, "64 masters paired");
     check_events("64 masters pending");
+
+    index_tests();
 
     // back-to-back queries on both ports, three cycles apart
     for (int master = 0; master < 32; master++) begin
@@ -566,27 +864,7 @@ module atoll_sync_track_tb;
     end
     check_events("dense queries");
 
-    // partners 7.5 ticks apart, staggered so that one pair spans the end of an identity epoch
-    fork
-      begin
-        query(0, 30, 2500);
-        idle(7680);
-        query(1, 30, 2500);
-      end
-      begin
-        idle(3072);
-        query(0, 31, 2501);
-        idle(7680);
-        query(1, 31, 2501);
-      end
-      begin
-        idle(6144);
-        query(0, 32, 2502);
-        idle(7680);
-        query(1, 32, 2502);
-      end
-    join
-    check_events("pairs across an identity epoch");
+    late_pairs();
 
     // bursts faster than the receive paths deliver: the verdicts may come late but must be right
     latency_free = 1'b1;
@@ -677,6 +955,12 @@ module atoll_sync_track_tb;
     cfg.sync_expiry = 32'd8;
     expiry_units = 8;
     idle(4);
+    -> statistics_start;
+  end
+
+  // the sequence goes on in a second process, which keeps each one within the simulator's limits
+  initial begin
+    @(statistics_start);
 
     // clears aimed at every cycle of an update, on a master with its own hash
     random_sync(0, 65, 1'b1);
@@ -784,7 +1068,7 @@ module atoll_sync_track_tb;
     idle(300);
     report_sync(0, 63, 48'd100, 30'd10, 32'd0, 48'd100, 32'd0, 64'd0, 1'b1);
     idle(10);
-    report_sync(0, 62, 48'd100, 30'd10, 32'd0, 48'd100, 32'd0, 64'd0, 1'b1);
+    report_sync(0, 62, 48'd100, 30'd25, 32'd0, 48'd100, 32'd0, 64'd0, 1'b1);
     idle(10);
     report_sync(0, 61, 48'd100, 30'd10, 32'd0, 48'd100, 32'd0, 64'd0, 1'b0);
     idle(600);
@@ -817,8 +1101,8 @@ module atoll_sync_track_tb;
       table_access(1'b0, TABLE_PENDING_A, index, '0, data);
       if (data[63] && data[15:0] == 16'd800) slot = index;
     end
-    if (slot < 0 || slot % 2 != 0) fail("entry of master 46 not found");
-    table_access(1'b1, TABLE_PENDING_A, slot, '0, data);
+    if (slot != int'(model_index(identity(46), 16'd800))) fail("entry of master 46 not at its index");
+    if (slot >= 0) table_access(1'b1, TABLE_PENDING_A, slot, '0, data);
     pending_port.delete({identity(46), 16'd800});
     pending_cycle.delete({identity(46), 16'd800});
     pending_units.delete({identity(46), 16'd800});
@@ -827,10 +1111,12 @@ module atoll_sync_track_tb;
     forced_no_insert = 1'b1;
     for (int delay = 0; delay < 10; delay++) begin
       logic [255:0] planted;
+      int moved;
       planted = '0;
       planted[63] = 1'b1;
-      planted[45:22] = 24'((cycle - release_cycle) / 1024 + 100);
+      planted[62:48] = 15'((cycle - release_cycle) / 1024 + 100);
       planted[15:0] = 16'hBEEF;
+      slot = int'(model_index(identity(46), 16'(810 + 2 * delay)));
       fork
         query(0, 46, 810 + 2 * delay);
         begin
@@ -841,14 +1127,18 @@ module atoll_sync_track_tb;
       idle(10);
       table_access(1'b0, TABLE_PENDING_A, slot, '0, data);
       if (data[63:0] != planted[63:0]) fail($sformatf("pending write %0d cycles after a query was lost", delay));
-      table_access(1'b0, TABLE_PENDING_A, slot + 1, '0, data);
-      if (data[63] && data[15:0] == 16'(810 + 2 * delay)) begin
+      moved = -1;
+      for (int way = 0; way < 4; way++) begin
+        table_access(1'b0, TABLE_PENDING_A, slot / 4 * 4 + way, '0, data);
+        if (data[63] && data[15:0] == 16'(810 + 2 * delay)) moved = slot / 4 * 4 + way;
+      end
+      if (moved >= 0) begin
         outcome_before++;
+        table_access(1'b1, TABLE_PENDING_A, moved, '0, data);
       end else begin
         outcome_after++;
       end
       table_access(1'b1, TABLE_PENDING_A, slot, '0, data);
-      table_access(1'b1, TABLE_PENDING_A, slot + 1, '0, data);
     end
     $display("pending writes: %0d landed before the insert, %0d after it", outcome_before, outcome_after);
     if (outcome_after == 0 || outcome_before == 0) fail("pending writes did not reach both sides of an insert");
@@ -861,8 +1151,9 @@ module atoll_sync_track_tb;
       int duplicates_before;
       planted = '0;
       planted[63] = 1'b1;
-      planted[45:22] = 24'((cycle - release_cycle) / 1024 + 100);
+      planted[62:48] = 15'((cycle - release_cycle) / 1024 + 100);
       planted[15:0] = 16'hBEEF;
+      slot = int'(model_index(identity(46), 16'(850 + 2 * delay)));
       query(0, 46, 850 + 2 * delay);
       idle(10);
       verdict_free = 1'b1;
@@ -881,14 +1172,18 @@ module atoll_sync_track_tb;
       if (free_duplicates != duplicates_before) outcome_after++;
       else outcome_before++;
       table_access(1'b1, TABLE_PENDING_A, slot, '0, data);
-      table_access(1'b1, TABLE_PENDING_B, slot, '0, data);
-      table_access(1'b1, TABLE_PENDING_B, slot + 1, '0, data);
+      for (int way = 0; way < 4; way++) begin
+        table_access(1'b0, TABLE_PENDING_B, slot / 4 * 4 + way, '0, data);
+        if (data[63] && data[15:0] == 16'(850 + 2 * delay)) table_access(1'b1, TABLE_PENDING_B, slot / 4 * 4 + way, '0, data);
+      end
     end
     forced_no_insert = 1'b0;
     expect_paired += free_duplicates;
     $display("pending writes into pairings: %0d landed before the lookup, %0d after the pairing", outcome_before, outcome_after);
     if (outcome_after == 0 || outcome_before == 0) fail("pending writes did not reach both sides of a pairing");
     check_events("pending writes");
+
+    scrub_test();
 
     // a Sync with a frame error and a Follow_Up leave the statistics alone
     begin
