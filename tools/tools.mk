@@ -11,6 +11,10 @@ ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SS_LIBS := $(foreach vt,RVT LVT SLVT,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)) \
   $(foreach macro,$(MACROS),$(ASAP7_LIB)/$(macro).lib)
 
+# liberty: FF corner for hold and the fast-corner reports, the SRAMs' typical view in both corners
+FF_LIBS := $(foreach vt,RVT LVT SLVT,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)) \
+  $(foreach macro,$(MACROS),$(ASAP7_LIB)/$(macro).lib)
+
 SYNTH_ENV = SYNTH_SOURCES="$(RTL_FILES)" SYNTH_LIBS="$(SS_LIBS)" SYNTH_SDC=$(FUNC_SDC) SYNTH_THREADS=$(THREADS)
 
 # synthesis
@@ -24,6 +28,9 @@ define run_cell_count
 	mkdir -p $(1)
 	@$(SYNTH_ENV) SYNTH_COUNT=1 $(SYNTH_TOOL) tools/synth.tcl > $(1)/count.log 2>&1 || { tail -20 $(1)/count.log; exit 1; }
 endef
+
+# the router's own settings for the stages from the clock trees on
+export PNR_SETTINGS := tools/pnr_settings.tcl
 
 # layout steps: $(1) script, $(2) log
 define run_pnr
