@@ -17,13 +17,16 @@ export STAGE_DIR := $(BUILD)
 export FUNC_SDC
 export SHIFT_SDC
 export TIMING_LIBS := $(SS_LIBS)
+export FAST_TIMING_LIBS := $(FF_LIBS)
 export SYNTH_NETLIST := $(BUILD)/synth/atoll_tc.v
 
+PYTHON_EXE ?= python3
 LAYOUT_COMMON := flow/config.mk flow/common.tcl
+LATE_COMMON := $(LAYOUT_COMMON) flow/stage_timing.tcl $(PNR_SETTINGS)
 STAMP = scripts/stamp $@ $^ $(1)
 
-.PHONY: all synth floorplan global-place place timing cell-count picture
-.PHONY: flow-checks check-floorplan gray-report equiv early ci-flow FORCE
+.PHONY: all synth floorplan global-place place cts global-route route eco final gds timing cell-count corners picture final-picture
+.PHONY: script flow-checks check-floorplan gray-report clock-report equiv early ci-flow signoff FORCE
 all: place
 
 # synthesis
@@ -64,14 +67,82 @@ $(BUILD)/4_place.odb: $(BUILD)/4_place.sha
 	$(call run_pnr,flow/detail_place.tcl,$(BUILD)/4_place.log)
 place: $(BUILD)/4_place.odb
 
+# clock trees, then setup and hold repair at both corners
+$(BUILD)/5_cts.sha: $(BUILD)/4_place.odb $(LATE_COMMON) $(FUNC_SDC) flow/cts.tcl FORCE
+	@$(call STAMP,$(FAST_TIMING_LIBS))
+$(BUILD)/5_cts.odb: $(BUILD)/5_cts.sha
+	$(call run_pnr,flow/cts.tcl,$(BUILD)/5_cts.log)
+cts: $(BUILD)/5_cts.odb
+
+# global route and repair on its parasitics
+$(BUILD)/6_grt.sha: $(BUILD)/5_cts.odb $(LATE_COMMON) $(FUNC_SDC) flow/global_route.tcl FORCE
+	@$(call STAMP,$(FAST_TIMING_LIBS))
+$(BUILD)/6_grt.odb: $(BUILD)/6_grt.sha
+	$(call run_pnr,flow/global_route.tcl,$(BUILD)/6_grt.log)
+global-route: $(BUILD)/6_grt.odb
+
+# detailed route
+$(BUILD)/7_route.sha: $(BUILD)/6_grt.odb $(LATE_COMMON) $(FUNC_SDC) flow/detail_route.tcl FORCE
+	@$(call STAMP,$(FAST_TIMING_LIBS))
+$(BUILD)/7_route.odb: $(BUILD)/7_route.sha
+	$(call run_pnr,flow/detail_route.tcl,$(BUILD)/7_route.log)
+route: $(BUILD)/7_route.odb
+
+# ECO on the routed database for the misses that extraction shows
+$(BUILD)/8_eco.sha: $(BUILD)/7_route.odb $(LATE_COMMON) $(FUNC_SDC) flow/eco.tcl FORCE
+	@$(call STAMP,$(FAST_TIMING_LIBS))
+$(BUILD)/8_eco.odb: $(BUILD)/8_eco.sha
+	$(call run_pnr,flow/eco.tcl,$(BUILD)/8_eco.log)
+eco: $(BUILD)/8_eco.odb
+
+# fill, final database, DEF and netlist, extraction and timing
+FINAL := $(BUILD)/final/$(DESIGN)
+$(BUILD)/final.sha: $(BUILD)/8_eco.odb $(LATE_COMMON) $(FUNC_SDC) flow/final.tcl FORCE
+	@$(call STAMP,$(FAST_TIMING_LIBS))
+$(FINAL).def: $(BUILD)/final.sha
+	$(call run_pnr,flow/final.tcl,$(BUILD)/final.log)
+final: $(FINAL).def
+
+# GDS: the kit's cell layouts merged into the routed DEF
+$(FINAL).gds: $(FINAL).def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(FINAL).def $@ > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
+	tail -3 $(BUILD)/gds.log
+gds: $(FINAL).gds
+
 # reports
 timing: $(BUILD)/4_place.odb
 	$(call run_pnr,flow/report_timing.tcl,$(BUILD)/timing.log)
 	cat $(BUILD)/timing.rpt
 
+# setup and hold per clock at SS and FF of any stage before routing
+TIMING_STAGE ?= 4_place
+corners: export TIMING_STAGE := $(TIMING_STAGE)
+corners: $(BUILD)/$(TIMING_STAGE).odb
+	$(call run_pnr,flow/report_corners.tcl,$(BUILD)/$(TIMING_STAGE)_corners.log)
+	sed -n '1,14p' $(BUILD)/$(TIMING_STAGE)_corners_timing.rpt
+
 PICTURE_STAGE ?= 4_place
 picture: $(BUILD)/$(PICTURE_STAGE).odb
 	klayout -zz -r flow/picture.py -rd def_in=$(BUILD)/$(PICTURE_STAGE).def -rd png=$(BUILD)/$(PICTURE_STAGE).png
+
+final-picture: $(FINAL).def
+	klayout -zz -r flow/picture.py -rd def_in=$(FINAL).def -rd png=$(FINAL).png -rd routed=1
+
+# insertion delay and skew of the trees at SS and FF, from the extracted parasitics once the design is routed
+CLOCK_STAGE ?= 5_cts
+CLOCK_FINAL = $(filter final,$(CLOCK_STAGE))
+clock-report: export REPORT_LAYOUT = $(if $(CLOCK_FINAL),$(FINAL).odb,$(BUILD)/$(CLOCK_STAGE).odb)
+clock-report: export REPORT_SPEF = $(if $(CLOCK_FINAL),$(FINAL).spef)
+clock-report: $(if $(CLOCK_FINAL),$(FINAL).def,$(BUILD)/$(CLOCK_STAGE).odb)
+	REPORT_CORNER=SS $(call run_pnr,scripts/report_clock_tree.tcl,$(BUILD)/clock_tree_ss.log)
+	sed -n '/^clock tree of/,$$p' $(BUILD)/clock_tree_ss.log
+	REPORT_CORNER=FF $(call run_pnr,scripts/report_clock_tree.tcl,$(BUILD)/clock_tree_ff.log)
+	sed -n '/^clock tree of/,$$p' $(BUILD)/clock_tree_ff.log
+
+# any script in the flow's environment, for a look at a stage
+SCRIPT_LOG ?= $(BUILD)/script.log
+script:
+	$(call run_pnr,$(SCRIPT),$(SCRIPT_LOG))
 
 # checks of the placed design
 flow-checks: $(BUILD)/2_gpl.odb
@@ -100,6 +171,10 @@ EARLY_STAGE ?= 2_gpl
 EARLY_OUT ?= build/flow/signoff_early
 early: $(BUILD)/$(EARLY_STAGE).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/$(EARLY_STAGE).def --out $(EARLY_OUT) -j $(THREADS)
+
+# sign-off of the whole block, from synthesis to GDS
+signoff: $(FINAL).gds
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out build/signoff/full -j $(THREADS)
 
 # every landing: synthesis through global placement, its checks, equivalence and the early sign-off
 ci-flow:

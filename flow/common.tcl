@@ -38,3 +38,28 @@ proc macro_instances {master_name} {
   }
   lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
 }
+
+# slow and fast corners for the stages from the clock tree on; the SRAMs' typical view serves both
+proc load_stage_corners {stage} {
+  read_db $::env(STAGE_DIR)/$stage.odb
+  define_corners slow fast
+  foreach lib $::env(TIMING_LIBS) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_TIMING_LIBS) {
+    read_liberty -corner fast $lib
+  }
+  set_dont_use $::env(DONT_USE_CELLS)
+  read_sdc $::env(FUNC_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
+    source $::env(PNR_SETTINGS)
+  }
+}
+
+# the SDC's port budgets follow the tree once it is built
+proc read_sdc_after_tree {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(FUNC_SDC)
+  set_propagated_clock [all_clocks]
+}

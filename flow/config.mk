@@ -16,6 +16,7 @@ export PLANNED_DIE_HEIGHT := 124.47
 export CORE_MARGIN := 1.35
 export WEST_COLUMN := 40.0
 export MACRO_HALO := 2.0
+export MACRO_STACK_GAP := 0.54
 export PIN_CHANNEL := 4.0
 export TAP_DISTANCE := 25
 export TAP_CELL := TAPCELL_ASAP7_75t_R
@@ -26,6 +27,9 @@ export SIGNAL_LAYERS := M2-M7
 export CLOCK_LAYERS := M4-M7
 export PIN_LAYER_HORIZONTAL := M4
 export PIN_LAYER_VERTICAL := M5
+export ROUTING_LAYER_ADJUSTMENT := 0.25
+# detailed routing stops after this many seconds with its violations left, so a route that does not converge ends
+export DETAIL_ROUTE_TIME_LIMIT := 1800
 
 # scan: the clock of each chain, scan_in[k] to scan_out[k]
 export SCAN_CHAIN_CLOCKS := core_clk core_clk core_clk cfg_clk rx_clk_a rx_clk_b rx_clk_i tx_clk
@@ -34,3 +38,22 @@ export SCAN_GATE_CELL := AND2x2_ASAP7_75t_R
 # placement
 export PLACE_DENSITY := 0.62
 export PLACE_SEED := 1
+
+# clock tree
+# SLVT buffers: an RVT tree gave core_clk 406 ps of insertion at SS in run wt-0714, over the 350 ps limit
+export CTS_BUF_LIST := BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+export CTS_BALANCE_BUFFER := BUFx4_ASAP7_75t_R
+export CTS_BALANCE_STEP := 10
+export CTS_CLUSTER_SIZE := 24
+export CTS_CLUSTER_DIAMETER := 30
+export CTS_MAX_SKEW := 40
+
+# timing repair, in ps
+export SETUP_SLACK_MARGIN := 0
+export HOLD_SLACK_MARGIN := 10
+# on extracted wires only real misses are repaired: lifting every end to the 10 ps above cost 2,294 hold buffers
+# on the routed design of run wt-0748, where the worst hold slack was already +8.4 ps
+export ECO_HOLD_SLACK_MARGIN := 0
+
+# finishing: fillers only, since decap cells placed after routing can break the spacing to wires
+export FILL_CELLS := FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL

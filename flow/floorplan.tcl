@@ -80,12 +80,13 @@ foreach inst [macro_instances fakeram7_64x256] corner {north south} {
   place_in_core $inst $core_left $y MY
 }
 
+# stacked macros keep a gap, since a wire to a pin beside the shared edge breaks M4 spacing to the other's obstruction
 # pending-copy tables stacked at mid-height on the A/B boundary, table A to the north facing slice A
 foreach inst [macro_instances fakeram7_128x64] side {north south} {
   if {$inst eq ""} continue
   set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
   set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
-  set y [expr {$side eq "north" ? $core_middle_y : $core_middle_y - $height}]
+  set y [expr {$side eq "north" ? $core_middle_y + $env(MACRO_STACK_GAP) / 2 : $core_middle_y - $height - $env(MACRO_STACK_GAP) / 2}]
   set orientation [expr {$side eq "north" ? "R0" : "MY"}]
   place_in_core $inst [expr {$slice_b - $width / 2}] $y $orientation
 }
@@ -96,7 +97,7 @@ foreach inst [macro_instances fakeram7_64x28] {
   set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
   set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
   place_in_core $inst [expr {($core_left + $core_right) / 2 - $width / 2}] $y R0
-  set y [expr {$y + $height}]
+  set y [expr {$y + $height + $env(MACRO_STACK_GAP)}]
 }
 
 # channels on the pin side of every macro, kept free of cells for the pin escapes
