@@ -51,3 +51,31 @@ then 900 s, and ended without an answer (exit 2), which fails the target. The
 budget is now 600 s. The unchanged netlist proves equivalent in about two
 minutes, so a fault costs CI at most ten minutes more, and it is reported as a
 failure, never as a pass.
+
+GDS merge
+---------
+
+The merge stops when a standard cell has no layout in the kit's GDS, when the
+layout holds no SRAM, or when more than one top cell is left. The final DEF of
+run ``wt-0714`` with every SRAM component taken out failed::
+
+    gds: no SRAM in the layout
+
+with exit status 1. A kit cell without a layout could not be made from the
+kit itself, since every one of its 636 cells has one, so that branch has not
+been seen failing.
+
+Clock tree stage
+----------------
+
+The clock tree stage stops when an SRAM finds no leaf net of the register tree
+below its clock net, and when the cfg tree ends more than 40 ps from the core
+tree's mean latency. The second check first allowed 20 ps and stopped run
+``wt-0855``::
+
+    cfg balance: 6 buffers, mean latency core_clk 240.5 ps, cfg_clk 263.8 ps
+    cfg_clk tree not balanced to core_clk
+
+A BUFx4 at the root moves the cfg tree by 20 to 30 ps, so 20 ps was tighter
+than one step. The limit is now half of the 80 ps skew limit between the two
+clocks. The SRAM check has not been seen failing.

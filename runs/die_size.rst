@@ -44,4 +44,9 @@ Run                        Cells and macros       Die                Utilization
 head-80ec195               planned size kept      186.732 x 124.47   under 54% (stub units)
 wt-0542                    30,034.5 um2           292.41 x 194.94    53.9%
 head-d1ca1e0               16,776.5 um2           219.51 x 146.34    53.9%
+wt-0714                    26,585.2 um2           275.4 x 183.6      51.4%
+wt-0748                    26,584.1 um2           275.4 x 183.6      not taken
+wt-0815                    22,685.7 um2           254.772 x 169.83   not taken
+wt-0835                    23,244.4 um2           257.58 x 171.72    51.1%
+wt-0855                    22,822.2 um2           255.582 x 170.37   50.9%
 =========================  =====================  =================  =====================

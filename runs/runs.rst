@@ -4,9 +4,11 @@ Runs
 Each run is named by the RTL it started from. ``head-80ec195`` and
 ``head-d1ca1e0`` are the committed tree at those commits. ``wt-0542`` is the units as they stood in the working tree
 at 05:42 UTC on 2026-12-20, before they were committed, which is the first tree
-in which every unit had logic. Timing is at SS with 5% OCV, the setup
-uncertainties of the specification, ideal clocks and placement parasitics.
-Nothing has been routed yet, so no run has a DRC count.
+in which every unit had logic, and the later ``wt-`` runs likewise. Timing
+is at SS with 5% OCV and the setup uncertainties of the specification. Runs
+that stop at placement have ideal clocks and placement parasitics. Routed runs
+give the final figures on propagated clocks and extracted parasitics, with
+hold as the worse of SS and FF.
 
 ============  ====================  ========  =========  ===========  ========  =====  ===================  ==========================
 Run           Stage reached         WNS (ns)  TNS (ns)   Hold (ns)    Overflow  DRC    Area (um2)           Record
@@ -17,6 +19,16 @@ wt-0542       detailed placement    -0.508    -869.2     +0.010       0.099     
                                                                                        4,098 macros
 head-d1ca1e0  detailed placement    -0.055    -7.56      +0.010       0.099     n/a    17,151 cells,        ``head-d1ca1e0.rst``
                                                                                        263 macros
+wt-0714       GDS, stacked macros   +0.015    0.0        +0.012       0         3      24,265 cells,        ``wt-0714.rst``
+              broke M4 spacing                                                         4,279 fixed
+wt-0748       GDS, crossings        -0.004    -0.03      +0.012       0         0      24,161 cells,        ``wt-0748.rst``
+              failed                                                                   4,279 fixed
+wt-0815       GDS, crossings        -0.367    -68.31     +0.008       0         0      not taken            ``wt-0815.rst``
+              failed
+wt-0835       GDS                   +0.005    0.0        +0.009       0         0      20,472 cells,        ``wt-0835.rst``
+                                                                                       4,269 fixed
+wt-0855       GDS                   +0.025    0.0        +0.009       0         0      20,095 cells,        ``wt-0855.rst``
+                                                                                       4,263 fixed
 ============  ====================  ========  =========  ===========  ========  =====  ===================  ==========================
 
 The die sizes are derived in ``die_size.rst`` and the cells per unit are in
