@@ -174,7 +174,20 @@ early: $(BUILD)/$(EARLY_STAGE).odb
 
 # sign-off of the whole block, from synthesis to GDS
 signoff: $(FINAL).gds
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out build/signoff/full -j $(THREADS)
+	status=0; signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out build/signoff/full -j $(THREADS) || status=$$?; \
+	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
+
+# the project's own checks of what sign-off does not measure, on the final layout
+own-checks: export REPORT_LAYOUT = $(FINAL).odb
+own-checks: $(FINAL).def
+	scripts/check_reset_x.sh
+	scripts/check_scan_shift.sh $(FINAL).v
+	$(call run_pnr,scripts/report_vt_mix.tcl,$(BUILD)/vt_mix.log)
+	sed -n '/^threshold flavours/,$$p' $(BUILD)/vt_mix.log
+	$(call run_pnr,scripts/report_utilization.tcl,$(BUILD)/utilization.log)
+	sed -n '/^utilization of/,$$p' $(BUILD)/utilization.log
+	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=final
+	$(MAKE) --no-print-directory gray-report
 
 # every landing: synthesis through global placement, its checks, equivalence and the early sign-off
 ci-flow:
@@ -185,7 +198,7 @@ ci-flow:
 	$(MAKE) --no-print-directory early
 
 # landing checks: sign-off's function checks, the flow through global placement, unit benches
-.PHONY: ci unit check-reset-x
+.PHONY: ci unit check-reset-x own-checks signoff
 ci:
 	scripts/ci.sh
 
