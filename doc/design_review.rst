@@ -3,119 +3,141 @@ Atoll-TC design review
 
 The plan was reviewed by reading it against the requirements. Each finding below comes with a concrete failing case that was worked through step by step and recomputed, and the plan was fixed before design work started. Findings R1 to R16 come from the first reading. R17 to R21 come from a second reading of the fixed plan, and the specification now carries their fixes. No requirement was relaxed.
 
-The last column names the testbench run (``+test=NAME`` of ``atoll_tc_tb``), unit test, flow run or script that covers each finding. The table does not record results. Those are kept with the runs.
+The fifth column names what covers each finding: a top-level bench run (``+test=NAME`` of ``atoll_tc_tb``, as the design file lists it), a unit bench run (as the unit run list names it), a flow run or a script. The last column says whether that run passes now. A bench run passes unless the sign-off pending list names it as open, and at present that list names only ``+test=sync``. Unit bench results are those of the unit runs at 08:50 UTC on the working tree of that time.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 8 30 24
+   :widths: 5 27 7 24 21 16
 
    * - Finding
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Passes now
    * - R1
      - Bursts are scheduled on the nominal 1.28 ns slot while tx_clk runs 100 ppm off. Each minimum frame drifts 2.7 ps, so an unbroken burst passes the 2 ns bound within about 20 us and is 100 ns off after 1 ms. A fast tx_clk then underruns and a slow one breaks the minimum gap.
      - serious
      - ``atoll_tx_grid`` measures the slot grid against the time copy. The rewriter numbers slots, T is the local time of the start slot, and the formatter starts each frame exactly at its slot number.
-     - ``+test=burst_ppm`` (100 us of back-to-back minimum frames at +100 and -100 ppm and with the increment trimmed by 100 ppm, which is five times the time the fault needs to show)
+     - ``+test=burst_ppm`` (100 us of back-to-back minimum frames at +100 and -100 ppm and with the increment trimmed by 100 ppm, which is five times the time the fault needs to show), and the 1 ms bursts ``atoll_tx_path_tb +test=burst +frames=38000 +ppm=100``, ``atoll_tx_path_tb +test=burst +frames=38000 +ppm=-100`` and ``atoll_tx_path_tb +test=burst +frames=38000 +trim=1``
+     - yes, all four. The bench run's egress error reaches 0.569 ns at -100 ppm, within the 2 ns limit but above the specification's egress budget
    * - R2
      - A frame that continues a burst is accepted as soon as it arrives and then waits inside the block for the previous frame, so its latency from acceptance passes the 20.8 ns limit of 9 core plus 5 transmit cycles.
      - serious
-     - Every frame's first word is accepted exactly when local time reaches T - L.
-     - ``+test=burst_ppm`` (latency from acceptance to /S/ equal for every frame of long bursts of 64- and 1518-byte frames)
+     - Every frame's first word is accepted a fixed number of slots before its start slot S, in the core cycle after the transmit grid publishes slot S - 16.
+     - ``+test=burst_ppm`` (latency from acceptance to /S/ equal for every frame of long bursts of 64- and 1518-byte frames), and ``atoll_tx_path_tb +test=burst +frames=38000 +ppm=100``, ``atoll_tx_path_tb +test=burst +frames=38000 +ppm=-100`` and ``atoll_tx_path_tb +test=burst +frames=38000 +trim=1``
+     - yes, 18.16 to 19.60 ns in the bench run
    * - R3
      - The fabric stalls for 30 core cycles after word 5 of the second frame of a burst. The 8-entry buffer runs dry, idles enter the frame, and the third frame either leaves late with a wrong correction or runs into the second one's tail. A tx_rst_n pulse leaves the rewriters' burst state pointing at a cleared formatter.
      - serious
      - Each later word has a deadline, and a miss aborts the frame with /E/ and /T/, drops the rest, counts it and ends the burst. An empty buffer inside a frame gives /E/, never idles. A transmit reset ends every burst.
-     - ``+test=stall``
+     - ``+test=stall`` and ``atoll_tx_path_tb +test=stall +frames=6`` for the stall, ``+test=resets``, ``atoll_tx_path_tb +test=reset +frames=2400`` and ``atoll_tx_path_tb +test=reset +frames=2400 +ppm=-100 +phase=1.9`` for the transmit reset
+     - stall runs and ``+test=resets`` yes. The two unit reset runs have no recorded result
    * - R4
      - With ``fab_rx_a_ready`` held low the PCS cannot stop, and the 8-entry buffer fills within about 20 ns and overwrites or merges frames. A count waiting in the buffer wraps after 2^16 core cycles (58.25 us), so its ingress time comes out 58.25 us late.
      - serious
      - The buffer never overwrites. A frame that finds no room is dropped whole or ended with ``_error``, and counted. The count is converted on arrival, independently of back-pressure.
-     - ``+test=backpressure`` (ready low for 70,000 core cycles, then released)
+     - ``+test=backpressure`` (ready low for 70,000 core cycles, then released), and ``atoll_rx_path_tb +seed=1 +ppm=0``, ``atoll_rx_path_tb +seed=2 +ppm=100`` and ``atoll_rx_path_tb +seed=3 +ppm=-100``
+     - yes
    * - R5
      - Software steps time of day by 1 ms while a Sync waits in the fabric. T minus the ingress time, taken across the step, puts 1 ms into the correction field, and a Pdelay turnaround across the step is wrong the same way.
      - serious
      - Local time follows the increment and is never stepped. The step lives in an offset register used only where time of day is reported.
      - ``+test=time`` (steps of +1 ms and -1 ms with event frames queued and a Pdelay answer in progress)
+     - yes
    * - R6
      - A peer-to-peer Sync enters one of the four blocks on port A and leaves another on its interlink. The second block subtracts a timestamp from another time base and adds its own port A link delay.
      - serious
      - All blocks load the same local time and increment on one core edge through ``fab_time_load``. The ingress link delay travels with the frame in ``_link_delay``, which the rewriter adds.
      - ``+test=time`` (time load, and frames on ``fab_tx`` carrying another block's timestamp and link delay)
+     - yes
    * - R7
      - After reset the SRAMs hold power-up contents. The first pairing reads unknown data in four-state simulation, statistics entries carry random valid bits, and the link delay filter averages 63 random entries.
      - serious
      - All seven SRAMs are cleared after each core reset (128 core cycles) before the ports and their AXI addresses open, and the filter counts its written entries.
-     - ``+test=resets`` (core_rst_n pulsed mid-traffic, then the first pairing, statistics update and link delay), also run four-state in the simulator. The project's short four-state reset script is not yet written.
+     - ``+test=resets`` (core_rst_n pulsed mid-traffic, then the first pairing, statistics update and link delay), and the project's four-state reset check ``scripts/check_reset_x.sh``
+     - ``+test=resets`` yes. No result of the four-state check is recorded
    * - R8
      - With synchronous resets, a registered ready is still high on the first edge after a reset asserts (two or three edges for tx_rst_n seen from the core), so the fabric or the AXI master completes a transfer that the logic in reset then loses.
      - serious
      - Boundary valid and ready come from registers that drop when the domain's ``close`` asserts, one cycle before its logic resets. The core has its own synchronizer of tx_rst_n. (The first fix, gating by the asynchronous reset, was replaced by R17.)
      - ``+test=resets`` (each of the six resets alone at a random phase in back-to-back traffic, and an access in the first cycle after each release)
+     - yes
    * - R9
      - When core_rst_n is asserted alone, the AXI slave in cfg_clk accepts an indirect read that either never completes, so the master hangs, or returns reset values.
      - serious
      - AXI holds arready and awready low during the core reset and the SRAM clear, and ends a transfer already accepted with SLVERR.
      - ``+test=resets`` (core_rst_n during an indirect read and during a status read, and an access in the first cfg cycle after the core is ready)
+     - yes
    * - R10
      - cfg_rst_n alone reverts the increment and the compensation table while traffic runs, and every timestamp is about 5 ns off until software rewrites them.
      - serious
      - Registers that the core uses live in the core domain, and only core_rst_n resets them.
      - ``+test=resets`` (cfg_rst_n during traffic, timestamps within bound)
+     - yes
    * - R11
      - The west column cannot hold all four large SRAMs, because 46.8 + 21.6 + 21.6 + 46.8 = 136.8 um exceeds the 124 um height of the die.
      - serious
      - Only the two 64x256 tables go into the column, in its north-west and south-west corners and mirrored to face east. The pending-copy tables sit at mid-height on the A and B slice boundary.
      - ``scripts/check_floorplan.tcl`` on the floorplan in CI (macros inside the core, no overlap, halos, pin sides, orientation), and the sign-off macros check
+     - floorplan check yes in run wt-0542 with all seven macros. The sign-off macros check has not been run
    * - R12
      - A lane-4 frame whose length modulo 8 is 1 to 3 completes two fabric words in one receive cycle, and the time conversion of the first word does not fit in the last core stage, so the 13.01 ns limit (3 receive plus 6 core cycles) is missed.
      - serious
      - Two receive stages with /T/ look-ahead. PCS words enter the buffer as received and are realigned in the core, and the start count travels ahead of the first data word.
      - ``+test=backpressure`` (per-word latency with 64- to 67-byte frames in both lanes and the receive-to-core phase swept), repeated on the netlists by the sign-off gate-level check
+     - yes on RTL, largest 10.45 ns. The gate-level check has not been run
    * - R13
      - Statistics slots taken from a 6-bit hash hold only about 41 of 64 masters, and two of ten masters collide with a probability of 52%.
      - serious
      - A master's slot is found by probing from its hash for its own identity or a free entry, and a 65th master is counted as an overflow.
-     - ``+test=sync`` (64 masters with colliding identities on A and B, every count on both paths)
+     - ``+test=sync`` (64 masters with colliding identities on A and B, every count on both paths), and ``atoll_sync_track_tb``
+     - ``+test=sync`` no (open in the pending list, which reports that a 65th master is not counted). ``atoll_sync_track_tb`` yes at 08:50 UTC, before the tracker's rework in commit 23baf9c
    * - R14
      - A reflected Gray pointer over 2 x 6 states wraps from 1110 to 0000, three bits at once.
      - minor
      - Offset Gray code, one bit per step at any even number of states, for ELASTIC_DEPTH 6 to 12.
-     - elastic buffer unit test (``tests/unit/atoll_elastic_tb.sv``), which checks one-bit pointer steps at depths 6, 8, 10 and 12
+     - ``atoll_elastic_tb``, which checks one-bit pointer steps at depths 6, 8, 10 and 12
+     - yes
    * - R15
      - A maximum delay of 0.8 ns alone lets a Gray bus reach 600 ps of bit-to-bit skew against the 400 ps limit.
      - minor
      - The Gray count is re-registered in core_clk beside each destination, and every Gray bus gets a maximum delay of 0.4 ns.
      - ``scripts/gray_report.tcl``, per bus for skew and delay, after global placement in CI and after routing
+     - yes at placement (runs wt-0542 and head-d1ca1e0). Not yet run after routing
    * - R16
      - An AXI clear of a statistics entry lands between the tracker's read and write and is lost, because the SRAM has no write mask. An 8-word read can tear across an update.
      - minor
      - Every access to a table goes through its sequencer. An AXI write is merged into the read-modify-write, and an AXI read latches all 256 bits at once.
-     - ``+test=sync`` (AXI clears aimed at each cycle of an update, reads across an update)
+     - ``+test=sync`` (AXI clears aimed at each cycle of an update, reads across an update), and ``atoll_sync_track_tb``
+     - ``+test=sync`` no (open in the pending list). ``atoll_sync_track_tb`` yes at 08:50 UTC, before the tracker's rework in commit 23baf9c
    * - R17
      - Gating the boundary valid and ready with the asynchronously asserted reset lets them change inside the fabric's setup window when the reset asserts close to a clock edge, so the fabric may see a handshake that the block did not take.
      - serious
      - Boundary valid and ready are registers in the port's clock. Reset assertion is synchronized, and the port closes one cycle before the logic behind it resets.
      - ``+test=resets`` (a reset asserted close to a clock edge)
+     - yes
    * - R18
      - A core reset of one of the four blocks breaks the common local time. Loading a new time to repair it would step the three healthy blocks, whose frames in flight would then carry wrong corrections.
      - serious
      - Every ``fab_time_load`` pulse captures local time. Software adjusts the reset block alone, once, by the difference of two captures on one pulse, and that block drops or marks its event frames until its time is valid.
      - ``+test=time`` (single-block core reset repaired by capture and adjust without stepping the other blocks)
+     - yes
    * - R19
      - A receive reset during a frame leaves the ``fab_rx`` frame open, because the word that should end it with an error mark is held back by the same reset.
      - serious
      - ``fab_rx`` valid is gated only by the core's own close, and the core side ends the open frame with a word carrying ``_last`` and ``_error``.
-     - ``+test=resets`` (receive reset that must not leave a fabric frame open)
+     - ``+test=resets`` (receive reset that must not leave a fabric frame open), and ``atoll_rx_path_tb +seed=1 +ppm=0``, which includes a receive reset in mid-frame
+     - yes
    * - R20
      - After an underrun abort the next frame starts a new burst at the first slot L ahead of the current time, which can lie inside the aborted frame's remaining slots, so the two frames overlap on the wire.
      - serious
      - A new burst starts at or after the previous frame's end, including /E/, /T/ and the minimum gap.
-     - ``+test=stall`` (abort followed by the next frame)
+     - ``+test=stall`` (abort followed by the next frame), and ``atoll_tx_path_tb +test=sweep +frames=200``
+     - yes
    * - R21
      - Two live Syncs whose keys hash to the same pending-copy entry overwrite each other's record, so a pair is lost and both of its copies are selected.
      - serious
      - Entries hold a tag. Inserts probe past live entries, lookups follow the same sequence, and entries are freed when paired or expired.
-     - ``+test=sync`` (64 Syncs pending together with colliding hashes, exactly one copy selected each)
+     - ``+test=sync`` (64 Syncs pending together with colliding hashes, exactly one copy selected each), and ``atoll_sync_track_tb``
+     - ``+test=sync`` no (open in the pending list, which reports that most B copies came back selected). ``atoll_sync_track_tb`` yes at 08:50 UTC, before the tracker's rework in commit 23baf9c

@@ -29,7 +29,7 @@ The hand-off consists of the views below, built from a clean checkout and matchi
    * - Compensation table
      - ``tests/cases/atoll_compensation.svh``, the INGRESS_COMP and EGRESS_COMP values of the three ports, generated from the calibration run by ``tests/cases/make_compensation.tcl``
    * - Scan chains
-     - chain, clock and length of each of the 8 chains (to be measured)
+     - chain, clock and length of each of the 8 chains (see Scan)
 
 The SRAM macros have only a typical timing model, so every figure that rests on them (the SRAM paths in the Liberty model, the statistics loop slack, the macro power) is an estimate.
 
@@ -56,9 +56,9 @@ Clocks and resets
      - 2559.744 ps
      - transmit reference of the three ports, balanced with the PCS capture registers
 
-The block's trees reach their registers within 350 ps with at most 80 ps of skew within each domain and between core_clk and cfg_clk. The measured insertion delays (to be measured) go into the Liberty model. Every budget below counts from the mean arrival of the clock at the block's registers, so the chip must balance its own trees to that arrival. In the shift mode every clock runs at 5000 ps.
+The block's trees reach their registers within 350 ps with at most 80 ps of skew within each domain and between core_clk and cfg_clk. The insertion delays that run wt-0855 measured are listed in the specification (Clock trees), and the Liberty model takes them from the hand-off run. Every budget below counts from the mean arrival of the clock at the block's registers, so the chip must balance its own trees to that arrival. In the shift mode every clock runs at 5000 ps.
 
-The six resets are active low and may be asserted and released at any time, because each passes a synchronizer in every domain that sees it. A reset pulse must last at least 8 ns (three cycles of the slowest clock that samples it) and the clocks of both sides of each elastic buffer must run during the pulse and for about ten cycles after it, or the buffer's clearing handshake does not complete. After core_rst_n is released the block clears its SRAMs, and AXI answers SLVERR until ``core_ready``, about 150 core cycles later. Software retries until it gets OKAY, then programs CLOCK_IDENTITY, DOMAIN, the compensation table, the intervals and CONTROL, because a core reset clears them all.
+The six resets are active low and may be asserted and released at any time, because each passes a synchronizer in every domain that sees it. A reset pulse must meet the minimum width given in the interface specification (Resets at the ports), and the clocks of both sides of each elastic buffer must run during the pulse and for about ten cycles after it, or the buffer's clearing handshake does not complete. After core_rst_n is released the block clears its SRAMs, and AXI holds its ready signals low until ``core_ready``, about 150 core cycles later. Software then programs CLOCK_IDENTITY, DOMAIN, the compensation table, the intervals and CONTROL, because a core reset clears them all. After a core or transmit reset no frame leaves on ``pcs_tx`` until the transmit grid has measured again (see the interface specification, Resets at the ports).
 
 ``fab_time_load`` must be high for exactly one core cycle and reach all four blocks on the same core_clk edge. A pulse held for two cycles loads twice.
 
@@ -107,11 +107,11 @@ Inputs are assumed to be driven by the equivalent of a BUFx4_ASAP7_75t_R, and ea
 Power
 -----
 
-The block is fed only through its M7 straps, 0.544 um wide, one VDD and one VSS strap every 10.8 um, running north to south over the whole block (the LEF abstract gives their exact positions). The top must cross them with M8 straps at most 20 um apart and no more than 10 um from the north and south edges, which takes seven VDD and seven VSS M8 straps over the 124.5 um height, with at least four V7 cuts at every crossing.
+The block is fed only through its M7 straps, 0.544 um wide, one VDD and one VSS strap every 10.8 um, running north to south over the whole block (the LEF abstract gives their exact positions). The top must cross them with M8 straps at most 20 um apart and no more than 10 um from the north and south edges, which takes nine VDD and nine VSS M8 straps over the 170.4 um height of the die of run wt-0855, with at least four V7 cuts at every crossing.
 
-The pitch follows from the drop along an M7 strap between two crossings, i x r x P^2 / 8 for a strap fed at both ends. With an estimated block power of about 60 mW at 0.7 V (cells about 50 mW, and the seven SRAMs counted at 1.5 mW each), about 86 mA spread over the 186.7 x 124.5 um block, a strap carries i = 40 uA per um, and with the platform's M7 figure of about 0.4 ohm per square it has r = 0.74 ohm per um. At P = 20 um the drop is 1.5 mV, 0.21% of the supply. Each of the roughly 120 crossings per net then carries about 0.7 mA, and four cuts (about 2 ohm) add another 1.5 mV. The power figure is an estimate until the sign-off power check gives it for the workload.
+The pitch follows from the drop along an M7 strap between two crossings, i x r x P^2 / 8 for a strap fed at both ends. The block power is estimated at about 145 mW at 0.7 V, which counts the 135,054 cells of run wt-0855 at the plan's 1 mW per 1,000 cells and the seven SRAMs at 1.5 mW each. Spread as about 208 mA over the 255.6 x 170.4 um block, this puts i = 51 uA per um on a strap, and with the platform's M7 figure of about 0.4 ohm per square a strap has r = 0.74 ohm per um. At P = 20 um the drop is 1.9 mV, 0.27% of the supply. Each of the roughly 210 crossings per net then carries about 1.0 mA, and four cuts (about 2 ohm) add another 2.0 mV. The power figure is an estimate until the sign-off power check gives it for the workload.
 
-Static IR drop is limited to 2% of the supply per rail, and the limit is shared between the levels because their drops add. The block's sign-off measures the drop from its M7 pins to its cells (figure to be measured). The top's drop, from its bumps to the M7 pins including the two terms above, must stay within 2% minus the block's figure.
+Static IR drop is limited to 2% of the supply per rail, and the limit is shared between the levels because their drops add. The block's sign-off measures the drop from its M7 pins to its cells. That figure is not measured yet, because no full sign-off has run, and the sign-off configuration does not yet name the M8 crossings as feed points, without which the check would feed every M7 strap along its length and read too small a drop. The top's drop, from its bumps to the M7 pins including the two terms above, must stay within 2% minus the block's figure.
 
 Time load and adjust
 --------------------
@@ -139,7 +139,7 @@ The repaired block stays within 0.5 ns of the others, because the adjustment has
 Compensation
 ------------
 
-Software programs INGRESS_COMP and EGRESS_COMP of each port from the compensation table after every core reset. The table is measured in simulation of the RTL, which has no clock-tree or wire delay. In silicon, each port's ingress offset also contains the difference between the core and receive clock insertion delays at the time copy and the input register, and the mean delay of the Gray bus of that time copy. These offsets are taken per corner from the routed design (to be measured) and added to the table before hand-off.
+Software programs INGRESS_COMP and EGRESS_COMP of each port from the compensation table after every core reset. The table is measured in simulation of the RTL, which has no clock-tree or wire delay. In silicon, each port's ingress offset also contains the difference between the core and receive clock insertion delays at the time copy and the input register, and the mean delay of the Gray bus of that time copy. These offsets are taken per corner from the routed design and added to the table before hand-off. They are not measured yet: they need the clock arrivals at each time copy and input register and the mean Gray-bus delay of each time copy, which the clock-tree report and the Gray-bus report of a routed run give.
 
 Scan
 ----
@@ -155,15 +155,17 @@ The block has 8 mux-D scan chains of ASAP7 SDFH flip-flops. Chain k runs from ``
      - Length
    * - 0, 1, 2
      - core_clk
-     - to be measured
+     - 6,460 each
    * - 3
      - cfg_clk
-     - to be measured
+     - 232
    * - 4, 5, 6
      - rx_clk_a, rx_clk_b, rx_clk_i
-     - to be measured
+     - 771 each
    * - 7
      - tx_clk
-     - to be measured
+     - 854
 
-For test, ``scan_mode`` is held at 1. It bypasses the reset synchronizers, so the reset ports act directly and the tester controls every reset. ``scan_en`` is 1 during shift, which also turns on every clock gate through its test enable, and 0 during capture. In the functional mode both are held at 0 and ``scan_out`` stays low. Shift runs at 5000 ps on every clock with 2.0 ns budgets on the scan ports. The SRAM macros are not on the chains and the block has no memory self-test.
+The lengths come from run head-d1ca1e0, in which the Sync tracker was still a stub, so the core chains of the current design are longer. The current lengths are not measured yet, and the scan stitch of the next full run gives them.
+
+For test, ``scan_mode`` is held at 1. It holds every synchronized reset released, so the reset ports have no effect on the logic and the tester sets its state through the chains. ``scan_en`` is 1 during shift, which also turns on every clock gate through its test enable, and 0 during capture. In the functional mode both are held at 0 and ``scan_out`` stays low. Shift runs at 5000 ps on every clock with 2.0 ns budgets on the scan ports. The SRAM macros are not on the chains and the block has no memory self-test.

@@ -345,7 +345,7 @@ Ports
      - static
      - west
      -
-     - test mode, bypasses the reset synchronizers, 0 in the functional mode
+     - test mode, holds every synchronized reset released, 0 in the functional mode
    * - ``scan_in``
      - 8
      - in
@@ -433,7 +433,7 @@ fab_rx
 fab_tx
 ~~~~~~
 
-``fab_tx_X_ts`` and ``fab_tx_X_link_delay`` are the values that the fabric carried with the frame from its ingress port, in any of the four blocks. The first word of every frame is accepted in exactly the first core cycle in which local time is at least T - L, where L is 16 slots (20.48 ns), so ``fab_tx_X_ready`` is low at a frame's start until then. Later words are accepted as the buffer has room. The latency from acceptance to /S/ is therefore the same for every frame within one core cycle plus one transmit cycle, and at most 9 core plus 5 transmit cycles.
+``fab_tx_X_ts`` and ``fab_tx_X_link_delay`` are the values that the fabric carried with the frame from its ingress port, in any of the four blocks. For a frame that starts at slot S, ``fab_tx_X_ready`` rises for the first word in the core cycle after the transmit grid has published slot S - 16, which is L = 16 slots (20.48 ns) before the frame, and it is low at a frame's start until then. The grid publishes a slot up to one core cycle before the slot starts. Later words are accepted as the buffer has room. The latency from acceptance to /S/ is therefore the same for every frame within one core cycle plus one transmit cycle, and at most 9 core plus 5 transmit cycles.
 
 A frame starts a new burst when nothing is being sent or when its first word is not offered (valid) by the acceptance time of the continuing slot. A new burst starts at the first slot that is at least L after the current local time and at or after the end of the previous frame, including an abort's /E/ and /T/, plus the minimum gap.
 
@@ -453,7 +453,7 @@ Correction fields and link delays are in ns x 2^16, the correction field signed 
 Peer delay
 ~~~~~~~~~~
 
-The engine is one-step only. On each port whose CONTROL.pdelay_enable bit is set it sends a Pdelay_Req every PDELAY_INTERVAL x 1,024 core cycles, and t1 is that frame's egress time T as the rewriter reports it, without EGRESS_COMP. It answers every Pdelay_Req received on a port with a Pdelay_Resp on the same port, whose correction the rewriter increases by the turnaround T + EGRESS_COMP - t2, where t2 is the request's ingress time rounded to the nanosecond. The engine considers only messages received without error whose domainNumber equals DOMAIN.
+The engine is one-step only. On each port whose CONTROL.pdelay_enable bit is set it sends a Pdelay_Req every PDELAY_INTERVAL x 1,024 core cycles. A request that the rewriter holds back absorbs the interval ticks that pass meanwhile, so a second request never follows it at once. t1 is the request's egress time T as the rewriter reports it plus EGRESS_COMP. The engine answers every Pdelay_Req received on a port, whatever its pdelay_enable bit, with a Pdelay_Resp on the same port, whose correction the rewriter increases by the turnaround T + EGRESS_COMP - t2, where t2 is the request's ingress time rounded to the nanosecond. Up to two answers wait per port, and they go out before the port's own request. A Pdelay_Req that arrives while two answers wait is not answered. The engine considers only messages received without error whose domainNumber equals DOMAIN.
 
 .. list-table::
    :header-rows: 1
@@ -493,14 +493,16 @@ The engine is one-step only. On each port whose CONTROL.pdelay_enable bit is set
      - 68 bytes and the FCS
      - 68 bytes and the FCS
 
-A Pdelay_Resp received on port p at t4 answers the engine's own request when its sequenceId is that of the port's latest request and its requestingPortIdentity is {clock_identity, p + 1}. The sample is ((t4 - t1) - correction) / 2 and is kept in ns with 12 fraction bits in 28 bits. A negative sample, or one of 2^16 ns or more, is discarded. Samples are written round-robin into the port's history from entry 0. LINK_DELAY is the mean of the written entries within 2^-12 ns, and LINK_DELAY_COUNT the number of written entries, saturating at 64. A Pdelay_Resp with twoStepFlag set is used like any other, so the link delay is right only against one-step peers.
+A Pdelay_Resp received on port p at t4 answers the engine's own request when its twoStepFlag is 0, its requestingPortIdentity is {clock_identity, p + 1}, and its sequenceId is that of the port's latest reported request or of the one before it. The engine keeps t1 of both, so a response that arrives after the next request has left still gives a sample, and each request gives at most one. The sample is ((t4 - t1) - correction) / 2 and is kept in ns with 12 fraction bits in 28 bits. A negative sample, or one of 2^16 ns or more, is discarded. Samples are written round-robin into the port's history from entry 0. LINK_DELAY is the mean of the written entries within 2^-12 ns, and LINK_DELAY_COUNT the number of written entries, saturating at 64. A Pdelay_Resp with twoStepFlag set is ignored, so no link delay is measured against a two-step peer.
 
 Sync pairing
 ~~~~~~~~~~~~
 
-The tracker pairs the two copies of each Sync (key sourcePortIdentity and sequenceId) arriving on ports A and B. The first copy is selected and the second, arriving on either port, is the duplicate. A copy whose partner does not arrive within SYNC_EXPIRY x 1,024 core cycles expires (SYNC_EXPIRED), and a late partner is then a first copy again. SYNC_PAIRED counts the duplicates found. The verdict is given as soon as the sequence id is parsed, before the frame ends, so a first copy that is later ended with ``_error`` still makes its partner the duplicate. Hash collisions in the pending-copy tables never lose a pair and never select both copies. While CONTROL.sync_enable is 0 every Sync copy is marked selected and no statistics are kept.
+The tracker pairs the two copies of each Sync (key sourcePortIdentity and sequenceId) arriving on ports A and B. The first copy is selected and the second, arriving on either port, is the duplicate. A copy whose partner does not arrive within SYNC_EXPIRY x 1,024 core cycles expires, and a late partner is then a first copy again. A SYNC_EXPIRY above 16,382 acts as 16,382. SYNC_PAIRED counts the duplicates found, and SYNC_EXPIRED the pending copies removed after their expiry. The verdict is given as soon as the sequence id is parsed, before the frame ends, so a first copy that is later ended with ``_error`` still makes its partner the duplicate. The last word of a Sync waits for the verdict at most 8 core cycles after the query. A verdict that comes later is not used, and the frame then carries neither bit 2 nor bit 3 of ``fab_rx_X_flags``. While CONTROL.sync_enable is 0 every Sync copy is marked selected and no statistics are kept.
 
-For every Sync copy received without error, the statistics table of its port (STATS_A for port A, STATS_B for port B) is updated with offset = ingress time - (originTimestamp + correction + link delay of that port), in ns, signed, saturated to 32 bits, within one nanosecond. A master's entry is found by probing from the hash of its identity, so it may lie at any index. Each table holds 64 masters, and the update for a 65th master is dropped and counted in STATS_OVERFLOW.
+Each copy is looked up in the pending-copy table of the other ring port and, when no partner is found there, stored in its own port's table (PENDING_A for port A, PENDING_B for port B). A fold of the identity and the low seven bits of the sequenceId selects a group of four entries, and the lookup compares every live entry of that group. Collisions within a group never lose a pair. A copy whose group in its own table already holds four live copies is not stored. It is selected and counted in STATS_OVERFLOW, and its partner is selected too.
+
+For every Sync copy received without error, the statistics table of its port (STATS_A for port A, STATS_B for port B) is updated with offset = ingress time - (originTimestamp + correction + link delay of that port), in ns, signed, saturated to 32 bits, within one nanosecond. A master's entry is found by probing from the hash of its identity, so it may lie at any index. Each table holds 64 masters, and the update for a 65th master is dropped and counted in STATS_OVERFLOW. Each path takes a Sync at most every sixth core cycle and holds two waiting for its table. A Sync that finds its path busy is not entered in the statistics and is counted in STATS_OVERFLOW, which can happen while a new master probes a nearly full table.
 
 Time
 ----
@@ -718,7 +720,7 @@ The response is OKAY, or SLVERR with read data 0 for an unmapped address, for a 
      - STATS_OVERFLOW
      - RO
      - 0
-     - statistics updates lost to a 65th master
+     - Syncs not entered in the statistics (a 65th master, or the path busy), and Sync copies not stored because their pending group was full
    * - 0x00A8
      - SYNC_PAIRED
      - RO
@@ -814,7 +816,7 @@ Each port p has a block of registers at 0x0100 + 0x40 p (0x0100 for A, 0x0140 fo
      - PDELAY_RESP_RX
      - RO
      - 0
-     - Pdelay_Resp received in answer to the engine's own requests
+     - Pdelay_Resp received without error in DOMAIN, whichever request it answers
 
 Table windows
 ~~~~~~~~~~~~~
@@ -877,7 +879,22 @@ Table windows
    * - [255:232]
      - maximum offset, signed, saturated to 24 bits
 
-The layout of a pending-copy entry is given by the tracker's RTL (to be filled in).
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Pending bits
+     - Content
+   * - [15:0]
+     - sequenceId of the copy
+   * - [47:16]
+     - tag, the CRC-32 of the sourcePortIdentity (IEEE 802.3 polynomial, initial value 0, most significant bit first, no final inversion)
+   * - [62:48]
+     - deadline, in ticks of 1,024 core cycles
+   * - [63]
+     - entry in use
+
+An entry matches a lookup when it is in use, its tag and sequenceId equal those of the copy, and its deadline lies ahead of the current tick.
 
 Word w of an entry holds bits [32 w + 31 : 32 w]. Reading word 0 reads the whole entry from the SRAM through its owner's sequencer, stores all 256 bits in a read latch and returns word 0. Reading word w > 0 returns word w of the latch without a request, whichever table or entry the address names, so it returns the entry of the last word-0 read of any table. Writing word w stores it, with its byte strobes, in a 256-bit staging register shared by all tables, and bytes that are not strobed keep their earlier content. Writing the entry's highest word (7 for statistics, 1 for pending copies, 0 for histories) also sends the whole staging register to the owner as a write of the entry that the address names, and the response follows the owner's answer. An entry is therefore written by writing all its words, highest last, with no other table write in between. A core reset clears the read latch and the staging register.
 
@@ -899,9 +916,9 @@ Where requests meet
    * - Both copies of one Sync queried in the same core cycle
      - Exactly one copy is selected and the other is the duplicate. Which port's copy is selected is free. Queries in different cycles are served in arrival order, so the earlier copy is selected.
    * - Partner of a pending copy arriving at its expiry
-     - Before SYNC_EXPIRY x 1,024 core cycles it is a duplicate, after it a first copy. The outcome within the tracker's expiry resolution (to be measured) is free.
+     - Expiry is counted in ticks of 1,024 core cycles. A partner that arrives within SYNC_EXPIRY x 1,024 core cycles of the first copy is a duplicate, and one that arrives (SYNC_EXPIRY + 1) x 1,024 core cycles or more after it is a first copy. Between the two the outcome is free.
    * - Peer delay engine frame and a fabric frame waiting at one egress
-     - The engine frame takes the next slot, and ``fab_tx_X_ready`` for the fabric frame's first word rises at T - L of the slot after it. A frame already being accepted finishes first.
+     - The engine frame takes the next slot, and ``fab_tx_X_ready`` for the fabric frame's first word rises at the acceptance time of the slot after it. A frame already being accepted finishes first.
    * - ``fab_time_load`` and a write of the TOD offset
      - Independent. The offset affects only TOD_*, and local time is loaded as described under Time.
    * - ``fab_time_load`` and an ADJUST_NS write
@@ -924,7 +941,7 @@ Where requests meet
 Resets at the ports
 -------------------
 
-Every reset port may be asserted at any time. ``close`` of a domain asserts on the second or third edge of its clock after the port falls, and every boundary valid and ready of that domain is low from the next edge. A handshake can still complete on the edge at which ``close`` asserts, and a frame that such a handshake belongs to is completed or ended with an error mark as below. Ports reopen after the release has passed the synchronizer and, for the fabric ports, once ``core_ready`` is high.
+Every reset port may be asserted at any time, and must be held low for at least 10 ns (about four cycles of the slowest clock, 2.56 ns) so that both sides of each elastic buffer see it. ``close`` of a domain asserts on the second edge of its clock that samples the port low. ``fab_rx_X_valid`` and the AXI ready and response valid signals are low from that edge on, and ``fab_tx_X_ready`` from the next edge, so a handshake can still complete on the second or third edge that samples the port low, but not later. A frame that such a handshake belongs to is completed or ended with an error mark as below. Ports reopen after the release has passed the synchronizer and, for the fabric ports, once ``core_ready`` is high. After a transmit or core reset the transmit grid needs about 8 us to measure again, and until then ``fab_tx_X_ready`` stays low at every frame's start.
 
 .. list-table::
    :header-rows: 1
@@ -935,7 +952,7 @@ Every reset port may be asserted at any time. ``close`` of a domain asserts on t
      - PCS ports
      - AXI
    * - core
-     - All valid and ready low until ``core_ready``. An open ``fab_rx`` frame is left without its last word, so the fabric must discard every ``fab_rx`` frame open when core_rst_n asserts. The fabric must offer a frame cut on ``fab_tx`` again from its first word, or drop it.
+     - All valid and ready low until ``core_ready``. An open ``fab_rx`` frame is left without its last word, so the fabric must discard every ``fab_rx`` frame open when core_rst_n asserts. The block cannot tell the rest of a frame cut on ``fab_tx`` from a new frame, so the fabric must offer that frame again from its first word, or drop it.
      - An open ``pcs_tx`` frame ends with /E/ /T/, then idles. Received frames are dropped uncounted.
      - ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low from the first cfg edge after ``core_ready`` falls to the first cfg edge after it rises again. A transfer in progress, or already accepted into a skid buffer, ends with SLVERR and read data 0 and has no effect. A request that reaches the register block after its reset but before ``core_ready`` is refused with SLVERR and has no effect. The first access after ``core_ready`` is served normally.
    * - cfg
@@ -947,6 +964,6 @@ Every reset port may be asserted at any time. ``close`` of a domain asserts on t
      - Frames on ``pcs_rx_X`` are lost and not counted.
      - no effect, and the counters keep counting
    * - tx
-     - Each ``fab_tx_X`` drains the frame it is accepting (the rest is accepted and dropped and counted in TX_ABORTS), then keeps ``fab_tx_X_ready`` low until its buffer reopens.
-     - ``pcs_tx_X`` carries idles. A frame cut by the reset ends without /T/.
+     - ``fab_tx_X_ready`` drops on the transmit close seen in the core. A frame being accepted is counted in TX_ABORTS, and its remaining words are accepted and dropped once the buffer has reopened. No new frame is accepted until the grid has measured again.
+     - An open ``pcs_tx_X`` frame ends at once with one word holding /E/ and /T/, then idles.
      - no effect, and the counters keep counting

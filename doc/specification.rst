@@ -5,7 +5,7 @@ Atoll-TC is the IEEE 1588 transparent clock of one HSR RedBox. A 25G substation 
 
 Frames pass through the block in cut-through. Every frame is timestamped at its start on the way in. On the way out, every event message gets its residence time added to the correction field, a peer-to-peer Sync also the link delay of the port it entered by, and the frame check sequence is regenerated. The block also runs the peer delay exchange on every port and pairs the two copies of each Sync that arrive from the two ring directions, marking one as selected and the other as duplicate. This is the peer-to-peer, one-step form of a doubly attached transparent clock (IEC 62439-3 PTP profile slides, slides 77 and 78), with the copy selected at reception because a cut-through clock cannot choose a port once it has started sending (slide 83).
 
-The block is one flat level, ``atoll_tc``, in ASAP7 at a 1.125 GHz core clock, with about 50,000 placed cells and seven SRAM macros. The ports, stream formats, registers and every rule that can be seen from outside are given in the Atoll-TC interface document. What chip integration needs is in the Atoll-TC integration notes.
+The block is one flat level, ``atoll_tc``, in ASAP7 at a 1.125 GHz core clock, with seven SRAM macros. It was planned at about 50,000 placed cells, and the synthesized design has about 119,000 (see Size). The ports, stream formats, registers and every rule that can be seen from outside are given in the Atoll-TC interface document. What chip integration needs is in the Atoll-TC integration notes.
 
 Ports
 -----
@@ -67,7 +67,7 @@ Block and data flow
    * - ``atoll_rx_front``
      - 3
      - rx_clk_X
-     - Registers the PCS word, finds /S/ in lane 0 or 4, looks one word ahead for /T/, samples the synchronized time count in the /S/ cycle and writes one entry per PCS word into the receive buffer. Drops a frame that finds no room.
+     - Registers the PCS word, finds /S/ in lane 0 or 4, looks one word ahead for /T/, records the synchronized time count with the /S/ word, and writes that word and every later word of the frame as one entry each into the receive buffer. Drops a frame that finds no room.
    * - ``atoll_elastic``
      - 6
      - two clocks
@@ -83,11 +83,11 @@ Block and data flow
    * - ``atoll_rewriter``
      - 3
      - core_clk
-     - Accepts ``fab_tx_X`` and the peer delay engine's frames, assigns each frame its start slot, adds residence time and link delay to the correction field, clears the UDP checksum and regenerates the FCS.
+     - Accepts ``fab_tx_X`` and the peer delay engine's frames, assigns each frame its start slot, adds residence time and link delay to the correction field, clears the UDP checksum and regenerates the FCS from one CRC of the changed bytes.
    * - ``atoll_tx_format``
      - 3
      - tx_clk
-     - Sends /S/, preamble and SFD exactly at the frame's slot, then the data and /T/, fills with idles, and sends /E/ and /T/ on an abort.
+     - Sends /S/, preamble and SFD exactly at the frame's slot, then the data and /T/, fills with idles, and sends /E/ and /T/ on an abort, on an empty buffer inside a frame and on a reset.
    * - ``atoll_time_base``
      - 1
      - core_clk
@@ -99,7 +99,7 @@ Block and data flow
    * - ``atoll_tx_grid``
      - 1
      - tx_clk, core_clk
-     - Measures the transmit slot grid against the time copy and hands the core a slot reference every 1,024 transmit cycles.
+     - Measures the transmit slot grid against the time copy and publishes every slot to the core (``slot_ref``) shortly before the slot starts.
    * - ``atoll_pdelay``
      - 1
      - core_clk
@@ -115,17 +115,19 @@ Block and data flow
 
 The remaining modules are wrappers: ``atoll_sram_*`` around the fakeram7 macros, ``atoll_clock_gate`` around the ICG cell, ``atoll_sync`` and ``atoll_reset_sync``.
 
-On the receive side a PCS word is registered by ``atoll_rx_front``, which writes it with its control bits, the sampled count and the start lane into the receive buffer. The entry width is ``RX_ENTRY_WIDTH`` in ``atoll_pkg``, and its tap bits (start flag, lane and count, at ``RX_TAP_LSB``) are reported by the buffer to the core once per entry, as soon as the write becomes visible there. ``atoll_rx_path`` converts the count on that report, so the conversion never waits behind fabric back-pressure and is finished before the frame's first data word is read. The words then pass the realignment, the parser and the skid buffer to ``fab_rx_X``. A Sync from port A or B raises a query to the tracker as soon as its identity and sequence id are parsed, and the verdict is placed in the flags of the last word. Every PTP message is reported at its frame's end to the peer delay engine and the tracker.
+On the receive side a PCS word is registered by ``atoll_rx_front``, which decodes its control characters and writes the data into the receive buffer with the start flag, the start lane and the recorded count, or with an end mark, the end lane and the error and overflow flags. The entry width is ``RX_ENTRY_WIDTH`` in ``atoll_pkg``, and its tap bits (start flag, lane and count, at ``RX_TAP_LSB``) are reported by the buffer to the core once per entry, as soon as the write becomes visible there. ``atoll_rx_path`` converts the count on that report, so the conversion never waits behind fabric back-pressure and is finished before the frame's first data word is read. The words then pass the realignment, the parser and the skid buffer to ``fab_rx_X``. A Sync from port A or B raises a query to the tracker as soon as its identity and sequence id are parsed, and the verdict is placed in the flags of the last word. Every PTP message is reported at its frame's end to the peer delay engine and the tracker.
 
 On the transmit side the rewriter takes a frame from ``fab_tx_X`` or from the peer delay engine, fixes its start slot and egress time T before accepting the first word, and writes the rewritten words into the transmit buffer. The formatter reads them and starts the frame at its slot number, so neither the egress time nor the gap depends on when the words arrived.
 
 The ingress conversion is
 
-   ingress = now - ((cycle_count - count) mod 2^16) x increment - P x increment + 1.28 ns (lane 4) + INGRESS_COMP
+   ingress = now - (cycle_count - count + 1) x increment + 3.893 ns + 1.28 ns (lane 4) + INGRESS_COMP
 
-where P x increment removes, to a whole core cycle, the fixed age of the count when the receive side samples it (the re-register beside the destination and two receive cycles of synchronizer). INGRESS_COMP takes the rest, and the testbench's calibration run measures it per port. The local time of a transmit slot S is ``slot_time + (S - slot) x slot_period`` from the latest slot reference, kept with 32 fraction bits of a nanosecond.
+where cycle_count is taken in the cycle in which the buffer reports the entry and now one cycle later (hence the + 1), and the product is formed from the low 6 bits of the age. The recorded count names a core edge that lies on average 3.893 ns (one receive cycle and one and a half core cycles) before the reference edge, and the constant adds that back. A count 64 or more core cycles old gets no time, and its frame ends with ``_error``. Because the conversion runs on arrival, fabric back-pressure cannot age a count. INGRESS_COMP takes the rest of the offset, and the testbench's calibration run measures it per port.
 
-Each port has its own parser, rewriter and buffers because a port carries one word per receive cycle with minimum frames back to back, about 2.9 core cycles per word. The workload run measures the line rate of every port and direction, and the lowest must be at least 99.5%.
+The transmit grid averages the synchronized time count in the transmit domain over windows of 1,024 transmit cycles. It takes the slot period first from one window and then from 64 windows (2^16 transmit cycles), and hands the result to the core once per 1,024 transmit cycles as a held bundle announced by a toggle. From the bundle the core side generates the local time of every slot, with 32 fraction bits of a nanosecond, and publishes ``slot_ref`` (slot number, its local time and the slot period) up to one core cycle before the slot starts. The rewriter only compares slot numbers. The egress time of a frame that starts at slot S is the local time of the published slot S - 16 plus 16 slot periods. After a transmit or core reset the grid has to measure again before the first frame can leave (see the interface specification, Resets at the ports).
+
+Each port has its own parser, rewriter and buffers because a port carries one word per receive cycle with minimum frames back to back, about 2.9 core cycles per word. The workload run measures the line rate of every port and direction, and the lowest must be at least 99.5%. In the sign-off function run on commit 976ede8 the lowest was 99.994% (receive on ports A and I).
 
 Clocks and resets
 -----------------
@@ -157,7 +159,7 @@ Clocks and resets
 
 Hold uncertainty is 8 ps on every clock. The receive and transmit periods are those of 390.625 MHz plus 100 ppm. In the shift mode every clock runs at 5000 ps.
 
-Each domain has its own active-low reset port (``core_rst_n``, ``cfg_rst_n``, ``rx_rst_a_n``, ``rx_rst_b_n``, ``rx_rst_i_n``, ``tx_rst_n``). ``atoll_reset_sync`` passes it through a two-flop synchronizer and gives the domain two signals, ``close`` and ``rst``. ``close`` asserts one cycle before ``rst`` and both release on the same edge. Every boundary valid and ready is a register in the port's clock that drops when ``close`` asserts, so a port is closed one cycle before the logic behind it is reset. All other flip-flops reset synchronously on ``rst``, so that every one can become an ASAP7 scan flop. Each foreign reset is synchronized again into every domain that must see it (the transmit reset into the core, each receive reset into the core, and the core reset into the transmit and receive domains). In scan mode both signals follow the raw port.
+Each domain has its own active-low reset port (``core_rst_n``, ``cfg_rst_n``, ``rx_rst_a_n``, ``rx_rst_b_n``, ``rx_rst_i_n``, ``tx_rst_n``). ``atoll_reset_sync`` passes it through a plain two-flop synchronizer and one more register, and gives the domain two signals. ``close`` asserts with the synchronizer's output and ``rst`` one cycle later, and both release together on the edge at which the extra register releases. Every boundary valid and ready comes from registers in the port's clock and is held low while ``close`` is high, so a port is closed one cycle before the logic behind it is reset. All other flip-flops reset synchronously on ``rst``, so that every one can become an ASAP7 scan flop. Each foreign reset is synchronized again into every domain that must see it (the transmit reset into the core, each receive reset into the core, and the core reset into the transmit and receive domains), 14 reset synchronizers in all. In scan mode ``close`` and ``rst`` are both held released, so the raw reset port reaches nothing but the first flop of its synchronizers and no untimed path runs from it into the logic.
 
 After a core reset the owners clear all seven SRAMs in parallel, which takes 128 core cycles. ``core_ready`` rises when the core is out of reset and both owners report their clear done. The fabric ports and every core-side AXI address stay closed until then.
 
@@ -173,13 +175,13 @@ A reset of one domain ends every frame in flight through that domain with an err
    * - Reset
      - Effect
    * - core
-     - Local time restarts at zero with the nominal increment and ``time_valid`` low. Every register, counter and table is cleared, and the SRAMs are cleared before ``core_ready`` rises. All six buffers are cleared. The fabric ports close and an open ``fab_rx`` frame is left without its last word, because the logic that would end it is in reset (the fabric discards it, see the interface specification). A frame on ``pcs_tx_X`` ends with /E/ /T/ when its buffer closes. The receive front ends drop frames until their buffers reopen. AXI answers as given in the interface specification.
+     - Local time restarts at zero with the nominal increment and ``time_valid`` low. Every register, counter and table is cleared, and the SRAMs are cleared before ``core_ready`` rises. All six buffers are cleared. The fabric ports close and an open ``fab_rx`` frame is left without its last word, because the logic that would end it is in reset (the fabric discards it, see the interface specification). The formatters see the core close through the transmit domain's synchronizer of core_rst_n, and each ends a frame on ``pcs_tx_X`` at once with one word holding /E/ and /T/, then sends idles. After the reset the rewriter cannot tell the rest of a frame cut on ``fab_tx_X`` from a new frame, so the fabric must not offer it. The receive front ends drop frames until their buffers reopen. AXI answers as given in the interface specification.
    * - cfg
      - Only the AXI slave is reset. All registers that the core uses are in the core domain, so traffic and timestamps are not affected.
    * - rx_X
      - The front end and the receive buffer of port X are cleared. The core side ends an open ``fab_rx_X`` frame with one word carrying ``_last`` and ``_error`` and then stays idle until the buffer reopens. Frames arriving on ``pcs_rx_X`` meanwhile are lost and not counted. The other ports are not affected.
    * - tx
-     - The three formatters and the three transmit buffers are cleared, and ``pcs_tx_X`` carries idles. A frame cut on the wire ends without /T/, which the PCS sends as an error block. In the core each rewriter ends its burst, drains the frame it was accepting (the rest is accepted and dropped, and the frame is counted as an abort) and accepts no new frame until its buffer reopens.
+     - Each formatter ends a frame on ``pcs_tx_X`` at once with one word holding /E/ and /T/, on the transmit close and before its own reset, and then sends idles. The three formatters and the three transmit buffers are cleared. In the core the rewriters see the transmit reset through the core's synchronizer of tx_rst_n, and each drops ``fab_tx_X_ready`` on its close, one core cycle before the write side of its buffer is reset. It ends its burst, counts a frame that was open as an abort, and once its buffer has reopened accepts and drops the rest of that frame. No new frame is accepted until the grid has measured again.
 
 Local time
 ----------
@@ -191,141 +193,179 @@ All four blocks share core_clk and load the same time and increment on one core 
 Size
 ----
 
-The die is a 3:2 rectangle on which the standard cells (without fill) and the seven macros fill 54% of the core. The cell area is an estimate until RTL freeze, when the synthesized count replaces it and the outline is fixed. The estimate of 0.16 um² per placed cell assumes that about a quarter of the cells are scan flip-flops (SDFHx1 is 0.36 um²) and that the rest average 0.09 um².
+The die is a 3:2 rectangle on which the standard cells (without fill, taps or the buffers that placement adds) and the seven macros fill 54% of the core, with the core inset 1.35 um (five rows) on every side. The plan estimated 50,000 placed cells at 0.16 um² each, which gave a die of 186.73 x 124.47 um. The synthesized design is far larger, so until RTL freeze the floorplan derives the die from the synthesized netlist, with every flip-flop counted as its scan twin, and never makes it smaller than the planned die. At RTL freeze the derived die is fixed in the flow's configuration.
 
 .. list-table::
    :header-rows: 1
-   :widths: 62 38
+   :widths: 40 30 30
 
    * - Item
-     - Area
-   * - 50,000 cells at 0.16 um² (estimate)
-     - 8,000 um²
-   * - Two 64x256 statistics SRAMs, 33.25 x 46.80 um
-     - 3,112 um²
-   * - Two 128x64 pending-copy SRAMs, 16.72 x 21.60 um
-     - 722 um²
-   * - Three 64x28 link delay histories, 14.63 x 6.00 um
-     - 263 um²
-   * - Placed area
+     - Plan
+     - Run wt-0855
+   * - Cells after synthesis
+     - 50,000 (estimate)
+     - 119,387, of which 24,389 flip-flops
+   * - Cells and macros, scan flip-flops counted
      - 12,098 um²
-   * - Core area needed at 54%
-     - 22,403 um²
-   * - Die 186.73 x 124.47 um (3:2), core inset 1.35 um (five rows) on every side, core 184.03 x 121.77 um
-     - 22,410 um², 54.0% at the estimate
-   * - Synthesized cells and area, utilization at RTL freeze
-     - to be measured
+     - 22,822 um²
+   * - Die
+     - 186.73 x 124.47 um
+     - 255.58 x 170.37 um
+   * - Utilization
+     - 54.0%
+     - 50.9% at global placement, 55.9% after detailed placement, 57.4% after routing with the tree and repair buffers
+   * - Cells in the final netlist, without fill and taps
+     -
+     - 135,054, SLVT 9.1%
 
-The macros take 18% of the core. The six elastic buffers alone hold about 4,400 flip-flops (8 entries of about 90 bits each).
+The macros take 4,098 um², about 10% of the derived core. The sign-off limits lock the planned size at 100,000 cells, twice the estimate, and the synthesized design exceeds that as well. The sign-off pending list keeps this open.
+
+The count per unit comes from synthesis with every module kept (logic is still optimized across module borders). No such count has been taken on the current RTL. The two counts below were taken before the rewriter was cut by a fifth and the transmit grid by a quarter (commit 976ede8) and before the tracker's pairing was reworked (commit 23baf9c), and in run head-d1ca1e0 the Sync tracker was still a stub. The cell-count step of the flow gives the current figures when it is run on the present tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 28 28
+
+   * - Unit
+     - Copies
+     - Cells, run wt-0542 (depth 8)
+     - Cells, run head-d1ca1e0 (depth 6)
+   * - ``atoll_rewriter``
+     - 3
+     - 48,612
+     - 38,704
+   * - ``atoll_sync_track``
+     - 1
+     - 46,860
+     - stub
+   * - ``atoll_rx_path``
+     - 3
+     - 21,029
+     - 20,002
+   * - ``atoll_config``
+     - 1
+     - 11,534
+     - 10,772
+   * - ``atoll_tx_grid``
+     - 1
+     - 10,951
+     - 9,186
+   * - ``atoll_pdelay``
+     - 1
+     - 9,116
+     - 9,032
+   * - ``atoll_elastic``
+     - 6
+     - 5,726
+     - 4,714
+   * - top-level logic
+     - 1
+     - 4,664
+     - 3,750
+   * - ``atoll_tx_format``
+     - 3
+     - 2,046
+     - 1,802
+   * - ``atoll_time_base``
+     - 1
+     - 1,753
+     - 1,791
+   * - ``atoll_rx_front``
+     - 3
+     - 909
+     - 902
+   * - ``atoll_axi``
+     - 1
+     - 692
+     - 689
+   * - ``atoll_time_copy``
+     - 4
+     - 340
+     - 340
+   * - ``atoll_reset_sync``
+     - 14
+     - 69
+     - 70
+   * - Total
+     -
+     - 164,301
+     - 101,754
+
+In run wt-0542 the three rewriters and the Sync tracker held 58% of the cells. The six elastic buffers hold about 3,000 flip-flops of entries at depth 6 (three receive buffers of 89 bits and three transmit buffers of 78 bits, 6 entries each).
 
 Latency
 -------
 
-The receive path must deliver every fabric word at most 3 receive plus 6 core cycles (13.01 ns) after the receive cycle that completes it, in either lane and for any length. The table counts from the rx_clk edge at which the input register samples the PCS word that completes the fabric word.
+The receive path must deliver every fabric word at most 3 receive plus 6 core cycles (13.01 ns) after the receive cycle that completes it, in either lane and for any length. The table counts from the rx_clk edge at which the input register samples the PCS word that completes the fabric word, and gives the stages of the RTL.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 12 18 18
+   :widths: 64 12 24
 
    * - Receive stage
      - Clock
-     - Planned
-     - Measured
-   * - Start and end detection with /T/ look-ahead, entry formed
+     - Time
+   * - Second receive stage with start and end detection and /T/ look-ahead, entry formed
      - rx
      - 1 cycle
-     - to be measured
    * - Entry and write pointer registered in the buffer
      - rx
      - 1 cycle
-     - to be measured
    * - Gray bus and first synchronizer stage
      - core
      - 0.4 ns + at most 1 cycle
-     - to be measured
-   * - Second synchronizer stage
+   * - Second synchronizer stage, entry visible
      - core
      - 1 cycle
-     - to be measured
-   * - Buffer read
+   * - Buffer read, lane-4 realignment and preamble strip into the word stage
      - core
      - 1 cycle
-     - to be measured
-   * - Lane-4 realignment and preamble strip
+   * - Output register, with the skid buffer beside it
      - core
      - 1 cycle
-     - to be measured
-   * - Skid buffer and output register
-     - core
-     - 1 cycle
-     - to be measured
-   * - Path without waits (2 rx + 5 core + 0.4 ns)
+   * - Path without waits (2 rx + 4 core + 0.4 ns)
      -
-     - 9.96 ns
-     - to be measured
+     - 9.08 ns
    * - Second fabric word completed in the same receive cycle
      - core
      - + 1 cycle
-     - to be measured
+   * - Last word held for the parser's fields, which lag the word by a cycle
+     - core
+     - + 1 cycle
+   * - First word waiting for its converted start time
+     - core
+     - + 0 or 1 cycle
    * - Last word of a Sync waiting for the verdict
      - core
-     - + 0 to 2 cycles
-     - to be measured
-   * - Worst case (2 rx + 8 core + 0.4 ns)
-     -
-     - 12.63 ns
-     - to be measured
+     - up to 8 cycles after the query
 
-When a lane-4 frame ends in the first four lanes of a PCS word, that word completes two fabric words, and the second leaves one core cycle after the first. The verdict wait is the hazard in this budget. In a VLAN-tagged Sync that starts in lane 4 (66 bytes), the word after the sequence id is already the last one and follows it by one receive cycle (2.9 core cycles), while the verdict may take 5 core cycles from the query. The budget holds only if the last word waits at most 2 core cycles for it, so the backpressure run must include this case.
-
-The transmit path must start every frame at most 9 core plus 5 transmit cycles (20.80 ns) after the core cycle that accepts its first word. The fixed latency L is 16 slots (20.48 ns). The first word is accepted in the first core cycle in which local time reaches T - L, so the time from acceptance to T lies between L minus one core cycle (19.59 ns) and L, and the pipeline below must fit in 19.59 ns.
+The verdict wait is the hazard in this budget. In a VLAN-tagged Sync that starts in lane 4 (66 bytes), the word after the sequence id is already the last one and follows it by one receive cycle (2.9 core cycles). The query therefore leaves the receive path without a register, and the last word waits until the verdict arrives or 8 core cycles have passed since the query.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 12 18 18
+   :widths: 56 44
 
-   * - Transmit stage
-     - Clock
-     - Planned
+   * - Receive latency run
      - Measured
-   * - Boundary register accepts the first word
-     - core
-     - reference edge
-     -
-   * - Rewriter (slot tag, parser tap, correction, checksum and FCS merge)
-     - core
-     - 4 cycles
-     - to be measured
-   * - Entry and write pointer registered in the buffer
-     - core
-     - 1 cycle
-     - to be measured
-   * - Gray bus and first synchronizer stage
-     - tx
-     - 0.4 ns + at most 1 cycle
-     - to be measured
-   * - Second synchronizer stage
-     - tx
-     - 1 cycle
-     - to be measured
-   * - Formatter read and slot compare
-     - tx
-     - 1 cycle
-     - to be measured
-   * - Output register launches the word holding /S/
-     - tx
-     - 1 cycle
-     - to be measured
-   * - Pipeline (5 core + 4 tx + 0.4 ns)
-     -
-     - 15.08 ns
-     - to be measured
-   * - Time available (L minus one core cycle)
-     -
-     - 19.59 ns
-     -
+   * - ``atoll_tc_tb +test=backpressure``, sign-off function run on commit 976ede8, 1,376 words per port, both lanes
+     - 7.79 to 10.45 ns
+   * - Receive path unit bench ``atoll_rx_path_tb +seed=2 +ppm=100``, working tree of 08:50 UTC, with Syncs given the slowest verdict
+     - largest 12.33 ns (66-byte lane-4 Sync), 11.34 ns outside Sync frames
 
-The planned pipeline leaves 4.5 ns, five core cycles, for extra rewriter stages. Because the acceptance instant follows T, the latency is the same for every frame within one core cycle plus one transmit cycle, and it never exceeds L, which is 0.32 ns inside the limit.
+The transmit path must start every frame at most 9 core plus 5 transmit cycles (20.80 ns) after the core cycle that accepts its first word. The fixed latency L is 16 slots (20.48 ns). For a frame that starts at slot S, the rewriter takes its decision in the first core cycle in which the grid publishes slot S - 16, and ``fab_tx_X_ready`` rises for the first word in the next cycle. The grid publishes a slot up to one core cycle before the slot starts, and every measured latency is below L.
+
+Behind the acceptance the rewriter holds a word in its boundary register, a queue of four words and the parser's two-cycle lag, updates the correction field in place over three cycles while the first word waits, and writes the transmit buffer from its output register. A word must be in the buffer 6 slots (3 transmit cycles) before the formatter reads it: one cycle for the phase of the write and two for the pointer synchronizer. A synchronizer that resolves a cycle late is not covered by this margin, and the formatter then ends the frame with /E/ itself. The formatter compares the slot number of the word at the buffer's head with the slot that its next output word carries, and its output register launches the word holding /S/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 44
+
+   * - Transmit latency run, acceptance to /S/
+     - Measured
+   * - Transmit path unit bench ``atoll_tx_path_tb +test=burst +frames=38000`` at +100 ppm, -100 ppm and with the increment trimmed by 100 ppm, working tree of 08:51 UTC
+     - 18.70 to 19.62 ns
+   * - ``atoll_tc_tb +test=burst_ppm``, sign-off function run on commit 976ede8, 64-byte bursts at ±100 ppm and trimmed, and 1518-byte bursts
+     - 18.16 to 19.60 ns
 
 Timestamp error
 ---------------
@@ -363,9 +403,25 @@ Every ingress and egress timestamp must lie within 2 ns of its reference-plane t
    * - Total in silicon
      - ±1.21
      - ±0.25
-   * - Measured by the workload run
-     - to be measured
-     - to be measured
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run (RTL simulation)
+     - Ingress error
+     - Egress error
+   * - ``atoll_tc_tb +test=workload``, sign-off function run on commit 976ede8
+     - largest 0.937 ns (port I), means 0.021, -0.001 and -0.024 ns (A, B, I)
+     - -0.002 to 0.003 ns, means 0.000 ns
+   * - ``atoll_tc_tb +test=burst_ppm``, same run, 100 us bursts
+     - not measured by this run
+     - -0.007 to 0.006 ns at +100 ppm, -0.005 to 0.569 ns at -100 ppm, 0.030 to 0.256 ns with the increment trimmed
+   * - ``atoll_tx_path_tb +test=burst +frames=38000``, 1 ms bursts at +100 ppm, -100 ppm and trimmed, working tree of 08:51 UTC
+     - not measured by this bench
+     - largest 0.0045, 0.0108 and 0.0595 ns
+
+The top-level burst run at -100 ppm, and with the increment trimmed, leaves the egress budget above (0.569 and 0.256 ns against 0.25 ns) while it stays within the 2 ns limit. The unit bench, which drives the same rewriter and grid for ten times as long, stays within 0.06 ns. The cause of the difference has not been found yet.
 
 The sampled count changes once per core cycle, so the sampling instant is known to one core cycle (0.889 ns), and the calibration centres it. Only one bit of a Gray count changes at a time, so a sample near a change is one of two adjacent counts. In the layout, however, each bit has its own delay from the re-register, and the bit that changes decides when the count appears to change, so the bit-to-bit skew adds a spread. The egress time is the local time of the start slot, and the grid is measured to well under 0.2 ns (period over 2^16 transmit cycles, phase averaged over 1,024 samples). The correction carries 16 fraction bits, so the egress time is not rounded.
 
@@ -389,24 +445,23 @@ Each statistics update is a read-modify-write of one 256-bit entry at 888.889 ps
      - address, enable and read issued from registers
      - 889 - 27 - 55 (macro setup) = 807 ps for the address path
    * - 2
-     - read data captured (access 240 ps)
-     - 889 - 27 - 240 = 622 ps for the wire to the capture register
+     - read data captured (access 240 ps), identity compared, low half of the sum of squares added
+     - 889 - 27 - 240 = 622 ps for the wire, the 80-bit compare and a 32-bit add
    * - 3
-     - count, sum (48 bits), sum of squares (64 bits, saturating), minimum and maximum (24 bits) and any staged AXI write merged into the write register
-     - about 790 ps for a 64-bit add and saturation after clock-to-output and setup
+     - count, sum (48 bits), high half of the sum of squares with saturation, minimum and maximum (24 bits) into the entry register
+     - about 790 ps for a 32-bit add and saturation after clock-to-output and setup
    * - 4
-     - write issued
+     - write issued, with the data of an AXI write to the same entry in place of the update
      - 807 ps as in cycle 1
-   * - slack
-     - all four paths
-     - to be measured
 
-A new access to the same table starts only after the write, so a table is busy for four cycles per update once the master's slot is known. Finding the slot takes one read per probe. A ring port can deliver a Sync every 30 core cycles at line rate, while a lookup in a full table may probe all 64 entries. The profile sends Syncs at most 8 times a second per master (slide 32), so the rate matters only for bursts. How many updates may wait in the tracker, and whether one is ever lost, is to be measured.
+The four paths are not reported one by one. The worst core_clk setup path of run wt-0855, on extracted parasitics at SS, has +24.6 ps of slack, with the tracker as it stood at 08:55 UTC. That figure rests on the typical SRAM model and is an estimate. The tracker's pairing logic has changed since (commit 23baf9c), and no layout has been run on it yet.
+
+A new access to the same table starts only after the write, so a table is busy for four cycles per update once the master's slot is found. Finding the slot takes one read of three cycles per probe, up to 64 probes for a new master in a nearly full table. A ring port can deliver a Sync every 30 core cycles at line rate, and the profile sends Syncs at most 8 times a second per master (slide 32), so the rate matters only for bursts. Each path forms the 32-bit square from four 32 x 8 products, so it takes a Sync at most every sixth core cycle, and it holds two Syncs waiting for the table. A Sync that finds its path busy is not entered and is counted in STATS_OVERFLOW. An update can therefore be lost while a new master probes a nearly full table.
 
 Gray buses
 ----------
 
-A Gray bus is safe to sample when its bits' delays differ by less than the interval between two changes. The fastest source changes every core cycle (888.889 ps), so the bit-to-bit skew is limited to 400 ps and the total delay to 800 ps, which also keeps the crossing latency within one core cycle of the synchronizer's own stages. Each bus is constrained with a maximum delay of 0.4 ns from its last launching register, which bounds the skew too. The time count leaves the time base in the middle of the south half and must reach four boundaries along the south edge, so it is re-registered in core_clk beside each destination. The long part of the path is then an ordinary core-to-core path, and the Gray bus itself is a few micrometres long. Every other crossing (single-bit flags, the clearing handshake, the qualified slot reference) is limited to 0.8 ns.
+A Gray bus is safe to sample when its bits' delays differ by less than the interval between two changes. The fastest source changes every core cycle (888.889 ps), so the bit-to-bit skew is limited to 400 ps and the total delay to 800 ps, which also keeps the crossing latency within one core cycle of the synchronizer's own stages. Each bus is constrained with a maximum delay of 0.4 ns from its last launching register, which bounds the skew too. The time count leaves the time base in the middle of the south half and must reach four boundaries along the south edge, so it is re-registered in core_clk beside each destination. The long part of the path is then an ordinary core-to-core path, and the Gray bus itself is a few micrometres long. Every other crossing (single-bit flags and toggles, the clearing handshake, the grid's held bundle) is limited to 0.8 ns.
 
 .. list-table::
    :header-rows: 1
@@ -419,72 +474,102 @@ A Gray bus is safe to sample when its bits' delays differ by less than the inter
    * - Receive buffer write pointer (3)
      - 4
      - rx_clk_X to core_clk
-     - to be measured
+     - within limits at placement, routed figure not measured
    * - Receive buffer read pointer (3)
      - 4
      - core_clk to rx_clk_X
-     - to be measured
+     - within limits at placement, routed figure not measured
    * - Transmit buffer write pointer (3)
      - 4
      - core_clk to tx_clk
-     - to be measured
+     - within limits at placement, routed figure not measured
    * - Transmit buffer read pointer (3)
      - 4
      - tx_clk to core_clk
-     - to be measured
+     - within limits at placement, routed figure not measured
    * - Time copy (4, with its valid bit)
      - 16 + 1
      - core_clk to rx_clk_X and tx_clk
-     - to be measured
+     - within limits at placement, routed figure not measured
+
+The project's Gray-bus report found all 16 buses within both limits at detailed placement in runs wt-0542 (longest delay 146.7 ps) and head-d1ca1e0 (longest 126.1 ps, the transmit time copy). It has not been run on a routed layout, so the routed delay and skew of each bus are not measured yet. The report on the routed database of the next full run gives them. The sign-off crossings check passed on the layout of run wt-0855.
 
 The pointers count over 2 x ELASTIC_DEPTH states in an offset Gray code, which changes one bit per step at any even number of states, the wrap included. Depths 6 and 8 use 4-bit pointers (offsets 2 and 0), depths 10 and 12 use 5-bit pointers (offsets 6 and 4).
 
 Elastic buffer depth
 --------------------
 
-ELASTIC_DEPTH is 8 and may lie between 6 and 12. In the receive buffer the core reads 2.88 times faster than the port writes, so a frequency offset cannot build up occupancy there. What the writer sees as used is set by the pointer round trip. An entry written at an rx edge is visible to the core after the Gray bus and two core stages (at most 2.18 ns), is read one core cycle later (3.07 ns), and its release reaches the writer after the bus and two receive stages, three receive edges after the write. The writer therefore sees three entries in use while a frame streams, four if a synchronizer resolves late. A frame needs two free entries at its /S/, so six entries are the minimum and eight leave two spare.
+ELASTIC_DEPTH is 6, the smallest accepted depth (6 to 12), because the synthesized design is far above its planned size. In the receive buffer the core reads 2.88 times faster than the port writes, so a frequency offset cannot build up occupancy there. What the writer sees as used is set by the pointer round trip. An entry written at an rx edge is visible to the core after the Gray bus and two core stages (at most 2.18 ns), is read one core cycle later (3.07 ns), and its release reaches the writer after the bus and two receive stages, three receive edges after the write. The writer therefore sees three entries in use while a frame streams, four if a synchronizer resolves late. A frame needs two free entries at its /S/, so depth 6 leaves three free entries at /S/, one more than needed, or exactly the two needed when a synchronizer resolves late. A frame is therefore not dropped for lack of room while the core keeps reading, but a late synchronizer uses up the whole margin.
 
-In the transmit buffer the rewriter paces its writes by the measured slot grid, so entries enter at the transmit rate whatever the offset. Without the grid a 100 ppm offset would move a burst by 10 ns, four entries, in 100 us. The formatter needs a word visible about three transmit cycles before it is sent, and the release takes one more, so four entries are in use and eight leave four to absorb early fabric words. The crossing latency depends on the synchronizers, not on the depth, so a deeper buffer only adds area. Each step of two entries adds about 1,100 flip-flops (two entries of about 90 bits in six buffers), about 400 um² or 5% of the cell area.
+In the transmit buffer the rewriter paces its writes by the measured slot grid, so entries enter at the transmit rate whatever the offset. Without the grid a 100 ppm offset would move a burst by 10 ns, four entries, in 100 us. The formatter needs a word visible about three transmit cycles before it is sent, and the release takes one more, so four entries are in use and depth 6 leaves two to absorb early fabric words. The crossing latency depends on the synchronizers, not on the depth, so a deeper buffer only adds area. Each step of two entries adds about 1,000 flip-flops (two entries of 89 or 78 bits in six buffers), about 400 um² or 2% of the cell area of run wt-0855.
 
 Clock trees
 -----------
 
-Every clock must reach its registers within 350 ps, with at most 80 ps of skew within each domain and between core_clk and cfg_clk. The port budgets count from the mean clock arrival, and the chip balances its trees to the block's, so the insertion delay is what the top must match. The core tree enters at the west edge in the band between the statistics SRAMs and must reach every register, every rewriter and all seven SRAM clock pins (25 fF each, about as much as 50 flip-flops). The farthest sink, in the north-east or south-east corner, is about 250 um away along the routes.
+Every clock must reach its registers within 350 ps, with at most 80 ps of skew within each domain and between core_clk and cfg_clk. The port budgets count from the mean clock arrival, and the chip balances its trees to the block's, so the insertion delay is what the top must match. The core tree enters at the west edge in the band between the statistics SRAMs and must reach every register, every rewriter and all seven SRAM clock pins (25 fF each, about as much as 50 flip-flops). The farthest sink, in the north-east or south-east corner, is about 340 um away along the routes on the die of run wt-0855.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 70 30
 
    * - Segment of the core tree
      - Allocation
-     - Measured
    * - Entry buffer at the west edge
      - 30 ps
-     - to be measured
    * - Trunk across the die
      - 100 ps
-     - to be measured
    * - Distribution levels (four, fanout about 8)
      - 150 ps
-     - to be measured
    * - Clock gate and leaf
      - 50 ps
-     - to be measured
    * - Reserve
      - 20 ps
-     -
-   * - Insertion delay and skew per clock
-     - 350 ps, 80 ps
-     - to be measured
 
-The cfg tree serves only the AXI slave in the west band, so it is short and must be padded to the core tree's insertion to meet the 80 ps between the two. Each receive tree is local to its slice's south band. The transmit tree enters beside port B and spans the south band, at most about 95 um to either side.
+The segments are not measured one by one. The clock-tree report of run wt-0855 gives the latest rising arrival at every register and SRAM clock pin on extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 33 33
+
+   * - Clock
+     - Sinks
+     - SS (ps)
+     - FF (ps)
+   * - core_clk
+     - 21,084
+     - 212.9 to 262.1
+     - 137.4 to 169.3
+   * - cfg_clk
+     - 232
+     - 262.3 to 264.0
+     - 141.0 to 143.1
+   * - rx_clk_a
+     - 771
+     - 208.8 to 218.0
+     - 138.0 to 147.8
+   * - rx_clk_b
+     - 771
+     - 158.5 to 162.9
+     - 101.5 to 110.7
+   * - rx_clk_i
+     - 771
+     - 144.1 to 151.4
+     - 89.9 to 98.8
+   * - tx_clk
+     - 767
+     - 145.0 to 149.4
+     - 96.6 to 103.7
+
+Every clock is within the 350 ps insertion limit and the 80 ps skew limit at both corners. The core tree's skew is 49.2 ps at SS and 31.9 ps at FF, and the skew over core_clk and cfg_clk together is 51.1 ps at SS and 31.9 ps at FF. Whether each receive tree stays inside the south band of its slice was not measured.
+
+The cfg tree serves only the AXI slave in the west band, so it is short and must be padded to the core tree's insertion to meet the 80 ps between the two (run wt-0855 put six BUFx4 at its root). Each receive tree is local to its slice's south band. The transmit tree enters beside port B and spans the south band, at most about 110 um to either side.
 
 Floorplan
 ---------
 
 The three ports are vertical slices, A, B and I from west to east, because each port's data runs from the PCS pins on the south edge to the fabric pins on the north edge and back. In each slice the fabric interface lies along the north edge, the receive path and rewriter in the middle, and the receive front end, formatter, elastic buffers and time copy along the south edge beside that port's pins. ``tx_clk`` and ``tx_rst_n`` enter beside port B.
 
-A west column about 40 um wide holds the two statistics SRAMs in its north-west and south-west corners, mirrored so that their pins face east, with the tracker's statistics logic beside them. The column holds 33.25 um of macro, its 2 um halo and a 4 um channel on the east side for the escapes of the macro's 521 signal pins. The two macros take 93.6 um of the 121.8 um core height, which leaves a band of 24 um between their halos for the AXI pins, the core and cfg clock entries and the register block. The two pending-copy tables and the pairing engine sit at mid-height on the boundary of slices A and B, the two ring ports they serve. The time base, ``atoll_tx_grid`` and the peer delay engine sit in the middle of the south half, with the three histories beside the engine. Every macro keeps a halo and a channel for its pin escapes, and rows shorter than the tap distance beside a macro are avoided. The east edge has no pins.
+A west column about 40 um wide holds the two statistics SRAMs in its north-west and south-west corners, mirrored so that their pins face east, with the tracker's statistics logic beside them. The column holds 33.25 um of macro, its 2 um halo and a 4 um channel on the east side for the escapes of the macro's 521 signal pins. On the die of run wt-0855 the two macros take 93.6 um of the 167.7 um core height, which leaves a band of 70 um between their halos for the AXI pins, the core and cfg clock entries and the register block. The three slices share the remaining 212.9 um of core width, 71.0 um each. The two pending-copy tables and the pairing engine sit at mid-height on the boundary of slices A and B, the two ring ports they serve. The time base, ``atoll_tx_grid`` and the peer delay engine sit in the middle of the south half, with the three histories beside the engine. Every macro keeps a halo and a channel for its pin escapes, and rows shorter than the tap distance beside a macro are avoided. The east edge has no pins.
 
 .. list-table::
    :header-rows: 1
@@ -497,15 +582,15 @@ A west column about 40 um wide holds the two statistics SRAMs in its north-west 
    * - north
      - ``fab_*`` of the three ports, ``fab_time_load``
      - 1,141
-     - 380 per slice on 48 um, 0.13 um a pin, every second or third M5 track
+     - 380 per slice on 71.0 um, 0.19 um a pin
    * - south
      - ``pcs_*``, the three receive clocks and resets, ``tx_clk``, ``tx_rst_n``
      - 440
-     - 146 per slice, 0.33 um a pin on M5
+     - 146 per slice, 0.49 um a pin
    * - west
      - ``axi_*``, ``core_clk``, ``core_rst_n``, ``cfg_clk``, ``cfg_rst_n``, ``scan_*``
      - 143
-     - 0.17 um a pin in the 24 um band, about every third M4 track
+     - 0.49 um a pin in the 70 um band
 
 Power grid
 ----------
@@ -515,12 +600,12 @@ The grid uses M1 and M2 rails, M5 and M6 straps, macro grids on M5 over the SRAM
 Scan
 ----
 
-Scan is mux-D with ASAP7 SDFH flip-flops, swapped in after the floorplan and stitched by location after the first global placement into 8 chains. Each chain stays in one clock domain, so core_clk takes three chains and each other domain one. No chain ends on a synchronizer's first stage, and chain lengths within a domain are balanced. Clock gates take ``scan_en`` on their test enable, and ``scan_mode`` bypasses the reset synchronizers. ``scan_out`` is held low in the functional mode.
+Scan is mux-D with ASAP7 SDFH flip-flops, swapped in after the floorplan and stitched by location after the first global placement into 8 chains. Each chain stays in one clock domain, so core_clk takes three chains and each other domain one. No chain ends on a synchronizer's first stage, and chain lengths within a domain are balanced. Clock gates take ``scan_en`` on their test enable, and ``scan_mode`` holds every synchronized reset released. ``scan_out`` is held low in the functional mode. The chains are stitched after placement, so ``scan_out`` is tied low in the RTL.
 
 Sign-off
 --------
 
-The installed sign-off command judges the design. Its crossings check requires a listed scheme for every crossing above (two-flop synchronizers, Gray pointers, the qualified slot reference and the reset synchronizers), its exceptions check requires a written reason on every maximum-delay constraint, and its clocks check looks at the arrival at port registers near the mean. The line rate and the timestamp error figures come from the testbench's workload run and are judged by its goals check. The Gray-bus limits and the latencies are not measured by the command. They come from the project's Gray-bus report (``scripts/gray_report.tcl``) and from the testbench runs.
+The installed sign-off command judges the design. Its crossings check requires a listed scheme for every crossing above (two-flop synchronizers, Gray pointers, the grid's held bundle with its toggle and the reset synchronizers), its exceptions check requires a written reason on every maximum-delay constraint, and its clocks check looks at the arrival at port registers near the mean. The line rate and the timestamp error figures come from the testbench's workload run and are judged by its goals check. The Gray-bus limits and the latencies are not measured by the command. They come from the project's Gray-bus report (``scripts/gray_report.tcl``) and from the testbench runs.
 
 Limitations
 -----------
@@ -529,8 +614,12 @@ A block whose core alone was reset restarts with the nominal increment, and only
 
 The adjustment has no fraction, so the repaired block stays within 0.5 ns of the others instead of equal to them.
 
-The peer delay engine takes the turnaround from the Pdelay_Resp alone, so it measures correctly only against one-step peers (slide 46). A two-step peer's Pdelay_Resp_Follow_Up is not used. Its t1 is the request's slot time without EGRESS_COMP, while t4 includes INGRESS_COMP, so the link delay comes out high by half the port's EGRESS_COMP.
+The peer delay engine takes the turnaround from the Pdelay_Resp alone and uses only one-step responses (twoStepFlag 0), so it measures only against one-step peers (slide 46). A two-step peer's responses and Pdelay_Resp_Follow_Up are ignored, and that port's link delay is not updated.
 
 The Sync verdict is given before the frame ends. A first copy that is later ended with ``_error`` still makes its partner the duplicate, so the fabric may discard both copies of that Sync.
+
+The receive path holds the last word of a Sync at most 8 core cycles after its query. The tracker's unit bench (``atoll_sync_track_tb``, 08:50 UTC) saw verdicts up to 10 core cycles after the query inside bursts of queries. A Sync whose verdict comes later than 8 cycles leaves with neither the selected nor the duplicate flag.
+
+The pending-copy tables compare a 32-bit CRC of the identity, not the identity itself. Two masters whose identities share that CRC, and whose Syncs carry the same sequenceId into the same group within one expiry time, would be paired with each other. A copy whose group already holds four live copies is not stored, so both copies of that Sync are selected (counted in STATS_OVERFLOW).
 
 The compensation table is measured in RTL simulation. Layout offsets are added as the integration notes describe.
