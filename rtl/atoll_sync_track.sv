@@ -107,11 +107,12 @@ module atoll_sync_track
     return tag;
   endfunction
 
-  // a plain fold keeps the first table read a few gates from the query port
+  // a plain fold keeps the first table read a few gates from the query port; only the low seven
+  // bits of the sequence id enter, so 128 consecutive Syncs of one master never share an index
   function automatic logic [6:0] pending_index(input logic [79:0] identity, input logic [15:0] sequence_id);
     logic [95:0] key;
     logic [6:0] folded;
-    key = {identity, sequence_id};
+    key = {identity, 9'd0, sequence_id[6:0]};
     folded = '0;
     for (int bit_index = 0; bit_index < 96; bit_index++) begin
       folded[bit_index % 7] = folded[bit_index % 7] ^ key[bit_index];

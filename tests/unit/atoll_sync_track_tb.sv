@@ -85,7 +85,7 @@ module atoll_sync_track_tb;
   function automatic logic [6:0] model_index(input logic [79:0] value, input logic [15:0] sequence_id);
     logic [95:0] key;
     logic [6:0] result;
-    key = {value, sequence_id};
+    key = {value, 9'd0, sequence_id[6:0]};
     result = '0;
     for (int i = 0; i < 96; i++) result[i % 7] ^= key[i];
     return result;
@@ -854,6 +854,22 @@ module atoll_sync_track_tb;
     check_events("64 masters pending");
 
     index_tests();
+
+    // 64 Syncs of one master pending together, with sequence ids (k << 7) ^ k that a fold of
+    // all 16 bits would send to one group
+    overflow_before = expect_overflow;
+    for (int k = 0; k < 64; k++) begin
+      query(0, 65, (k << 7) ^ k);
+      idle(2);
+    end
+    if (expect_overflow != overflow_before) fail("Syncs of one master crowd one group");
+    check_pending(0, "64 Syncs of one master pending");
+    for (int k = 0; k < 64; k++) begin
+      query(1, 65, (k << 7) ^ k);
+      idle(6);
+    end
+    check_pending(0, "64 Syncs of one master paired");
+    check_events("64 Syncs of one master");
 
     // back-to-back queries on both ports, three cycles apart
     for (int master = 0; master < 32; master++) begin
