@@ -502,7 +502,7 @@ The tracker pairs the two copies of each Sync (key sourcePortIdentity and sequen
 
 Each copy is looked up in the pending-copy table of the other ring port and, when no partner is found there, stored in its own port's table (PENDING_A for port A, PENDING_B for port B). A fold of the identity and the low seven bits of the sequenceId selects a group of four entries, and the lookup compares every live entry of that group. Collisions within a group never lose a pair. A copy whose group in its own table already holds four live copies is not stored. It is selected and counted in STATS_OVERFLOW, and its partner is selected too.
 
-For every Sync copy received without error, the statistics table of its port (STATS_A for port A, STATS_B for port B) is updated with offset = ingress time - (originTimestamp + correction + link delay of that port), in ns, signed, saturated to 32 bits, within one nanosecond. A master's entry is found by probing from the hash of its identity, so it may lie at any index. Each table holds 64 masters, and the update for a 65th master is dropped and counted in STATS_OVERFLOW. Each path takes a Sync at most every sixth core cycle and holds two waiting for its table. A Sync that finds its path busy is not entered in the statistics and is counted in STATS_OVERFLOW, which can happen while a new master probes a nearly full table.
+For every Sync copy received without error, the statistics table of its port (STATS_A for port A, STATS_B for port B) is updated with offset = ingress time - (originTimestamp + correction + link delay of that port), in ns, signed, saturated to 32 bits, within one nanosecond. A master's entry is found by probing from the hash of its identity, so it may lie at any index. Each table holds 64 masters, and the update for a 65th master is dropped and counted in STATS_OVERFLOW. A probe takes three core cycles, so an update, and the count of a 65th master, is complete at most 64 probes (171 ns) after the frame's last word. Each path takes a Sync at most every sixth core cycle and holds two waiting for its table. A Sync that finds its path busy is not entered in the statistics and is counted in STATS_OVERFLOW, which can happen while a new master probes a nearly full table.
 
 Time
 ----

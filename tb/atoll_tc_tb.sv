@@ -2799,6 +2799,8 @@ module atoll_tc_tb;
     expect_register(REG_STATS_OVERFLOW, 32'd0, 32'hFFFF_FFFF, "STATS_OVERFLOW with 64 masters");
     rx_plan[PORT_A].push(stats_sync(PORT_A, colliding_master(64), 16'd1, 300.0));
     drain(5000.0, "65th master");
+    // a full probe of the 64 entries may take up to 64 reads of three cycles after delivery
+    wait_ns(1000.0);
     expect_register(REG_STATS_OVERFLOW, 32'd1, 32'hFFFF_FFFF, "STATS_OVERFLOW with a 65th master");
     expect_register(REG_IRQ_STATUS, 32'h2, 32'h2, "IRQ_STATUS statistics overflow");
     check_statistics_table(PORT_A, 64);
