@@ -3,7 +3,7 @@ Atoll-TC design review
 
 The plan was reviewed by reading it against the requirements. Each finding below comes with a concrete failing case that was worked through step by step and recomputed, and the plan was fixed before design work started. Findings R1 to R16 come from the first reading. R17 to R21 come from a second reading of the fixed plan, and the specification now carries their fixes. No requirement was relaxed.
 
-The fifth column names what covers each finding: a top-level bench run (``+test=NAME`` of ``atoll_tc_tb``, as the design file lists it), a unit bench run (as the unit run list names it), a flow run or a script. The last column says whether that run passes now. A bench run passes unless the sign-off pending list names it as open, and at present that list names only ``+test=sync``. Unit bench results are those of the unit runs at 08:50 UTC on the working tree of that time.
+The fifth column names what covers each finding: a top-level bench run (``+test=NAME`` of ``atoll_tc_tb``, as the design file lists it), a unit bench run (as the unit run list names it), a flow run or a script. The last column says whether that run passes now. A bench run passes unless the sign-off pending list names it as open, and at present that list names no bench run. Unit bench results are those of the unit runner, which passed all its cases on commit 046dd3e.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +32,7 @@ The fifth column names what covers each finding: a top-level bench run (``+test=
      - serious
      - Each later word has a deadline, and a miss aborts the frame with /E/ and /T/, drops the rest, counts it and ends the burst. An empty buffer inside a frame gives /E/, never idles. A transmit reset ends every burst.
      - ``+test=stall`` and ``atoll_tx_path_tb +test=stall +frames=6`` for the stall, ``+test=resets``, ``atoll_tx_path_tb +test=reset +frames=2400`` and ``atoll_tx_path_tb +test=reset +frames=2400 +ppm=-100 +phase=1.9`` for the transmit reset
-     - stall runs and ``+test=resets`` yes. The two unit reset runs have no recorded result
+     - yes, all of them (the unit reset runs on commit 046dd3e)
    * - R4
      - With ``fab_rx_a_ready`` held low the PCS cannot stop, and the 8-entry buffer fills within about 20 ns and overwrites or merges frames. A count waiting in the buffer wraps after 2^16 core cycles (58.25 us), so its ingress time comes out 58.25 us late.
      - serious
@@ -92,7 +92,7 @@ The fifth column names what covers each finding: a top-level bench run (``+test=
      - serious
      - A master's slot is found by probing from its hash for its own identity or a free entry, and a 65th master is counted as an overflow.
      - ``+test=sync`` (64 masters with colliding identities on A and B, every count on both paths), and ``atoll_sync_track_tb``
-     - ``+test=sync`` no (open in the pending list, which reports that a 65th master is not counted). ``atoll_sync_track_tb`` yes at 08:50 UTC, before the tracker's rework in commit 23baf9c
+     - ``+test=sync`` yes, and ``atoll_sync_track_tb`` yes, on commit ef692a3 (all ten bench runs pass in Verilator on that commit)
    * - R14
      - A reflected Gray pointer over 2 x 6 states wraps from 1110 to 0000, three bits at once.
      - minor
@@ -110,7 +110,7 @@ The fifth column names what covers each finding: a top-level bench run (``+test=
      - minor
      - Every access to a table goes through its sequencer. An AXI write is merged into the read-modify-write, and an AXI read latches all 256 bits at once.
      - ``+test=sync`` (AXI clears aimed at each cycle of an update, reads across an update), and ``atoll_sync_track_tb``
-     - ``+test=sync`` no (open in the pending list). ``atoll_sync_track_tb`` yes at 08:50 UTC, before the tracker's rework in commit 23baf9c
+     - ``+test=sync`` yes, and ``atoll_sync_track_tb`` yes, on commit ef692a3 (all ten bench runs pass in Verilator on that commit)
    * - R17
      - Gating the boundary valid and ready with the asynchronously asserted reset lets them change inside the fabric's setup window when the reset asserts close to a clock edge, so the fabric may see a handshake that the block did not take.
      - serious
@@ -140,4 +140,4 @@ The fifth column names what covers each finding: a top-level bench run (``+test=
      - serious
      - Entries hold a tag. Inserts probe past live entries, lookups follow the same sequence, and entries are freed when paired or expired.
      - ``+test=sync`` (64 Syncs pending together with colliding hashes, exactly one copy selected each), and ``atoll_sync_track_tb``
-     - ``+test=sync`` no (open in the pending list, which reports that most B copies came back selected). ``atoll_sync_track_tb`` yes at 08:50 UTC, before the tracker's rework in commit 23baf9c
+     - ``+test=sync`` yes, and ``atoll_sync_track_tb`` yes, on commit ef692a3 (all ten bench runs pass in Verilator on that commit)
