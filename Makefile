@@ -178,16 +178,17 @@ signoff: $(FINAL).gds
 	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 # the project's own checks of what sign-off does not measure, on the final layout
-own-checks: export REPORT_LAYOUT = $(FINAL).odb
 own-checks: $(FINAL).def
-	scripts/check_reset_x.sh
-	scripts/check_scan_shift.sh $(FINAL).v
+	FINAL=$(FINAL) scripts/own_checks.sh
+
+vt-mix utilization: export REPORT_LAYOUT = $(FINAL).odb
+vt-mix: $(FINAL).def
 	$(call run_pnr,scripts/report_vt_mix.tcl,$(BUILD)/vt_mix.log)
 	sed -n '/^threshold flavours/,$$p' $(BUILD)/vt_mix.log
+
+utilization: $(FINAL).def
 	$(call run_pnr,scripts/report_utilization.tcl,$(BUILD)/utilization.log)
 	sed -n '/^utilization of/,$$p' $(BUILD)/utilization.log
-	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=final
-	$(MAKE) --no-print-directory gray-report
 
 # every landing: synthesis through global placement, its checks, equivalence and the early sign-off
 ci-flow:
@@ -198,7 +199,7 @@ ci-flow:
 	$(MAKE) --no-print-directory early
 
 # landing checks: sign-off's function checks, the flow through global placement, unit benches
-.PHONY: ci unit check-reset-x own-checks signoff
+.PHONY: ci unit check-reset-x own-checks signoff vt-mix utilization
 ci:
 	scripts/ci.sh
 
