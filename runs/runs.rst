@@ -29,6 +29,8 @@ wt-0835       GDS                   +0.005    0.0        +0.009       0         
                                                                                        4,269 fixed
 wt-0855       GDS                   +0.025    0.0        +0.009       0         0      20,095 cells,        ``wt-0855.rst``
                                                                                        4,263 fixed
+wt-0956       final database, own    +0.013    0.0        +0.007       0         0      20,027 cells,        ``wt-0956.rst``
+              checks                                                                   4,098 macros
 ============  ====================  ========  =========  ===========  ========  =====  ===================  ==========================
 
 The die sizes are derived in ``die_size.rst`` and the cells per unit are in
