@@ -46,3 +46,16 @@ and the clock trees, timing repair, hold buffers and port buffers added about
 freeze must allow for that growth. The clock-tree and Gray-bus reports were
 run by hand after the utilization miss stopped the first version of the
 target, which now runs every check.
+
+Timing at placement
+-------------------
+
+``make corners TIMING_STAGE=4_place`` on this run's detailed placement (ideal
+clocks, placement parasitics, SS) gives -101.7 ps on core_clk with 76
+endpoints failing (-1.84 ns), against the aim of no worse than -44 ps. The
+worst endpoints are the receive path's time conversion
+(``g_port[2].u_rx_path.wrap_fraction[24]``, -101.7 ps, and its carry) and
+the pending-copy SRAM address of the Sync tracker
+(``u_sync_track.u_pending_a.u_macro/addr_in[1]``, -68.4 ps). Repair after the
+clock trees closes both (+3.1 ps at SS after the clock-tree stage, +12.5 ps
+final), but the RTL paths are still too long for placement alone.
