@@ -201,21 +201,42 @@ module atoll_rx_path
   assign merge2 = compress_time(merge1[125:63], merge1[62:0] | 63'd1,
                                 ~{{(63-PRODUCT_WIDTH){1'b0}}, convert_carry});
   assign merge3 = compress_time(merge2[125:63], merge2[62:0] | 63'd1, convert_lane4 ? LANE4_DELAY : 63'd0);
-  assign fraction_sum = {1'b0, merge3[94:63]} + {1'b0, merge3[31:0]};
+
+  // the pair is registered before the fraction is added, because local time arrives from across the die
+  logic merged_valid;
+  logic [3:0] merged_tag;
+  logic merged_bad;
+  logic [125:0] merged;
+  logic [47:0] merged_sec;
 
   always_ff @(posedge clk) begin
-    wrap_tag <= convert_tag;
-    wrap_bad <= convert_bad;
+    merged_tag <= convert_tag;
+    merged_bad <= convert_bad;
+    merged <= merge3;
+    merged_sec <= time_now.sec;
+
+    if (rst || flush) begin
+      merged_valid <= 1'b0;
+    end else begin
+      merged_valid <= convert_valid;
+    end
+  end
+
+  assign fraction_sum = {1'b0, merged[94:63]} + {1'b0, merged[31:0]};
+
+  always_ff @(posedge clk) begin
+    wrap_tag <= merged_tag;
+    wrap_bad <= merged_bad;
     wrap_fraction <= fraction_sum[31:0];
     wrap_carry_in <= fraction_sum[32];
-    wrap_high_sum <= merge3[125:95];
-    wrap_high_carry <= merge3[62:32];
-    wrap_sec <= time_now.sec;
+    wrap_high_sum <= merged[125:95];
+    wrap_high_carry <= merged[62:32];
+    wrap_sec <= merged_sec;
 
     if (rst || flush) begin
       wrap_valid <= 1'b0;
     end else begin
-      wrap_valid <= convert_valid;
+      wrap_valid <= merged_valid;
     end
   end
 
