@@ -31,6 +31,7 @@ wt-0855       GDS                   +0.025    0.0        +0.009       0         
                                                                                        4,263 fixed
 wt-0956       final database, own    +0.013    0.0        +0.007       0         0      20,027 cells,        ``wt-0956.rst``
               checks                                                                   4,098 macros
+head-d8d5177  detailed placement    -0.054    -0.079     -0.002       n/a       n/a    not taken            ``head-d8d5177.rst``
 ============  ====================  ========  =========  ===========  ========  =====  ===================  ==========================
 
 The die sizes are derived in ``die_size.rst`` and the cells per unit are in

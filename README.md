@@ -18,7 +18,7 @@ Figures name the run that gave them; run records are in `runs/`. `wt-0855` and `
 | Receive latency | 3 rx + 6 core cycles (13.01 ns) | 10.45 ns worst | bench `+test=backpressure` |
 | Transmit latency, acceptance to /S/ | 9 core + 5 tx cycles (20.8 ns) | 18.70 to 19.62 ns | unit bench `atoll_tx_path_tb +test=burst` |
 | Egress time of the slot grid, 1 ms bursts | within 2 ns | within 0.06 ns at ±100 ppm | unit bench `atoll_tx_path_tb +test=burst` |
-| Setup at SS | no negative slack | +12.5 ps after routing; -101.7 ps at placement before repair | wt-0956 |
+| Setup at SS | no negative slack | +12.5 ps after routing (wt-0956); -54.1 ps at placement before repair (head-d8d5177) | wt-0956, head-d8d5177 |
 | Hold at SS and FF | no negative slack | +26.0 ps and +6.6 ps | wt-0956 |
 | Insertion delay | at most 350 ps | core_clk 225 to 273 ps at SS, every clock within | wt-0956 |
 | Skew in each domain, core with cfg | at most 80 ps | 47.5 ps worst, 47.5 ps core with cfg, at SS | wt-0956 |
@@ -41,7 +41,7 @@ Closed:
 Open, each with its row in `signoff/pending` where sign-off or an own check sees it:
 - Size: about 2.4 times the planned 50,000 cells after routing, with the elastic buffers at the accepted minimum of 6 entries. The locked planned size is 100,000 cells, so sign-off's size bar is looser than the requirements' estimate. Counts per unit are in the specification and `runs/`.
 - Utilization on the final layout is 56.9% against 54%, because the die is sized at synthesis and repair adds about 12% of cells.
-- Timing at placement misses 5% of the period on core_clk (-101.7 ps in the receive path's time conversion, wt-0956); repair closes it after the clock trees.
+- Timing at placement misses the aim of -44 ps on core_clk by 10 ps (-54.1 ps in the register block's read multiplexer, head-d8d5177); repair closes it after the clock trees.
 - No whole sign-off run yet, so power, IR drop, DRC and LVS decks, gate-level simulation, coverage and mutants have not been judged, and the Gray-bus report has not been run after routing.
 - RTL freeze and the fixed outline are not declared.
 
