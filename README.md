@@ -8,13 +8,13 @@ The specification, the interface document, the design review and the integration
 
 ## Targets and results
 
-Figures name the run that gave them; run records are in `runs/`. `wt-0855` and `wt-0956` are the working tree at 08:55 and 09:56 UTC (on commits 5b74045 and 23baf9c with later fixes); the bench figures come from the ten bench runs on commit ef692a3. Nothing is signed off yet: no whole sign-off run has been made.
+Figures name the run that gave them; run records are in `runs/`. `wt-0855` and `wt-0956` are the working tree at 08:55 and 09:56 UTC (on commits 5b74045 and 23baf9c with later fixes); the bench figures come from sign-off's function checks on commit e6616f1, in which all ten bench runs pass. Nothing is signed off yet: no whole sign-off run has been made.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Line rate, lowest port direction | at least 99.5% | 99.994% | bench `+test=workload`, ef692a3 |
-| Largest timestamp error | at most 2.0 ns | 0.924 ns | bench `+test=workload`, ef692a3 |
-| Largest mean error per port | at most 0.5 ns | 0.056 ns | bench `+test=workload`, ef692a3 |
+| Line rate, lowest port direction | at least 99.5% | 99.994% | bench `+test=workload`, e6616f1 |
+| Largest timestamp error | at most 2.0 ns | 0.937 ns | bench `+test=workload`, e6616f1 |
+| Largest mean error per port | at most 0.5 ns | 0.024 ns | bench `+test=workload`, e6616f1 |
 | Receive latency | 3 rx + 6 core cycles (13.01 ns) | 10.45 ns worst | bench `+test=backpressure` |
 | Transmit latency, acceptance to /S/ | 9 core + 5 tx cycles (20.8 ns) | 18.70 to 19.62 ns | unit bench `atoll_tx_path_tb +test=burst` |
 | Egress time of the slot grid, 1 ms bursts | within 2 ns | within 0.06 ns at ±100 ppm | unit bench `atoll_tx_path_tb +test=burst` |
