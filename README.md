@@ -42,7 +42,8 @@ Open, each with its row in `signoff/pending` where sign-off or an own check sees
 - Size: about 2.4 times the planned 50,000 cells after routing, with the elastic buffers at the accepted minimum of 6 entries. The locked planned size is 100,000 cells, so sign-off's size bar is looser than the requirements' estimate. Counts per unit are in the specification and `runs/`.
 - Utilization on the final layout is 56.9% against 54%, because the die is sized at synthesis and repair adds about 12% of cells.
 - Timing at placement misses the aim of -44 ps on core_clk by 10 ps (-54.1 ps in the register block's read multiplexer, head-d8d5177); repair closes it after the clock trees.
-- No whole sign-off run yet, so power, IR drop, DRC and LVS decks, gate-level simulation, coverage and mutants have not been judged, and the Gray-bus report has not been run after routing.
+- Mutants: the benches catch 19 of 30 drawn mutants (63%, bar 85%) and 16 of the 20 in control logic (bar 70%); each survivor needs a better test (sign-off mutants check on commit a3dd604, 1,044 s).
+- No whole sign-off run yet, so power, IR drop, DRC and LVS decks, gate-level simulation and coverage have not been judged, and the Gray-bus report has not been run after routing.
 - RTL freeze and the fixed outline are not declared.
 
 ## Building and testing
