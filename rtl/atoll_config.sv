@@ -444,7 +444,13 @@ module atoll_config
     tod_ns <= tod_wrap ? tod_ns_wrapped[29:0] : tod_ns_sum[29:0];
   end
 
-  // read values
+  // read values, selected by the pending address and registered when the request
+  // starts; only the register block writes these registers, and a write ends before
+  // the next request starts, so the registered value equals the value at access
+  logic [5:0] read_word;
+  logic [1:0] read_port;
+  logic [3:0] read_port_word;
+  logic [31:0] read_value;
   logic [31:0] control_value;
   logic [31:0] global_value;
   logic [3:0][15:0][31:0] port_values;
@@ -454,8 +460,12 @@ module atoll_config
 
   assign control_value = {19'd0, cfg.load_arm, 3'd0, cfg.sync_enable, 1'b0, cfg.pdelay_enable, 1'b0, cfg.port_enable};
 
+  assign read_word = pending_address[7:2];
+  assign read_port = pending_address[7:6];
+  assign read_port_word = pending_address[5:2];
+
   always_comb begin
-    case (global_word)
+    case (read_word)
       WORD_ID: global_value = ID_VALUE;
       WORD_CONTROL: global_value = control_value;
       WORD_STATUS: global_value = {30'd0, time_valid, core_ready};
@@ -510,9 +520,16 @@ module atoll_config
 
   assign port_values[3] = '0;
 
-  assign port_value = port_values[port_index][port_word];
-  assign global_merged = merge_bytes(global_value, exec_data, exec_strobe);
-  assign port_merged = merge_bytes(port_value, exec_data, exec_strobe);
+  assign port_value = port_values[read_port][read_port_word];
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      read_value <= pending_address[8] ? port_value : global_value;
+    end
+  end
+
+  assign global_merged = merge_bytes(read_value, exec_data, exec_strobe);
+  assign port_merged = merge_bytes(read_value, exec_data, exec_strobe);
 
   // configuration registers
   always_ff @(posedge clk) begin
@@ -654,14 +671,9 @@ module atoll_config
       end
     end else begin
       case (exec_kind)
-        KIND_GLOBAL: begin
+        KIND_GLOBAL, KIND_PORT: begin
           if (!exec_write) begin
-            finish_data = global_value;
-          end
-        end
-        KIND_PORT: begin
-          if (!exec_write) begin
-            finish_data = port_value;
+            finish_data = read_value;
           end
         end
         KIND_TABLE: begin

@@ -64,11 +64,14 @@ module atoll_elastic #(
   logic [DEPTH-1:0] entry_clk;
   logic write_fire;
   logic [PW-1:0] wr_count;
+  logic [IW-1:0] write_slot;
+
+  assign write_slot = (wr_count >= PW'(DEPTH)) ? IW'(wr_count - PW'(DEPTH)) : IW'(wr_count);
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     atoll_clock_gate u_gate (
       .clk(wr_clk),
-      .enable(write_fire && slot(wr_count) == IW'(e)),
+      .enable(write_fire && write_slot == IW'(e)),
       .test_enable(scan_enable),
       .gated_clk(entry_clk[e])
     );
@@ -146,6 +149,7 @@ module atoll_elastic #(
   logic [PW-1:0] wr_gray_at_rd;
   logic [PW-1:0] wr_count_at_rd;
   logic read_fire;
+  logic [IW-1:0] read_slot;
 
   atoll_sync #(.WIDTH(PW)) u_wr_pointer (
     .clk(rd_clk),
@@ -155,7 +159,9 @@ module atoll_elastic #(
 
   assign wr_count_at_rd = from_gray(wr_gray_at_rd);
   assign rd_valid = rd_open && wr_count_at_rd != rd_count;
-  assign rd_data = entry[slot(rd_count)];
+  // the read index avoids a function call, after which a coverage build of the simulator left the read data stale
+  assign read_slot = (rd_count >= PW'(DEPTH)) ? IW'(rd_count - PW'(DEPTH)) : IW'(rd_count);
+  assign rd_data = entry[read_slot];
   assign read_fire = rd_valid && rd_ready;
 
   // arrival tap: each entry once, at most one a cycle, soon after its write becomes visible here
