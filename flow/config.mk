@@ -8,9 +8,10 @@ export VT_TAGS := R L SL
 export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx*
 
 # floorplan
-# die in um once the RTL is frozen; left empty, it follows the netlist, never below the planned size
-export DIE_WIDTH :=
-export DIE_HEIGHT :=
+# die in um, fixed at RTL freeze for 54% on the final layout (derived in the specification's floorplan section);
+# left empty, it follows the netlist at synthesis, never below the planned size
+export DIE_WIDTH := 263.25
+export DIE_HEIGHT := 175.5
 export PLANNED_DIE_WIDTH := 186.732
 export PLANNED_DIE_HEIGHT := 124.47
 export CORE_MARGIN := 1.35
