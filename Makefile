@@ -174,6 +174,8 @@ early: $(BUILD)/$(EARLY_STAGE).odb
 
 # sign-off of the whole block, from synthesis to GDS
 signoff: $(FINAL).gds
+	python3 scripts/power_sources.py $(FINAL).def $(BUILD)/power_sources.toml
+	cmp $(BUILD)/power_sources.toml signoff/atoll_tc.power.toml || { echo "signoff/atoll_tc.power.toml does not match the final DEF's M7 straps"; exit 1; }
 	status=0; signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out build/signoff/full -j $(THREADS) || status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 

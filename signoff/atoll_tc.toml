@@ -1,4 +1,4 @@
-include = "signoff/atoll_tc.limits.toml"
+include = ["signoff/atoll_tc.limits.toml", "signoff/atoll_tc.power.toml"]
 design = "design.json"
 related_clocks = [["core_clk", "cfg_clk"]]
 patience = 3
