@@ -210,3 +210,7 @@ unit:
 
 check-reset-x:
 	scripts/check_reset_x.sh
+
+# hand-off views: abstract, timing models at SS and FF, netlist, parasitics, GDS and constraints
+include flow/views.mk
+.PHONY: views
