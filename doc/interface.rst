@@ -433,7 +433,7 @@ fab_rx
 fab_tx
 ~~~~~~
 
-``fab_tx_X_ts`` and ``fab_tx_X_link_delay`` are the values that the fabric carried with the frame from its ingress port, in any of the four blocks. For a frame that starts at slot S, ``fab_tx_X_ready`` rises for the first word in the core cycle after the transmit grid has published slot S - 16, which is L = 16 slots (20.48 ns) before the frame, and it is low at a frame's start until then. The grid publishes a slot up to one core cycle before the slot starts. Later words are accepted as the buffer has room. The latency from acceptance to /S/ is therefore the same for every frame within one core cycle plus one transmit cycle, and at most 9 core plus 5 transmit cycles.
+``fab_tx_X_ts`` and ``fab_tx_X_link_delay`` are the values that the fabric carried with the frame from its ingress port, in any of the four blocks. Only the nanoseconds of ``fab_tx_X_ts`` are read: the residence time is the egress time minus the ingress time modulo one second, so a frame must leave within one second of its ingress. For a frame that starts at slot S, ``fab_tx_X_ready`` rises for the first word in the core cycle after the transmit grid has published slot S - 16, which is L = 16 slots (20.48 ns) before the frame, and it is low at a frame's start until then. The grid publishes a slot up to one core cycle before the slot starts. Later words are accepted as the buffer has room. The latency from acceptance to /S/ is therefore the same for every frame within one core cycle plus one transmit cycle, and at most 9 core plus 5 transmit cycles.
 
 A frame starts a new burst when nothing is being sent or when its first word is not offered (valid) by the acceptance time of the continuing slot. A new burst starts at the first slot that is at least L after the current local time and at or after the end of the previous frame, including an abort's /E/ and /T/, plus the minimum gap.
 

@@ -38,6 +38,21 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
+# inputs that the function does not read
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_arprot", "axi_awprot"]
+reason = "registers are whole 32-bit words, so the byte offset is ignored, and the slave does not use the protection bits"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "fab_tx_a_ts[32]", "fab_tx_a_ts[33]", "fab_tx_a_ts[34]", "fab_tx_a_ts[35]", "fab_tx_a_ts[36]", "fab_tx_a_ts[37]", "fab_tx_a_ts[38]", "fab_tx_a_ts[39]", "fab_tx_a_ts[40]", "fab_tx_a_ts[41]", "fab_tx_a_ts[42]", "fab_tx_a_ts[43]", "fab_tx_a_ts[44]", "fab_tx_a_ts[45]", "fab_tx_a_ts[46]", "fab_tx_a_ts[47]", "fab_tx_a_ts[48]", "fab_tx_a_ts[49]", "fab_tx_a_ts[50]", "fab_tx_a_ts[51]", "fab_tx_a_ts[52]", "fab_tx_a_ts[53]", "fab_tx_a_ts[54]", "fab_tx_a_ts[55]", "fab_tx_a_ts[56]", "fab_tx_a_ts[57]", "fab_tx_a_ts[58]", "fab_tx_a_ts[59]", "fab_tx_a_ts[60]", "fab_tx_a_ts[61]", "fab_tx_a_ts[62]", "fab_tx_a_ts[63]", "fab_tx_a_ts[64]", "fab_tx_a_ts[65]", "fab_tx_a_ts[66]", "fab_tx_a_ts[67]", "fab_tx_a_ts[68]", "fab_tx_a_ts[69]", "fab_tx_a_ts[70]", "fab_tx_a_ts[71]", "fab_tx_a_ts[72]", "fab_tx_a_ts[73]", "fab_tx_a_ts[74]", "fab_tx_a_ts[75]", "fab_tx_a_ts[76]", "fab_tx_a_ts[77]", "fab_tx_a_ts[78]", "fab_tx_a_ts[79]",
+  "fab_tx_b_ts[32]", "fab_tx_b_ts[33]", "fab_tx_b_ts[34]", "fab_tx_b_ts[35]", "fab_tx_b_ts[36]", "fab_tx_b_ts[37]", "fab_tx_b_ts[38]", "fab_tx_b_ts[39]", "fab_tx_b_ts[40]", "fab_tx_b_ts[41]", "fab_tx_b_ts[42]", "fab_tx_b_ts[43]", "fab_tx_b_ts[44]", "fab_tx_b_ts[45]", "fab_tx_b_ts[46]", "fab_tx_b_ts[47]", "fab_tx_b_ts[48]", "fab_tx_b_ts[49]", "fab_tx_b_ts[50]", "fab_tx_b_ts[51]", "fab_tx_b_ts[52]", "fab_tx_b_ts[53]", "fab_tx_b_ts[54]", "fab_tx_b_ts[55]", "fab_tx_b_ts[56]", "fab_tx_b_ts[57]", "fab_tx_b_ts[58]", "fab_tx_b_ts[59]", "fab_tx_b_ts[60]", "fab_tx_b_ts[61]", "fab_tx_b_ts[62]", "fab_tx_b_ts[63]", "fab_tx_b_ts[64]", "fab_tx_b_ts[65]", "fab_tx_b_ts[66]", "fab_tx_b_ts[67]", "fab_tx_b_ts[68]", "fab_tx_b_ts[69]", "fab_tx_b_ts[70]", "fab_tx_b_ts[71]", "fab_tx_b_ts[72]", "fab_tx_b_ts[73]", "fab_tx_b_ts[74]", "fab_tx_b_ts[75]", "fab_tx_b_ts[76]", "fab_tx_b_ts[77]", "fab_tx_b_ts[78]", "fab_tx_b_ts[79]",
+  "fab_tx_i_ts[32]", "fab_tx_i_ts[33]", "fab_tx_i_ts[34]", "fab_tx_i_ts[35]", "fab_tx_i_ts[36]", "fab_tx_i_ts[37]", "fab_tx_i_ts[38]", "fab_tx_i_ts[39]", "fab_tx_i_ts[40]", "fab_tx_i_ts[41]", "fab_tx_i_ts[42]", "fab_tx_i_ts[43]", "fab_tx_i_ts[44]", "fab_tx_i_ts[45]", "fab_tx_i_ts[46]", "fab_tx_i_ts[47]", "fab_tx_i_ts[48]", "fab_tx_i_ts[49]", "fab_tx_i_ts[50]", "fab_tx_i_ts[51]", "fab_tx_i_ts[52]", "fab_tx_i_ts[53]", "fab_tx_i_ts[54]", "fab_tx_i_ts[55]", "fab_tx_i_ts[56]", "fab_tx_i_ts[57]", "fab_tx_i_ts[58]", "fab_tx_i_ts[59]", "fab_tx_i_ts[60]", "fab_tx_i_ts[61]", "fab_tx_i_ts[62]", "fab_tx_i_ts[63]", "fab_tx_i_ts[64]", "fab_tx_i_ts[65]", "fab_tx_i_ts[66]", "fab_tx_i_ts[67]", "fab_tx_i_ts[68]", "fab_tx_i_ts[69]", "fab_tx_i_ts[70]", "fab_tx_i_ts[71]", "fab_tx_i_ts[72]", "fab_tx_i_ts[73]", "fab_tx_i_ts[74]", "fab_tx_i_ts[75]", "fab_tx_i_ts[76]", "fab_tx_i_ts[77]", "fab_tx_i_ts[78]", "fab_tx_i_ts[79]",
+]
+reason = "the residence time is taken from the nanoseconds of the ingress time modulo one second, so the seconds are not read"
+
 # resets; shift holds them released by case analysis and only shifts the chains, so it has no entry
 [[crossing]]
 scheme = "reset"
