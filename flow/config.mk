@@ -18,6 +18,8 @@ export CORE_MARGIN := 1.35
 export WEST_COLUMN := 40.0
 export MACRO_HALO := 2.0
 export MACRO_STACK_GAP := 0.54
+# link delay histories, stacked at the top's M8 pitch
+export HISTORY_PITCH := 20.0
 export PIN_CHANNEL := 4.0
 export TAP_DISTANCE := 25
 export TAP_CELL := TAPCELL_ASAP7_75t_R

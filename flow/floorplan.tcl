@@ -91,13 +91,14 @@ foreach inst [macro_instances fakeram7_128x64] side {north south} {
   place_in_core $inst [expr {$slice_b - $width / 2}] $y $orientation
 }
 
-# link delay histories stacked in the middle of the south half, pins facing the engine to the west
+# link delay histories stacked in the middle of the south half, pins facing west
+# a stack pitch of the top's M8 pitch gives each its own stretch of M7 strap between two feed points:
+# stacked at the minimum gap, the three drew their current through the same two M7 straps (3% IR drop, run head-7269257)
 set y [expr {$core_bottom + ($core_middle_y - $core_bottom) / 4}]
 foreach inst [macro_instances fakeram7_64x28] {
   set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
-  set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
   place_in_core $inst [expr {($core_left + $core_right) / 2 - $width / 2}] $y R0
-  set y [expr {$y + $height + $env(MACRO_STACK_GAP)}]
+  set y [expr {$y + $env(HISTORY_PITCH)}]
 }
 
 # channels on the pin side of every macro, kept free of cells for the pin escapes
