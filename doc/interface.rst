@@ -437,7 +437,7 @@ fab_tx
 
 A frame starts a new burst when nothing is being sent or when its first word is not offered (valid) by the acceptance time of the continuing slot. A new burst starts at the first slot that is at least L after the current local time and at or after the end of the previous frame, including an abort's /E/ and /T/, plus the minimum gap.
 
-Each later word has a deadline, the last core cycle at which it can still reach the formatter in time. When a word misses it, the rewriter aborts the frame. The formatter ends it with /E/ and /T/, the rest of the frame is accepted and dropped, TX_ABORTS counts it, and the burst ends. A frame whose last word carries ``fab_tx_X_error`` is also ended with /E/ and /T/ and counted in TX_ABORTS. While CONTROL.port_enable of the port is 0, frames are accepted at line rate and dropped without being sent or counted. While ``time_valid`` is 0, every PTP event frame is aborted.
+Each later word has a deadline, the last core cycle at which it can still reach the formatter in time. When a word misses it, the rewriter aborts the frame. The formatter ends it with /E/ and /T/, the rest of the frame is accepted and dropped, TX_ABORTS counts it, and the burst ends. A frame whose last word carries ``fab_tx_X_error`` is also ended with /E/ and /T/ and counted in TX_ABORTS. While CONTROL.port_enable of the port is 0, frames are accepted at least as fast as the port's line rate (the frame length plus 20 bytes per frame) and dropped without being sent or counted. While ``time_valid`` is 0, every PTP event frame is aborted.
 
 For every PTP event message the rewriter adds T + EGRESS_COMP - ``_ts`` to the correction field, and for a Sync also ``_link_delay``, which is the one-step peer-to-peer correction (slides 39 and 46). It sets the UDP checksum of UDP over IPv4 to zero. It checks the incoming FCS and writes a regenerated one, CRC(modified) xor CRC(original) xor incoming FCS, which is bad exactly when the incoming FCS was bad. TX_BAD_FCS counts the frames whose incoming FCS was bad. All other frames pass unchanged.
 
@@ -816,7 +816,7 @@ Each port p has a block of registers at 0x0100 + 0x40 p (0x0100 for A, 0x0140 fo
      - PDELAY_RESP_RX
      - RO
      - 0
-     - Pdelay_Resp received without error in DOMAIN, whichever request it answers
+     - Pdelay_Resp received without error in DOMAIN, two-step ones included, whichever request it answers
 
 Table windows
 ~~~~~~~~~~~~~

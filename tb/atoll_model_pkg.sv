@@ -207,6 +207,7 @@ package atoll_model_pkg;
     logic [15:0] sequence_id;
     logic [63:0] correction;
     logic [79:0] body_timestamp;
+    int domain;
     bit bad_fcs;
 
     // fabric sideband for frames that the fabric offers
@@ -227,6 +228,7 @@ package atoll_model_pkg;
     bit may_error;
     bit expect_abort;
     bit may_abort;
+    bit silent;
 
     // observations
     real ref_time;
@@ -234,9 +236,11 @@ package atoll_model_pkg;
     longint start_position;
     longint end_position;
     real accept_time;
+    real last_accept_time;
     bit timed;
     logic [79:0] delivered_ts;
     bit delivered;
+    bit error_seen;
     real peer_request_time;
     bit peer_response;
 
@@ -257,6 +261,7 @@ package atoll_model_pkg;
       sequence_id = '0;
       correction = '0;
       body_timestamp = '0;
+      domain = 0;
       bad_fcs = 0;
       ts = '0;
       link_delay = '0;
@@ -271,14 +276,17 @@ package atoll_model_pkg;
       may_error = 0;
       expect_abort = 0;
       may_abort = 0;
+      silent = 0;
       ref_time = 0.0;
       sample_time = 0.0;
       start_position = 0;
       end_position = 0;
       accept_time = 0.0;
+      last_accept_time = 0.0;
       timed = 0;
       delivered_ts = '0;
       delivered = 0;
+      error_seen = 0;
       peer_request_time = 0.0;
       peer_response = 0;
     endfunction
@@ -526,6 +534,7 @@ package atoll_model_pkg;
     f.sequence_id = message.sequence_id;
     f.correction = message.correction;
     f.body_timestamp = message.body_timestamp;
+    f.domain = message.domain;
     f.bad_fcs = bad_fcs;
     f.kind = $sformatf("type%0d/%s", message.msg_type, shape.name());
     return f;

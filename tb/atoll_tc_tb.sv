@@ -277,6 +277,8 @@ module atoll_tc_tb;
   frame_list tx_expected [PORTS];
   frame_list tx_wire [PORTS];
   frame_list rx_delivered [PORTS];
+  int frames_taken [PORTS];
+  int responses_delivered [PORTS];
 
   real stats_count [string];
   real stats_sum [string];
@@ -796,6 +798,7 @@ module atoll_tc_tb;
             end
           end
           if (last) begin
+            frames_taken[p]++;
             receive_frame(p, bytes, ts, link_delay, flags, error_mark, word_time);
             in_frame = 0;
           end
@@ -841,6 +844,7 @@ module atoll_tc_tb;
     end
 
     if (error_mark) begin
+      f.error_seen = 1;
       if (!f.expect_error && !f.may_error && !rx_lenient(p, f.ref_time)) begin
         fail("rx_error_mark", $sformatf("port %0d frame %0d (%s) ended with _error", p, f.serial, f.kind));
       end
@@ -853,6 +857,9 @@ module atoll_tc_tb;
     f.delivered = 1;
     f.delivered_ts = ts;
     rx_delivered[p].push(f);
+    if (f.is_ptp && !f.is_truncated && f.msg_type == MSG_PDELAY_RESP && f.domain == domain_number) begin
+      responses_delivered[p]++;
+    end
     if (f.peer_response) begin
       peer_response_seen(p, f);
     end
@@ -942,8 +949,11 @@ module atoll_tc_tb;
           if (word == 0) begin
             f.accept_time = $realtime - core_period / 2.0;
             f.timed = time_valid_expected;
-            tx_expected[p].push(f);
+            if (!f.silent) begin
+              tx_expected[p].push(f);
+            end
           end
+          f.last_accept_time = $realtime - core_period / 2.0;
           if (word == f.stall_after_word) begin
             stall = f.stall_cycles;
           end
@@ -1318,6 +1328,7 @@ module atoll_tc_tb;
       peer_requests[p].clear();
       peer_correction_mode[p] = 0;
       link_delay_expected[p] = '0;
+      responses_delivered[p] = 0;
     end
   endfunction
 
@@ -1510,11 +1521,17 @@ module atoll_tc_tb;
     end
   endtask
 
-  // counters against what the monitors saw
-  task automatic check_counters(int p, int rx_frames, int rx_events, int tx_frames, string what);
-    expect_register(port_register(p, PORT_RX_FRAMES), rx_frames, 32'hFFFF_FFFF, $sformatf("%s RX_FRAMES %s", what, port_names[p]));
-    expect_register(port_register(p, PORT_RX_EVENTS), rx_events, 32'hFFFF_FFFF, $sformatf("%s RX_EVENTS %s", what, port_names[p]));
-    expect_register(port_register(p, PORT_TX_FRAMES), tx_frames, 32'hFFFF_FFFF, $sformatf("%s TX_FRAMES %s", what, port_names[p]));
+  // every counter of a port against what the monitors saw, in register order from RX_FRAMES
+  typedef int port_counts_t [10];
+
+  task automatic check_counters(int p, port_counts_t expected, string what);
+    string names [10];
+    names = '{"RX_FRAMES", "RX_DROPPED", "RX_OVERFLOW", "RX_EVENTS", "TX_FRAMES", "TX_ABORTS", "TX_BAD_FCS",
+              "PDELAY_REQ_TX", "PDELAY_RESP_TX", "PDELAY_RESP_RX"};
+    for (int k = 0; k < 10; k++) begin
+      expect_register(port_register(p, PORT_RX_FRAMES + 16'(4 * k)), expected[k], 32'hFFFF_FFFF,
+                      $sformatf("%s %s %s", what, names[k], port_names[p]));
+    end
   endtask
 
   // sustained traffic on every port in both directions
@@ -1537,8 +1554,9 @@ module atoll_tc_tb;
     drain(real'(frames_per_port) * 80.0 + 20000.0, "traffic");
     if (check_counts) begin
       for (int p = 0; p < PORTS; p++) begin
-        check_counters(p, frames_per_port, rx_events[p], frames_per_port, "after traffic");
+        check_counters(p, '{frames_per_port, 0, 0, rx_events[p], frames_per_port, 0, 0, 0, 0, responses_delivered[p]}, "after traffic");
       end
+      expect_register(REG_IRQ_STATUS, 32'h0, 32'hC, "IRQ_STATUS after traffic without loss");
     end
   endtask
 
@@ -1647,6 +1665,20 @@ module atoll_tc_tb;
     f = build_plain(length, tagged_mac(TAG_RECEIVE, p, serial), serial);
     f.serial = serial;
     f.port = p;
+    return f;
+  endfunction
+
+  // a frame far below the minimum length, without a source tag
+  function automatic frame rx_runt(int p, int length);
+    frame f;
+    f = new();
+    for (int k = 0; k < length; k++) begin
+      f.bytes.push_back(8'(29 * k + 3));
+    end
+    f.serial = serial_next++;
+    f.port = p;
+    f.kind = $sformatf("runt%0d", length);
+    f.expect_error = 1;
     return f;
   endfunction
 
@@ -1938,6 +1970,102 @@ module atoll_tc_tb;
     if (after_hold < 100) begin
       fail("backpressure", $sformatf("only %0d frames delivered on port a after ready returned", after_hold));
     end
+
+    runts_behind_backpressure(PORT_B, 8);
+    start_behind_held_runt(PORT_I);
+  endtask
+
+  // a full frame starts while the first word of a runt still waits for the fabric, and ready returns a little
+  // later in every round, so the full frame may end with _error only when the buffer filled in the meantime
+  task automatic start_behind_held_runt(int p);
+    frame held;
+    frame full [$];
+    logic [31:0] overflow_before;
+    logic [31:0] overflow_after;
+    int cut;
+    read_register(port_register(p, PORT_RX_OVERFLOW), overflow_before);
+    for (int round = 0; round < 8; round++) begin
+      rx_ready_hold[p] = 1;
+      for (int k = 0; k < 3; k++) begin
+        held = rx_runt(p, 8);
+        held.lane = 0;
+        rx_plan[p].push(held);
+      end
+      full.push_back(rx_plain(p, 64));
+      full[round].lane = 0;
+      full[round].may_error = 1;
+      rx_plan[p].push(full[round]);
+      while (full[round].sample_time == 0.0) begin
+        wait_core_cycles(1);
+      end
+      wait_ns(6.0 + 1.5 * real'(round));
+      rx_ready_hold[p] = 0;
+      drain(3000.0, $sformatf("held runt round %0d", round));
+    end
+    wait_ns(100.0);
+    read_register(port_register(p, PORT_RX_OVERFLOW), overflow_after);
+    cut = 0;
+    for (int k = 0; k < full.size(); k++) begin
+      cut += full[k].error_seen;
+    end
+    $display("held runts on port %s: %0d of %0d full frames cut, RX_OVERFLOW grew by %0d", port_names[p], cut, full.size(),
+             overflow_after - overflow_before);
+    if (overflow_after - overflow_before != cut) begin
+      fail("rx_overflow", $sformatf("port %s ended %0d full frames with _error while RX_OVERFLOW grew by %0d", port_names[p], cut,
+                                    overflow_after - overflow_before));
+    end
+  endtask
+
+  // runts back to back behind a stopped fabric start more frames than the core keeps start times for, and each
+  // must still be delivered or counted as dropped
+  task automatic runts_behind_backpressure(int p, int rounds);
+    ptp_message message;
+    frame last_runt;
+    logic [31:0] frames_before;
+    logic [31:0] dropped_before;
+    logic [31:0] frames_after;
+    logic [31:0] dropped_after;
+    int taken_before;
+    int sent;
+    read_register(port_register(p, PORT_RX_FRAMES), frames_before);
+    read_register(port_register(p, PORT_RX_DROPPED), dropped_before);
+    taken_before = frames_taken[p];
+    sent = 0;
+    for (int round = 0; round < rounds; round++) begin
+      rx_ready_hold[p] = 1;
+      for (int k = 0; k < 8; k++) begin
+        last_runt = rx_runt(p, 8);
+        last_runt.lane = 0;
+        last_runt.may_drop = 1;
+        rx_plan[p].push(last_runt);
+        sent++;
+      end
+      while (last_runt.sample_time == 0.0) begin
+        wait_core_cycles(1);
+      end
+      wait_ns(real'(round % 4) * rx_period(p));
+      rx_ready_hold[p] = 0;
+      rx_plan[p].push(rx_plain(p, 64));
+      message = new(MSG_DELAY_REQ);
+      message.source_port = master_identity(p, 37);
+      message.sequence_id = 16'(round);
+      rx_plan[p].push(rx_ptp(p, message, layer2()));
+      sent += 2;
+      drain(3000.0, $sformatf("runts round %0d", round));
+    end
+    wait_ns(100.0);
+    read_register(port_register(p, PORT_RX_FRAMES), frames_after);
+    read_register(port_register(p, PORT_RX_DROPPED), dropped_after);
+    $display("runts on port %s: %0d frames sent, %0d delivered, %0d dropped", port_names[p], sent, frames_after - frames_before,
+             dropped_after - dropped_before);
+    if (frames_after - frames_before != frames_taken[p] - taken_before) begin
+      fail("runt_counters", $sformatf("port %s RX_FRAMES grew by %0d while the fabric took %0d frames", port_names[p],
+                                      frames_after - frames_before, frames_taken[p] - taken_before));
+    end
+    if (frames_after - frames_before + dropped_after - dropped_before != sent) begin
+      fail("runt_counters", $sformatf("port %s delivered %0d and dropped %0d of %0d frames", port_names[p],
+                                      frames_after - frames_before, dropped_after - dropped_before, sent));
+    end
   endtask
 
   // time load, time of day steps and the repair of a block whose core alone was reset
@@ -2177,6 +2305,34 @@ module atoll_tc_tb;
       end
     end
 
+    // receive reset while the fabric holds the port, so the cut frame can only end after the buffer has reopened
+    for (int round = 0; round < 2; round++) begin
+      for (int k = 0; k < 12; k++) begin
+        rx_plan[PORT_B].push(rx_plain(PORT_B, 64 + 40 * k));
+      end
+      wait_ns(150.0 + 90.0 * real'(round));
+      rx_ready_hold[PORT_B] = 1;
+      wait_ns(40.0);
+      asserted = $realtime;
+      rx_rst_n[PORT_B] = 1'b0;
+      wait_ns(20.0);
+      rx_rst_n[PORT_B] = 1'b1;
+      wait_ns(200.0);
+      rx_ready_hold[PORT_B] = 0;
+      lenient_window(1, 0, 3'b010, asserted - 500.0, $realtime + 300.0);
+      drain(10000.0, "receive reset behind back-pressure");
+      clear_statistics();
+      for (int k = 0; k < 20; k++) begin
+        rx_plan[PORT_B].push((k % 3 == 1) ? rx_ptp(PORT_B, sync_message(master_identity(PORT_B, 21), 16'(100 * round + k)), layer2())
+                                          : rx_plain(PORT_B, 64 + k));
+      end
+      drain(10000.0, "after the receive reset behind back-pressure");
+      if (rx_delivered[PORT_B].size() != 20 || ingress_error[PORT_B].count != 20) begin
+        fail("reset_recovery", $sformatf("after a receive reset behind back-pressure port b delivered %0d and timed %0d of 20 frames",
+                                         rx_delivered[PORT_B].size(), ingress_error[PORT_B].count));
+      end
+    end
+
     // R7 and R9: core reset mid-traffic with an indirect read in flight
     background_traffic(100);
     wait_ns(1000.0);
@@ -2207,6 +2363,8 @@ module atoll_tc_tb;
     if (response !== RESP_OKAY || data[0] !== 1'b1) begin
       fail("reset_access", $sformatf("status read across the core reset gave %08h, response %02b", data, response));
     end
+    skid_write_across_core_reset();
+    expect_register(REG_DOMAIN, 32'd0, 32'hFFFF_FFFF, "DOMAIN after a write refused in the core reset");
     model_reset();
     program_block(1, 1);
     pulse_time_load(1, capture_instant);
@@ -2228,6 +2386,91 @@ module atoll_tc_tb;
     end_lenient_windows();
     clear_statistics();
     run_traffic(30, 0);
+  endtask
+
+  // a read and a write accepted back to back, driven here without the master process. The core reset asserts
+  // after the read is answered and before its response is taken, so the write waits in its skid buffer throughout
+  // and must end with SLVERR
+  task automatic skid_write_across_core_reset();
+    bit read_taken;
+    bit write_address_taken;
+    bit write_data_taken;
+    bit write_started;
+    int cycles;
+    logic [1:0] read_response;
+    logic [31:0] read_data;
+    logic [1:0] write_response;
+    real asserted;
+    real released;
+
+    @(negedge cfg_clk);
+    axi_araddr = REG_ID;
+    axi_arvalid = 1'b1;
+    write_started = 0;
+    cycles = 0;
+    while ((axi_arvalid || axi_awvalid || axi_wvalid || !write_started) && cycles < 100) begin
+      read_taken = axi_arvalid && axi_arready === 1'b1;
+      write_address_taken = axi_awvalid && axi_awready === 1'b1;
+      write_data_taken = axi_wvalid && axi_wready === 1'b1;
+      @(negedge cfg_clk);
+      if (read_taken) begin
+        axi_arvalid = 1'b0;
+        axi_awaddr = REG_DOMAIN;
+        axi_awvalid = 1'b1;
+        axi_wdata = 32'h0000_005A;
+        axi_wstrb = 4'hF;
+        axi_wvalid = 1'b1;
+        write_started = 1;
+      end
+      if (write_address_taken) begin
+        axi_awvalid = 1'b0;
+      end
+      if (write_data_taken) begin
+        axi_wvalid = 1'b0;
+      end
+      cycles++;
+    end
+    if (cycles >= 100) begin
+      fail("axi_timeout", "read and write for the skid buffer were not accepted");
+    end
+    cycles = 0;
+    while (axi_rvalid !== 1'b1 && cycles < AXI_TIMEOUT) begin
+      @(negedge cfg_clk);
+      cycles++;
+    end
+
+    lenient_window(1, 1, 3'b111, $realtime - 300.0, $realtime + 1.0e9);
+    time_valid_expected = 0;
+    pulse_reset(0, asserted, released);
+    repeat (20) @(negedge cfg_clk);
+
+    // responses, read first
+    axi_rready = 1'b1;
+    read_response = axi_rresp;
+    read_data = axi_rdata;
+    @(negedge cfg_clk);
+    axi_rready = 1'b0;
+    cycles = 0;
+    while (axi_bvalid !== 1'b1 && cycles < AXI_TIMEOUT) begin
+      @(negedge cfg_clk);
+      cycles++;
+    end
+
+    // the write response waits a few cycles for its ready and must hold meanwhile
+    write_response = axi_bresp;
+    repeat (3) @(negedge cfg_clk);
+    axi_bready = 1'b1;
+    if (axi_bvalid !== 1'b1 || axi_bresp !== write_response) begin
+      fail("axi_rules", $sformatf("write response changed from %02b to %02b (valid %0d) before its ready", write_response, axi_bresp, axi_bvalid));
+    end
+    @(negedge cfg_clk);
+    axi_bready = 1'b0;
+    if (read_response !== RESP_OKAY || read_data !== ID_VALUE) begin
+      fail("reset_access", $sformatf("read answered before the core reset gave %08h, response %02b", read_data, read_response));
+    end
+    if (write_response !== RESP_SLVERR) begin
+      fail("reset_access", $sformatf("write waiting in its skid buffer at the core reset was answered %02b", write_response));
+    end
   endtask
 
   // the first pairing, statistics update and link delay after a core reset
@@ -2405,6 +2648,89 @@ module atoll_tc_tb;
     link_delay_expected[p] = value;
   endtask
 
+  // a history read waits behind the division that the write before it started, and a cfg reset asserts while it
+  // is in the register block. Its response is discarded, and the first read after the reset gets its own.
+  task automatic read_across_cfg_reset(int p);
+    logic [15:0] address;
+    logic [31:0] value;
+    bit write_address_taken;
+    bit write_data_taken;
+    bit read_taken;
+    bit read_started;
+    int cycles;
+
+    address = TABLE_HISTORY_A + 16'(256 * p);
+    read_register(address, value);
+
+    // the entry is written with the value it holds, so the link delay stays as it is
+    @(negedge cfg_clk);
+    axi_awaddr = address;
+    axi_awvalid = 1'b1;
+    axi_wdata = value;
+    axi_wstrb = 4'hF;
+    axi_wvalid = 1'b1;
+    axi_bready = 1'b1;
+    read_started = 0;
+    cycles = 0;
+    while ((axi_awvalid || axi_wvalid || axi_arvalid || !read_started) && cycles < 100) begin
+      write_address_taken = axi_awvalid && axi_awready === 1'b1;
+      write_data_taken = axi_wvalid && axi_wready === 1'b1;
+      read_taken = axi_arvalid && axi_arready === 1'b1;
+      @(negedge cfg_clk);
+      if (write_address_taken) begin
+        axi_awvalid = 1'b0;
+      end
+      if (write_data_taken) begin
+        axi_wvalid = 1'b0;
+      end
+      if (read_taken) begin
+        axi_arvalid = 1'b0;
+      end
+      if (!axi_awvalid && !axi_wvalid && !read_started) begin
+        axi_araddr = address;
+        axi_arvalid = 1'b1;
+        read_started = 1;
+      end
+      cycles++;
+    end
+    while (axi_bvalid !== 1'b1 && cycles < AXI_TIMEOUT) begin
+      @(negedge cfg_clk);
+      cycles++;
+    end
+
+    // the write response is taken at the next edge and the read leaves for the core one edge later
+    repeat (2) @(negedge cfg_clk);
+    axi_bready = 1'b0;
+    cfg_rst_n = 1'b0;
+    wait_ns(10.5);
+    cfg_rst_n = 1'b1;
+
+    @(negedge cfg_clk);
+    axi_araddr = REG_ID;
+    axi_arvalid = 1'b1;
+    cycles = 0;
+    while (cycles < AXI_TIMEOUT) begin
+      read_taken = axi_arready === 1'b1;
+      @(negedge cfg_clk);
+      cycles++;
+      if (read_taken) begin
+        break;
+      end
+    end
+    axi_arvalid = 1'b0;
+    axi_rready = 1'b1;
+    while (axi_rvalid !== 1'b1 && cycles < AXI_TIMEOUT) begin
+      @(negedge cfg_clk);
+      cycles++;
+    end
+    if (axi_rvalid !== 1'b1 || axi_rresp !== RESP_OKAY || axi_rdata !== ID_VALUE) begin
+      fail("cfg_reset", $sformatf("first read after a cfg reset gave %08h, response %02b, valid %0d", axi_rdata, axi_rresp, axi_rvalid));
+    end
+    @(negedge cfg_clk);
+    axi_rready = 1'b0;
+    expect_register(address, value, 32'h0FFF_FFFF, "history entry after its write across a cfg reset");
+  endtask
+
   // the engine's one-step answers to the bench's requests
   task automatic check_peer_answers(int p, int expected_count);
     frame request;
@@ -2505,6 +2831,7 @@ module atoll_tc_tb;
       check_link_delay(p);
       requests = engine_sequence[p];
       expect_register(port_register(p, PORT_PDELAY_RESP_TX), 32'd3, 32'hFFFF_FFFF, "PDELAY_RESP_TX");
+      expect_register(port_register(p, PORT_PDELAY_RESP_RX), responses_delivered[p], 32'hFFFF_FFFF, "PDELAY_RESP_RX");
       read_register(port_register(p, PORT_PDELAY_REQ_TX), value);
       if (value < 8 || value > 20) begin
         fail("pdelay_counters", $sformatf("port %s PDELAY_REQ_TX %0d in about 14 us at one request per 0.91 us", port_names[p], value));
@@ -2512,6 +2839,7 @@ module atoll_tc_tb;
       link_delay_exact[p] = 1;
     end
     expect_register(REG_IRQ_STATUS, 32'h1, 32'h1, "IRQ_STATUS link delay updated");
+    read_across_cfg_reset(PORT_A);
 
     // the filtered link delay travels with every received frame
     clear_statistics();
@@ -2521,6 +2849,11 @@ module atoll_tc_tb;
       end
     end
     drain(5000.0, "link delay sideband");
+
+    // responses outside DOMAIN are not counted
+    for (int p = 0; p < PORTS; p++) begin
+      expect_register(port_register(p, PORT_PDELAY_RESP_RX), responses_delivered[p], 32'hFFFF_FFFF, "PDELAY_RESP_RX after other domains");
+    end
   endtask
 
   // malformed input in both directions
@@ -2545,6 +2878,11 @@ module atoll_tc_tb;
     logic [31:0] frames_before;
     real capture_instant;
     real hold_from;
+    real line_time;
+    real deadline;
+    frame_list silent_frames [PORTS];
+    logic [31:0] sent_before [PORTS];
+    logic [31:0] aborts_before [PORTS];
     rx_ppm[0] = -20.0;
     rx_ppm[1] = 70.0;
     rx_ppm[2] = 0.0;
@@ -2671,8 +3009,55 @@ module atoll_tc_tb;
       end
     end
     expect_register(port_register(PORT_I, PORT_RX_FRAMES), frames_before, 32'hFFFF_FFFF, "RX_FRAMES of the disabled port");
+
+    // disabled ports take every offered frame at line rate, and neither send nor count it
+    port_enabled = 3'b001;
+    write_control(0);
+    for (int p = PORT_B; p <= PORT_I; p++) begin
+      silent_frames[p] = new();
+      read_register(port_register(p, PORT_TX_FRAMES), sent_before[p]);
+      read_register(port_register(p, PORT_TX_ABORTS), aborts_before[p]);
+      for (int k = 0; k < 6; k++) begin
+        if (k % 2 == 0) begin
+          f = tx_ptp(p, sync_message(master_identity(p, 35), 16'(k)), random_shape(), 100.0, 32'd0);
+        end else begin
+          f = tx_plain(p, 200 + 97 * k);
+        end
+        f.silent = 1;
+        silent_frames[p].push(f);
+        tx_plan[p].push(f);
+      end
+    end
+    drain(5000.0, "disabled transmit ports");
+
+    // the plan empties once the last frame is offered, so wait for its last word
+    deadline = $realtime + 2000.0;
+    while (!(source_idle[PORT_B] && source_idle[PORT_I]) && $realtime < deadline) begin
+      wait_core_cycles(1);
+    end
+    for (int p = PORT_B; p <= PORT_I; p++) begin
+      line_time = 0.0;
+      for (int k = 0; k < silent_frames[p].size(); k++) begin
+        line_time += real'(silent_frames[p].at(k).length() + 20) * tx_period() / 8.0;
+      end
+      f = silent_frames[p].at(silent_frames[p].size() - 1);
+      if (!source_idle[p] || silent_frames[p].at(0).accept_time == 0.0 || f.last_accept_time == 0.0) begin
+        fail("port_enable", $sformatf("port %s did not take every frame offered while disabled", port_names[p]));
+      end else if (f.last_accept_time - silent_frames[p].at(0).accept_time > line_time + core_period) begin
+        fail("port_enable", $sformatf("port %s took %0.1f ns for frames that last %0.1f ns at line rate", port_names[p],
+                                      f.last_accept_time - silent_frames[p].at(0).accept_time, line_time));
+      end
+      expect_register(port_register(p, PORT_TX_FRAMES), sent_before[p], 32'hFFFF_FFFF, "TX_FRAMES of a disabled port");
+      expect_register(port_register(p, PORT_TX_ABORTS), aborts_before[p], 32'hFFFF_FFFF, "TX_ABORTS of a disabled port");
+    end
+
     port_enabled = 3'b111;
     write_control(0);
+    for (int p = PORT_B; p <= PORT_I; p++) begin
+      tx_plan[p].push(tx_ptp(p, sync_message(master_identity(p, 36), 16'd1), layer2(), 100.0, 32'd0));
+      tx_plan[p].push(tx_plain(p, 64));
+    end
+    drain(5000.0, "ports enabled again");
   endtask
 
   // Sync pairing, statistics, 64 masters and 64 pending Syncs
@@ -2755,6 +3140,7 @@ module atoll_tc_tb;
   task automatic test_sync();
     frame f;
     logic [255:0] entry;
+    logic [255:0] snapshot [64];
     logic [255:0] cleared;
     logic [31:0] value;
     int index;
@@ -2805,6 +3191,32 @@ module atoll_tc_tb;
     expect_register(REG_IRQ_STATUS, 32'h2, 32'h2, "IRQ_STATUS statistics overflow");
     check_statistics_table(PORT_A, 64);
     check_statistics_table(PORT_B, 64);
+
+    // entry reads while path a probes the full table for masters it cannot take, so no entry may change
+    for (int e = 0; e < 64; e++) begin
+      read_entry(TABLE_STATS_A, e, 32, 3, snapshot[e]);
+    end
+    fork
+      begin
+        for (int k = 0; k < 10; k++) begin
+          rx_plan[PORT_A].push(stats_sync(PORT_A, colliding_master(70 + k), 16'(600 + k), 300.0));
+          wait_ns(190.0);
+        end
+      end
+      begin
+        wait_ns(150.0);
+        for (int k = 0; k < 40; k++) begin
+          index = (23 * k) % 64;
+          read_entry(TABLE_STATS_A, index, 32, 3, entry);
+          if (entry[95:0] !== snapshot[index][95:0]) begin
+            fail("statistics_read", $sformatf("entry %0d read during probes gives %024h, %024h before", index, entry[95:0], snapshot[index][95:0]));
+          end
+        end
+      end
+    join
+    drain(5000.0, "reads across probes");
+    wait_ns(500.0);
+    expect_register(REG_STATS_OVERFLOW, 32'd11, 32'hFFFF_FFFF, "STATS_OVERFLOW after ten masters more");
 
     // R16: clears of one entry aimed at every cycle of its update
     index = -1;
