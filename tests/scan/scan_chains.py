@@ -85,15 +85,18 @@ def clock_port(net, ports, instances, drivers):
     return None
 
 
+# repair can put inverter pairs on the enable, so only the parity of the inversions counts
 def reaches_port(net, port, instances, drivers):
+    inversions = 0
     for _ in range(MAX_DEPTH):
         if net == port:
-            return True
+            return inversions % 2 == 0
         if net not in drivers:
             return False
         master, pins = instances[drivers[net][0]]
-        if not PASS_THROUGH.match(master) or INVERTING.match(master):
+        if not PASS_THROUGH.match(master):
             return False
+        inversions += bool(INVERTING.match(master))
         net = pins.get("A")
     return False
 
