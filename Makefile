@@ -161,6 +161,14 @@ gray-report: $(BUILD)/2_gpl.odb
 	$(call run_pnr,scripts/gray_report.tcl,$(BUILD)/gray_report.log)
 	sed -n '/^bus /,$$p' $(BUILD)/gray_report.log
 
+# the same on the final layout with its extracted parasitics
+final-gray-report: export GRAY_DB = $(FINAL).odb
+final-gray-report: export GRAY_SPEF = $(FINAL).spef
+final-gray-report: export GRAY_PORTS = 3
+final-gray-report: $(FINAL).def
+	$(call run_pnr,scripts/gray_report.tcl,$(BUILD)/final_gray_report.log)
+	sed -n '/^bus /,$$p' $(BUILD)/final_gray_report.log
+
 EQUIV_DIR = $(realpath $(dir $(BUILD)))/$(notdir $(BUILD))/equiv
 equiv: export EQUIV_NETLIST = $(BUILD)/2_gpl_equiv.v
 equiv: $(BUILD)/2_gpl.odb
@@ -201,7 +209,7 @@ ci-flow:
 	$(MAKE) --no-print-directory early
 
 # landing checks: sign-off's function checks, the flow through global placement, unit benches
-.PHONY: ci unit check-reset-x own-checks signoff vt-mix utilization
+.PHONY: ci unit check-reset-x own-checks signoff vt-mix utilization final-gray-report
 ci:
 	scripts/ci.sh
 

@@ -3,7 +3,11 @@ read_db $env(GRAY_DB)
 read_timing_libs
 read_sdc $env(FUNC_SDC)
 source $env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists env(GRAY_SPEF)] && $env(GRAY_SPEF) ne ""} {
+  read_spef $env(GRAY_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # clocks are ideal before the tree, so these are data path delays from the launching clock pin
 set skew_limit 400

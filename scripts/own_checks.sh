@@ -24,7 +24,7 @@ check scan-shift scripts/check_scan_shift.sh "$final.v"
 check vt-mix make --no-print-directory vt-mix
 check utilization make --no-print-directory utilization
 check clock-tree make --no-print-directory clock-report CLOCK_STAGE=final
-check gray-buses make --no-print-directory gray-report
+check gray-buses make --no-print-directory final-gray-report
 
 echo "own checks: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
