@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 
 out=build/ci
 mkdir -p "$out"
-signoff_checks=${CI_SIGNOFF_CHECKS:-lock,design,bench,mutants}
+signoff_checks=${CI_SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants}
 
 ( signoff run signoff/atoll_tc.toml --only "$signoff_checks" --out "$out/function" > "$out/function.log" 2>&1 ) &
 function_job=$!
