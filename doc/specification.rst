@@ -193,7 +193,7 @@ All four blocks share core_clk and load the same time and increment on one core 
 Size
 ----
 
-The die is a 3:2 rectangle on which the standard cells (without fill, taps or the buffers that placement adds) and the seven macros fill 54% of the core, with the core inset 1.35 um (five rows) on every side. The plan estimated 50,000 placed cells at 0.16 um² each, which gave a die of 186.73 x 124.47 um. The synthesized design is far larger, so until RTL freeze the floorplan derives the die from the synthesized netlist, with every flip-flop counted as its scan twin, and never makes it smaller than the planned die. At RTL freeze the derived die is fixed in the flow's configuration.
+The die is a 3:2 rectangle on which the standard cells (without fill, taps or the buffers that placement adds) and the seven macros fill 54% of the core, with the core inset 1.35 um (five rows) on every side. The plan estimated 50,000 placed cells at 0.16 um² each, which gave a die of 186.73 x 124.47 um. The synthesized design is far larger, so until RTL freeze the floorplan derived the die from the synthesized netlist, with every flip-flop counted as its scan twin, and never made it smaller than the planned die. That left the final layout at 56.7 to 57.4%, because the cell area grows after synthesis. At RTL freeze the die was fixed in the flow's configuration from the area of a final layout, as set out below.
 
 .. list-table::
    :header-rows: 1
@@ -218,80 +218,87 @@ The die is a 3:2 rectangle on which the standard cells (without fill, taps or th
      -
      - 135,054, SLVT 9.1%
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit 715d2ba, and the die is fixed from then on at 263.25 x 175.5 um. It is derived from the final layout of run head-468703f, whose RTL differs from the frozen one only by the register block's read register and the elastic buffer's read index. In that layout the standard cells without fill and taps take 20,160.6 um² and the macros 4,097.8 um², 24,258.4 um² together, so 54% needs a core of 44,923 um². The die, not the core, is 3:2, so with the inset m = 1.35 um the core height is h = (sqrt(m² + 6A) - m) / 3 = 172.66 um, which rounds up to 640 rows of 0.27 um (172.8 um). The die is then 175.5 um high and 1.5 x 175.5 = 263.25 um wide, and the core is 260.55 um wide, exactly 4,825 sites of 0.054 um. The core is 45,023 um², which the cells and macros of head-468703f would fill to 53.9%.
+
+The first run on the fixed die (head-7269257, on the frozen RTL) reads 20,189.9 um² of cells and 4,097.8 um² of macros after routing, 53.9% of the core. Between synthesis and the final layout the cell area grows by about 5% (clock trees, port buffers, hold and setup repair), which the outline now carries instead of the synthesized netlist.
+
 The macros take 4,098 um², about 10% of the derived core. The sign-off limits lock the planned size at 100,000 cells, twice the estimate, and the synthesized design exceeds that as well. The sign-off pending list keeps this open.
 
-The count per unit comes from synthesis with every module kept (logic is still optimized across module borders). No such count has been taken on the current RTL. The two counts below were taken before the rewriter was cut by a fifth and the transmit grid by a quarter (commit 976ede8) and before the tracker's pairing was reworked (commit 23baf9c), and in run head-d1ca1e0 the Sync tracker was still a stub. The cell-count step of the flow gives the current figures when it is run on the present tree.
+The count per unit comes from synthesis of the frozen RTL (commit 715d2ba) with every module kept, so logic is still optimized across module borders (``make cell-count``). Areas include the macros inside their owners.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 10 28 28
+   :widths: 40 12 24 24
 
    * - Unit
      - Copies
-     - Cells, run wt-0542 (depth 8)
-     - Cells, run head-d1ca1e0 (depth 6)
+     - Cells
+     - Area (um²)
    * - ``atoll_rewriter``
      - 3
-     - 48,612
-     - 38,704
-   * - ``atoll_sync_track``
-     - 1
-     - 46,860
-     - stub
+     - 31,506
+     - 4326.0
    * - ``atoll_rx_path``
      - 3
-     - 21,029
-     - 20,002
-   * - ``atoll_config``
+     - 21,479
+     - 3258.6
+   * - ``atoll_sync_track``
      - 1
-     - 11,534
-     - 10,772
-   * - ``atoll_tx_grid``
-     - 1
-     - 10,951
-     - 9,186
+     - 21,052
+     - 6495.0
    * - ``atoll_pdelay``
      - 1
-     - 9,116
-     - 9,032
-   * - ``atoll_elastic``
-     - 6
-     - 5,726
-     - 4,714
+     - 13,029
+     - 2119.9
+   * - ``atoll_config``
+     - 1
+     - 11,551
+     - 1659.9
+   * - ``atoll_tx_grid``
+     - 1
+     - 6,712
+     - 947.1
    * - top-level logic
      - 1
-     - 4,664
-     - 3,750
-   * - ``atoll_tx_format``
-     - 3
-     - 2,046
-     - 1,802
+     - 4,952
+     - 299.5
+   * - ``atoll_elastic``
+     - 6
+     - 4,733
+     - 1105.7
    * - ``atoll_time_base``
      - 1
-     - 1,753
-     - 1,791
+     - 1,813
+     - 231.1
+   * - ``atoll_tx_format``
+     - 3
+     - 1,759
+     - 267.7
    * - ``atoll_rx_front``
      - 3
-     - 909
-     - 902
+     - 901
+     - 180.6
    * - ``atoll_axi``
      - 1
-     - 692
-     - 689
+     - 678
+     - 111.3
    * - ``atoll_time_copy``
      - 4
      - 340
-     - 340
+     - 65.4
    * - ``atoll_reset_sync``
      - 14
-     - 69
-     - 70
+     - 66
+     - 13.3
    * - Total
-     -
-     - 164,301
-     - 101,754
+     - 
+     - 120,571
+     - 21081.1
 
-In run wt-0542 the three rewriters and the Sync tracker held 58% of the cells. The six elastic buffers hold about 3,000 flip-flops of entries at depth 6 (three receive buffers of 89 bits and three transmit buffers of 78 bits, 6 entries each).
+The three rewriters, the three receive paths and the Sync tracker hold 61% of the cells. The six elastic buffers hold about 3,000 flip-flops of entries at depth 6 (three receive buffers of 89 bits and three transmit buffers of 78 bits, 6 entries each). Earlier counts are kept in the run records.
 
 Latency
 -------
@@ -569,7 +576,7 @@ Floorplan
 
 The three ports are vertical slices, A, B and I from west to east, because each port's data runs from the PCS pins on the south edge to the fabric pins on the north edge and back. In each slice the fabric interface lies along the north edge, the receive path and rewriter in the middle, and the receive front end, formatter, elastic buffers and time copy along the south edge beside that port's pins. ``tx_clk`` and ``tx_rst_n`` enter beside port B.
 
-A west column about 40 um wide holds the two statistics SRAMs in its north-west and south-west corners, mirrored so that their pins face east, with the tracker's statistics logic beside them. The column holds 33.25 um of macro, its 2 um halo and a 4 um channel on the east side for the escapes of the macro's 521 signal pins. On the die of run wt-0855 the two macros take 93.6 um of the 167.7 um core height, which leaves a band of 70 um between their halos for the AXI pins, the core and cfg clock entries and the register block. The three slices share the remaining 212.9 um of core width, 71.0 um each. The two pending-copy tables and the pairing engine sit at mid-height on the boundary of slices A and B, the two ring ports they serve. The time base, ``atoll_tx_grid`` and the peer delay engine sit in the middle of the south half, with the three histories beside the engine. Every macro keeps a halo and a channel for its pin escapes, and rows shorter than the tap distance beside a macro are avoided. The east edge has no pins.
+A west column about 40 um wide holds the two statistics SRAMs in its north-west and south-west corners, mirrored so that their pins face east, with the tracker's statistics logic beside them. The column holds 33.25 um of macro, its 2 um halo and a 4 um channel on the east side for the escapes of the macro's 521 signal pins. On the die of run wt-0855 the two macros take 93.6 um of the 167.7 um core height, which leaves a band of 70 um between their halos for the AXI pins, the core and cfg clock entries and the register block. The three slices share the remaining 212.9 um of core width, 71.0 um each. The two pending-copy tables and the pairing engine sit at mid-height on the boundary of slices A and B, the two ring ports they serve. The time base, ``atoll_tx_grid`` and the peer delay engine sit in the middle of the south half, with the three histories beside the engine, stacked 20 um apart. That is the pitch of the top's M8 straps, so each history draws its current from its own stretch of M7 strap between two feed points. Every macro keeps a halo and a channel for its pin escapes, and rows shorter than the tap distance beside a macro are avoided. The east edge has no pins.
 
 .. list-table::
    :header-rows: 1
@@ -595,7 +602,7 @@ A west column about 40 um wide holds the two statistics SRAMs in its north-west 
 Power grid
 ----------
 
-The grid uses M1 and M2 rails, M5 and M6 straps, macro grids on M5 over the SRAMs' M4 supply pins, and M7 straps on which the top's M8 lands. Signals route on M2 to M7. Static IR drop is at most 2% per rail, with each SRAM counted at 1.5 mW, and the limit is shared with the top as the integration notes set out. Cells are RVT by default, with LVT and SLVT where timing needs them, and SLVT stays at or below 35% of the cells.
+The grid uses M1 and M2 rails, M5 straps every 5.4 um, M6 straps every 2.7 um, macro grids on M5 over the SRAMs' M4 supply pins, and M7 straps every 10.8 um on which the top's M8 lands. Sign-off's drop analysis takes an SRAM's current at its middle, where it reaches the grid through the M5 strap above and that strap's two-cut V5 arrays, so the M6 pitch is half the M5 pitch. Signals route on M2 to M7. Static IR drop is at most 2% per rail, with each SRAM counted at 1.5 mW, and the limit is shared with the top as the integration notes set out. Cells are RVT by default, with LVT and SLVT where timing needs them, and SLVT stays at or below 35% of the cells.
 
 Scan
 ----

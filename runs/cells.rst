@@ -54,3 +54,30 @@ atoll_time_copy             4       340     65.4
 atoll_reset_sync            14      70      13.5
 total                               101754  15078.3
 ==========================  ======  ======  ==========
+
+Frozen RTL
+----------
+
+Commit 715d2ba, ``make cell-count`` at 14:12 UTC. The flat synthesis that the
+layout uses gave 120,571 cells, of which 24,897 are registers, and 21,081.1 um2
+without the scan twins.
+
+==========================  ======  ======  ==========
+Unit                        Copies  Cells   Area (um2)
+==========================  ======  ======  ==========
+atoll_rewriter              3       31506   4326.0
+atoll_rx_path               3       21479   3258.6
+atoll_sync_track            1       21052   6495.0
+atoll_pdelay                1       13029   2119.9
+atoll_config                1       11551   1659.9
+atoll_tx_grid               1       6712    947.1
+atoll_tc (top level logic)  1       4952    299.5
+atoll_elastic               6       4733    1105.7
+atoll_time_base             1       1813    231.1
+atoll_tx_format             3       1759    267.7
+atoll_rx_front              3       901     180.6
+atoll_axi                   1       678     111.3
+atoll_time_copy             4       340     65.4
+atoll_reset_sync            14      66      13.3
+total                               120571  21081.1
+==========================  ======  ======  ==========
