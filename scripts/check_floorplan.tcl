@@ -55,7 +55,13 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts [format "utilization: %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2; planned %s%%)" $utilization $cell_area $macro_area $core_area $env(UTILIZATION_TARGET)]
 set legal [string match *place* $env(CHECK_DB)]
 set planned_size [expr {abs($die_width - $env(PLANNED_DIE_WIDTH)) < 0.01 && abs($die_height - $env(PLANNED_DIE_HEIGHT)) < 0.01}]
-if {!$legal && $planned_size && $utilization < $env(UTILIZATION_TARGET) - 1} {
+# a frozen die is sized for the target on the final layout, which has about 5% more cell area than before legalization
+set frozen [expr {$env(DIE_WIDTH) ne "" && $env(DIE_HEIGHT) ne ""}]
+if {!$legal && $frozen} {
+  if {$utilization > $env(UTILIZATION_TARGET) || $utilization < $env(UTILIZATION_TARGET) - 6} {
+    fail [format "utilization %.1f%% before legalization is outside %s%% less the 0 to 6 points left for the growth to the final layout" $utilization $env(UTILIZATION_TARGET)]
+  }
+} elseif {!$legal && $planned_size && $utilization < $env(UTILIZATION_TARGET) - 1} {
   lappend skipped [format "utilization %.1f%% is under the planned %s%%: the netlist is smaller than the planned size, and the die stays at it" $utilization $env(UTILIZATION_TARGET)]
 } elseif {!$legal && abs($utilization - $env(UTILIZATION_TARGET)) > 1} {
   fail [format "utilization %.1f%% misses the planned %s%% by more than a point" $utilization $env(UTILIZATION_TARGET)]
