@@ -44,7 +44,8 @@ export PLACE_SEED := 1
 
 # clock tree
 # SLVT buffers: an RVT tree gave core_clk 406 ps of insertion at SS in run wt-0714, over the 350 ps limit
-export CTS_BUF_LIST := BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+# no BUFx4f: as leaf buffers of 17 to 21 registers they gave 133 clock pins over the 60 ps slew limit at TT (run head-e9cf18f)
+export CTS_BUF_LIST := BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
 export CTS_BALANCE_BUFFER := BUFx4_ASAP7_75t_R
 export CTS_BALANCE_STEP := 10
 export CTS_CLUSTER_SIZE := 24
