@@ -180,11 +180,11 @@ EARLY_OUT ?= build/flow/signoff_early
 early: $(BUILD)/$(EARLY_STAGE).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/$(EARLY_STAGE).def --out $(EARLY_OUT) -j $(THREADS)
 
-# sign-off of the whole block, from synthesis to GDS
+# sign-off of the whole block, from synthesis to GDS; SIGNOFF_RECORD=1 writes its figures to runs/signoff.csv
 signoff: $(FINAL).gds
 	python3 scripts/power_sources.py $(FINAL).def $(BUILD)/power_sources.toml
 	cmp $(BUILD)/power_sources.toml signoff/atoll_tc.power.toml || { echo "signoff/atoll_tc.power.toml does not match the final DEF's M7 straps"; exit 1; }
-	status=0; signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out build/signoff/full -j $(THREADS) || status=$$?; \
+	status=0; signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out build/signoff/full -j $(THREADS) $(if $(SIGNOFF_RECORD),--record) || status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 # the project's own checks of what sign-off does not measure, on the final layout

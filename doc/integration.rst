@@ -107,11 +107,11 @@ Inputs are assumed to be driven by the equivalent of a BUFx4_ASAP7_75t_R, and ea
 Power
 -----
 
-The block is fed only through its M7 straps, 0.544 um wide, one VDD and one VSS strap every 10.8 um, running north to south over the whole block (the LEF abstract gives their exact positions). The top must cross them with M8 straps at most 20 um apart and no more than 10 um from the north and south edges, which takes nine VDD and nine VSS M8 straps over the 170.4 um height of the die of run wt-0855, with at least four V7 cuts at every crossing.
+The block is fed only through its M7 straps, 0.544 um wide, one VDD and one VSS strap every 10.8 um, running north to south over the whole block (the LEF abstract gives their exact positions). The top must cross them with M8 straps at most 20 um apart and no more than 10 um from the north and south edges, which takes nine VDD and nine VSS M8 straps over the 175.5 um height of the frozen die, with at least four V7 cuts at every crossing.
 
-The pitch follows from the drop along an M7 strap between two crossings, i x r x P^2 / 8 for a strap fed at both ends. The block power is estimated at about 145 mW at 0.7 V, which counts the 135,054 cells of run wt-0855 at the plan's 1 mW per 1,000 cells and the seven SRAMs at 1.5 mW each. Spread as about 208 mA over the 255.6 x 170.4 um block, this puts i = 51 uA per um on a strap, and with the platform's M7 figure of about 0.4 ohm per square a strap has r = 0.74 ohm per um. At P = 20 um the drop is 1.9 mV, 0.27% of the supply. Each of the roughly 210 crossings per net then carries about 1.0 mA, and four cuts (about 2 ohm) add another 2.0 mV. The power figure is an estimate until the sign-off power check gives it for the workload.
+The pitch follows from the drop along an M7 strap between two crossings, i x r x P^2 / 8 for a strap fed at both ends. Sign-off's power check gives 78.7 mW at 0.7 V for the sustained workload (run head-e9cf18f), about 112 mA over the 263.25 x 175.5 um block, which puts i = 26 uA per um on a strap. With the platform's M7 figure of about 0.4 ohm per square a strap has r = 0.74 ohm per um, so at P = 20 um the drop between crossings is 1.0 mV, 0.14% of the supply. Each of the 216 crossings per net carries about 0.5 mA on average, and four cuts (about 2 ohm) add another 1.0 mV. The SRAMs draw more than their share of a strap, which the block's own figure below includes.
 
-Static IR drop is limited to 2% of the supply per rail, and the limit is shared between the levels because their drops add. The block's sign-off measures the drop from its M7 pins to its cells. That figure is not measured yet, because no full sign-off has run, and the sign-off configuration does not yet name the M8 crossings as feed points, without which the check would feed every M7 strap along its length and read too small a drop. The top's drop, from its bumps to the M7 pins including the two terms above, must stay within 2% minus the block's figure.
+Static IR drop is limited to 2% of the supply per rail, and the limit is shared between the levels because their drops add. The block's sign-off measures the drop from the crossings of its M7 straps with the top's M8 straps (the points lie in ``signoff/atoll_tc.power.toml``, written from the final DEF by ``scripts/power_sources.py``) to its cells and SRAM pins. It read 3.4% in run head-7269257, 2.2% once the link delay histories were stacked apart (wt-1237), and 1.56% (10.9 mV on VSS, 10.8 mV on VDD) with M6 straps every 2.7 um (head-e9cf18f). The top's drop, from its bumps to the M7 pins including the two terms above, must stay within 2% minus the block's figure, which leaves the top 0.44% (3.1 mV).
 
 Time load and adjust
 --------------------

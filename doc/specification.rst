@@ -201,22 +201,19 @@ The die is a 3:2 rectangle on which the standard cells (without fill, taps or th
 
    * - Item
      - Plan
-     - Run wt-0855
+     - Run head-e9cf18f
    * - Cells after synthesis
      - 50,000 (estimate)
-     - 119,387, of which 24,389 flip-flops
-   * - Cells and macros, scan flip-flops counted
-     - 12,098 um²
-     - 22,822 um²
+     - 120,571, of which 24,897 flip-flops
    * - Die
      - 186.73 x 124.47 um
-     - 255.58 x 170.37 um
+     - 263.25 x 175.5 um (frozen)
    * - Utilization
      - 54.0%
-     - 50.9% at global placement, 55.9% after detailed placement, 57.4% after routing with the tree and repair buffers
+     - 51.2% at global placement (landing checks on 341d433), 54.0% on the final layout
    * - Cells in the final netlist, without fill and taps
      -
-     - 135,054, SLVT 9.1%
+     - 135,326, SLVT 11.0%
 
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~

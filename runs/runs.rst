@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run is named by the RTL it started from. ``head-80ec195`` and
+Each run is named by the RTL it started from, or from the frozen RTL on, by the commit whose flow it ran. ``head-80ec195`` and
 ``head-d1ca1e0`` are the committed tree at those commits. ``wt-0542`` is the units as they stood in the working tree
 at 05:42 UTC on 2026-12-20, before they were committed, which is the first tree
 in which every unit had logic, and the later ``wt-`` runs likewise. Timing
@@ -29,9 +29,16 @@ wt-0835       GDS                   +0.005    0.0        +0.009       0         
                                                                                        4,269 fixed
 wt-0855       GDS                   +0.025    0.0        +0.009       0         0      20,095 cells,        ``wt-0855.rst``
                                                                                        4,263 fixed
-wt-0956       final database, own    +0.013    0.0        +0.007       0         0      20,027 cells,        ``wt-0956.rst``
+wt-0956       final database, own   +0.013    0.0        +0.007       0         0      20,027 cells,        ``wt-0956.rst``
               checks                                                                   4,098 macros
 head-d8d5177  detailed placement    -0.054    -0.079     -0.002       n/a       n/a    not taken            ``head-d8d5177.rst``
+head-7269257  whole sign-off, FAIL  +0.035    0.0        +0.008       0         0      20,190 cells,        ``head-7269257.rst``
+              (ir, clocks)                                                             4,098 macros
+wt-1237       GDS, IR-drop check    +0.016    0.0        +0.009       0         0      not taken            ``wt-1237.rst``
+head-e9cf18f  whole sign-off        +0.016    0.0        +0.008       0         0      20,217 cells,        ``head-e9cf18f.rst``
+                                                                                       4,098 macros
+head-501e2db  partial sign-off      +0.025    0.0        +0.010       0         0      not taken            ``head-501e2db.rst``
+              (layout, timing)
 ============  ====================  ========  =========  ===========  ========  =====  ===================  ==========================
 
 The die sizes are derived in ``die_size.rst`` and the cells per unit are in
