@@ -43,7 +43,7 @@ Closed:
 - A whole sign-off run in `func` and `shift` on the routed full-size design (`head-e9cf18f`), and the project's own checks on it.
 
 Open, each with its row in `signoff/pending`:
-- Clock slew: 133 register clock pins over 60 ps at TT in `head-e9cf18f`. Commit 501e2db fixes it (53.3 ps worst); `head-501e2db` passed the clock, timing, routing, DRC and LVS checks CHECKS_501, and the rest of a whole sign-off has not yet run on it.
+- Clock slew: 133 register clock pins over 60 ps at TT in `head-e9cf18f`. Commit 501e2db fixes it (53.3 ps worst); sign-off's clocks check passes on `head-501e2db` (40 of 40), as do its slack, corners, electrical, parasitics, placement, structure, grid, macros, DRC and LVS checks; the rest of a whole sign-off has not yet run on it.
 - Mutants: 24 of 30 caught. Of the six survivors, three are masked by the reset and handshake order, two sit in logic that only an engine frame of another length than Pdelay's 68 bytes reaches, and one changes a bit that the sign test does not read. Sign-off's proof left them undecided.
 - `record`: `runs/signoff.csv` has no row yet, because the whole runs were made without `--record`; the next one is made with `make signoff SIGNOFF_RECORD=1`.
 - Size: 2.4 times the planned 50,000 cells, with the elastic buffers at the accepted minimum of 6 entries. The locked planned size is 100,000 cells, so sign-off's size bar is looser than the requirements' estimate (own row `size_lock`). Counts per unit are in the specification.
