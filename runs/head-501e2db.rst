@@ -36,9 +36,8 @@ final database with its extracted parasitics, which reports the slew at every
 register clock pin. Sign-off's clocks check passed all 40 items in both modes,
 slew at TT included. Sign-off passed structure, placement,
 grid, macros, electrical, parasitics, slack (36 items), corners, lvs and drc
-on this layout. Its routing check had not finished when this record was
-written, so the layout's opens, shorts and router markers are judged here only
-by the router's own count (0 violations). The own checks (``make own-checks
+on this layout, and its routing check (6 of 6: no router marker, open or
+short) passed last, 12 checks in 81 minutes beside other jobs. The own checks (``make own-checks
 BUILD=build/ir4``) all passed: four-state reset, scan shift on 8 chains,
 SLVT share, utilization, clock trees at SS and FF, and the Gray buses (worst
 delay 119.4 ps, worst skew 13.5 ps).

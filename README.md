@@ -8,7 +8,7 @@ The specification, the interface document, the design review and the integration
 
 ## Targets and results
 
-The RTL is frozen at commit 715d2ba, and the die at 263.25 x 175.5 um (derived in the specification, section Size). Layout figures come from run `head-e9cf18f`, the flow of commit e9cf18f on the frozen RTL, which one whole sign-off run judged in both modes at SS, TT and FF (`runs/head-e9cf18f.rst`). Commit 501e2db then left the smallest buffer out of the clock trees. Its run, `head-501e2db`, was judged again only by the layout and timing checks that the change touches, so the power, IR-drop, gate-level and function figures below are those of `head-e9cf18f`. The bench, coverage and mutant figures come from the landing checks on commit 341d433, and the bench is that of commit 7a26ed7.
+The RTL is frozen at commit 715d2ba, and the die at 263.25 x 175.5 um (derived in the specification, section Size). Layout figures come from run `head-e9cf18f`, the flow of commit e9cf18f on the frozen RTL, which one whole sign-off run judged in both modes at SS, TT and FF (`runs/head-e9cf18f.rst`). Commit 501e2db then left the smallest buffer out of the clock trees. Its run, `head-501e2db`, was judged again only by the layout and timing checks that the change touches, so the power, IR-drop, gate-level and function figures below are those of `head-e9cf18f`. The bench, coverage and mutant figures come from the landing checks on commits 341d433 and fe3ff86, and the bench is that of commit 7a26ed7.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -43,7 +43,7 @@ Closed:
 - A whole sign-off run in `func` and `shift` on the routed full-size design (`head-e9cf18f`), and the project's own checks on it.
 
 Open, each with its row in `signoff/pending`:
-- Clock slew: 133 register clock pins over 60 ps at TT in `head-e9cf18f`. Commit 501e2db fixes it (53.3 ps worst); sign-off's clocks check passes on `head-501e2db` (40 of 40), as do its slack, corners, electrical, parasitics, placement, structure, grid, macros, DRC and LVS checks; the rest of a whole sign-off has not yet run on it.
+- Clock slew: 133 register clock pins over 60 ps at TT in `head-e9cf18f`. Commit 501e2db fixes it (53.3 ps worst); sign-off's clocks check passes on `head-501e2db` (40 of 40), as do its slack, corners, electrical, parasitics, placement, structure, grid, macros, routing, DRC and LVS checks; the rest of a whole sign-off has not yet run on it.
 - Mutants: 24 of 30 caught. Of the six survivors, three are masked by the reset and handshake order, two sit in logic that only an engine frame of another length than Pdelay's 68 bytes reaches, and one changes a bit that the sign test does not read. Sign-off's proof left them undecided.
 - `record`: `runs/signoff.csv` has no row yet, because the whole runs were made without `--record`; the next one is made with `make signoff SIGNOFF_RECORD=1`.
 - Size: 2.4 times the planned 50,000 cells, with the elastic buffers at the accepted minimum of 6 entries. The locked planned size is 100,000 cells, so sign-off's size bar is looser than the requirements' estimate (own row `size_lock`). Counts per unit are in the specification.
@@ -55,7 +55,7 @@ The test command is
 
     make ci
 
-which runs, side by side, sign-off's function checks (`signoff run signoff/atoll_tc.toml --only lock,design,bench,coverage,mutants`), the flow from synthesis through global placement with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supply connections, the floorplan and scan check, the Gray-bus report, equivalence of the placed netlist against the RTL, and sign-off's early checks on the placed DEF), and the unit benches with the four-state reset check. It took 11 minutes on this machine (commit 341d433, from a clean clone with an empty HOME), the mutants running beside the flow. `.ci/run` calls it.
+which runs, side by side, sign-off's function checks (`signoff run signoff/atoll_tc.toml --only lock,design,bench,coverage,mutants`), the flow from synthesis through global placement with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supply connections, the floorplan and scan check, the Gray-bus report, equivalence of the placed netlist against the RTL, and sign-off's early checks on the placed DEF), and the unit benches with the four-state reset check. It took 10 minutes on this machine (commit fe3ff86, from a clean clone with an empty HOME), the mutants running beside the flow. `.ci/run` calls it.
 
 Other targets: `make place` (through detailed placement), `make gds` (clock trees, routing, ECO, extraction and the GDS), `make signoff` (everything from the sources to the GDS, then the whole sign-off run, which took 2 to 3 hours here, and the project's own checks), `make views` (the hand-off views), `make own-checks`, `make unit`, `make check-reset-x`. Every stage keeps its database under `build/atoll_tc/` and reruns only when the content of its inputs changes.
 
