@@ -32,6 +32,9 @@ endef
 # the router's own settings for the stages from the clock trees on
 export PNR_SETTINGS := tools/pnr_settings.tcl
 
+# placement's setup repair sizes only cells on failing paths, with the router's own option
+export PLACE_REPAIR_OPTIONS := -few_cells
+
 # layout steps: $(1) script, $(2) log
 define run_pnr
 	$(PNR_TOOL) -threads $(THREADS) -no_init -no_splash -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
