@@ -62,7 +62,7 @@ $(BUILD)/3_tdp.odb: $(BUILD)/3_tdp.sha
 
 # port buffers, repair and detailed placement
 $(BUILD)/4_place.sha: $(BUILD)/3_tdp.odb $(LAYOUT_COMMON) $(FUNC_SDC) flow/detail_place.tcl FORCE
-	@$(call STAMP)
+	@$(call STAMP,$(PLACE_REPAIR_OPTIONS))
 $(BUILD)/4_place.odb: $(BUILD)/4_place.sha
 	$(call run_pnr,flow/detail_place.tcl,$(BUILD)/4_place.log)
 place: $(BUILD)/4_place.odb

@@ -8,6 +8,10 @@ estimate_parasitics -placement
 buffer_ports
 repair_design
 
+# setup repair of failing paths only, since one statistics sum missed by 51 ps behind a weak flop
+# on a long wire, which sizing a few cells mends
+repair_timing -setup -setup_margin 0 {*}$env(PLACE_REPAIR_OPTIONS)
+
 detailed_placement
 optimize_mirroring
 check_placement
