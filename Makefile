@@ -169,6 +169,13 @@ final-gray-report: $(FINAL).def
 	$(call run_pnr,scripts/gray_report.tcl,$(BUILD)/final_gray_report.log)
 	sed -n '/^bus /,$$p' $(BUILD)/final_gray_report.log
 
+# offsets of the timestamp paths at SS and FF on the final layout, to be added to the compensation table
+layout-offsets: $(FINAL).def
+	FINAL=$(FINAL) OFFSET_CORNER=ss $(call run_pnr,scripts/layout_offsets.tcl,$(BUILD)/layout_offsets_ss.log)
+	FINAL=$(FINAL) OFFSET_CORNER=ff $(call run_pnr,scripts/layout_offsets.tcl,$(BUILD)/layout_offsets_ff.log)
+	$(PYTHON_EXE) scripts/layout_offsets_table.py $(BUILD)/layout_offsets_ss.log $(BUILD)/layout_offsets_ff.log runs/layout_offsets.rst
+	grep -h '^offset ' $(BUILD)/layout_offsets_ss.log $(BUILD)/layout_offsets_ff.log
+
 EQUIV_DIR = $(realpath $(dir $(BUILD)))/$(notdir $(BUILD))/equiv
 equiv: export EQUIV_NETLIST = $(BUILD)/2_gpl_equiv.v
 equiv: $(BUILD)/2_gpl.odb
@@ -209,7 +216,7 @@ ci-flow:
 	$(MAKE) --no-print-directory early
 
 # landing checks: sign-off's function checks, the flow through global placement, unit benches
-.PHONY: ci unit check-reset-x own-checks signoff vt-mix utilization final-gray-report
+.PHONY: ci unit check-reset-x own-checks signoff vt-mix utilization final-gray-report layout-offsets
 ci:
 	scripts/ci.sh
 

@@ -139,7 +139,9 @@ The repaired block stays within 0.5 ns of the others, because the adjustment has
 Compensation
 ------------
 
-Software programs INGRESS_COMP and EGRESS_COMP of each port from the compensation table after every core reset. The table is measured in simulation of the RTL, which has no clock-tree or wire delay. In silicon, each port's ingress offset also contains the difference between the core and receive clock insertion delays at the time copy and the input register, and the mean delay of the Gray bus of that time copy. These offsets are taken per corner from the routed design and added to the table before hand-off. They are not measured yet: they need the clock arrivals at each time copy and input register and the mean Gray-bus delay of each time copy, which the clock-tree report and the Gray-bus report of a routed run give.
+Software programs INGRESS_COMP and EGRESS_COMP of each port from the compensation table after every core reset. The table is measured in simulation of the RTL, in which every register switches exactly at its clock edge. In the layout, a time copy's synchronizer sees a new count only after the Gray bus delay, so every timestamp reads a slightly older local time. With every clock referenced to the mean arrival at the block's registers, as for the port budgets above, the receive and transmit insertion delays cancel between the port register and the synchronizer, and the offset is the Gray bus delay plus the small difference between the time copy's core arrival and the mean core arrival.
+
+``make layout-offsets`` measures these offsets on the final layout, one corner per session, and writes them to ``runs/layout_offsets.rst``. On the layout of run head-a680b7e they are +88 to +92 ps for INGRESS_COMP and +99 to +101 ps for EGRESS_COMP at SS, and +43 to +44 ps and +46 to +47 ps at FF. They are added to the table's values before it is programmed, at the corner that the chip's timing is closed at. The residence correction, which is egress less ingress, moves by only 2 to 12 ps. If the chip does not balance its trees to the block's mean arrival, the difference between its receive and transmit clock edges and that arrival adds to each offset directly. No gate-level simulation with layout delays has checked these figures.
 
 Scan
 ----
