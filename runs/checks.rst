@@ -79,3 +79,19 @@ tree's mean latency. The second check first allowed 20 ps and stopped run
 A BUFx4 at the root moves the cfg tree by 20 to 30 ps, so 20 ps was tighter
 than one step. The limit is now half of the 80 ps skew limit between the two
 clocks. The SRAM check has not been seen failing.
+
+Layout offsets
+--------------
+
+``scripts/layout_offsets.tcl`` stops when a register group matches no
+register, when a port's input or output registers do not number one per PCS
+pin, and when the final database has no parasitics. Each was seen on the final
+layout of ``build/p1`` with one input changed through its environment
+override, or with the database copied to a folder without its SPEF::
+
+    layout offsets: FAIL, register group A,rx_input (g_port[0].u_rx_front.input_*) matches no register
+    layout offsets: FAIL, 64 input registers on port A for 72 pcs_rx_a pins
+    layout offsets: FAIL, no /var/cache/offsets/nospef/atoll_tc.spef
+
+The table generator refused a failed log, the same corner given twice and a
+log with one row removed, and wrote no table in each case.
