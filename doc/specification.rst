@@ -429,7 +429,7 @@ The top-level burst run at -100 ppm, and with the increment trimmed, leaves the 
 
 The sampled count changes once per core cycle, so the sampling instant is known to one core cycle (0.889 ns), and the calibration centres it. Only one bit of a Gray count changes at a time, so a sample near a change is one of two adjacent counts. In the layout, however, each bit has its own delay from the re-register, and the bit that changes decides when the count appears to change, so the bit-to-bit skew adds a spread. The egress time is the local time of the start slot, and the grid is measured to well under 0.2 ns (period over 2^16 transmit cycles, phase averaged over 1,024 samples). The correction carries 16 fraction bits, so the egress time is not rounded.
 
-The mean stays near zero because the sampling phase is spread. With equal frequencies the receive period is exactly 2.88 core cycles (72/25), so consecutive receive edges visit 25 phases 35.6 ps apart, and a ±100 ppm offset sweeps all phases. The mean error is then the compensation residue plus at most half a phase step, about 0.07 ns against 0.5 ns. The compensation table comes from simulation of the RTL, which has no wire or clock-tree delay. In silicon, the difference between the core and receive clock insertion and the mean delay of the Gray bus add a fixed offset of up to a few hundred picoseconds per corner, which must be taken from the routed design and added to the table (see the integration notes).
+The mean stays near zero because the sampling phase is spread. With equal frequencies the receive period is exactly 2.88 core cycles (72/25), so consecutive receive edges visit 25 phases 35.6 ps apart, and a ±100 ppm offset sweeps all phases. The mean error is then the compensation residue plus at most half a phase step, about 0.07 ns against 0.5 ns. The compensation table comes from simulation of the RTL, which has no wire or clock-tree delay. In the layout, the Gray bus delay of each time copy adds a fixed offset per port and corner, which is measured on the routed design and added to the table (see the integration notes, Compensation). It is about 0.09 to 0.10 ns at SS and 0.04 to 0.05 ns at FF in run head-a680b7e.
 
 A block whose core alone was reset is brought back to the common time by an adjustment in whole nanoseconds, which leaves it up to 0.5 ns away from the other blocks (see Limitations). Frames that enter that block and leave by another carry this offset in addition to the budget above.
 
@@ -458,7 +458,7 @@ Each statistics update is a read-modify-write of one 256-bit entry at 888.889 ps
      - write issued, with the data of an AXI write to the same entry in place of the update
      - 807 ps as in cycle 1
 
-The four paths are not reported one by one. The worst core_clk setup path of run wt-0855, on extracted parasitics at SS, has +24.6 ps of slack, with the tracker as it stood at 08:55 UTC. That figure rests on the typical SRAM model and is an estimate. The tracker's pairing logic has changed since (commit 23baf9c), and no layout has been run on it yet.
+On the final layout of run head-a680b7e, extracted at SS, the worst core_clk setup slack is +25.2 ps, at the saturation flag of the offset stage ahead of the table (statistics path 1), and the loop's own registers (the entry register and the sum of squares) have +28.3 to +29.6 ps. These figures rest on the typical SRAM model and are estimates. At detailed placement, before setup repair, the offset sum of path 0 missed by 51.5 ps at one bit. Its launching flop (SDFHx1) drove a long wire, so the first two cells took 278 ps of the path. The flow therefore repairs setup on failing paths after detailed placement, and the 43 cells that it sized left +10.7 ps there.
 
 A new access to the same table starts only after the write, so a table is busy for four cycles per update once the master's slot is found. Finding the slot takes one read of three cycles per probe, up to 64 probes for a new master in a nearly full table. A ring port can deliver a Sync every 30 core cycles at line rate, and the profile sends Syncs at most 8 times a second per master (slide 32), so the rate matters only for bursts. Each path forms the 32-bit square from four 32 x 8 products, so it takes a Sync at most every sixth core cycle, and it holds two Syncs waiting for the table. A Sync that finds its path busy is not entered and is counted in STATS_OVERFLOW. An update can therefore be lost while a new master probes a nearly full table.
 
@@ -478,25 +478,25 @@ A Gray bus is safe to sample when its bits' delays differ by less than the inter
    * - Receive buffer write pointer (3)
      - 4
      - rx_clk_X to core_clk
-     - within limits at placement, routed figure not measured
+     - 109.5 ps, 8.6 ps
    * - Receive buffer read pointer (3)
      - 4
      - core_clk to rx_clk_X
-     - within limits at placement, routed figure not measured
+     - 94.8 ps, 5.2 ps
    * - Transmit buffer write pointer (3)
      - 4
      - core_clk to tx_clk
-     - within limits at placement, routed figure not measured
+     - 105.4 ps, 6.6 ps
    * - Transmit buffer read pointer (3)
      - 4
      - tx_clk to core_clk
-     - within limits at placement, routed figure not measured
+     - 118.2 ps, 11.3 ps
    * - Time copy (4, with its valid bit)
      - 16 + 1
      - core_clk to rx_clk_X and tx_clk
-     - within limits at placement, routed figure not measured
+     - 110.1 ps, 10.7 ps
 
-The project's Gray-bus report found all 16 buses within both limits at detailed placement in runs wt-0542 (longest delay 146.7 ps) and head-d1ca1e0 (longest 126.1 ps, the transmit time copy). It has not been run on a routed layout, so the routed delay and skew of each bus are not measured yet. The report on the routed database of the next full run gives them. The sign-off crossings check passed on the layout of run wt-0855.
+The figures are the worst delay and the worst bit-to-bit skew of each group, from the project's Gray-bus report on the extracted parasitics of the final layout of run head-a680b7e at SS. All 16 buses are within both limits with at least 239 ps to spare against the 0.4 ns constraint, and sign-off's crossings check passed on the same layout.
 
 The pointers count over 2 x ELASTIC_DEPTH states in an offset Gray code, which changes one bit per step at any even number of states, the wrap included. Depths 6 and 8 use 4-bit pointers (offsets 2 and 0), depths 10 and 12 use 5-bit pointers (offsets 6 and 4).
 

@@ -39,6 +39,8 @@ head-e9cf18f  whole sign-off        +0.016    0.0        +0.008       0         
                                                                                        4,098 macros
 head-501e2db  partial sign-off      +0.025    0.0        +0.010       0         0      not taken            ``head-501e2db.rst``
               (layout, timing)
+head-a680b7e  whole sign-off, OPEN  +0.033    0.0        +0.009       0         0      20,150 cells,        ``head-a680b7e.rst``
+              (mutants)                                                                4,098 macros
 ============  ====================  ========  =========  ===========  ========  =====  ===================  ==========================
 
 The die sizes are derived in ``die_size.rst`` and the cells per unit are in
