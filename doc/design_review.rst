@@ -104,7 +104,7 @@ The fifth column names what covers each finding: a top-level bench run (``+test=
      - minor
      - The Gray count is re-registered in core_clk beside each destination, and every Gray bus gets a maximum delay of 0.4 ns.
      - ``scripts/gray_report.tcl``, per bus for skew and delay, after global placement in CI and after routing
-     - yes at placement (runs wt-0542 and head-d1ca1e0). Not yet run after routing
+     - yes at placement (runs wt-0542 and head-d1ca1e0) and on the extracted parasitics of the final layout (run head-a680b7e: worst delay 118.2 ps, worst skew 11.3 ps)
    * - R16
      - An AXI clear of a statistics entry lands between the tracker's read and write and is lost, because the SRAM has no write mask. An 8-word read can tear across an update.
      - minor

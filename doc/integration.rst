@@ -56,7 +56,7 @@ Clocks and resets
      - 2559.744 ps
      - transmit reference of the three ports, balanced with the PCS capture registers
 
-The block's trees reach their registers within 350 ps with at most 80 ps of skew within each domain and between core_clk and cfg_clk. The insertion delays that run wt-0855 measured are listed in the specification (Clock trees), and the Liberty model takes them from the hand-off run. Every budget below counts from the mean arrival of the clock at the block's registers, so the chip must balance its own trees to that arrival. In the shift mode every clock runs at 5000 ps.
+The block's trees reach their registers within 350 ps with at most 80 ps of skew within each domain and between core_clk and cfg_clk. The insertion delays that run head-a680b7e measured are listed in the specification (Clock trees), and the Liberty model takes them from the hand-off run. Every budget below counts from the mean arrival of the clock at the block's registers, so the chip must balance its own trees to that arrival. In the shift mode every clock runs at 5000 ps.
 
 The six resets are active low and may be asserted and released at any time, because each passes a synchronizer in every domain that sees it. A reset pulse must meet the minimum width given in the interface specification (Resets at the ports), and the clocks of both sides of each elastic buffer must run during the pulse and for about ten cycles after it, or the buffer's clearing handshake does not complete. After core_rst_n is released the block clears its SRAMs, and AXI holds its ready signals low until ``core_ready``, about 150 core cycles later. Software then programs CLOCK_IDENTITY, DOMAIN, the compensation table, the intervals and CONTROL, because a core reset clears them all. After a core or transmit reset no frame leaves on ``pcs_tx`` until the transmit grid has measured again (see the interface specification, Resets at the ports).
 
@@ -109,9 +109,9 @@ Power
 
 The block is fed only through its M7 straps, 0.544 um wide, one VDD and one VSS strap every 10.8 um, running north to south over the whole block (the LEF abstract gives their exact positions). The top must cross them with M8 straps at most 20 um apart and no more than 10 um from the north and south edges, which takes nine VDD and nine VSS M8 straps over the 175.5 um height of the frozen die, with at least four V7 cuts at every crossing.
 
-The pitch follows from the drop along an M7 strap between two crossings, i x r x P^2 / 8 for a strap fed at both ends. Sign-off's power check gives 78.7 mW at 0.7 V for the sustained workload (run head-e9cf18f), about 112 mA over the 263.25 x 175.5 um block, which puts i = 26 uA per um on a strap. With the platform's M7 figure of about 0.4 ohm per square a strap has r = 0.74 ohm per um, so at P = 20 um the drop between crossings is 1.0 mV, 0.14% of the supply. Each of the 216 crossings per net carries about 0.5 mA on average, and four cuts (about 2 ohm) add another 1.0 mV. The SRAMs draw more than their share of a strap, which the block's own figure below includes.
+The pitch follows from the drop along an M7 strap between two crossings, i x r x P^2 / 8 for a strap fed at both ends. Sign-off's power check gives 80.1 mW at 0.7 V for the sustained workload (run head-a680b7e), about 114 mA over the 263.25 x 175.5 um block, which puts i = 27 uA per um on a strap. With the platform's M7 figure of about 0.4 ohm per square a strap has r = 0.74 ohm per um, so at P = 20 um the drop between crossings is 1.0 mV, 0.14% of the supply. Each of the 216 crossings per net carries about 0.5 mA on average, and four cuts (about 2 ohm) add another 1.0 mV. The SRAMs draw more than their share of a strap, which the block's own figure below includes.
 
-Static IR drop is limited to 2% of the supply per rail, and the limit is shared between the levels because their drops add. The block's sign-off measures the drop from the crossings of its M7 straps with the top's M8 straps (the points lie in ``signoff/atoll_tc.power.toml``, written from the final DEF by ``scripts/power_sources.py``) to its cells and SRAM pins. It read 3.4% in run head-7269257, 2.2% once the link delay histories were stacked apart (wt-1237), and 1.56% (10.9 mV on VSS, 10.8 mV on VDD) with M6 straps every 2.7 um (head-e9cf18f). The top's drop, from its bumps to the M7 pins including the two terms above, must stay within 2% minus the block's figure, which leaves the top 0.44% (3.1 mV).
+Static IR drop is limited to 2% of the supply per rail, and the limit is shared between the levels because their drops add. The block's sign-off measures the drop from the crossings of its M7 straps with the top's M8 straps (the points lie in ``signoff/atoll_tc.power.toml``, written from the final DEF by ``scripts/power_sources.py``) to its cells and SRAM pins. It read 3.4% in run head-7269257, 2.2% once the link delay histories were stacked apart (wt-1237), and 1.56% (10.9 mV on VSS, 10.8 mV on VDD) with M6 straps every 2.7 um (head-e9cf18f, and again in head-a680b7e). The top's drop, from its bumps to the M7 pins including the two terms above, must stay within 2% minus the block's figure, which leaves the top 0.44% (3.1 mV).
 
 Time load and adjust
 --------------------

@@ -529,7 +529,7 @@ Every clock must reach its registers within 350 ps, with at most 80 ps of skew w
    * - Reserve
      - 20 ps
 
-The segments are not measured one by one. The clock-tree report of run wt-0855 gives the latest rising arrival at every register and SRAM clock pin on extracted parasitics:
+The segments are not measured one by one. The project's clock-tree report on the final layout of run head-a680b7e gives the latest rising arrival at every register and SRAM clock pin on extracted parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -540,33 +540,33 @@ The segments are not measured one by one. The clock-tree report of run wt-0855 g
      - SS (ps)
      - FF (ps)
    * - core_clk
-     - 21,084
-     - 212.9 to 262.1
-     - 137.4 to 169.3
+     - 21,592
+     - 212.9 to 245.8
+     - 140.4 to 162.3
    * - cfg_clk
      - 232
-     - 262.3 to 264.0
-     - 141.0 to 143.1
+     - 226.9 to 228.3
+     - 122.8 to 124.3
    * - rx_clk_a
      - 771
-     - 208.8 to 218.0
-     - 138.0 to 147.8
+     - 117.0 to 124.7
+     - 73.7 to 80.1
    * - rx_clk_b
      - 771
-     - 158.5 to 162.9
-     - 101.5 to 110.7
+     - 115.5 to 119.5
+     - 69.3 to 72.9
    * - rx_clk_i
      - 771
-     - 144.1 to 151.4
-     - 89.9 to 98.8
+     - 166.1 to 175.4
+     - 111.2 to 117.1
    * - tx_clk
      - 767
-     - 145.0 to 149.4
-     - 96.6 to 103.7
+     - 95.6 to 99.7
+     - 60.1 to 64.5
 
-Every clock is within the 350 ps insertion limit and the 80 ps skew limit at both corners. The core tree's skew is 49.2 ps at SS and 31.9 ps at FF, and the skew over core_clk and cfg_clk together is 51.1 ps at SS and 31.9 ps at FF. Whether each receive tree stays inside the south band of its slice was not measured.
+Every clock is within the 350 ps insertion limit and the 80 ps skew limit at both corners. The core tree's skew is 32.9 ps at SS and 21.9 ps at FF, and the skew over core_clk and cfg_clk together is 32.9 ps at SS and 39.5 ps at FF. Whether each receive tree stays inside the south band of its slice was not measured.
 
-The cfg tree serves only the AXI slave in the west band, so it is short and must be padded to the core tree's insertion to meet the 80 ps between the two (run wt-0855 put six BUFx4 at its root). Each receive tree is local to its slice's south band. The transmit tree enters beside port B and spans the south band, at most about 110 um to either side.
+The cfg tree serves only the AXI slave in the west band, so it is short and must be padded to the core tree's insertion to meet the 80 ps between the two (run head-a680b7e put five buffers at its root). Each receive tree is local to its slice's south band. The transmit tree enters beside port B and spans the south band, at most about 110 um to either side.
 
 Floorplan
 ---------
