@@ -55,7 +55,7 @@ The test command is
 
     make ci
 
-which runs, side by side, sign-off's function checks (`signoff run signoff/atoll_tc.toml --only lock,design,bench,coverage,mutants`), the flow from synthesis through global placement with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supply connections, the floorplan and scan check, the Gray-bus report, equivalence of the placed netlist against the RTL, and sign-off's early checks on the placed DEF), and the unit benches with the four-state reset check. It took 11 minutes on this machine (commit a680b7e, from a clean clone with an empty HOME, beside a sign-off run), the mutants running beside the flow. `.ci/run` calls it.
+which runs, side by side, sign-off's function checks (`signoff run signoff/atoll_tc.toml --only lock,design,bench,coverage,mutants`), the flow from synthesis through global placement with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supply connections, the floorplan and scan check, the Gray-bus report, equivalence of the placed netlist against the RTL, and sign-off's early checks on the placed DEF), and the unit benches with the four-state reset check. It took 7 min 54 s on this machine (commit b2edd1f, from a clean clone with an empty HOME), and 11 minutes on commit a680b7e beside a sign-off run, the mutants running beside the flow. `.ci/run` calls it.
 
 Other targets: `make place` (through detailed placement), `make gds` (clock trees, routing, ECO, extraction and the GDS), `make signoff` (everything from the sources to the GDS, then the whole sign-off run, which took 1 h 45 min to 3 hours here, and the project's own checks; `SIGNOFF_RECORD=1` records its figures), `make layout-offsets` (the timestamp paths' offsets on the final layout), `make views` (the hand-off views), `make own-checks`, `make unit`, `make check-reset-x`. Every stage keeps its database under `build/atoll_tc/` and reruns only when the content of its inputs changes.
 
