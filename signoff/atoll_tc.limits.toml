@@ -105,3 +105,8 @@ max = 2.0
 [[goal]]
 figure = "bench_ts_mean_error_ns"
 max = 0.5
+
+# outline fixed at RTL freeze: 263.25 x 175.5 um, 3:2, 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 46200.4
