@@ -33,6 +33,54 @@ The hand-off consists of the views below, built from a clean checkout and matchi
 
 The SRAM macros have only a typical timing model, so every figure that rests on them (the SRAM paths in the Liberty model, the statistics loop slack, the macro power) is an estimate.
 
+Pins
+----
+
+Every signal pin lies on the die edge on M4 (west) or M5 (north and south). The supplies are the M7 straps described under Power. The positions below are the spans of each group along its edge on the layout of run head-a680b7e, measured from the south-west corner, and the LEF abstract gives every pin exactly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 46 32
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span (um)
+   * - north
+     - M5
+     - ``fab_tx_a_*``, ``fab_rx_a_*`` (188 and 192 pins)
+     - 42.4 to 113.8
+   * - north
+     - M5
+     - ``fab_time_load``
+     - 115.8
+   * - north
+     - M5
+     - ``fab_tx_b_*``, ``fab_rx_b_*`` (188 and 192)
+     - 115.9 to 187.3
+   * - north
+     - M5
+     - ``fab_tx_i_*``, ``fab_rx_i_*`` (188 and 192)
+     - 189.4 to 260.8
+   * - south
+     - M5
+     - ``pcs_rx_a_*`` (72), ``rx_clk_a``, ``rx_rst_a_n``, ``pcs_tx_a_*`` (72)
+     - 48.9 to 113.8
+   * - south
+     - M5
+     - ``pcs_rx_b_*`` (72), ``rx_clk_b``, ``rx_rst_b_n``, ``tx_clk``, ``tx_rst_n``, ``pcs_tx_b_*`` (72)
+     - 143.5 to 187.3
+   * - south
+     - M5
+     - ``pcs_rx_i_*`` (72), ``rx_clk_i``, ``rx_rst_i_n``, ``pcs_tx_i_*`` (72)
+     - 217.1 to 233.0
+   * - west
+     - M4
+     - ``axi_*`` (121), ``core_clk``, ``cfg_clk``, ``core_rst_n``, ``cfg_rst_n``, ``scan_*`` (18)
+     - 50.2 to 125.2
+
+The east edge has no pins, so a neighbouring block can abut it.
+
 Clocks and resets
 -----------------
 
@@ -56,11 +104,70 @@ Clocks and resets
      - 2559.744 ps
      - transmit reference of the three ports, balanced with the PCS capture registers
 
-The block's trees reach their registers within 350 ps with at most 80 ps of skew within each domain and between core_clk and cfg_clk. The insertion delays that run head-a680b7e measured are listed in the specification (Clock trees), and the Liberty model takes them from the hand-off run. Every budget below counts from the mean arrival of the clock at the block's registers, so the chip must balance its own trees to that arrival. In the shift mode every clock runs at 5000 ps.
+The block's trees reach their registers within 350 ps with at most 80 ps of skew within each domain and between core_clk and cfg_clk. Every budget below counts from the mean arrival of each clock at the block's registers, and the chip must balance its own trees to that arrival. The table gives the mean arrival that sign-off's clock check measured (without derates) and the range of the latest arrivals at the sinks from the project's clock-tree report (with the 5% late derate), both on the final layout of run head-a680b7e with extracted parasitics.
 
-The six resets are active low and may be asserted and released at any time, because each passes a synchronizer in every domain that sees it. A reset pulse must meet the minimum width given in the interface specification (Resets at the ports), and the clocks of both sides of each elastic buffer must run during the pulse and for about ten cycles after it, or the buffer's clearing handshake does not complete. After core_rst_n is released the block clears its SRAMs, and AXI holds its ready signals low until ``core_ready``, about 150 core cycles later. Software then programs CLOCK_IDENTITY, DOMAIN, the compensation table, the intervals and CONTROL, because a core reset clears them all. After a core or transmit reset no frame leaves on ``pcs_tx`` until the transmit grid has measured again (see the interface specification, Resets at the ports).
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Clock
+     - Mean, SS (ps)
+     - Mean, FF (ps)
+     - Sinks, SS (ps)
+     - Sinks, FF (ps)
+   * - core_clk
+     - 208.3
+     - 139.2
+     - 212.9 to 245.8
+     - 140.4 to 162.3
+   * - cfg_clk
+     - 213.0
+     - 116.0
+     - 226.9 to 228.3
+     - 122.8 to 124.3
+   * - rx_clk_a
+     - 111.4
+     - 70.7
+     - 117.0 to 124.7
+     - 73.7 to 80.1
+   * - rx_clk_b
+     - 108.3
+     - 66.2
+     - 115.5 to 119.5
+     - 69.3 to 72.9
+   * - rx_clk_i
+     - 160.0
+     - 108.5
+     - 166.1 to 175.4
+     - 111.2 to 117.1
+   * - tx_clk
+     - 90.5
+     - 58.6
+     - 95.6 to 99.7
+     - 60.1 to 64.5
+
+core_clk and cfg_clk are timed together, because cfg_clk is core_clk divided by two with aligned rising edges. The chip must deliver them with their rising edges aligned at the block's pins, and inside the block the skew between the two trees is at most 32.9 ps at SS and 39.5 ps at FF (own clock-tree check, run head-a680b7e). The Liberty models carry these insertion delays from the hand-off run. In the shift mode every clock runs at 5000 ps.
+
+The six resets are active low and may be asserted and released at any time, because each passes a synchronizer in every domain that sees it. A reset must be held low for at least 10 ns, and the clocks of both sides of each elastic buffer must run during the pulse and for about ten cycles after it, or the buffer's clearing handshake does not complete. After core_rst_n is released the block clears its SRAMs, and AXI holds its ready signals low until ``core_ready``, about 150 core cycles later. Software then programs CLOCK_IDENTITY, DOMAIN, the compensation table, the intervals and CONTROL, because a core reset clears them all. After a core or transmit reset no frame leaves on ``pcs_tx`` until the transmit grid has measured again, about 8 us. The interface specification (Resets at the ports) gives, for each reset, the edges on which each port closes and reopens.
 
 ``fab_time_load`` must be high for exactly one core cycle and reach all four blocks on the same core_clk edge. A pulse held for two cycles loads twice.
+
+Obligations of the fabric and the AXI master
+--------------------------------------------
+
+The fabric and the AXI master must keep the rules below, which the interface specification states in full (Fabric streams, Registers, Resets at the ports).
+
+- Every ``fab_tx_X`` frame runs from the destination address through the FCS, with ``_keep`` all ones but on the last word, and carries with its first word the ingress time and link delay that its ingress port delivered, from any of the four blocks. It must leave within one second of its ingress.
+- The fabric offers a frame's later words in time for their deadlines. A word that misses its deadline aborts the frame, which then ends with /E/ /T/ on the PCS and counts in TX_ABORTS.
+- The fabric drops every ``fab_rx_X`` frame with flag bit 1 (peer delay messages, which the block has consumed), discards every ``fab_rx`` frame open when core_rst_n asserts, and offers a ``fab_tx`` frame cut by a core reset again from its first word, or drops it.
+- Registers are 32-bit words. The block ignores the two low address bits and the protection bits, honours the byte strobes on every RW register, and answers SLVERR while ``core_ready`` is low. There is no time-out on a table access, so the master must allow for a wait while the table's owner is busy.
+- The AXI master must be reset with the slave, because a cfg reset discards the responses of transfers already accepted.
+- ``fab_time_load`` is high for exactly one core cycle and reaches the four blocks on the same edge.
+
+Latency
+-------
+
+Every ``fab_rx_X`` word leaves at most 3 receive plus 6 core cycles (13.01 ns) after the receive cycle that completes it, in either lane and for any frame length, and fabric back-pressure never changes a timestamp. On transmit, the latency from the acceptance of a frame's first word to its /S/ on ``pcs_tx_X`` is the same for every frame within one core cycle plus one transmit cycle, and at most 9 core plus 5 transmit cycles (20.8 ns), because each frame starts at the slot that the rewriter fixed before accepting it. The workload run of the testbench measures both (specification, Latency).
 
 Timing budgets
 --------------
@@ -111,7 +218,9 @@ The block is fed only through its M7 straps, 0.544 um wide, one VDD and one VSS 
 
 The pitch follows from the drop along an M7 strap between two crossings, i x r x P^2 / 8 for a strap fed at both ends. Sign-off's power check gives 80.1 mW at 0.7 V for the sustained workload (run head-a680b7e), about 114 mA over the 263.25 x 175.5 um block, which puts i = 27 uA per um on a strap. With the platform's M7 figure of about 0.4 ohm per square a strap has r = 0.74 ohm per um, so at P = 20 um the drop between crossings is 1.0 mV, 0.14% of the supply. Each of the 216 crossings per net carries about 0.5 mA on average, and four cuts (about 2 ohm) add another 1.0 mV. The SRAMs draw more than their share of a strap, which the block's own figure below includes.
 
-Static IR drop is limited to 2% of the supply per rail, and the limit is shared between the levels because their drops add. The block's sign-off measures the drop from the crossings of its M7 straps with the top's M8 straps (the points lie in ``signoff/atoll_tc.power.toml``, written from the final DEF by ``scripts/power_sources.py``) to its cells and SRAM pins. It read 3.4% in run head-7269257, 2.2% once the link delay histories were stacked apart (wt-1237), and 1.56% (10.9 mV on VSS, 10.8 mV on VDD) with M6 straps every 2.7 um (head-e9cf18f, and again in head-a680b7e). The top's drop, from its bumps to the M7 pins including the two terms above, must stay within 2% minus the block's figure, which leaves the top 0.44% (3.1 mV).
+Sign-off's power check gives the block's figures for the sustained workload of the testbench at TT (run head-a680b7e): 80.1 mW in total, of which the seven SRAMs take 32.6 mW, the clock trees 14.2 mW and leakage 1.1 mW. The SRAM figure rests on the macros' typical model and the power that the sign-off configuration states for them, so it and the total are estimates.
+
+Static IR drop is limited to 2% of the supply per rail, and the limit is shared between the levels because their drops add. The block's sign-off measures the drop from the crossings of its M7 straps with the top's M8 straps (the points lie in ``signoff/atoll_tc.power.toml``, written from the final DEF by ``scripts/power_sources.py``) to its cells and SRAM pins. It read 3.4% in run head-7269257, 2.2% once the link delay histories were stacked apart (wt-1237), and 1.56% (10.9 mV on VSS, 10.8 mV on VDD) with M6 straps every 2.7 um (head-e9cf18f, and again in head-a680b7e). The top's drop, from its bumps to the M7 pins including the two terms above, must stay within 2% minus the block's figure, which leaves the top 0.44% (3.1 mV). The split is therefore 1.56% for the block and 0.44% for the top, and the top must meet its share at every M8 crossing listed in ``signoff/atoll_tc.power.toml``.
 
 Time load and adjust
 --------------------
@@ -157,7 +266,7 @@ The block has 8 mux-D scan chains of ASAP7 SDFH flip-flops. Chain k runs from ``
      - Length
    * - 0, 1, 2
      - core_clk
-     - 6,460 each
+     - 7,195 each
    * - 3
      - cfg_clk
      - 232
@@ -166,8 +275,8 @@ The block has 8 mux-D scan chains of ASAP7 SDFH flip-flops. Chain k runs from ``
      - 771 each
    * - 7
      - tx_clk
-     - 854
+     - 767
 
-The lengths come from run head-d1ca1e0, in which the Sync tracker was still a stub, so the core chains of the current design are longer. The current lengths are not measured yet, and the scan stitch of the next full run gives them.
+The lengths come from the stitched netlist of run head-a680b7e (24,897 flip-flops), and the project's scan shift simulation of that run shifted a pattern through every chain. Chains 0 to 2 and 4 to 7 hold an odd number of inversions between ``scan_in`` and ``scan_out``, so a shifted pattern leaves them inverted, and the tester must expect that.
 
 For test, ``scan_mode`` is held at 1. It holds every synchronized reset released, so the reset ports have no effect on the logic and the tester sets its state through the chains. ``scan_en`` is 1 during shift, which also turns on every clock gate through its test enable, and 0 during capture. In the functional mode both are held at 0 and ``scan_out`` stays low. Shift runs at 5000 ps on every clock with 2.0 ns budgets on the scan ports. The SRAM macros are not on the chains and the block has no memory self-test.
