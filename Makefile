@@ -125,8 +125,9 @@ PICTURE_STAGE ?= 4_place
 picture: $(BUILD)/$(PICTURE_STAGE).odb
 	klayout -zz -r flow/picture.py -rd def_in=$(BUILD)/$(PICTURE_STAGE).def -rd png=$(BUILD)/$(PICTURE_STAGE).png
 
+# text needs the GUI application that -zz leaves out, hence -z on the offscreen platform
 final-picture: $(FINAL).def
-	klayout -zz -r flow/picture.py -rd def_in=$(FINAL).def -rd png=$(FINAL).png -rd routed=1
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/floorplan_picture.py -rd def_in=$(FINAL).def -rd png=$(FINAL).png
 
 # insertion delay and skew of the trees at SS and FF, from the extracted parasitics once the design is routed
 CLOCK_STAGE ?= 5_cts
