@@ -188,11 +188,13 @@ EARLY_OUT ?= build/flow/signoff_early
 early: $(BUILD)/$(EARLY_STAGE).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/$(EARLY_STAGE).def --out $(EARLY_OUT) -j $(THREADS)
 
-# sign-off of the whole block, from synthesis to GDS; SIGNOFF_RECORD=1 writes its figures to runs/signoff.csv
-signoff: $(FINAL).gds
+# sign-off of the whole block, from synthesis to GDS and the hand-off views; SIGNOFF_RECORD=1 writes its figures to runs/signoff.csv.
+# SIGNOFF_JOBS sets its parallel jobs apart from the flow's threads, which fix the layout, and SIGNOFF_RELEASE=1 applies the release bars.
+SIGNOFF_JOBS ?= $(THREADS)
+signoff: $(FINAL).gds views views-trial
 	python3 scripts/power_sources.py $(FINAL).def $(BUILD)/power_sources.toml
 	cmp $(BUILD)/power_sources.toml signoff/atoll_tc.power.toml || { echo "signoff/atoll_tc.power.toml does not match the final DEF's M7 straps"; exit 1; }
-	status=0; signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out build/signoff/full -j $(THREADS) $(if $(SIGNOFF_RECORD),--record) || status=$$?; \
+	status=0; signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out build/signoff/full -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD),--record) $(if $(SIGNOFF_RELEASE),--release) || status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 # the project's own checks of what sign-off does not measure, on the final layout
@@ -227,6 +229,6 @@ unit:
 check-reset-x:
 	scripts/check_reset_x.sh
 
-# hand-off views: abstract, timing models at SS and FF, netlist, parasitics, GDS and constraints
+# hand-off views: abstract, timing models of each mode at SS and FF, netlist, parasitics, GDS and constraints
 include flow/views.mk
 .PHONY: views
