@@ -6,32 +6,78 @@ Atoll-TC is delivered as one hard block, ``atoll_tc``, which the switch places f
 Hand-off views
 --------------
 
-The hand-off consists of the views below, built from a clean checkout and matching one clean sign-off run. The GDS, netlist and SPEF are built, never committed.
+The block is handed off as a LEF abstract and four Liberty models, one for
+each mode at SS and FF. They are written from the final database with its
+extracted parasitics, one corner in each session, and kept in ``views/``. The
+GDS, the netlist, the SPEF and both SDC files are written beside them by
+``make views`` into the build folder, and are not kept in the repository.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 24 76
+==================  ===============================  ==============================  ===============================  ===============================
+View                File                             How it is made                  What it contains                 What it leaves out
+==================  ===============================  ==============================  ===============================  ===============================
+Abstract            ``views/atoll_tc.lef``           ``make views``, every used      Block of 263.25 x 175.5 um.      Internal wiring, antenna
+                                                     layer blocked over the die      1,724 signal pins on the die's   figures of the pins.
+                                                     (``flow/views_lef.tcl``)        edges: 143 west on M4, 1,141
+                                                                                     north and 440 south on M5.
+                                                                                     VDD and VSS as 24 M7 straps
+                                                                                     each, for the top's M8.
+                                                                                     Obstructions over the whole die
+                                                                                     on M1 to M7 and on the
+                                                                                     threshold-voltage implants.
+Functional models   ``views/atoll_tc_func_ss.lib``   ``make views`` from the         Setup and hold of the inputs,    OCV derates, clock uncertainty,
+                    ``views/atoll_tc_func_ff.lib``   functional constraints without  early and late clock-to-output   exceptions given with -through
+                                                     ``set_driving_cell``,           arcs, clock insertion delay,     or -to, and arcs of the scan
+                                                     propagated clocks               minimum period and pulse width,  outputs, scan enable and test
+                                                     (``flow/views_liberty.tcl``)    pin capacitance and limits.      mode, which are held constant.
+Shift models        ``views/atoll_tc_shift_ss.lib``  As above, from the shift        The same, at the shift mode's    As above. Scan enable, test
+                    ``views/atoll_tc_shift_ff.lib``  constraints                     5 ns on every clock, with the    mode and the resets are held
+                                                                                     arcs of ``scan_in`` and          constant in this mode and have
+                                                                                     ``scan_out``.                    no arcs here either.
+Layout and netlist  Build folder only                ``make views``, copies of the   GDS with the SRAM layouts        Not kept in the repository.
+                                                     final layout                    merged, final Verilog netlist    The SPEF is one extraction
+                                                                                     with the scan flip-flops and     with the platform's single set
+                                                                                     stitched chains, SPEF of the     of RC rules, which serves both
+                                                                                     routed block, and the            corners. There is no separate
+                                                                                     ``func`` and ``shift`` SDC.      maximum or minimum RC view.
+==================  ===============================  ==============================  ===============================  ===============================
 
-   * - View
-     - Content
-   * - GDS
-     - layout of the block with the seven SRAM macros merged
-   * - LEF
-     - abstract with the pins, the M7 supply straps as pins and the obstructions
-   * - Liberty
-     - timing model per mode (``func``, ``shift``) and corner (SS 0.63 V 100 C, FF), with the clock insertion delays
-   * - Netlist
-     - final Verilog netlist with scan flip-flops and stitched chains
-   * - SPEF
-     - parasitics of the routed block, maximum RC for SS and minimum RC for FF
-   * - SDC
-     - ``constraints/atoll_tc_func.sdc`` and ``constraints/atoll_tc_shift.sdc``
-   * - Compensation table
-     - ``tests/cases/atoll_compensation.svh``, the INGRESS_COMP and EGRESS_COMP values of the three ports, generated from the calibration run by ``tests/cases/make_compensation.tcl``
-   * - Scan chains
-     - chain, clock and length of each of the 8 chains (see Scan)
+The models' arcs are not derated. A top must apply its own OCV derates
+(0.95 early, 1.05 late) and clock uncertainty to the block's cell as to any
+other. Without them, the functional SS model read up to 25 ps more setup
+slack than the block (at ``fab_rx_i_valid``). The SRAMs have a typical view
+only, so every figure of a path through an SRAM is an estimate. Exceptions
+with -through or -to are left out by the model writer, so a model may be
+slightly tighter than the block. The bound of 800 ps from the reset ports and their false hold paths
+must be given at the top again, since each model was compared with them in
+place.
 
-The SRAM macros have only a typical timing model, so every figure that rests on them (the SRAM paths in the Liberty model, the statistics loop slack, the macro power) is an estimate.
+Each model is compared by ``flow/views_compare.tcl`` with the block in the
+same mode and corner. Both sides read that mode's constraints with the port
+delays on the bare clocks, and the worst setup and hold slack through every
+port is taken, clock ports aside. A model may read up to 1 ps more slack than
+the block and up to 10 ps less, and ``make views`` fails beyond that. On the
+final layout of run ``head-a680b7e`` the results were:
+
+==============  ======  ====================  ====================
+Model           Checks  Most pessimistic      Most optimistic
+==============  ======  ====================  ====================
+func, SS        3,102   3.88 ps, hold         0.01 ps, setup
+func, FF        3,102   0.38 ps, setup        0.01 ps, setup
+shift, SS       3,112   6.11 ps, setup        0.12 ps, setup
+shift, FF       3,112   2.89 ps, setup        0.03 ps, setup
+==============  ======  ====================  ====================
+
+These comparisons are made at zero input and clock slew and the outputs' 10 fF
+load, so the rest of each table is not compared with the block.
+
+In a trial (``make views-trial``), a fresh session read only the technology
+LEF, one cell library for its site, the abstract and the functional SS model,
+placed the block in an empty top with every pin as a top port, and passed:
+every pin of the abstract is in the model and the other way round, the top's
+M8 straps land on all 48 supply straps, and all 1,724 pins have an access
+point and were routed with no violation.
+
+The compensation table is described under Compensation, and the scan chains under Scan.
 
 Pins
 ----
