@@ -177,6 +177,28 @@ layout-offsets: $(FINAL).def
 	$(PYTHON_EXE) scripts/layout_offsets_table.py $(BUILD)/layout_offsets_ss.log $(BUILD)/layout_offsets_ff.log runs/layout_offsets.rst
 	grep -h '^offset ' $(BUILD)/layout_offsets_ss.log $(BUILD)/layout_offsets_ff.log
 
+$(BUILD)/layout_offsets_%.log: $(FINAL).def scripts/layout_offsets.tcl $(LAYOUT_COMMON)
+	FINAL=$(FINAL) OFFSET_CORNER=$* $(call run_pnr,scripts/layout_offsets.tcl,$@)
+
+# compensation table of the hand-off, the calibration table with the layout offsets added
+.PHONY: compensation netlist-calibration
+COMPENSATION_TABLE := tests/cases/atoll_compensation.svh
+compensation: $(BUILD)/views/$(DESIGN)_compensation.csv
+$(BUILD)/views/$(DESIGN)_compensation.csv: $(COMPENSATION_TABLE) $(BUILD)/layout_offsets_ss.log $(BUILD)/layout_offsets_ff.log scripts/compensation_table.py
+	mkdir -p $(dir $@)
+	$(PYTHON_EXE) scripts/compensation_table.py $(COMPENSATION_TABLE) $(BUILD)/layout_offsets_ss.log $(BUILD)/layout_offsets_ff.log $@
+	cat $@
+
+# calibration test on the final netlist with the layout's delays at SS and FF, beside the RTL with the same seed
+NETLIST_CALIBRATION_DIR ?= $(BUILD)/netlist_calibration
+netlist-calibration: netlist-calibration-ss netlist-calibration-ff
+netlist-calibration-%: $(FINAL).def
+	mkdir -p $(NETLIST_CALIBRATION_DIR)/$*
+	FINAL=$(FINAL) SDF_CORNER=$* SDF_OUT=$(NETLIST_CALIBRATION_DIR)/$*/atoll_tc.sdf \
+	  $(call run_pnr,scripts/netlist_calibration.tcl,$(NETLIST_CALIBRATION_DIR)/$*/sdf.log)
+	FINAL=$(FINAL) NETLIST_CALIBRATION_DIR=$(NETLIST_CALIBRATION_DIR)/$* scripts/netlist_calibration.sh \
+	  $(NETLIST_CALIBRATION_DIR)/$*/atoll_tc.sdf $(NETLIST_CALIBRATION_DIR)/$*/sdf.log
+
 EQUIV_DIR = $(realpath $(dir $(BUILD)))/$(notdir $(BUILD))/equiv
 equiv: export EQUIV_NETLIST = $(BUILD)/2_gpl_equiv.v
 equiv: $(BUILD)/2_gpl.odb

@@ -77,7 +77,7 @@ every pin of the abstract is in the model and the other way round, the top's
 M8 straps land on all 48 supply straps, and all 1,724 pins have an access
 point and were routed with no violation.
 
-The compensation table is described under Compensation, and the scan chains under Scan.
+The compensation table (``views/atoll_tc_compensation.csv``) is described under Compensation, and the scan chains under Scan.
 
 Pins
 ----
@@ -294,9 +294,35 @@ The repaired block stays within 0.5 ns of the others, because the adjustment has
 Compensation
 ------------
 
-Software programs INGRESS_COMP and EGRESS_COMP of each port from the compensation table after every core reset. The table is measured in simulation of the RTL, in which every register switches exactly at its clock edge. In the layout, a time copy's synchronizer sees a new count only after the Gray bus delay, so every timestamp reads a slightly older local time. With every clock referenced to the mean arrival at the block's registers, as for the port budgets above, the receive and transmit insertion delays cancel between the port register and the synchronizer, and the offset is the Gray bus delay plus the small difference between the time copy's core arrival and the mean core arrival.
+Software programs INGRESS_COMP and EGRESS_COMP of each port from the compensation table after every core reset. Each register holds a signed 32-bit value in ns x 2^16, so one unit is 2^-16 ns (about 15.3 fs). INGRESS_COMP is added to every ingress time of its port and EGRESS_COMP to every egress time. A value in ns is multiplied by 65,536 and rounded to the nearest integer before it is written, and a negative value is written as its two's complement.
 
-``make layout-offsets`` measures these offsets on the final layout, one corner per session, and writes them to ``runs/layout_offsets.rst``. On the layout of run head-a680b7e they are +88 to +92 ps for INGRESS_COMP and +99 to +101 ps for EGRESS_COMP at SS, and +43 to +44 ps and +46 to +47 ps at FF. They are added to the table's values before it is programmed, at the corner that the chip's timing is closed at. The residence correction, which is egress less ingress, moves by only 2 to 12 ps. If the chip does not balance its trees to the block's mean arrival, the difference between its receive and transmit clock edges and that arrival adds to each offset directly. No gate-level simulation with layout delays has checked these figures.
+The table has two parts. The calibration part is measured in simulation of the RTL, in which every register switches exactly at its clock edge. The calibration test of the bench runs traffic on the three ports without compensation and gives, per port and direction, the mean timestamp error negated and converted to ns x 2^16. These values are kept as the bench's compensation header (``tests/cases/atoll_compensation.svh``, written by ``tests/cases/make_compensation.tcl`` from the calibration output), which the bench programs in every other test. After every sign-off run the own check ``calibration-table`` confirms that the header equals the table that the run's own calibration test writes (seed 1). In the layout, a time copy's synchronizer sees a new count only after the Gray bus delay, so every timestamp reads a slightly older local time. With every clock referenced to the mean arrival at the block's registers, as for the port budgets above, the receive and transmit insertion delays cancel between the port register and the synchronizer, and the offset is the Gray bus delay plus the small difference between the time copy's core arrival and the mean core arrival. The layout part is this offset, which is added to the calibration value.
+
+``make layout-offsets`` measures the offsets on the final layout, one corner per session, and writes them to ``runs/layout_offsets.rst``. On the layout of run head-a680b7e they are +88 to +92 ps for INGRESS_COMP and +99 to +101 ps for EGRESS_COMP at SS, and +43 to +44 ps and +46 to +47 ps at FF. They are added to the calibration values at the corner that the chip's timing is closed at. The residence correction, which is egress less ingress, moves by only 2 to 12 ps. If the chip does not balance its trees to the block's mean arrival, the difference between its receive and transmit clock edges and that arrival adds to each offset directly.
+
+``make compensation`` writes the table below as a hand-off view, ``atoll_tc_compensation.csv``, from the bench's compensation header and the layout offsets of the final layout. The table holds no date or path, so the copy kept in ``views/`` can be compared with a rebuilt one. The calibration values and the register values are in ns x 2^16, the offsets in ps, and the columns marked ns give the same values in ns.
+
+.. csv-table:: Compensation table of the final layout of run head-a680b7e
+   :file: ../views/atoll_tc_compensation.csv
+   :header-rows: 2
+
+The offsets rest on static timing of the final layout, with its extracted parasitics, propagated clocks and no derates, taken midway between the early and the late arrival. ``make netlist-calibration`` checks them in simulation. It writes the delays of the final layout at SS and at FF as SDF, from the final database and its parasitics, and runs the calibration test on the final netlist with these delays and the kit's cell models, beside the RTL with the same seed. The netlist takes each delay midway between the early and the late value and runs without timing checks, because the synchronizers sample asynchronous data. Each clock is delayed by one period less its mean arrival at the block's registers, so that the registers see every edge at the bench's edge on average, as in a chip whose trees are balanced to that arrival. The SRAMs are behavioural models with the 218 ps read delay of their typical timing model, and no timestamp path passes through them.
+
+The difference between the netlist's calibration value and the RTL's is the offset that the layout adds. The table gives it for the final layout of run head-a680b7e as the mean over seeds 1 to 10, with the standard error of that mean, beside the static offset.
+
+====  =========  ===========  ====================  ===========  ====================
+Port  Direction  SS static    SS netlist            FF static    FF netlist
+                 (ps)         (ps)                  (ps)         (ps)
+====  =========  ===========  ====================  ===========  ====================
+A     ingress    +90.6        +86.7 +/- 8.1         +43.0        +36.0 +/- 4.3
+A     egress     +99.7        +99.9 +/- 0.1         +46.7        +46.7 +/- 0.1
+B     ingress    +91.6        +98.0 +/- 6.9         +44.2        +51.3 +/- 5.1
+B     egress     +100.6       +100.0 +/- 0.1        +47.4        +46.7 +/- 0.1
+I     ingress    +88.4        +86.0 +/- 5.9         +42.7        +49.0 +/- 2.9
+I     egress     +99.2        +100.0 +/- 0.1        +46.3        +46.7 +/- 0.1
+====  =========  ===========  ====================  ===========  ====================
+
+The egress offsets agree within 0.8 ps at both corners. Part of that difference is the bench's reference plane, which in this run lies at the mean transmit arrival and not at the output registers. The ingress figures scatter from seed to seed because the ingress time is rounded to the nanosecond and a run has about 300 frames. A shift of d ns then changes the rounding of about 300 x d frames, which gives a spread of about 20 ps at SS and 13 ps at FF in a single run. The ingress figures differ from the static offsets by 2.4 to 7.1 ps in either direction, at most 2.2 standard errors (port I at FF), so no ingress error beyond the simulation's own spread was found. The RTL's own calibration values move by up to 0.06 ns between seeds for the same reason, which is well inside the 0.5 ns allowed for the mean error.
 
 Scan
 ----

@@ -3,6 +3,7 @@ VIEWS := $(BUILD)/views
 VIEW_MODELS := $(foreach mode,func shift,$(foreach corner,ss ff,$(DESIGN)_$(mode)_$(corner)))
 VIEW_FILES := $(VIEWS)/$(DESIGN).lef $(foreach model,$(VIEW_MODELS),$(VIEWS)/$(model).lib) \
   $(addprefix $(VIEWS)/$(DESIGN),.gds .v .spef) $(VIEWS)/$(notdir $(FUNC_SDC)) $(VIEWS)/$(notdir $(SHIFT_SDC))
+VIEW_FILES += $(VIEWS)/$(DESIGN)_compensation.csv
 VIEW_COMPARISONS := $(foreach model,$(VIEW_MODELS),$(BUILD)/views_compare/$(model).log)
 
 .PHONY: views views-trial views-commit
@@ -68,6 +69,6 @@ views-trial: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_func_ss.lib flow/views_tr
 	grep '^trial:' $(BUILD)/views_trial/trial.log
 
 # the abstract and the models kept in the repository, which sign-off compares with a fresh build
-views-commit: $(VIEWS)/$(DESIGN).lef $(foreach model,$(VIEW_MODELS),$(VIEWS)/$(model).lib)
+views-commit: $(VIEWS)/$(DESIGN).lef $(foreach model,$(VIEW_MODELS),$(VIEWS)/$(model).lib) $(VIEWS)/$(DESIGN)_compensation.csv
 	mkdir -p views
 	cp $^ views/

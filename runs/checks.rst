@@ -113,3 +113,56 @@ a model and the arcs of ``scan_out[3]`` cut from the shift FF model.
 block, a model with one pin renamed, and an abstract with VDD on M6.
 
 The comparison's tolerance is asymmetric, at most 1.0 ps more slack in the model than in the block and at most 10.0 ps less. A first comparison with 2 ps either way failed on a model that was 3.9 ps pessimistic in hold at ``fab_tx_b_valid`` (func, SS). A pessimistic model costs the top margin but hides no miss, so the bound on that side was widened to 10 ps. The cause of the 3.9 ps (func SS hold) and 6.1 ps (shift SS setup) of pessimism was not found.
+
+Compensation table
+------------------
+
+``scripts/compensation_table.py`` wrote no table and exited with 1 on a
+missing calibration header, a header with one value mangled (``-32sd808``), a
+calibration log without the line of port I, an FF offsets log with the row of
+port B egress removed, an SS log with one offset made unreadable, and the two
+corners' logs given in the wrong order::
+
+    compensation_table: /var/cache/ch/tmp/bad.svh: '-32sd808' is no 32-bit signed decimal literal
+    compensation_table: /var/cache/ch/tmp/ff_short.log has no egress offset for port b
+    compensation_table: build/ch/layout_offsets_ff.log is no finished ss run of the layout offsets
+
+Timestamp accuracy
+------------------
+
+``scripts/check_timestamps.py`` failed on the two bad logs kept in
+``tests/cases``, one with a worst ingress error of 2.104 ns on port B and one
+without the line of port I egress::
+
+    timestamps: port b ingress worst error 2.104 ns is over 2.0 ns
+    timestamps: FAIL, tests/cases/timestamps_missing_line.log has no workload line for i egress
+
+It also failed on a missing log, a log without ``FIGURE ts_error_ns``, an
+unreadable ``FIGURE ts_mean_error_ns`` and a mean error of 0.621 ns on port A
+ingress.
+
+Netlist calibration
+-------------------
+
+``scripts/netlist_calibration.sh`` stopped without an SDF log and with an SDF
+log whose mean arrival of tx_clk was removed. It also failed when the bench did
+not compile, which was seen once while the bench was being edited::
+
+    netlist calibration: FAIL, no finished log of the SDF run given ('')
+    /var/cache/ch/tmp/sdf_notx.log gives no mean arrival for tx_clk
+    netlist calibration: FAIL, the RTL run ended with 2
+
+A failing bench run on the netlist was seen only in the first trials, whose
+runs were stopped by hand, so the script's report of it has not been seen.
+
+Calibration table
+-----------------
+
+``scripts/check_calibration_table.sh`` failed on the calibration log of run
+``head-a680b7e`` against the compensation header that the bench had used
+before it (calibrated on an earlier tree), on the same log with the line of
+port I removed, and on a missing log::
+
+    calibration table: FAIL, /tmp/old.svh is not the table of this calibration run:
+    calibration table: FAIL, no table from /tmp/cal_noi.log
+    calibration table: FAIL, no calibration log /tmp/none.log

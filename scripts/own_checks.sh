@@ -25,6 +25,8 @@ check vt-mix make --no-print-directory vt-mix
 check utilization make --no-print-directory utilization
 check clock-tree make --no-print-directory clock-report CLOCK_STAGE=final
 check gray-buses make --no-print-directory final-gray-report
+check timestamps python3 scripts/check_timestamps.py
+check calibration-table scripts/check_calibration_table.sh
 
 echo "own checks: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -120,3 +120,7 @@ built = "$build/views/atoll_tc_shift_ss.lib"
 [[rebuilt]]
 committed = "views/atoll_tc_shift_ff.lib"
 built = "$build/views/atoll_tc_shift_ff.lib"
+
+[[rebuilt]]
+committed = "views/atoll_tc_compensation.csv"
+built = "$build/views/atoll_tc_compensation.csv"
