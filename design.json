@@ -47,7 +47,7 @@
     "data": ["tests/cases/atoll_compensation.svh"],
     "seconds": 40,
     "timescale": "1ns/1fs",
-    "plusargs": ["+test=workload", "+test=calibration", "+test=burst_ppm", "+test=stall", "+test=backpressure", "+test=time", "+test=resets", "+test=errors", "+test=pdelay", "+test=sync"]
+    "plusargs": ["+test=workload", "+test=calibration", "+test=burst_ppm", "+test=stall", "+test=backpressure", "+test=time", "+test=resets", "+test=errors", "+test=pdelay", "+test=sync", "+test=release"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/atoll_model_pkg.sv",

@@ -967,3 +967,28 @@ Every reset port may be asserted at any time, and must be held low for at least 
      - ``fab_tx_X_ready`` drops on the transmit close seen in the core. A frame being accepted is counted in TX_ABORTS, and its remaining words are accepted and dropped once the buffer has reopened. No new frame is accepted until the grid has measured again.
      - An open ``pcs_tx_X`` frame ends at once with one word holding /E/ and /T/, then idles.
      - no effect, and the counters keep counting
+
+Edges are counted in the clock of the port. Edge 1 is the release edge, the first rising edge of that clock after the reset port has risen. The ports reopen on these edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 12 46
+
+   * - Reset
+     - Port
+     - Clock
+     - Reopens
+   * - rx_X
+     - ``pcs_rx_X``
+     - rx_clk_X
+     - A frame whose /S/ is sampled on edge 6 or later is received, and one sampled on edge 5 or earlier is dropped, when the release edge lies 0.2 to 0.7 ns after a core_clk rising edge. At other phases the port may reopen one edge later, on edge 7.
+   * - cfg
+     - ``axi_awready``, ``axi_wready``, ``axi_arready``
+     - cfg_clk
+     - high from edge 4
+   * - core
+     - ``axi_awready``, ``axi_wready``, ``axi_arready``
+     - cfg_clk
+     - high from edge 67 when core_rst_n rises in the first half of a cfg_clk cycle, after the SRAMs have been cleared and ``core_ready`` has risen
+
+A core reset clears CONTROL.port_enable, so the receive ports take frames again only once it has been set, and the transmit ports accept frames once the grid has measured again.

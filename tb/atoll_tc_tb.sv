@@ -2566,6 +2566,9 @@ module atoll_tc_tb;
         engine_requests[p].push(seen);
       end
       4'd3: begin
+        if (b.size() != 72) begin
+          fail("engine_answer", $sformatf("port %0d Pdelay_Resp of %0d bytes", p, b.size()));
+        end
         engine_answers[p].push(seen);
       end
       default: begin
@@ -2783,6 +2786,7 @@ module atoll_tc_tb;
   task automatic test_pdelay();
     frame f;
     ptp_message message;
+    encapsulation request_shape [PORTS];
     logic [31:0] value;
     int requests;
     rx_ppm[0] = 60.0;
@@ -2803,7 +2807,10 @@ module atoll_tc_tb;
       join_none
     end
 
-    // requests from the link partner, answered one-step
+    // requests from the link partner, answered one-step, the last round behind two VLAN tags, an HSR tag or in UDP
+    request_shape[PORT_A] = new(2, 0, 0, 0);
+    request_shape[PORT_B] = new(0, 1, 0, 0);
+    request_shape[PORT_I] = new(1, 0, 1, 1);
     for (int round = 0; round < 3; round++) begin
       wait_ns(2500.0);
       for (int p = 0; p < PORTS; p++) begin
@@ -2812,7 +2819,11 @@ module atoll_tc_tb;
         message.source_port = {64'h00AA_BBFF_FECC_DD00 | 64'(p), 16'd1};
         message.sequence_id = 16'(100 * p + round);
         message.correction = 64'(round) << 24;
-        f = rx_ptp(p, message, layer2());
+        if (round == 2) begin
+          f = rx_ptp(p, message, request_shape[p]);
+        end else begin
+          f = rx_ptp(p, message, layer2());
+        end
         peer_requests[p].push(f);
         rx_plan[p].push(f);
       end
@@ -3292,6 +3303,211 @@ module atoll_tc_tb;
     expect_register(REG_SYNC_PAIRED, paired, 32'hFFFF_FFFF, "SYNC_PAIRED after 64 pending pairs");
   endtask
 
+  // reset release: edges on which the ports reopen, and the first frames after a reset of each domain
+  localparam int RX_REOPEN_EDGE = 6;
+  localparam int CFG_REOPEN_EDGE = 4;
+  localparam int CORE_AXI_REOPEN_EDGE = 67;
+
+  real core_edge_time;
+  bit closed_check;
+
+  always @(posedge core_clk) begin
+    core_edge_time = $realtime;
+  end
+
+  // outputs held low by a reset, judged in every core cycle of the release test
+  always @(negedge core_clk) begin
+    if (closed_check) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (core_rst_n === 1'b0 && core_held_at_core >= 2 && fab_rx_valid[p] !== 1'b0) begin
+          fail("closed_output", $sformatf("fab_rx_%s_valid is %b on core edge %0d of the core reset", port_names[p], fab_rx_valid[p], core_held_at_core));
+        end
+        if (core_rst_n === 1'b0 && core_held_at_core >= 3 && fab_tx_ready[p] !== 1'b0) begin
+          fail("closed_output", $sformatf("fab_tx_%s_ready is %b on core edge %0d of the core reset", port_names[p], fab_tx_ready[p], core_held_at_core));
+        end
+        if (tx_rst_n === 1'b0 && tx_held_at_core >= 3 && fab_tx_ready[p] !== 1'b0) begin
+          fail("closed_output", $sformatf("fab_tx_%s_ready is %b on core edge %0d of the transmit reset", port_names[p], fab_tx_ready[p], tx_held_at_core));
+        end
+      end
+    end
+  end
+
+  // an rx_clk_X edge that follows a core_clk edge by a set delay, to within 0.12 ns
+  task automatic rx_edge_after_core(int p, real delay);
+    real since;
+    do begin
+      @(posedge rx_clk[p]);
+      since = $realtime - core_edge_time;
+    end while (!(since >= delay && since < delay + 0.12));
+  endtask
+
+  // one receive reset released at a set phase, with a frame whose /S/ is sampled on edge start_edge after the release
+  task automatic receive_reopen(int p, real phase, int start_edge, output bit delivered);
+    frame f;
+    real release_edge;
+    int edge_seen;
+    f = rx_plain(p, 64);
+    f.lane = 0;
+    f.may_drop = 1;
+    rx_edge_after_core(p, phase);
+    #0.05;
+    rx_rst_n[p] = 1'b0;
+    wait_ns(12.0);
+    @(posedge rx_clk[p]);
+    #0.05;
+    rx_rst_n[p] = 1'b1;
+    @(posedge rx_clk[p]);
+    release_edge = $realtime;
+    repeat (start_edge - 3) @(posedge rx_clk[p]);
+    #0.05;
+    rx_plan[p].push(f);
+    drain(600.0, "receive reopening");
+    edge_seen = $rtoi((f.sample_time - release_edge) / rx_period(p) + 0.5) + 1;
+    if (edge_seen != start_edge) begin
+      fail("reopen_setup", $sformatf("port %s /S/ sampled on edge %0d after the release, planned %0d", port_names[p], edge_seen, start_edge));
+    end
+    delivered = 0;
+    for (int k = 0; k < rx_delivered[p].size(); k++) begin
+      if (rx_delivered[p].at(k).serial == f.serial) begin
+        delivered = 1;
+      end
+    end
+    if (delivered) begin
+      note($sformatf("port %s, phase %0.2f ns: /S/ on edge %0d after the receive release, received", port_names[p], phase, edge_seen));
+    end else begin
+      note($sformatf("port %s, phase %0.2f ns: /S/ on edge %0d after the receive release, dropped", port_names[p], phase, edge_seen));
+    end
+    clear_statistics();
+  endtask
+
+  // the AXI ready signals after a release, counted in cfg edges from the release edge
+  task automatic axi_reopen(bit core, int expected_edge);
+    int edge_count;
+    bit seen;
+    string name;
+    name = "cfg";
+    if (core) begin
+      name = "core";
+    end
+    @(posedge cfg_clk);
+    #0.3;
+    if (core) begin
+      core_rst_n = 1'b0;
+    end else begin
+      cfg_rst_n = 1'b0;
+    end
+    wait_ns(12.0);
+    @(posedge cfg_clk);
+    #0.3;
+    if (core) begin
+      core_rst_n = 1'b1;
+    end else begin
+      cfg_rst_n = 1'b1;
+    end
+    edge_count = 0;
+    seen = 0;
+    while (!seen && edge_count < 400) begin
+      @(posedge cfg_clk);
+      edge_count++;
+      @(negedge cfg_clk);
+      seen = axi_arready === 1'b1;
+      if ({axi_awready, axi_wready, axi_arready} !== {3{seen}}) begin
+        fail("axi_reopen", $sformatf("AXI ready signals %b%b%b after cfg edge %0d of the %s release", axi_awready, axi_wready, axi_arready,
+                                     edge_count, name));
+      end
+    end
+    note($sformatf("AXI ready rises on cfg edge %0d after the %s release", edge_count, name));
+    if (edge_count != expected_edge) begin
+      fail("axi_reopen", $sformatf("AXI ready rose on cfg edge %0d after the %s release, expected %0d", edge_count, name, expected_edge));
+    end
+  endtask
+
+  // first frames of every kind on every port, judged whole by the monitors
+  task automatic first_frames(string what);
+    encapsulation udp;
+    for (int p = 0; p < PORTS; p++) begin
+      udp = new(0, 0, 1, 0);
+      rx_plan[p].push(rx_ptp(p, sync_message(master_identity(p, 30), 16'h0100), udp));
+      rx_plan[p].push(rx_ptp(p, sync_message(master_identity(p, 31), 16'h0101), layer2()));
+      rx_plan[p].push(rx_plain(p, 64 + 5 * p));
+      tx_plan[p].push(tx_ptp(p, sync_message(master_identity(p, 32), 16'h0200), udp, 300.0, 32'h0002_8000));
+      tx_plan[p].push(tx_plain(p, 67 + p));
+    end
+    drain(12000.0, what);
+    for (int p = 0; p < PORTS; p++) begin
+      if (rx_delivered[p].size() != 3 || tx_wire[p].size() != 2) begin
+        fail("first_frames", $sformatf("%s: port %s delivered %0d of 3 and sent %0d of 2 frames", what, port_names[p],
+                                       rx_delivered[p].size(), tx_wire[p].size()));
+      end
+    end
+    clear_statistics();
+  endtask
+
+  task automatic test_release();
+    bit delivered;
+    real asserted;
+    real released;
+    real capture_instant;
+    logic [31:0] control;
+    frame f;
+    encapsulation fragment;
+    closed_check = 1;
+    bring_up(1);
+
+    // each receive reset at two phases of core_clk away from the release edge, with /S/ one edge before and on the reopening edge
+    for (int p = 0; p < PORTS; p++) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        receive_reopen(p, 0.35 + 0.3 * real'(phase), RX_REOPEN_EDGE - 1, delivered);
+        if (delivered) begin
+          fail("receive_reopen", $sformatf("port %s received a frame whose /S/ came on edge %0d after the release", port_names[p], RX_REOPEN_EDGE - 1));
+        end
+        receive_reopen(p, 0.35 + 0.3 * real'(phase), RX_REOPEN_EDGE, delivered);
+        if (!delivered) begin
+          fail("receive_reopen", $sformatf("port %s dropped a frame whose /S/ came on edge %0d after the release", port_names[p], RX_REOPEN_EDGE));
+        end
+      end
+    end
+
+    // cfg reset alone, which keeps the registers
+    read_register(REG_CONTROL, control);
+    axi_reopen(0, CFG_REOPEN_EDGE);
+    expect_register(REG_CONTROL, control, 32'hFFFF_FFFF, "CONTROL after the cfg reset");
+
+    // transmit reset while every port sends a burst
+    wait_ns(8000.0);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 0; k < 6; k++) begin
+        tx_plan[p].push(tx_plain(p, 64 + 8 * k));
+      end
+    end
+    wait_ns(120.0);
+    pulse_reset(2, asserted, released);
+    drain(12000.0, "transmit reset in a burst");
+    end_lenient_windows();
+    clear_statistics();
+    first_frames("after the transmit reset");
+
+    // core reset while a fragmented IPv4 frame, whose header is bad, is parsed on every port
+    fragment = new(0, 0, 1, 0);
+    fragment.fragment = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      f = rx_ptp(p, sync_message(master_identity(p, 33), 16'h0300), fragment);
+      rx_plan[p].push(f);
+    end
+    wait_ns(60.0);
+    lenient_window(1, 1, 3'b111, $realtime - 300.0, $realtime + 1.0e9);
+    time_valid_expected = 0;
+    axi_reopen(1, CORE_AXI_REOPEN_EDGE);
+    drain(1000.0, "core reset");
+    model_reset();
+    wait_core_ready();
+    program_block(1, 1);
+    pulse_time_load(1, capture_instant);
+    end_lenient_windows();
+    clear_statistics();
+    first_frames("after the core reset");
+  endtask
+
   // run control
   task automatic finish_run();
     if (finished) begin
@@ -3400,7 +3616,7 @@ module atoll_tc_tb;
     $display("test %s, core period %0.6f ns", test_name, core_period);
 
     started = 1;
-    if (!(test_name inside {"workload", "calibration", "burst_ppm", "stall", "backpressure", "time", "resets", "errors", "pdelay", "sync"})) begin
+    if (!(test_name inside {"workload", "calibration", "burst_ppm", "stall", "backpressure", "time", "resets", "errors", "pdelay", "sync", "release"})) begin
       watchdog_ns = 1000.0;
       fail("test", $sformatf("unknown test %s", test_name));
       finish_run();
@@ -3486,6 +3702,15 @@ module atoll_tc_tb;
     if (test_name == "pdelay") begin
       watchdog_ns = 150000.0;
       test_pdelay();
+      finish_run();
+    end
+  end
+
+  initial begin : run_release
+    wait (started);
+    if (test_name == "release") begin
+      watchdog_ns = 100000.0;
+      test_release();
       finish_run();
     end
   end

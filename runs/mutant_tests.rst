@@ -1,0 +1,145 @@
+Tests for the surviving mutants
+===============================
+
+The mutant check of run ``head-a680b7e`` caught 24 of the 30 drawn mutants, against a bar of 26. Survivors 26 and 31
+are argued equivalent in the pending list and were left as they are. This record covers the other four (3, 6, 13 and 30).
+The RTL and the draw were not changed, so every attempt below meets the same 30 mutants.
+
+Each attempt ran the bench against the mutated netlist of that check, with the mutant selected at run time, and once
+without a mutant. Besides the bench's own verdict, a probe that is not part of the bench compared every output of the
+block in every cycle between the two runs, valid or not: the fabric outputs at each falling core_clk edge, the PCS
+transmit words at each falling tx_clk edge and the AXI outputs at each falling cfg_clk edge. No attempt changed any output
+in any cycle, so no check written from the interface can catch these four in those runs. The reasons follow, one
+paragraph per mutant.
+
+Mutant 13, core reset synchronizer in port A's receive domain
+-------------------------------------------------------------
+
+The mutant removes the reset that port A's receive buffer takes on its write side from core_rst_n through the
+synchronizer in rx_clk_a. The write side is still closed by the buffer's clearing handshake, which the core side starts
+in every core reset. After the release that handshake always ends on the same rx_clk_a edge as the synchronizer or later,
+so the port reopens on the same edge with or without the mutant. The mutant only moves the closing edge, one rx_clk_a
+cycle later at some phases of core_clk. That happens while the core is in reset, and the words written in that cycle are
+discarded when both pointers return to zero. After a core reset the receive ports take frames only once
+CONTROL.port_enable is set again, so no reopening edge reaches the mutant either.
+
+The new ``release`` test checks what the interface now states (Resets at the ports, the reopening table). The edges in that table were read from runs of the design and not derived from the stages that the specification describes, so the test holds the design to its present behaviour rather than to an independent statement. Each receive
+port is reset alone at two phases of core_clk, with a frame whose /S/ is sampled on the fifth edge after the release edge,
+which must be dropped, and one on the sixth, which must be received. A sweep over eight phase windows of 0.12 ns gave the
+sixth edge in every window on ports B and I. On port A the two windows that put a core_clk edge within about 0.12 ns of
+the release edge gave the seventh. The test also checks the AXI ready signals after a cfg reset (edge 4) and after a
+core reset (cfg edge 67), and that every ``fab_rx_X_valid`` and ``fab_tx_X_ready`` is low in every core cycle in which
+the interface closes them.
+
+Mutant 6, early pointer zero in port B's transmit buffer
+--------------------------------------------------------
+
+The mutant zeroes the Gray write pointer of port B's transmit buffer one core cycle early, in the cycle in which the
+clearing request of the read side first reaches the core while the write side is still open. That request exists only
+because the read side has been reset, and the read side stays closed from the start of its reset until the handshake has
+completed, by which time the pointer is zero in both versions. The pointer is read nowhere else, so the mutant changes no
+output even for transmit reset pulses below the 10 ns minimum. Pulses of 3.0 to 5.0 ns were tried in a copy of the
+bench. They broke the idle rule on ``pcs_tx_X`` in both versions but changed no output between them.
+
+The ``release`` test resets the transmit domain while every port sends a burst, so the pointers are far from zero, and
+then checks the rest of the burst and the first frames after the grid has measured again.
+
+Mutant 3, reset value of ``ipv4_bad`` in port B's parser
+--------------------------------------------------------
+
+The mutant resets the flag to 1 instead of 0. The flag is read only together with a staged word that is not a frame's
+first word, or together with the IPv4 header flag, which resets to 0. The first word that the parser takes after a core
+reset always counts as a first word and clears the flag on the same edge, so the reset value is never read. The ``release``
+test asserts the core reset 60 ns after a fragmented IPv4 Sync was queued on every port, by which time its header has
+passed the parser and the flag is 1 (the bench cannot see the flag itself). It then checks the first Syncs in UDP and at
+layer 2 on every port, flags and timestamps included.
+
+Mutant 30, append word of port A's engine frames
+------------------------------------------------
+
+The mutant shifts the FCS in the extra word that an engine frame needs when its last data word holds more than four
+bytes. The interface specification (Peer delay) fixes both engine frames at 68 bytes and the FCS, at layer 2 without a
+tag, whatever encapsulation the request arrived in. The last data word therefore holds bytes 64 to 67, the FCS fills the
+rest of that word, and no input makes the rewriter write the extra word. To check that the answer really does not follow
+the request's encapsulation, the last round of requests in the ``pdelay`` test now arrives behind two VLAN tags on port A,
+an HSR tag on port B, and in UDP over IPv4 behind a VLAN tag on port I, and every Pdelay_Resp must be 72 bytes on the
+wire.
+
+Attempts
+--------
+
+Probe runs are named by the bench they used. ``probe-head`` is the bench of the committed tree, ``probe-release`` the
+bench with the ``release`` test, ``probe-pdelay`` the bench with the tagged requests as well, and ``probe-sweep`` a copy
+of the bench with sweeps in place of the ``release`` test, which was not kept. ``wt-1959`` and ``wt-2025`` are the
+sign-off runs of the working tree (design, bench, coverage and mutants) started at those times, the first with the
+``release`` test and the second with the tagged requests too.
+
+======  ===================  ===============================================================  ==================  =========================
+Mutant  Test                 Attempt                                                          Verdict             Run
+======  ===================  ===============================================================  ==================  =========================
+13      resets               each reset alone at random phases under traffic, core reset      survived, no        probe-head
+                             with an indirect read in flight                                  output changed
+13      release              receive reopening at two fixed phases, core reset with frames    survived, no        probe-release, wt-1959,
+                             in flight, first frames after it                                 output changed      wt-2025
+13      sweep                24 core resets stepped by 1.13 ns over back-to-back frames on    survived, no        probe-sweep
+                             every port                                                       output changed
+6       resets               as above                                                         survived, no        probe-head
+                                                                                              output changed
+6       release              transmit reset in a burst on every port, first frames after      survived, no        probe-release, wt-1959,
+                             the grid measured again                                          output changed      wt-2025
+6       sweep                transmit resets of 10.0 to 10.5 ns stepped by 0.37 ns after a    survived, no        probe-sweep
+                             burst starts (6 resets before the copy's 100 us watchdog)        output changed
+6       sweep, below the     transmit resets of 3.0 to 5.0 ns, same steps (5 resets)          survived, no        probe-sweep
+        10 ns minimum                                                                         output changed
+3       resets               as above                                                         survived, no        probe-head
+                                                                                              output changed
+3       release              core reset after a fragmented IPv4 Sync on every port, first     survived, no        probe-release, wt-1959,
+                             UDP and layer-2 Syncs after it                                   output changed      wt-2025
+3       sweep                24 core resets stepped by 1.13 ns over back-to-back fragmented   survived, no        probe-sweep
+                             IPv4 Syncs on port B                                             output changed
+30      pdelay               layer-2 requests from the link partner, engine requests          survived, no        probe-head
+                             and answers on every port                                        output changed
+30      errors               error cases with engine traffic running                          survived, no        probe-head
+                                                                                              output changed
+30      pdelay (changed)     last round of requests behind two VLAN tags, an HSR tag, and     survived, no        probe-pdelay, wt-2025
+                             in UDP, answer length checked                                    output changed
+======  ===================  ===============================================================  ==================  =========================
+
+Sign-off figures
+----------------
+
+============  ============  =================  ==============  =============  ================  ==================
+Run           Mutants       Survivors          Lines           Branches       Bench (check)     Bench simulation
+============  ============  =================  ==============  =============  ================  ==================
+head-a680b7e  24 of 30      3, 6, 13, 26,      94.712 %        91.827 %       658.6 s           20.32 s
+                            30, 31
+wt-1959       24 of 30      3, 6, 13, 26,      94.858 %        92.308 %       184.8 s           19.42 s
+                            30, 31
+wt-2025       24 of 30      3, 6, 13, 26,      94.858 %        92.308 %       209.0 s           15.15 s
+                            30, 31
+============  ============  =================  ==============  =============  ================  ==================
+
+The bench passed with every run, the ``release`` run included, and the control mutants stayed at 20 of 20. The
+``release`` run simulates 29 us in under a second. The changed bench draws different random values in the workload run,
+whose timestamp figures moved from 0.937 to 0.946 ns (largest error) and from 0.024 to 0.042 ns (mean) in ``wt-2025``,
+within the goals of 2.0 and 0.5 ns. The line rate stayed at 99.994 %. The bar of
+26 of 30 stays unmet after three attempts per mutant. All four survivors are equivalent, or unreachable from the ports as
+the interface defines them, for the reasons above, and sign-off's own proof left them undecided.
+
+New checks were seen to fail once each. ``receive_reopen`` failed when its edge was set to 9, because the design took
+frames from edge 6, and ``axi_reopen`` failed when the core figure was set to 70 against the 67 that the design gives
+(first runs of the ``release`` test). ``closed_output`` failed
+71 times when the sweep copy forced ``fab_tx_a_ready`` and ``fab_rx_b_valid`` high through a core reset, and
+``engine_answer`` failed on a 76-byte Pdelay_Resp with mutant 20 (the ``pdelay`` run only).
+
+Not checked, and weaknesses
+---------------------------
+
+- The reopening edge of a receive port was measured at the bench's nominal receive clocks. The seventh-edge case near a
+  core_clk edge comes from the phase sweep, not from a proof, and the test checks only phases away from it.
+- The AXI figure after a core reset holds for a release in the first half of a cfg_clk cycle. The other half was not run.
+- The probe compared outputs only at the falling edge of their own clock. ``scan_out`` was not compared.
+- The transmit sweeps ended at the copy's watchdog after 6 and 5 of the 10 planned resets, and none of those resets
+  happened to cut a frame on the wire, so they exercise a non-zero pointer rather than a cut frame. The ``release``
+  test's transmit reset does cut frames.
+- ``probe-head`` compared the unchanged bench of the committed tree, so its ``pdelay`` runs used layer-2 requests only.
