@@ -6,11 +6,14 @@ Atoll-TC is delivered as one hard block, ``atoll_tc``, which the switch places f
 Hand-off views
 --------------
 
-The block is handed off as a LEF abstract and four Liberty models, one for
-each mode at SS and FF. They are written from the final database with its
-extracted parasitics, one corner in each session, and kept in ``views/``. The
+The block is handed off as a LEF abstract, four Liberty models, one for
+each mode at SS and FF, and the compensation table. The abstract and the
+models are written from the final database with its extracted parasitics,
+one corner in each session, and all three kinds are kept in ``views/``. The
 GDS, the netlist, the SPEF and both SDC files are written beside them by
 ``make views`` into the build folder, and are not kept in the repository.
+
+The views of release 1.0 are those of run head-145bb84, made by ``make signoff`` from a clean checkout of commit 145bb84, in which sign-off's rebuilt check found the committed abstract, the four models and the compensation table equal to the ones that run built.
 
 ==================  ===============================  ==============================  ===============================  ===============================
 View                File                             How it is made                  What it contains                 What it leaves out
@@ -56,7 +59,7 @@ same mode and corner. Both sides read that mode's constraints with the port
 delays on the bare clocks, and the worst setup and hold slack through every
 port is taken, clock ports aside. A model may read up to 1 ps more slack than
 the block and up to 10 ps less, and ``make views`` fails beyond that. On the
-final layout of run ``head-a680b7e`` the results were:
+final layout of the release run ``head-145bb84`` the results were:
 
 ==============  ======  ====================  ====================
 Model           Checks  Most pessimistic      Most optimistic
@@ -82,7 +85,7 @@ The compensation table (``views/atoll_tc_compensation.csv``) is described under 
 Pins
 ----
 
-Every signal pin lies on the die edge on M4 (west) or M5 (north and south). The supplies are the M7 straps described under Power. The positions below are the spans of each group along its edge on the layout of run head-a680b7e, measured from the south-west corner, and the LEF abstract gives every pin exactly.
+Every signal pin lies on the die edge on M4 (west) or M5 (north and south). The supplies are the M7 straps described under Power. The positions below are the spans of each group along its edge on the layout of the release run head-145bb84, measured from the south-west corner, and the LEF abstract gives every pin exactly.
 
 .. list-table::
    :header-rows: 1
@@ -150,7 +153,7 @@ Clocks and resets
      - 2559.744 ps
      - transmit reference of the three ports, balanced with the PCS capture registers
 
-The block's trees reach their registers within 350 ps with at most 80 ps of skew within each domain and between core_clk and cfg_clk. Every budget below counts from the mean arrival of each clock at the block's registers, and the chip must balance its own trees to that arrival. The table gives the mean arrival that sign-off's clock check measured (without derates) and the range of the latest arrivals at the sinks from the project's clock-tree report (with the 5% late derate), both on the final layout of run head-a680b7e with extracted parasitics.
+The block's trees reach their registers within 350 ps with at most 80 ps of skew within each domain and between core_clk and cfg_clk. Every budget below counts from the mean arrival of each clock at the block's registers, and the chip must balance its own trees to that arrival. The table gives the mean arrival that sign-off's clock check measured (without derates) and the range of the latest arrivals at the sinks from the project's clock-tree report (with the 5% late derate), both on the final layout of the release run head-145bb84 with extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -192,7 +195,7 @@ The block's trees reach their registers within 350 ps with at most 80 ps of skew
      - 95.6 to 99.7
      - 60.1 to 64.5
 
-core_clk and cfg_clk are timed together, because cfg_clk is core_clk divided by two with aligned rising edges. The chip must deliver them with their rising edges aligned at the block's pins, and inside the block the skew between the two trees is at most 32.9 ps at SS and 39.5 ps at FF (own clock-tree check, run head-a680b7e). The Liberty models carry these insertion delays from the hand-off run. In the shift mode every clock runs at 5000 ps.
+core_clk and cfg_clk are timed together, because cfg_clk is core_clk divided by two with aligned rising edges. The chip must deliver them with their rising edges aligned at the block's pins, and inside the block the skew between the two trees is at most 32.9 ps at SS and 39.5 ps at FF (own clock-tree check, run head-145bb84). The Liberty models carry these insertion delays from the hand-off run. In the shift mode every clock runs at 5000 ps.
 
 The six resets are active low and may be asserted and released at any time, because each passes a synchronizer in every domain that sees it. A reset must be held low for at least 10 ns, and the clocks of both sides of each elastic buffer must run during the pulse and for about ten cycles after it, or the buffer's clearing handshake does not complete. After core_rst_n is released the block clears its SRAMs, and AXI holds its ready signals low until ``core_ready``, about 150 core cycles later. Software then programs CLOCK_IDENTITY, DOMAIN, the compensation table, the intervals and CONTROL, because a core reset clears them all. After a core or transmit reset no frame leaves on ``pcs_tx`` until the transmit grid has measured again, about 8 us. The interface specification (Resets at the ports) gives, for each reset, the edges on which each port closes and reopens.
 
@@ -262,11 +265,11 @@ Power
 
 The block is fed only through its M7 straps, 0.544 um wide, one VDD and one VSS strap every 10.8 um, running north to south over the whole block (the LEF abstract gives their exact positions). The top must cross them with M8 straps at most 20 um apart and no more than 10 um from the north and south edges, which takes nine VDD and nine VSS M8 straps over the 175.5 um height of the frozen die, with at least four V7 cuts at every crossing.
 
-The pitch follows from the drop along an M7 strap between two crossings, i x r x P^2 / 8 for a strap fed at both ends. Sign-off's power check gives 80.1 mW at 0.7 V for the sustained workload (run head-a680b7e), about 114 mA over the 263.25 x 175.5 um block, which puts i = 27 uA per um on a strap. With the platform's M7 figure of about 0.4 ohm per square a strap has r = 0.74 ohm per um, so at P = 20 um the drop between crossings is 1.0 mV, 0.14% of the supply. Each of the 216 crossings per net carries about 0.5 mA on average, and four cuts (about 2 ohm) add another 1.0 mV. The SRAMs draw more than their share of a strap, which the block's own figure below includes.
+The pitch follows from the drop along an M7 strap between two crossings, i x r x P^2 / 8 for a strap fed at both ends. Sign-off's power check gives 80.1 mW at 0.7 V for the sustained workload (run head-145bb84), about 114 mA over the 263.25 x 175.5 um block, which puts i = 27 uA per um on a strap. With the platform's M7 figure of about 0.4 ohm per square a strap has r = 0.74 ohm per um, so at P = 20 um the drop between crossings is 1.0 mV, 0.14% of the supply. Each of the 216 crossings per net carries about 0.5 mA on average, and four cuts (about 2 ohm) add another 1.0 mV. The SRAMs draw more than their share of a strap, which the block's own figure below includes.
 
-Sign-off's power check gives the block's figures for the sustained workload of the testbench at TT (run head-a680b7e): 80.1 mW in total, of which the seven SRAMs take 32.6 mW, the clock trees 14.2 mW and leakage 1.1 mW. The SRAM figure rests on the macros' typical model and the power that the sign-off configuration states for them, so it and the total are estimates.
+Sign-off's power check gives the block's figures for the sustained workload of the testbench at TT (run head-145bb84): 80.1 mW in total, of which the seven SRAMs take 32.6 mW, the clock trees 14.2 mW and leakage 1.1 mW. The SRAM figure rests on the macros' typical model and the power that the sign-off configuration states for them, so it and the total are estimates.
 
-Static IR drop is limited to 2% of the supply per rail, and the limit is shared between the levels because their drops add. The block's sign-off measures the drop from the crossings of its M7 straps with the top's M8 straps (the points lie in ``signoff/atoll_tc.power.toml``, written from the final DEF by ``scripts/power_sources.py``) to its cells and SRAM pins. It read 3.4% in run head-7269257, 2.2% once the link delay histories were stacked apart (wt-1237), and 1.56% (10.9 mV on VSS, 10.8 mV on VDD) with M6 straps every 2.7 um (head-e9cf18f, and again in head-a680b7e). The top's drop, from its bumps to the M7 pins including the two terms above, must stay within 2% minus the block's figure, which leaves the top 0.44% (3.1 mV). The split is therefore 1.56% for the block and 0.44% for the top, and the top must meet its share at every M8 crossing listed in ``signoff/atoll_tc.power.toml``.
+Static IR drop is limited to 2% of the supply per rail, and the limit is shared between the levels because their drops add. The block's sign-off measures the drop from the crossings of its M7 straps with the top's M8 straps (the points lie in ``signoff/atoll_tc.power.toml``, written from the final DEF by ``scripts/power_sources.py``) to its cells and SRAM pins. It read 3.4% in run head-7269257, 2.2% once the link delay histories were stacked apart (wt-1237), and 1.56% (10.9 mV on VSS, 10.8 mV on VDD) with M6 straps every 2.7 um (head-e9cf18f, and again in head-a680b7e and the release run head-145bb84). The top's drop, from its bumps to the M7 pins including the two terms above, must stay within 2% minus the block's figure, which leaves the top 0.44% (3.1 mV). The split is therefore 1.56% for the block and 0.44% for the top, and the top must meet its share at every M8 crossing listed in ``signoff/atoll_tc.power.toml``.
 
 Time load and adjust
 --------------------
@@ -298,17 +301,17 @@ Software programs INGRESS_COMP and EGRESS_COMP of each port from the compensatio
 
 The table has two parts. The calibration part is measured in simulation of the RTL, in which every register switches exactly at its clock edge. The calibration test of the bench runs traffic on the three ports without compensation and gives, per port and direction, the mean timestamp error negated and converted to ns x 2^16. These values are kept as the bench's compensation header (``tests/cases/atoll_compensation.svh``, written by ``tests/cases/make_compensation.tcl`` from the calibration output), which the bench programs in every other test. After every sign-off run the own check ``calibration-table`` confirms that the header equals the table that the run's own calibration test writes (seed 1). In the layout, a time copy's synchronizer sees a new count only after the Gray bus delay, so every timestamp reads a slightly older local time. With every clock referenced to the mean arrival at the block's registers, as for the port budgets above, the receive and transmit insertion delays cancel between the port register and the synchronizer, and the offset is the Gray bus delay plus the small difference between the time copy's core arrival and the mean core arrival. The layout part is this offset, which is added to the calibration value.
 
-``make layout-offsets`` measures the offsets on the final layout, one corner per session, and writes them to ``runs/layout_offsets.rst``. On the layout of run head-a680b7e they are +88 to +92 ps for INGRESS_COMP and +99 to +101 ps for EGRESS_COMP at SS, and +43 to +44 ps and +46 to +47 ps at FF. They are added to the calibration values at the corner that the chip's timing is closed at. The residence correction, which is egress less ingress, moves by only 2 to 12 ps. If the chip does not balance its trees to the block's mean arrival, the difference between its receive and transmit clock edges and that arrival adds to each offset directly.
+``make layout-offsets`` measures the offsets on the final layout, one corner per session, and writes them to ``runs/layout_offsets.rst``. On the layout of the release run head-145bb84 they are +88 to +92 ps for INGRESS_COMP and +99 to +101 ps for EGRESS_COMP at SS, and +43 to +44 ps and +46 to +47 ps at FF. They are added to the calibration values at the corner that the chip's timing is closed at. The residence correction, which is egress less ingress, moves by only 2 to 12 ps. If the chip does not balance its trees to the block's mean arrival, the difference between its receive and transmit clock edges and that arrival adds to each offset directly.
 
 ``make compensation`` writes the table below as a hand-off view, ``atoll_tc_compensation.csv``, from the bench's compensation header and the layout offsets of the final layout. The table holds no date or path, so the copy kept in ``views/`` can be compared with a rebuilt one. The calibration values and the register values are in ns x 2^16, the offsets in ps, and the columns marked ns give the same values in ns.
 
-.. csv-table:: Compensation table of the final layout of run head-a680b7e
+.. csv-table:: Compensation table of the release run head-145bb84
    :file: ../views/atoll_tc_compensation.csv
    :header-rows: 2
 
 The offsets rest on static timing of the final layout, with its extracted parasitics, propagated clocks and no derates, taken midway between the early and the late arrival. ``make netlist-calibration`` checks them in simulation. It writes the delays of the final layout at SS and at FF as SDF, from the final database and its parasitics, and runs the calibration test on the final netlist with these delays and the kit's cell models, beside the RTL with the same seed. The netlist takes each delay midway between the early and the late value and runs without timing checks, because the synchronizers sample asynchronous data. Each clock is delayed by one period less its mean arrival at the block's registers, so that the registers see every edge at the bench's edge on average, as in a chip whose trees are balanced to that arrival. The SRAMs are behavioural models with the 218 ps read delay of their typical timing model, and no timestamp path passes through them.
 
-The difference between the netlist's calibration value and the RTL's is the offset that the layout adds. The table gives it for the final layout of run head-a680b7e as the mean over seeds 1 to 10, with the standard error of that mean, beside the static offset.
+The difference between the netlist's calibration value and the RTL's is the offset that the layout adds. The table gives it for the final layout of run head-a680b7e, which is byte for byte that of the release run head-145bb84, as the mean over seeds 1 to 10, with the standard error of that mean, beside the static offset.
 
 ====  =========  ===========  ====================  ===========  ====================
 Port  Direction  SS static    SS netlist            FF static    FF netlist
@@ -349,6 +352,6 @@ The block has 8 mux-D scan chains of ASAP7 SDFH flip-flops. Chain k runs from ``
      - tx_clk
      - 767
 
-The lengths come from the stitched netlist of run head-a680b7e (24,897 flip-flops), and the project's scan shift simulation of that run shifted a pattern through every chain. Chains 0 to 2 and 4 to 7 hold an odd number of inversions between ``scan_in`` and ``scan_out``, so a shifted pattern leaves them inverted, and the tester must expect that.
+The lengths come from the stitched netlist of the release run head-145bb84 (24,897 flip-flops), and the project's scan shift simulation of that run shifted a pattern through every chain. Chains 0 to 2 and 4 to 7 hold an odd number of inversions between ``scan_in`` and ``scan_out``, so a shifted pattern leaves them inverted, and the tester must expect that.
 
 For test, ``scan_mode`` is held at 1. It holds every synchronized reset released, so the reset ports have no effect on the logic and the tester sets its state through the chains. ``scan_en`` is 1 during shift, which also turns on every clock gate through its test enable, and 0 during capture. In the functional mode both are held at 0 and ``scan_out`` stays low. Shift runs at 5000 ps on every clock with 2.0 ns budgets on the scan ports. The SRAM macros are not on the chains and the block has no memory self-test.

@@ -36,6 +36,13 @@ head-501e2db  partial sign-off      +0.025    0.0        +0.010     0         0 
               (layout, timing)
 head-a680b7e  whole sign-off, OPEN  +0.033    0.0        +0.009     0         0      20,150             4,098         ``head-a680b7e.rst``
               (mutants)
+wt-1959       function checks,      n/a       n/a        n/a        n/a       n/a    n/a                n/a           ``mutant_tests.rst``
+              mutants open
+wt-2025       function checks,      n/a       n/a        n/a        n/a       n/a    n/a                n/a           ``mutant_tests.rst``
+              mutants open
+head-145bb84  release run, whole    +0.033    0.0        +0.009     0         0      20,150             4,098         ``head-145bb84.rst``
+              sign-off, OPEN
+              (mutants)
 ============  ====================  ========  =========  =========  ========  =====  =================  ============  ======================
 
 Cell area is the area of the standard cells, for head-80ec195 that of the synthesized netlist. Macro area is the area of the SRAMs placed in that run. Where it is marked (a), the flow reported the area of every fixed instance, which includes the macros, and the macros alone were not taken.

@@ -1,7 +1,7 @@
 name,figure,value
 atoll_tc,bench_line_rate_pct,99.994
-atoll_tc,bench_ts_error_ns,0.937
-atoll_tc,bench_ts_mean_error_ns,0.024
+atoll_tc,bench_ts_error_ns,0.946
+atoll_tc,bench_ts_mean_error_ns,0.042
 atoll_tc,cell_area_um2,20150.3
 atoll_tc,core_area_um2,45023
 atoll_tc,die_area_um2,46200.4
