@@ -300,9 +300,17 @@ for name, (macro, x, y, orientation) in components.items():
         width = sizes[macro][0] * units_per_um
         low_x, high_x, low_y = spare_groups.get(found.group(1), (x, x + width, y))
         spare_groups[found.group(1)] = (min(low_x, x), max(high_x, x + width), low_y)
+# groups with cells that a metal ECO uses (the list given as spares_used) are marked apart from free ones
+used_groups = set()
+if globals().get("spares_used"):
+    for name in open(spares_used).read().split():
+        found = re.fullmatch(r"spare_(\d+)_\d+", name)
+        if not found or found.group(1) not in spare_groups:
+            raise SystemExit(f"{name} in {spares_used} is no placed spare cell")
+        used_groups.add(found.group(1))
 painter.setPen(pya.QPen(color(0x000000)))
-painter.setBrush(pya.QBrush(color(0xffd400)))
-for low_x, high_x, low_y in spare_groups.values():
+for group, (low_x, high_x, low_y) in spare_groups.items():
+    painter.setBrush(pya.QBrush(color(0xe8231e if group in used_groups else 0xffd400)))
     at = point((low_x + high_x) / 2, low_y)
     painter.drawRect(pya.QRectF(at.x - 3.5, at.y - 3.5, 7, 7))
 
@@ -313,7 +321,9 @@ painter.drawRect(pya.QRectF(left - 0.5, top - 0.5, width_px, height_px))
 # legend
 entries = [(name, value, pya.Qt.SolidPattern) for name, value in units]
 entries += [("SRAM", 0x3b3f46, pya.Qt.SolidPattern), ("keep-out", 0x808080, pya.Qt.BDiagPattern), ("M7 supply strap", 0xc0c0c0, pya.Qt.SolidPattern)]
-entries += [(f"spare group ({len(spare_groups)})", 0xffd400, pya.Qt.SolidPattern)]
+entries += [(f"spare group ({len(spare_groups) - len(used_groups)})", 0xffd400, pya.Qt.SolidPattern)]
+if used_groups:
+    entries += [(f"spare group used by the ECO ({len(used_groups)})", 0xe8231e, pya.Qt.SolidPattern)]
 font.setPixelSize(12)
 painter.setFont(font)
 metrics = pya.QFontMetrics(font)

@@ -34,7 +34,7 @@ proc compare_ports {view found} {
 set ports {}
 set port_layers {}
 set supplies {}
-set file [open $env(STAGE_DIR)/final/$design.def]
+set file [open $env(FINAL).def]
 set in_pins 0
 set pin ""
 while {[gets $file line] >= 0} {
@@ -67,7 +67,7 @@ while {[gets $file line] >= 0} {
 }
 close $file
 if {![dict size $ports]} {
-  error "no signal ports found in $env(STAGE_DIR)/final/$design.def"
+  error "no signal ports found in $env(FINAL).def"
 }
 puts "views: the layout has [dict size $ports] signal ports, supplies $supplies, die $die_width x $die_height um"
 

@@ -16,7 +16,7 @@ set optimism 1.0
 set pessimism 10.0
 
 if {$side eq "block"} {
-  set final $env(STAGE_DIR)/final/$design
+  set final $env(FINAL)
   read_db $final.odb
   foreach lib [expr {$corner eq "ss" ? $env(TIMING_LIBS) : $env(FAST_TIMING_LIBS)}] {
     read_liberty $lib

@@ -2,7 +2,7 @@ source flow/common.tcl
 
 set mode $env(VIEW_MODE)
 set corner $env(VIEW_CORNER)
-set final $env(STAGE_DIR)/final/$env(DESIGN)
+set final $env(FINAL)
 read_db $final.odb
 
 # one corner a session

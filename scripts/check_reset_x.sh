@@ -16,11 +16,12 @@ fi
 mkdir -p "$out" || fail "cannot create $out"
 rm -f "$out/rtl_sim.log"
 
-# the RTL in design.json order, then the SRAM models, the bench and the kit's ICG model
+# the RTL in the order of the design description (DESIGN_JSON, design.json unless given), then the SRAM
+# models, the bench and the kit's ICG model
 if ! python3 - "$out/rtl_sim.f" "$icg_model" <<'EOF'
 import json, os, sys
 listing, icg = sys.argv[1], sys.argv[2]
-files = json.load(open("design.json"))["files"]
+files = json.load(open(os.environ.get("DESIGN_JSON", "design.json")))["files"]
 files += [line.strip() for line in open("tests/reset_x/files.f") if line.strip()]
 files = [os.path.abspath(name) for name in files]
 files.append(icg)

@@ -64,9 +64,17 @@ def read_directions(lef_path, masters):
 
 
 def main():
-    if len(sys.argv) != 4:
-        fail("usage: check_spare_cells.py FLOORPLAN.def FINAL.def CELLS.lef")
-    floorplan_path, final_path, lef_path = sys.argv[1:]
+    if len(sys.argv) not in (4, 5):
+        fail("usage: check_spare_cells.py FLOORPLAN.def FINAL.def CELLS.lef [USED.txt]")
+    floorplan_path, final_path, lef_path = sys.argv[1:4]
+    used = set()
+    if len(sys.argv) == 5:
+        try:
+            used = set(open(sys.argv[4]).read().split())
+        except OSError as error:
+            fail(f"cannot read {sys.argv[4]}: {error.strerror}")
+        if not used:
+            fail(f"no spare cells listed in {sys.argv[4]}")
     tie = os.environ.get("SPARE_TIE_CELL", "")
     cells = os.environ.get("SPARE_CELLS", "").split()
     clock = os.environ.get("SPARE_CLOCK", "")
@@ -82,6 +90,8 @@ def main():
         fail(f"no spare cells in {floorplan_path}")
 
     faults = []
+    for name in sorted(used - set(planned)):
+        faults.append(f"{name} is listed as used but is no spare cell of the floorplan")
     for name in sorted(set(planned) | set(final)):
         if name not in final:
             faults.append(f"{name} is gone")
@@ -112,6 +122,8 @@ def main():
         tie_net = f"spare_{group}_tie"
         for index, master in enumerate(masters):
             instance = f"spare_{group}_{index}"
+            if instance in used:
+                continue
             for pin, direction in directions[master].items():
                 net = connected.get((instance, pin))
                 if master == flop and pin == "CLK":
@@ -121,15 +133,25 @@ def main():
                 wanted = tie_net if direction == "INPUT" or master == tie else None
                 if net != wanted:
                     faults.append(f"{instance}/{pin} ({direction.lower()}) on {net or 'no net'}, not {wanted or 'open'}")
-        others = [f"{instance}/{pin}" for instance, pin in nets.get(tie_net, []) if not instance.startswith(f"spare_{group}_")]
+        others = [f"{instance}/{pin}" for instance, pin in nets.get(tie_net, []) if not instance.startswith(f"spare_{group}_")
+                  or instance in used]
         if others:
             faults.append(f"{tie_net} also reaches {others[0]}")
+
+    left = {}
+    for name, (master, *_) in final.items():
+        if name not in used and master != tie:
+            left[master] = left.get(master, 0) + 1
 
     for fault in faults[:20]:
         print(f"fault: {fault}")
     if faults:
         fail(f"{len(faults)} faults in {len(final)} spare cells")
-    print(f"spare cells: PASS, {len(groups)} groups of {len(mix)} cells ({' '.join(mix)}), placed as at the floorplan, inputs tied, outputs open, flops on {clock}")
+    if used:
+        print(f"spare cells: {len(used)} used by the metal ECO: {' '.join(sorted(used))}")
+    print("spare cells: left " + ", ".join(f"{master} {left.get(master, 0)}" for master in sorted(set(cells))))
+    print(f"spare cells: PASS, {len(groups)} groups of {len(mix)} cells ({' '.join(mix)}), placed as at the floorplan, "
+          f"the unused ones with inputs tied and outputs open, flops on {clock}")
 
 
 if __name__ == "__main__":

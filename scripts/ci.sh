@@ -1,18 +1,25 @@
 #!/usr/bin/env bash
-# the landing checks, three groups side by side: sign-off's function checks, the flow through
-# global placement with its checks, and the project's unit benches and four-state reset check
+# the landing checks, three groups side by side: sign-off's function checks of the release (the RTL and
+# bench of release 1.1 with the metal ECO's patches), the flow through global placement of the release 1.1
+# layout with its checks, and the project's unit benches and four-state reset check on the patched RTL
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 out=build/ci
 mkdir -p "$out"
+if ! make --no-print-directory eco-sources > "$out/eco_sources.log" 2>&1; then
+  tail -20 "$out/eco_sources.log"
+  echo "ci: 0 passed, 1 failed (the patches of eco/ do not apply)"
+  exit 1
+fi
 signoff_checks=${CI_SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants}
 
-( signoff run signoff/atoll_tc.toml --only "$signoff_checks" --out "$out/function" > "$out/function.log" 2>&1 ) &
+( signoff run signoff/atoll_tc_eco.toml --only "$signoff_checks" --out "$out/function" > "$out/function.log" 2>&1 ) &
 function_job=$!
 ( make ci-flow THREADS=8 > "$out/flow.log" 2>&1 ) &
 flow_job=$!
-( UNIT_JOBS=4 scripts/run_unit_tests.sh > "$out/unit.log" 2>&1 && scripts/check_reset_x.sh > "$out/reset_x.log" 2>&1 ) &
+( UNIT_ROOT=build/eco_src UNIT_JOBS=4 scripts/run_unit_tests.sh > "$out/unit.log" 2>&1 \
+  && DESIGN_JSON=eco/design.json scripts/check_reset_x.sh > "$out/reset_x.log" 2>&1 ) &
 unit_job=$!
 
 passed=0

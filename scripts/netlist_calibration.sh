@@ -9,6 +9,9 @@ cell_models=${FLOW_HOME:-}/platforms/asap7/verilog/stdcell
 test=${CALIBRATION_TEST:-calibration}
 period=${CALIBRATION_PERIOD_NS:-0.888889}
 seed=${CALIBRATION_SEED:-1}
+# the RTL and bench of the layout: a design description and the folder that holds its rtl/ and tb/
+design_json=${DESIGN_JSON:-design.json}
+sources=${DESIGN_SOURCES:-.}
 
 fail() {
   echo "netlist calibration: FAIL, $1"
@@ -195,13 +198,14 @@ bench() {
   bench
   echo "+netlist_sdf=$(realpath "$out/netlist/atoll_tc.sdf")"
   cat "$out/cells/cells.f"
-  realpath rtl/atoll_pkg.sv "$out/netlist/atoll_tc.v" "$out/netlist/atoll_tc_balanced.sv" "$out"/netlist/fakeram7_*.sv tb/atoll_model_pkg.sv tb/atoll_tc_tb.sv \
+  realpath "$sources/rtl/atoll_pkg.sv" "$out/netlist/atoll_tc.v" "$out/netlist/atoll_tc_balanced.sv" "$out"/netlist/fakeram7_*.sv \
+    "$sources/tb/atoll_model_pkg.sv" "$sources/tb/atoll_tc_tb.sv" \
     scripts/netlist_calibration.sv
 } > "$out/netlist/rtl_sim.f" || fail "netlist file list not built"
 {
   bench
-  python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' | xargs realpath
-  realpath tb/models/fakeram7_*.sv tb/atoll_model_pkg.sv tb/atoll_tc_tb.sv
+  python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design_json" | xargs realpath
+  realpath tb/models/fakeram7_*.sv "$sources/tb/atoll_model_pkg.sv" "$sources/tb/atoll_tc_tb.sv"
   realpath "$cell_models"/asap7sc7p5t_SEQ_RVT_*.v
 } > "$out/rtl/rtl_sim.f" || fail "RTL file list not built"
 

@@ -3,7 +3,9 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-build=${UNIT_BUILD:-build/unit}
+# UNIT_ROOT is a folder with rtl/, tb/ and tests/unit/ of its own, such as the patched copy of a metal ECO
+build=${UNIT_BUILD:-$(pwd)/build/unit}
+cd "${UNIT_ROOT:-.}" || exit 1
 jobs=${UNIT_JOBS:-4}
 mkdir -p "$build"
 passed=0

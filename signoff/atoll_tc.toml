@@ -100,27 +100,4 @@ from = ["u_tx_grid.bundle_valid*", "u_tx_grid.bundle_count*", "u_tx_grid.bundle_
 gated_by = ["u_tx_grid.u_bundle_sync.stage*"]
 reason = "the reference bundle is written one cycle before its toggle and then holds for 1,024 transmit cycles, and the core takes it only on the synchronized toggle"
 
-# hand-off views kept in the repository, equal to a fresh build
-[[rebuilt]]
-committed = "views/atoll_tc.lef"
-built = "$build/views/atoll_tc.lef"
-
-[[rebuilt]]
-committed = "views/atoll_tc_func_ss.lib"
-built = "$build/views/atoll_tc_func_ss.lib"
-
-[[rebuilt]]
-committed = "views/atoll_tc_func_ff.lib"
-built = "$build/views/atoll_tc_func_ff.lib"
-
-[[rebuilt]]
-committed = "views/atoll_tc_shift_ss.lib"
-built = "$build/views/atoll_tc_shift_ss.lib"
-
-[[rebuilt]]
-committed = "views/atoll_tc_shift_ff.lib"
-built = "$build/views/atoll_tc_shift_ff.lib"
-
-[[rebuilt]]
-committed = "views/atoll_tc_compensation.csv"
-built = "$build/views/atoll_tc_compensation.csv"
+# the committed hand-off views are those of the latest release, compared in signoff/atoll_tc_eco.toml
