@@ -535,7 +535,7 @@ The configuration interface is an AXI4-Lite slave in cfg_clk in front of the reg
 
 The response is OKAY, or SLVERR with read data 0 for an unmapped address, for a transfer accepted while the core is not ready, and for a transfer in progress when the core stops being ready. A write to a RO register is ignored and answered OKAY, and SNAPSHOT reads as 0. Unused bits read as 0 and ignore writes, and byte strobes are honoured on every RW register. Reset values are those after a core reset, because every register lives in the core domain. Only the slave's own state resets with cfg.
 
-``axi_irq`` is the OR of the IRQ_STATUS bits that are enabled in IRQ_ENABLE. It is registered in the core and again in cfg_clk, so it follows a change of either register within two core cycles and one cfg cycle.
+``axi_irq`` is the OR of the five IRQ_STATUS bits that are enabled in IRQ_ENABLE. It is registered in the core and again in cfg_clk, so it follows a change of either register within two core cycles and one cfg cycle. Bit 4 is set in every core cycle in which SYNC_EXPIRED counts an expired copy, so a ring direction that has stopped delivering the partner copies raises the interrupt without SYNC_EXPIRED being polled.
 
 .. list-table::
    :header-rows: 1
@@ -565,12 +565,12 @@ The response is OKAY, or SLVERR with read data 0 for an unmapped address, for a 
      - IRQ_STATUS
      - W1C
      - 0
-     - [0] link delay updated, [1] statistics overflow, [2] transmit abort on any port, [3] receive drop or overflow on any port. A write clears the bits written as 1 when byte strobe 0 is set.
+     - [0] link delay updated, [1] statistics overflow, [2] transmit abort on any port, [3] receive drop or overflow on any port, [4] pending Sync copy expired. A write clears the bits written as 1 when byte strobe 0 is set.
    * - 0x0010
      - IRQ_ENABLE
      - RW
      - 0
-     - [3:0] as IRQ_STATUS
+     - [4:0] as IRQ_STATUS
    * - 0x0020
      - INCREMENT_FRAC
      - RW
@@ -929,7 +929,7 @@ Where requests meet
      - A load pulse between reads of the four CAPTURE registers mixes two captures, so software reads them only between pulses.
    * - Write of the TOD offset and reads of TOD_*
      - Each offset register takes effect on its own write, so TOD_* read between the writes of one offset mix old and new parts. A SNAPSHOT and an offset write are independent.
-   * - Event and W1C clear of the same IRQ_STATUS bit
+   * - Event and W1C clear of the same IRQ_STATUS bit (bits 0 to 4) in one core cycle
      - The event wins and the bit stays set.
    * - Counter increment and a read of it
      - The read returns the value before or after the increment (the order is free).
@@ -992,3 +992,17 @@ Edges are counted in the clock of the port. Edge 1 is the release edge, the firs
      - high from edge 67 when core_rst_n rises in the first half of a cfg_clk cycle, after the SRAMs have been cleared and ``core_ready`` has risen
 
 A core reset clears CONTROL.port_enable, so the receive ports take frames again only once it has been set, and the transmit ports accept frames once the grid has measured again.
+
+Change history
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Release
+     - Change
+   * - 1.0, 1.1
+     - The register map as above, with bits 0 to 3 in IRQ_STATUS and IRQ_ENABLE.
+   * - 1.2
+     - IRQ_STATUS[4] (pending Sync copy expired) and IRQ_ENABLE[4] added, and ``axi_irq`` takes the OR of five enabled bits. ID is unchanged, so software tells release 1.2 from earlier ones by writing 1 to IRQ_ENABLE[4] and reading it back.

@@ -3,7 +3,9 @@
 include = ["signoff/atoll_tc.limits.toml", "signoff/atoll_tc.power.toml"]
 design = "eco/design.json"
 related_clocks = [["core_clk", "cfg_clk"]]
-patience = 3
+# the mutants' equivalence proofs on a design of this size need more than the default time-outs: at 3,
+# two survivors of release 1.1 stayed undecided
+patience = 30
 
 # the flow's build folder; another run is signed off with -D build=FOLDER
 [vars]
