@@ -652,6 +652,37 @@ Scan is mux-D with ASAP7 SDFH flip-flops, swapped in after the floorplan and sti
 
 The shift mode times ``scan_en`` as a live input with the 2.0 ns budget against each chain's clock, and with it every functional path as a capture path at the 5 ns shift period. Each domain's registers keep their hold check against their own clock's delay, and against the other clocks' delays only setup is timed. In ``shift`` the 800 ps bound of the handshake crossings between core_clk and the link clocks starts at registers, so that it does not take in ``scan_en``, which starts at a port. In the release run head-6e72215 the tree meets setup with 2.27 ns to spare at SS and hold with 94.6 ps at FF (``make scan-enable-report``, which fails if any enable is missed, lies at another depth, or misses its slack).
 
+Metal change of release 1.2
+---------------------------
+
+Release 1.2 adds bit 4 of IRQ_STATUS and IRQ_ENABLE (a pending Sync copy expired without its partner, as the interface document describes) as a metal-only change of the release 1.1 layout. The base layers of release 1.1 stay exactly as they are. Make rebuilds the release 1.1 database from its unchanged RTL and scripts, and the change is a scripted stage on that database (``flow/metal_eco.tcl``). The RTL and bench of release 1.2 are those of release 1.1 with the patches of ``eco/`` applied to a copy, and the patched RTL is synthesized only as the reference for equivalence.
+
+The two new register bits live in spare DFFHQNx1 flip-flops, which have no reset pin and only an inverted output. Each bit is therefore cleared through its data input in every core cycle in which the synchronized core reset is asserted, and its output is inverted again by a spare inverter. The interface places every register in the core domain and resets registers only with the core, and the synchronized core reset lasts at least two core cycles, so the bits are cleared at every reset that can clear a register, whatever state the flip-flops power up in. A reset of cfg_clk alone leaves them, like every other register. The new logic follows the existing bits exactly. The registered expiry event that SYNC_EXPIRED counts sets bit 4, a W1C write with byte strobe 0 clears it, and the event wins over a clear in the same cycle. The bit joins the OR of the ``irq`` register through the factor that bits 2 and 3 feed, so ``axi_irq`` keeps its latency, and both bits join the read multiplexer at read_value[4].
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Group
+     - Cells used
+     - Function
+   * - 39
+     - DFFHQNx1, AO22x1, AOI22x1, 2 INVx2, NAND2x1, NOR2x1
+     - IRQ_STATUS[4] with its set, clear and reset, the IRQ_STATUS read select, and the inverse of the bits 2 and 3 factor of ``irq``
+   * - 38
+     - DFFHQNx1, AO22x1, AOI22x1, 2 INVx2, NAND2x1
+     - IRQ_ENABLE[4] with its write and reset, the IRQ_ENABLE read select, and the factor of ``irq`` that bits 2 to 4 now feed
+   * - 37
+     - NAND2x1
+     - bit 4 of the selected register
+   * - 36
+     - AO22x1
+     - read_value[4] loads that bit beside its former value
+
+Groups 38 and 39 lie 10 to 30 um from the interrupt registers and group 36 beside read_value[4]. ``flow/metal_eco_changes.tcl`` lists every cell with its new function and nets. Where an existing signal has several buffered copies, the copy is taken whose wire stays on M4 and below. The 15 cells leave 49 AO22x1, 50 AOI22x1, 100 INVx2, 49 NAND2x1, 51 NOR2x1 and 50 DFFHQNx1 spare in 52 groups.
+
+Only the nets whose pins change are routed again: the 15 new nets, the 12 existing nets that gain a load or lose a pin, and the tie nets of the four groups. The router moves neighbouring wires to make way, so for the route every other net is held as special wiring in its place, and only the wiring of the 31 touched nets is taken into the release 1.1 DEF (``flow/metal_eco_splice.py``). The touched nets are routed on M2 to M4, the layers that the nets they replace used, and sign-off's frozen check holds every other layer, every cell, the pins, the outline and the clock trees to release 1.1. The new flip-flops are plain spare flip-flops, so they stay off the scan chains, which are unchanged. The integration notes give what that costs in test coverage.
+
 Sign-off
 --------
 
