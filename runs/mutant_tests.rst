@@ -132,6 +132,44 @@ frames from edge 6, and ``axi_reopen`` failed when the core figure was set to 70
 71 times when the sweep copy forced ``fab_tx_a_ready`` and ``fab_rx_b_valid`` high through a core reset, and
 ``engine_answer`` failed on a 76-byte Pdelay_Resp with mutant 20 (the ``pdelay`` run only).
 
+Release 1.2 at patience 30
+--------------------------
+
+The release 1.2 configuration (``signoff/atoll_tc_eco.toml``) sets ``patience = 30``, ten times the 3 of release
+1.1, because sign-off's help says that patience multiplies every tool's time-out. Run ``mutants12`` was one
+``signoff run signoff/atoll_tc_eco.toml --only mutants -j 5`` from a clean clone of commit 0fb756e (the release 1.1
+RTL and bench with the patches of ``eco/``). It took 17 min 33 s, from 08:38 to 08:56 UTC, while little else ran.
+
+The draw is that of release 1.1, mutant for mutant, with the paths of the patched copy. The check caught 23 of 30
+against 26, and 20 of 20 in control logic:
+
+======  ===============================================  ======================================================
+Mutant  Release 1.1 (head-6e72215, patience 3)            Release 1.2 (mutants12, patience 30)
+======  ===============================================  ======================================================
+3       survived                                         survived, proof without a verdict
+4       set aside                                        survived, neither proof nor set-aside analysis gave a
+                                                         verdict
+6       survived                                         survived, proof without a verdict
+13      survived                                         survived, proof without a verdict
+17      set aside                                        set aside
+19      set aside                                        set aside
+25      equivalent                                       equivalent
+26      survived, proof undecided                        survived, proof without a verdict
+29      equivalent                                       equivalent
+30      survived                                         survived, proof without a verdict
+31      survived, proof undecided                        survived, proof without a verdict
+103     equivalent (control)                             equivalent (control)
+======  ===============================================  ======================================================
+
+Every proof of a survivor ran under a CPU limit of 20 s (``prlimit --cpu=20`` in its ``.cmd`` file) and every
+set-aside analysis under 42 s, in this run at patience 30 as in the release 1.1 run at patience 3. Their logs are
+empty, so each ended at the limit. Patience therefore does not reach these proofs, and no setting of the
+configuration gives survivors 26 and 31 the time that a design of this size needs. Mutant 4 (``!clearing`` stuck at
+1 in ``u_sync_track.g_stats[1].axi_issue``) was set aside by that analysis in release 1.1, and on the patched RTL the
+same analysis ran out of its 42 s. Every other verdict is that of release 1.1, except that release 1.1 drew mutant 34 in place of mutant
+4 and caught it. The extended ``sync`` run catches none of the survivors, and none of them lies in the logic of the
+change.
+
 Not checked, and weaknesses
 ---------------------------
 
