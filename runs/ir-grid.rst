@@ -138,6 +138,42 @@ its VDD row of M8 and 0.5 um from its VSS row, so VDD is the worse rail there. A
 (pending copy table a, 4.75 mV, on the core's grid as before), M7 takes 1.26 mV, M6 1.26 mV and the pins and V4
 1.36 mV. M7 sets the next limit, but 1.8 mV remain below the target.
 
+Release 1.2 layout
+------------------
+
+The drop map was drawn again on the layout of release 1.2, the release 1.1 layout with the metal ECO on M1 to
+M4 (DEF sha256 d59890b0, ``runs/metal-eco.rst``). Sign-off's ``power`` and ``ir`` checks ran on ``build/b2`` (run
+so_ir12, both pass, 80.0 mW), and ``flow/ir_layers.tcl`` and ``scripts/ir_map.py`` read that run. The activity
+came from the workload run of the release 1.1 bench on the patched RTL, since the run started before the test
+patch. The grid is that of release 1.1, so the drop is too:
+
+===  ============  ===========  ========================================
+Net  Drop (mV)     Share of     Worst pin
+                   0.7 V
+===  ============  ===========  ========================================
+VDD  5.14          0.73%        ``u_pdelay.g_history[0].u_history.u_macro``
+VSS  4.75          0.68%        ``u_sync_track.u_pending_a.u_macro``
+===  ============  ===========  ========================================
+
+Worst drop per 30 x 30 um region, VDD / VSS in mV, rows from the north edge down:
+
+====  =========  =========  =========  =========  =========  =========  =========  =========  =========
+y um  x 0        x 30       x 60       x 90       x 120      x 150      x 180      x 210      x 240
+====  =========  =========  =========  =========  =========  =========  =========  =========  =========
+150   2.0 / 2.1  1.0 / 1.3  2.3 / 2.9  1.9 / 2.6  2.3 / 2.1  2.0 / 2.4  2.2 / 2.6  2.4 / 2.5  0.4 / 0.4
+120   1.4 / 1.2  1.6 / 1.8  2.3 / 2.3  2.2 / 2.2  2.6 / 2.2  2.1 / 2.1  2.0 / 2.0  1.8 / 1.7  0.9 / 1.2
+90    1.9 / 2.1  2.4 / 2.5  2.0 / 1.9  4.8 / 4.8  2.8 / 3.2  2.1 / 2.2  2.2 / 2.6  1.8 / 1.9  2.0 / 2.0
+60    1.7 / 2.2  2.7 / 2.0  2.1 / 2.1  4.8 / 4.7  2.9 / 3.1  1.9 / 1.9  2.5 / 2.1  2.3 / 2.1  1.3 / 1.4
+30    1.5 / 1.6  2.0 / 2.1  1.8 / 2.0  2.5 / 2.5  3.1 / 2.9  2.6 / 2.4  1.8 / 1.8  1.7 / 1.7  0.7 / 0.7
+0     1.9 / 1.9  0.7 / 0.7  1.4 / 1.4  1.8 / 1.8  5.1 / 2.6  1.5 / 1.4  2.7 / 2.9  2.8 / 3.0  0.4 / 0.4
+====  =========  =========  =========  =========  =========  =========  =========  =========  =========
+
+At the worst VDD pin, M7 takes 2.88 mV, the pins and V4 1.13 mV, M6 0.48 mV and M5, V5 and V6 0.50 mV together,
+and the shares close to 97% of the drop. At the worst VSS pin they are 1.26, 1.36, 1.25 and 0.66 mV, closing to 95%.
+Of the layers of the change, M1, M2 and V1 to V3 take 0.03 mV on VDD, and M4 0.63 mV, which is the SRAM's own
+M4 pins. The regions differ from ir-a's by up to
+1 mV, which follows the activity of the workload run rather than the grid.
+
 Not checked
 -----------
 
@@ -146,8 +182,8 @@ Not checked
   passed and ``ir`` gave 5.14 mV (0.74%) on VDD and 4.75 mV (0.68%) on VSS. The
   hand-off abstract with the new M7 pair is in ``views/`` and passed the
   ``rebuilt`` check there.
-* The drop map by layer was drawn for head-145bb84 and ir-a only, not for the
-  release layout.
+* The drop map by layer was drawn for head-145bb84, ir-a and the release 1.2
+  layout (below), not for the release 1.1 layout itself, which has the same grid.
 * Current density is not judged, and the M7 pair over the histories was not
   checked against a limit of its own.
 * The router's own solver gave 9.64 mV on VDD for head-145bb84, where sign-off's
