@@ -374,7 +374,7 @@ The block has 8 mux-D scan chains of ASAP7 SDFH flip-flops. Chain k runs from ``
 
 The lengths come from the stitched netlist of the release run head-6e72215 (24,897 flip-flops, the 52 spare flip-flops off the chains), and the project's scan shift simulation of that run shifted a pattern through every chain. Chains 0 to 2 and 4 to 7 hold an odd number of inversions between ``scan_in`` and ``scan_out``, so a shifted pattern leaves them inverted, and the tester must expect that.
 
-The two flip-flops of IRQ_STATUS[4] and IRQ_ENABLE[4] that release 1.2 adds are spare cells, not scan flip-flops, and are not on any chain. They take a new value in every shift cycle, so a full-scan pattern finds them unknown at capture. That costs the stuck-at faults of the 15 cells of the change (48 pins, 96 faults), and it masks two places that they feed: the bit 2 and 3 factor of the ``irq`` register (5 pins) and the read multiplexer of read_value[4], whose 33 cells feed nothing else (257 pins). Together these are about 620 of about 1.12 million stuck-at faults, or 0.06%. The figure is a count of cells and pins in the netlist of release 1.1, not the result of pattern generation, which the project does not run.
+The two flip-flops of IRQ_STATUS[4] and IRQ_ENABLE[4] that release 1.2 adds are spare cells, not scan flip-flops, and are not on any chain. They take a new value in every shift cycle, so a full-scan pattern finds them unknown at capture. That costs the stuck-at faults of the 16 cells of the change (50 pins, 100 faults), and it masks two places that they feed: the bit 2 and 3 factor of the ``irq`` register (5 pins) and the read multiplexer of read_value[4], whose 33 cells feed nothing else (257 pins). Together these are about 620 of about 1.12 million stuck-at faults, or 0.06%. The figure is a count of cells and pins in the netlist of release 1.1, not the result of pattern generation, which the project does not run.
 
 For test, ``scan_mode`` is held at 1. It holds every synchronized reset released, so the reset ports have no effect on the logic and the tester sets its state through the chains. ``scan_en`` is 1 during shift, which also turns on every clock gate through its test enable, and 0 during capture. In the functional mode both are held at 0 and ``scan_out`` stays low. Shift and capture run at 5000 ps on every clock with 2.0 ns budgets on the scan ports. The SRAM macros are not on the chains and the block has no memory self-test.
 
@@ -401,4 +401,4 @@ Spare cells
 
 The block holds 52 groups of spare cells for metal-only changes, one in each tile of about 29 x 29 um of the core (specification, Floorplan). Group N is named ``spare_N_0`` to ``spare_N_7``: the tie cell TIELOx1, two INVx2, NAND2x1, NOR2x1, AOI22x1, AO22x1 and DFFHQNx1, in this order from west to east in one row. Every input is on the group's tie net ``spare_N_tie``, every output is open, and the flip-flop is clocked by ``core_clk``. A change cuts an input from the tie net and connects it, and uses the open output. The cells are in the netlist, the DEF and the GDS of the hand-off, so a top that flattens the block keeps them. They are fixed and dont_touch in the block's database, but a top's own repair must be kept off them as well.
 
-Release 1.2 uses 15 of these cells, in groups 36 to 39, for bit 4 of IRQ_STATUS and IRQ_ENABLE (specification, Metal change of release 1.2). Their inputs are on functional nets and their outputs drive them, and the four tie nets keep the inputs that are still free. The free cells are 100 INVx2, 49 NAND2x1, 51 NOR2x1, 50 AOI22x1, 49 AO22x1 and 50 DFFHQNx1.
+Release 1.2 uses 16 of these cells, in groups 36 to 39, for bit 4 of IRQ_STATUS and IRQ_ENABLE (specification, Metal change of release 1.2). Their inputs are on functional nets and their outputs drive them, and the four tie nets keep the inputs that are still free. The free cells are 99 INVx2, 49 NAND2x1, 51 NOR2x1, 50 AOI22x1, 49 AO22x1 and 50 DFFHQNx1.

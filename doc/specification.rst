@@ -673,15 +673,15 @@ The two new register bits live in spare DFFHQNx1 flip-flops, which have no reset
      - DFFHQNx1, AO22x1, AOI22x1, 2 INVx2, NAND2x1
      - IRQ_ENABLE[4] with its write and reset, the IRQ_ENABLE read select, and the factor of ``irq`` that bits 2 to 4 now feed
    * - 37
-     - NAND2x1
-     - bit 4 of the selected register
+     - INVx2, NAND2x1
+     - bit 4 of the selected register, and bit 4 of the write data again from its register for the wire to group 39
    * - 36
      - AO22x1
      - read_value[4] loads that bit beside its former value
 
-Groups 38 and 39 lie 10 to 30 um from the interrupt registers and group 36 beside read_value[4]. ``flow/metal_eco_changes.tcl`` lists every cell with its new function and nets. Where an existing signal has several buffered copies, the copy is taken whose wire stays on M4 and below. The 15 cells leave 49 AO22x1, 50 AOI22x1, 100 INVx2, 49 NAND2x1, 51 NOR2x1 and 50 DFFHQNx1 spare in 52 groups.
+Groups 38 and 39 lie 10 to 30 um from the interrupt registers and group 36 beside read_value[4]. ``flow/metal_eco_changes.tcl`` lists every cell with its new function and nets. Where an existing signal has several buffered copies, the copy is taken whose wire stays on M4 and below. The existing inverter of bit 4 of the write data (INVx1) missed the 320 ps slew limit at SS once its net also reached group 39, so a spare inverter of group 37 drives that wire from the register's output instead. The 16 cells leave 49 AO22x1, 50 AOI22x1, 99 INVx2, 49 NAND2x1, 51 NOR2x1 and 50 DFFHQNx1 spare in 52 groups.
 
-Only the nets whose pins change are routed again: the 15 new nets, the 12 existing nets that gain a load or lose a pin, and the tie nets of the four groups. The router moves neighbouring wires to make way, so for the route every other net is held as special wiring in its place, and only the wiring of the 31 touched nets is taken into the release 1.1 DEF (``flow/metal_eco_splice.py``). The touched nets are routed on M2 to M4, the layers that the nets they replace used, and sign-off's frozen check holds every other layer, every cell, the pins, the outline and the clock trees to release 1.1. The new flip-flops are plain spare flip-flops, so they stay off the scan chains, which are unchanged. The integration notes give what that costs in test coverage.
+Only the nets whose pins change are routed again: the 16 new nets, the 12 existing nets that gain a load or lose a pin, and the tie nets of the four groups. The router moves neighbouring wires to make way, so for the route every other net is held as special wiring in its place, and only the wiring of the 32 touched nets is taken into the release 1.1 DEF (``flow/metal_eco_splice.py``). The touched nets are routed on M2 to M4, the layers that the nets they replace used, and sign-off's frozen check holds every other layer, every cell, the pins, the outline and the clock trees to release 1.1. The new flip-flops are plain spare flip-flops, so they stay off the scan chains, which are unchanged. The integration notes give what that costs in test coverage.
 
 Sign-off
 --------

@@ -38,4 +38,14 @@ foreach corner {slow fast} {
     puts $file $text
   }
 }
+
+# limits of the kit's cells, which the new wires load
+foreach corner {slow fast} {
+  set text ""
+  with_output_to_variable text {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators -corner $corner -digits 3
+  }
+  puts $file "$corner slew, capacitance and fanout violators"
+  puts $file $text
+}
 close $file
