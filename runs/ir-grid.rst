@@ -142,10 +142,11 @@ Release 1.2 layout
 ------------------
 
 The drop map was drawn again on the layout of release 1.2, the release 1.1 layout with the metal ECO on M1 to
-M4 (DEF sha256 d59890b0, ``runs/metal-eco.rst``). Sign-off's ``power`` and ``ir`` checks ran on ``build/b2`` (run
-so_ir12, both pass, 80.0 mW), and ``flow/ir_layers.tcl`` and ``scripts/ir_map.py`` read that run. The activity
-came from the workload run of the release 1.1 bench on the patched RTL, since the run started before the test
-patch. The grid is that of release 1.1, so the drop is too:
+M4 (``runs/metal-eco.rst``). Sign-off's ``power`` and ``ir`` checks ran on ``build/atoll_tc`` with the final
+layout (DEF sha256 9a089327, that of the release run head-433ffa5; run so_ir13, both pass, 80.0 mW), and
+``flow/ir_layers.tcl`` and ``scripts/ir_map.py`` read that run. The same was done on the first layout of the
+change (``build/b2``, run so_ir12, with the activity of the release 1.1 bench), and every figure of the map was
+the same. The grid is that of release 1.1, so the drop is too:
 
 ===  ============  ===========  ========================================
 Net  Drop (mV)     Share of     Worst pin
