@@ -181,3 +181,46 @@ Findings I1 to I4 come from reading the constraints, integration notes and views
      - Every model is compared with the block at the extremes and the middle of its slew and load axes, in both modes at SS and FF.
      - ``make views`` (``flow/views_compare.tcl``)
      - yes, in run head-6e72215: every model within its bounds at all 27 points, at most 3.85 ps pessimistic and 0.47 ps optimistic
+
+Findings E1 to E5 come from reading the change of release 1.2 (specification, Metal change of release 1.2) against the release 1.1 layout and the interface, before the change was routed. Each is closed in release 1.2, and the run or check that covers it is named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 24 21 16
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Passes now
+   * - E1
+     - The spare DFFHQNx1 has no reset pin and powers up in either state. With both new bits powering up at 1, IRQ_STATUS[4] reads 1 after a core reset and ``axi_irq`` rises two core cycles and one cfg cycle later, although the interface gives both registers a reset value of 0.
+     - serious
+     - Each bit is cleared through its data input in every core cycle of the synchronized core reset, and the RTL says so in the same form.
+     - the bench's reset check of both bits, the unit bench, and the own four-state check ``reset-x`` on the patched RTL
+     - yes, in run head-433ffa5: the ``sync`` run and ``reset-x``; the unit bench in the landing checks of commits 25e9b60 and 159fb66
+   * - E2
+     - Bit 4's clear must lose to an expiry event in the same cycle, as bits 0 to 3 do. A gate-level form of ``(status & !clear) | event`` that takes the clear from the data bit alone, without the IRQ_STATUS write decode, clears the bit on any write whose data bit 4 is 1.
+     - serious
+     - The clear is the existing W1C decode of IRQ_STATUS with byte strobe 0 (the net that clears bits 0 to 3) ANDed with write data bit 4, and the event enters after it.
+     - the unit bench's same-cycle case, the bench's set and clear checks, and sign-off's ``equiv`` against the patched RTL's synthesis
+     - yes, in run head-433ffa5: ``equiv`` and the ``sync`` run; the unit bench in the landing checks of commits 25e9b60 and 159fb66
+   * - E3
+     - The status flip-flop lies at x = 132 um and read_value[4] at x = 53 um. Routing both bits and both selects to a gate beside read_value[4] would put four 80 um wires on the read path.
+     - moderate
+     - The select and the OR of the two bits are made in groups 38 and 39 beside the registers, so one wire crosses to group 37 and on to the AO22 of group 36 beside read_value[4].
+     - sign-off's slack in ``func`` and ``shift`` at SS and FF, and the ECO stage's report of the new paths
+     - yes, in run head-433ffa5: sign-off's slack in both modes; +100.0 ps setup (SS) and +41.4 ps hold (FF) on the new logic in the stage's report
+   * - E4
+     - Routed on the release 1.1 database in the usual way, the router moves loaded wires of untouched nets to make way, so layers other than the ECO's and nets other than its 31 would change.
+     - serious
+     - Every untouched net is held as special wiring during the route, and only the touched nets' wiring is spliced into the release 1.1 DEF.
+     - sign-off's ``frozen`` check (layers V4 to V9, M5 to M9 and Pad, cells, pins, outline, clock trees) and its figures
+     - yes, in run head-433ffa5: ``frozen`` 19 of 19, no cell added, removed, resized or moved, 32 nets rerouted
+   * - E5
+     - The new flip-flops are not on the scan chains, so a full-scan pattern sees them unknown at capture, which masks the bit 2 and 3 factor of ``irq`` and the read multiplexer of read_value[4].
+     - minor
+     - None in metal: a scan flip-flop would need a base-layer change. The integration notes give the cost, about 620 of 1.12 million stuck-at faults.
+     - the own check ``scan-shift`` (the chains are unchanged) and the integration notes (Scan)
+     - yes, in run head-433ffa5: ``scan-shift`` passes; the cost is written down, not recovered

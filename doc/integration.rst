@@ -13,7 +13,9 @@ one corner in each session, and all three kinds are kept in ``views/``. The
 GDS, the netlist, the SPEF and both SDC files are written beside them by
 ``make views`` into the build folder, and are not kept in the repository.
 
-The views of release 1.1 are those of run head-6e72215, made by ``make signoff`` from a clean checkout of commit 6e72215, in which sign-off's rebuilt check found the committed abstract, the four models and the compensation table equal to the ones that run built. The views of release 1.0 are kept at commit 145bb84.
+The views of release 1.2 are those of run head-433ffa5, made by ``make signoff`` from a clean checkout of commit 433ffa5, in which sign-off's rebuilt check found the committed abstract, the four models and the compensation table equal to the ones that run built. Against release 1.1's views the abstract has the same pins and obstructions, the models have the same pins and arcs, and 888 to 1,088 arcs of each model moved by the coupling of the metal change's wires or by rounding, at most 3.14 ps at SS (setup of ``scan_in[2]`` against ``core_clk``) and 1.04 ps elsewhere. The compensation table is unchanged. The views of release 1.1 are kept at commit 6e72215 and those of release 1.0 at commit 145bb84.
+
+Release 1.2 changes no cell, pin or clock tree of release 1.1 (sign-off's frozen check, run head-433ffa5), so the pin positions, the layout offsets and the chain lengths below, which name release 1.1's run head-6e72215, hold for it. The release run head-433ffa5 gave the same clock arrivals, power, IR drop, chain lengths and scan shift result as head-6e72215, and the scan-enable figures below are its own.
 
 ==================  ===============================  ==============================  ===============================  ===============================
 View                File                             How it is made                  What it contains                 What it leaves out
@@ -72,13 +74,13 @@ with the slew at the pin, so the first models read up to 3.9 ps more setup
 slack than the block at a slow input. Each input wire's late delay is now fixed
 at its value for a 320 ps slew, the last slew of the kit's tables, before the
 model is written, which leaves the model pessimistic by at most that growth at
-a fast input. On the final layout of the release run ``head-6e72215`` the results were:
+a fast input. On the final layout of the release run ``head-433ffa5`` the results were:
 
 =========  ======  ======  ===========================================  ===========================================
 Model      Checks  Points  Most pessimistic                             Most optimistic
 =========  ======  ======  ===========================================  ===========================================
-func, SS   83,754  27      2.31 ps, setup, ``fab_tx_a_link_delay[20]``  0.38 ps, setup, ``fab_tx_a_link_delay[20]``
-func, FF   83,754  27      2.33 ps, setup, ``fab_tx_a_link_delay[20]``  0.23 ps, setup, ``fab_tx_a_link_delay[20]``
+func, SS   83,754  27      2.31 ps, setup, ``fab_tx_a_link_delay[20]``  0.39 ps, setup, ``fab_tx_a_link_delay[20]``
+func, FF   83,754  27      2.34 ps, setup, ``fab_tx_a_link_delay[20]``  0.23 ps, setup, ``fab_tx_a_link_delay[20]``
 shift, SS  84,078  27      3.68 ps, setup, ``scan_en``                  0.47 ps, setup, ``scan_en``
 shift, FF  84,078  27      3.85 ps, setup, ``scan_en``                  0.29 ps, setup, ``scan_en``
 =========  ======  ======  ===========================================  ===========================================
@@ -173,7 +175,7 @@ Clocks and resets
      - 2559.744 ps
      - transmit reference of the three ports, balanced with the PCS capture registers
 
-The block's trees reach their registers within 350 ps with at most 80 ps of skew within each domain and between core_clk and cfg_clk. Every budget below counts from the mean arrival of each clock at the block's registers, and the chip must balance its own trees to that arrival. The table gives the mean arrival that sign-off's clock check measured (without derates) and the range of the latest arrivals at the sinks from the project's clock-tree report (with the 5% late derate), both on the final layout of the release run head-6e72215 with extracted parasitics.
+The block's trees reach their registers within 350 ps with at most 80 ps of skew within each domain and between core_clk and cfg_clk. Every budget below counts from the mean arrival of each clock at the block's registers, and the chip must balance its own trees to that arrival. The table gives the mean arrival that sign-off's clock check measured (without derates) and the range of the latest arrivals at the sinks from the project's clock-tree report (with the 5% late derate), both on the final layout of the release run head-6e72215 with extracted parasitics, and equal to the tenth of a ps in the release run head-433ffa5 of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -392,9 +394,9 @@ The ``shift`` constraints time ``scan_en`` as a live input. Its input delay is a
      - setup +2,273.6 ps (clock gate of ``g_port[2].u_rx_buffer`` on rx_clk_i, against cfg_clk's delay)
    * - FF
      - 124.4 to 270.7 ps
-     - hold +94.6 ps (``u_pdelay.state[1]`` on core_clk)
+     - hold +94.7 ps (``u_pdelay.state[1]`` on core_clk)
 
-The figures come from ``make scan-enable-report`` on the final layout of the release run ``head-6e72215``. The top must deliver ``scan_en`` to the pin within the 2.0 ns budget after the mean arrival of every chain's clock at SS, and not before that mean arrival at FF.
+The figures come from ``make scan-enable-report`` on the final layout of the release run ``head-433ffa5`` (release 1.1's run ``head-6e72215`` gave +94.6 ps of hold and the same other figures). The top must deliver ``scan_en`` to the pin within the 2.0 ns budget after the mean arrival of every chain's clock at SS, and not before that mean arrival at FF.
 
 Spare cells
 -----------

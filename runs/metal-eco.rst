@@ -153,8 +153,11 @@ Views and calibration
 matches the block at its 27 points. Against release 1.1's views, the first layout's abstract had the same pins
 and obstructions in another order, and its models the same pins and arcs. In each model 920 to 1,132 arcs
 moved, by rounding or the new wires' coupling, at most 3.21 ps at SS (setup of ``fab_tx_a_ts[20]`` against
-``core_clk``) and 0.78 ps elsewhere (``scan_in[2]``). The final layout gave the same abstract and models that
-differ again from those by rounding. The compensation table is unchanged.
+``core_clk``) and 0.78 ps elsewhere (``scan_in[2]``). The final layout's views, which the release commit holds,
+compare with release 1.1's in the same way: the abstract's lines are the same in another order, and 888 to
+1,088 arcs moved, at most 3.14 ps at SS (setup of ``scan_in[2]`` against ``core_clk``, beside the new wire of
+group 37) and 1.04 ps elsewhere (``fab_tx_a_ts[20]``). The compensation table is unchanged. The comparison was
+made number by number on the Liberty text, by pin, related pin and table.
 
 ``make netlist-calibration`` ran the calibration test on the ECO netlist with the layout's SDF beside the RTL,
 once on the first layout (``build/b2``) and once on the final one (``build/atoll_tc``, 6 min 21 s), with the same

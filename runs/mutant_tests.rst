@@ -170,6 +170,12 @@ same analysis ran out of its 42 s. Every other verdict is that of release 1.1, e
 4 and caught it. The extended ``sync`` run catches none of the survivors, and none of them lies in the logic of the
 change.
 
+The release run head-433ffa5 of commit 433ffa5, with the same draw, patience and CPU limits (``prlimit --cpu=20``
+on every proof, 42 s on every set-aside analysis), caught 24 of 30: mutant 4's proof ended with ``equivalent``
+there, and mutants 3, 6, 13, 26, 30 and 31, the six survivors of release 1.1, stayed. The landing checks of commits
+25e9b60 and 159fb66 gave 24 and 23 of 30, so mutant 4's proof ends near its limit and its verdict moves from run to
+run. The pending row follows run mutants12 and names the release run's figure.
+
 Not checked, and weaknesses
 ---------------------------
 

@@ -58,6 +58,17 @@ wt-0314       GDS, views            +0.013    0.0        +0.009     0         0 
 head-6e72215  release run 1.1,      +0.020    0.0        +0.009     0         0      20,206             4,098         ``head-6e72215.rst``
               whole sign-off, OPEN
               (mutants)
+b2            metal ECO, first      +0.013    0.0        +0.009     0         0      20,206             4,098         ``metal-eco.rst``
+              layout, sign-off
+              parts
+mutants12     mutants at patience   n/a       n/a        n/a        n/a       n/a    n/a                n/a           ``mutant_tests.rst``
+              30, open
+head-229f7cb  release run 1.2,      n/a       n/a        n/a        0         0      20,206             4,098         ``metal-eco.rst``
+              stopped (electrical
+              FAIL, slew)
+head-433ffa5  release run 1.2,      +0.020    0.0        +0.009     0         0      20,206             4,098         ``head-433ffa5.rst``
+              whole sign-off, OPEN
+              (mutants)
 ============  ====================  ========  =========  =========  ========  =====  =================  ============  ======================
 
 Cell area is the area of the standard cells, for head-80ec195 that of the synthesized netlist. Macro area is the area of the SRAMs placed in that run. Where it is marked (a), the flow reported the area of every fixed instance, which includes the macros, and the macros alone were not taken.

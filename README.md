@@ -2,22 +2,51 @@
 
 Atoll-TC is the IEEE 1588 transparent clock of one HSR RedBox in a 25G substation switch: two ring ports (A and B) and an interlink (I), each 25GBASE-R, with a 64-bit valid/ready fabric stream and an 80-bit timestamp sideband per port and direction, and 32-bit AXI4-Lite configuration. It timestamps every frame at the PCS interface, adds residence time (and the ingress link delay for a peer-to-peer Sync) to the correction field of cut-through event messages, regenerates the FCS, runs one-step peer delay on every port, and pairs the two copies of each Sync from the two ring directions. It is one flat block, `atoll_tc`, in ASAP7 at a 1.125 GHz core clock with six clock domains and seven SRAM macros, judged in modes `func` and `shift` at SS and FF. The block is flat, so sign-off's timing is its flat timing.
 
-![Floorplan of the final layout of run head-6e72215](runs/head-6e72215.png)
+![Floorplan of the final layout of run head-433ffa5](runs/head-433ffa5.png)
 
-*Final layout of the release run head-6e72215 (`make final-picture`): 263.25 x 175.5 um, 134,116 cells, the seven SRAMs, the M7 straps, the 52 spare-cell groups (yellow) and the pins on the north, south and west edges. Registers are coloured by their unit in the RTL hierarchy and every other cell by the unit of the cells it shares nets with, so about four fifths of the colouring is inferred from connections. The port slices are less strict than the floorplan intends: port A's logic lies in two groups, north-west and south-west of the pending tables, and the peer delay engine spreads over the middle band.*
+*Final layout of the release run head-433ffa5 of release 1.2 (`make final-picture`): 263.25 x 175.5 um, 134,116 cells, the seven SRAMs, the M7 straps, the 48 free spare-cell groups (yellow), the four groups that the metal change uses (red) and the pins on the north, south and west edges. Registers are coloured by their unit in the RTL hierarchy and every other cell by the unit of the cells it shares nets with, so about four fifths of the colouring is inferred from connections. The port slices are less strict than the floorplan intends: port A's logic lies in two groups, north-west and south-west of the pending tables, and the peer delay engine spreads over the middle band.*
 
 The specification, the interface document, the design review and the integration notes are in `doc/`. Run records and their table are in `runs/`, and the hand-off views kept in the repository are in `views/`.
 
+## Release 1.2
+
+Release 1.2 is commit 433ffa5. It adds an interrupt for a break in the ring as a metal-only change of release 1.1 (specification, Metal change of release 1.2; interface, Change history): IRQ_STATUS[4] is set in each core cycle in which a pending Sync copy expires without its partner, that is, for each event that SYNC_EXPIRED counts, IRQ_ENABLE[4] enables it, and `axi_irq` is the OR of the five enabled bits with its latency unchanged. The base layers of release 1.1 are unchanged. Make rebuilds release 1.1's database from its own RTL and scripts, and its final DEF is byte for byte that of the release 1.1 run. The RTL and bench of release 1.2 are the patches in `eco/` applied to a copy, and the patched RTL is synthesized only as the reference for equivalence. The stage `make metal-eco` (`flow/metal_eco.tcl`, with its table of cells and nets in `flow/metal_eco_changes.tcl`) rewires spare cells and routes only the nets whose pins change, with every other net held in place.
+
+- Spare cells used: 16 of the 416, in groups 36 to 39, two DFFHQNx1 for the two bits, which have no reset pin and are cleared through their data input during the synchronized core reset, and 3 AO22x1, 2 AOI22x1, 5 INVx2, 3 NAND2x1 and 1 NOR2x1. Left: 50 DFFHQNx1, 49 AO22x1, 50 AOI22x1, 99 INVx2, 49 NAND2x1 and 51 NOR2x1.
+- Layers changed: M1 and V1 (via landings on the cell pins), M2, V2 and M3 (short connections in and between the groups), V3 and M4 (the three long connections, and four touched nets whose release 1.1 wire was on M4). Sign-off's frozen check holds the others, V4 to V9, M5 to M9 and Pad. The `[frozen]` section's `layers` names those held layers, because the check holds the layers it names (naming M1 to M4 failed it in the development run so_eco1, `runs/metal-eco.rst`), and its comment lists each changed layer with its reason.
+- Frozen figures: cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 32.
+- New logic: +100.0 ps setup at SS and +41.4 ps hold at FF in `func`, +4,211.2 ps and +41.4 ps in `shift` (the stage's own report, `runs/metal-eco.rst`).
+- The first layout of the change missed the 320 ps slew limit on one net (360 ps) in the stopped run head-229f7cb, and a spare inverter of group 37 now drives that wire.
+- The two new flip-flops stay off the scan chains, which are unchanged. This costs about 620 of 1.12 million stuck-at faults (integration notes, Scan).
+- The abstract and the four models were rebuilt and committed. They have the same pins and arcs as release 1.1's, and up to 3.14 ps of change in some arcs (integration notes, Hand-off views). The compensation table is unchanged. `make netlist-calibration` and the drop map by layer were run on the 1.2 layout (`runs/metal-eco.rst`, `runs/ir-grid.rst`).
+
+One `make signoff SIGNOFF_RECORD=1 THREADS=8 SIGNOFF_JOBS=5` from a clean checkout of 433ffa5 beside the locked limits (run `head-433ffa5`, `runs/head-433ffa5.rst`, its rows in `runs/signoff.csv` under `atoll_tc_eco`) rebuilt release 1.1's layout, made the metal change, the GDS and the hand-off views, ran the whole sign-off of `signoff/atoll_tc_eco.toml` in both modes at SS, TT and FF (with `frozen`, and `equiv`, `rtl` and `gatesim` on the ECO netlist), and then the own checks. It ended SIGNOFF OPEN: 29 checks pass, the lock, `frozen`, the rebuilt views and `equiv`, `rtl` and `gatesim` on the ECO netlist among them, `mutants` alone is open at 24 of 30, and all 10 own checks pass. The command took 204 minutes. The views in `views/` and every figure in the targets table come from that run, and the commits after 433ffa5 change only this README, the documents and the records.
+
+| Figure | Release 1.1 (head-6e72215) | Release 1.2 (head-433ffa5) |
+|---|---|---|
+| Verdict | SIGNOFF OPEN, mutants open, 28 checks pass | SIGNOFF OPEN, mutants open, 29 checks pass |
+| Setup, worst of both modes (SS) | +19.6 ps (func); shift +90.3 ps | +19.6 ps (func); shift +90.2 ps |
+| Hold, worst of both modes (FF) | +9.4 ps | +9.4 ps |
+| Static IR drop, VDD / VSS | 0.74% / 0.68% | 0.74% / 0.68% (5.14 / 4.75 mV) |
+| Power at TT | 80.0 mW | 80.0 mW |
+| Clock slew at TT | 50.0 ps | 50.0 ps |
+| Spare cells | 52 groups, 416 cells, none used | 16 used, 400 free |
+| Frozen against release 1.1 | not judged | 0 cells added, removed, resized or moved; 32 nets rerouted on M1 to M4 |
+| Mutants | 24 of 30, patience 3 | 24 of 30 at patience 30 (4, 25 and 29 proved equivalent); 23 of 30 in run mutants12 |
+| Own checks | 10 of 10 | 10 of 10 |
+
+**The block is not signed off.** Sign-off's mutant check stays open (`signoff/pending`, `runs/mutant_tests.rst`). At patience 30 (run mutants12, 17 min 33 s) it caught 23 of 30 against 26. Every survivor's proof ran with the same 20 s CPU limit as at patience 3, so patience does not reach it, and survivors 26 and 31 stayed undecided. Mutant 4, set aside in release 1.1, was not set aside in that run, and was proved equivalent in the release run head-433ffa5 (24 of 30, the six survivors of release 1.1) and in a landing check of commit 25e9b60, though not in that of commit 159fb66 (23 of 30), so its verdict moves from run to run near its proof's limit.
+
 ## Release 1.1
 
-Release 1.1 is commit 6e72215. It is an integration respin of release 1.0 with the RTL still frozen at 715d2ba, the same outline and the same function. Release 1.0 left four gaps for a chip integrator, and 1.1 closes them in one new layout (design review, I1 to I4):
+Release 1.1 is commit 6e72215, and it stays buildable from that commit. It is an integration respin of release 1.0 with the RTL still frozen at 715d2ba, the same outline and the same function. Release 1.0 left four gaps for a chip integrator, and 1.1 closes them in one new layout (design review, I1 to I4):
 
 - `scan_en` was held constant in both modes, so its path to the 24,897 scan enables and 36 clock-gate test enables was timed in none. The `shift` mode now times it against each chain's clock with the 2.0 ns budget, and the functional paths as capture paths. It is built as a planned four-level tree of 834 buffers (specification, Scan), and the shift models carry its arcs.
 - The block's static IR drop took 1.56% of the 2% per rail and left the top 3.1 mV. A drop map put the drop at the link delay histories' supply pins, V4, M6 and M7. They now have their own grid and M7 pair, and the block's drop is 0.74% on VDD and 0.68% on VSS, which leaves the top at least 1.26% (`runs/ir-grid.rst`).
 - The layout had no spare cells. It now holds 52 groups for metal-only changes (specification, Floorplan).
 - The timing models were compared with the block at one slew and load. They are now compared at 27 points of their slew and load axes in both modes at SS and FF, and they are cut with each input wire's late delay at a slow slew, which the first comparison over the grid showed was needed.
 
-One `make signoff SIGNOFF_RECORD=1 THREADS=8 SIGNOFF_JOBS=5` from a clean checkout of that commit beside the locked limits (run `head-6e72215`, `runs/head-6e72215.rst`, its row in `runs/signoff.csv`) built the flow from the sources to the GDS and the hand-off views, ran the whole sign-off in both modes at SS, TT and FF, and then the own checks. It ended SIGNOFF OPEN: 28 checks pass, the lock and the rebuilt views among them, `mutants` alone is open, and all 10 own checks pass. The views in `views/` and every figure in the targets table come from that run, and the commits after 6e72215 change only this README, the documents and the records.
+One `make signoff SIGNOFF_RECORD=1 THREADS=8 SIGNOFF_JOBS=5` from a clean checkout of that commit beside the locked limits (run `head-6e72215`, `runs/head-6e72215.rst`, its row in `runs/signoff.csv`) built the flow from the sources to the GDS and the hand-off views, ran the whole sign-off in both modes at SS, TT and FF, and then the own checks. It ended SIGNOFF OPEN: 28 checks pass, the lock and the rebuilt views among them, `mutants` alone is open, and all 10 own checks pass. Its views are kept in the history of `views/` at commit 6e72215, and the commits after it up to release 1.2 changed only this README, the documents and the records.
 
 | Figure | Release 1.0 (head-145bb84) | Release 1.1 (head-6e72215) |
 |---|---|---|
@@ -45,7 +74,7 @@ Release 1.0 is commit 145bb84, and it stays buildable from that commit. One `mak
 
 ## Targets and results
 
-The RTL is frozen at commit 715d2ba, and the die at 263.25 x 175.5 um (specification, Size). Every figure comes from the release run head-6e72215 of release 1.1 unless the row says otherwise. Its final DEF is byte for byte that of run wt-0314, on which the layout reports were made.
+The RTL is frozen at commit 715d2ba, with the patches of `eco/` for release 1.2, and the die at 263.25 x 175.5 um (specification, Size). Every figure comes from the release run head-433ffa5 of release 1.2 unless the row says otherwise.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -54,8 +83,8 @@ The RTL is frozen at commit 715d2ba, and the die at 263.25 x 175.5 um (specifica
 | Largest mean error per port | at most 0.5 ns | 0.042 ns (port A ingress) | same |
 | Receive latency | 3 rx + 6 core cycles (13.01 ns) | 10.45 ns worst | bench `+test=backpressure`, head-145bb84 |
 | Transmit latency, acceptance to /S/ | 9 core + 5 tx cycles (20.8 ns) | 18.16 to 19.60 ns | bench `+test=burst_ppm`, head-145bb84 |
-| Setup and hold, every mode and corner | no negative slack | +19.6 ps setup (func, SS), +90.3 ps setup (shift, SS), +9.4 ps hold (FF) | sign-off |
-| `scan_en` in shift | no negative slack | +2,273.6 ps setup (SS), +94.6 ps hold (FF), 24,933 enables reached | own scan-enable check |
+| Setup and hold, every mode and corner | no negative slack | +19.6 ps setup (func, SS), +90.2 ps setup (shift, SS), +9.4 ps hold (FF); new logic of release 1.2 +100.0 ps setup (SS), +41.4 ps hold (FF) | sign-off; the metal change stage's report |
+| `scan_en` in shift | no negative slack | +2,273.6 ps setup (SS), +94.7 ps hold (FF), 24,933 enables reached | own scan-enable check |
 | Static IR drop per rail | at most 2%, the block's share at most 1.0% | 0.74% VDD (5.14 mV), 0.68% VSS (4.75 mV) | sign-off |
 | Power, sustained workload | none | 80.0 mW (SRAMs 32.6 mW, clock 14.1 mW, leakage 1.1 mW) at 0.7 V, TT | sign-off |
 | Clock slew at register pins, TT | at most 60 ps | 50.0 ps, no pin over | sign-off |
@@ -64,7 +93,7 @@ The RTL is frozen at commit 715d2ba, and the die at 263.25 x 175.5 um (specifica
 | Gray buses, skew and delay | 400 ps and 800 ps | 53.4 ps and 155.5 ps worst, extracted parasitics | own Gray-bus check |
 | SLVT share | at most 35% | 10.6% | own check |
 | Utilization on the final layout | 54% | 54.0%, 53.9% without the spare cells | own check |
-| Spare cells | one group per 30 x 30 um, kept by every repair | 52 groups of 8 cells, all in place, inputs tied, outputs open | own spare-cell check |
+| Spare cells | one group per 30 x 30 um, kept by every repair | 52 groups of 8 cells, all in place; 16 cells used by release 1.2's change, the other 400 with inputs tied and outputs open | own spare-cell check |
 | Die area | at most 46,200.4 um2 (lock) | 46,200.375 um2 | sign-off goal |
 | Router DRC, KLayout DRC, LVS | none | pass | sign-off |
 | Clock-domain crossings | every crossing listed | 12 of 12 | sign-off |
@@ -73,7 +102,7 @@ The RTL is frozen at commit 715d2ba, and the die at 263.25 x 175.5 um (specifica
 | Mutants | 26 of 30, and 14 of 20 in control | 24 of 30 (open), 20 of 20 | sign-off |
 | Hand-off views | committed views equal the rebuilt ones | LEF, four models and the compensation table equal | sign-off `rebuilt` |
 | Timing models against the block | at most 1 ps optimistic, 10 ps pessimistic | 27 points each; worst 3.85 ps pessimistic, 0.47 ps optimistic | `make views` |
-| Size | estimate about 50,000 cells; corrected plan 120,564 (specification, Size) | 120,564 after synthesis, 134,116 placed after routing | sign-off |
+| Size | estimate about 50,000 cells; corrected plan 120,564 (specification, Size) | 120,564 after synthesis of the layout's netlist, 134,116 placed after routing; sign-off's count of the patched RTL's reference synthesis 119,940 without buffers and ties (at most 150,000) | sign-off, flow |
 | Layout offsets of the timestamps | measured for the compensation table | +93.5 to +102.8 ps at SS, +43.5 to +49.6 ps at FF | `make layout-offsets` |
 
 ### Timestamp error per port
@@ -117,20 +146,22 @@ The own Gray-bus check of run head-6e72215 times every bus that crosses clocks i
 ## Status
 
 Closed:
-- RTL of every unit at full function, frozen at commit 715d2ba. Later RTL changes need a reason from a report, a review or a failing test.
+- RTL of every unit at full function, frozen at commit 715d2ba. Later RTL changes need a reason from a report, a review or a failing test, and after a tape-out they are patches in `eco/` made in metal.
+- Release 1.2's interrupt for expired Sync copies as a metal-only change in 16 spare cells: sign-off's `frozen`, `equiv` and `rtl` on the ECO netlist, the bench's new checks (set, W1C with and without byte strobe 0, masking, read-back, unused bits, reset) and the unit bench's exact same-cycle case, each seen to fail on a faulty copy of the RTL, the design review's rows E1 to E5, and the integration notes' cost in test coverage.
 - Unit benches (18 cases) and the top-level testbench with its reference model (11 runs, the `release` run among them), all passing, with coverage above 90%.
 - The flow from synthesis to a merged GDS, with setup repair after detailed placement that took the worst endpoint from -51.5 ps to +10.7 ps at SS.
 - The hand-off views (`make views`): the abstract, timing models of `func` and `shift` at SS and FF, each compared with the block's own port timing at 27 points of its slew and load axes, an empty-top trial of the abstract and the functional SS model, and the compensation table. The abstract, the models and the table are kept in `views/`, and sign-off's `rebuilt` check found them equal to the release run's. The GDS, netlist, SPEF and SDCs are built, not kept.
 - `scan_en` timed in `shift` against every chain's clock, with the functional paths as capture paths, and built as a planned four-level tree that the own check `scan-enable` holds to its reach, fan-out, depth and slack at SS and FF.
 - The block's static IR drop at 0.74% (VDD) and 0.68% (VSS), under the 1.0% share that leaves the top at least 1.0%, with a drop map by region, SRAM and layer (`runs/ir-grid.rst`).
 - 52 spare-cell groups for metal-only changes, placed at the floorplan, kept by every repair, off the chains, and accepted by equivalence, LVS and the own checks.
-- The compensation table: the calibration run's values plus the layout offsets at SS and FF of release 1.1. A calibration run on the final netlist with the layout's delays (`make netlist-calibration`) agreed with the egress offsets of release 1.0's layout within 0.8 ps, and with its ingress offsets within the simulation's own spread. It was not run again on release 1.1's layout.
+- The compensation table: the calibration run's values plus the layout offsets at SS and FF, unchanged from release 1.1 to 1.2. A calibration run on the final netlist with the layout's delays (`make netlist-calibration`) agreed with the egress offsets within 0.8 ps on release 1.0's layout and within 0.7 ps on release 1.2's, and with the ingress offsets within the simulation's own spread. It was not run on release 1.1's layout.
 - The integration notes (`doc/integration.rst`): pins, insertion delays, resets, obligations of the fabric and the AXI master, budgets, latency, power and the IR-drop split, compensation, scan with `scan_en`'s arrival window, spare cells and the views.
-- Size: the requirements' estimate of 50,000 cells is corrected to the 120,564 cells of the frozen synthesis, with the elastic buffers at the accepted minimum of 6 entries. The specification's Size section gives the count per unit and what the three largest units hold. The locked 100,000 cells is a ceiling for sign-off's size check, which passes.
+- Size: the requirements' estimate of 50,000 cells is corrected to the 120,564 cells of the frozen synthesis, with the elastic buffers at the accepted minimum of 6 entries. The specification's Size section gives the count per unit and what the three largest units hold. The locked plan of 100,000 cells puts sign-off's size ceiling at 150,000, and the check passes with 119,940 cells, buffers and ties aside, in run head-433ffa5.
 - The locked limits, with the frozen outline as a goal on die area, are compared by sign-off's `lock` check, which passes.
 
 Open, with its row in `signoff/pending`:
-- Mutants: 24 of 30 caught, against 26. Survivors 26 and 31 are equivalent, though sign-off's proof left them undecided. For survivors 3, 6, 13 and 30 the bench gained a `release` run (each reset alone at fixed phases, the reopening edge of every port to the cycle, the first frames after resets in flight) and tagged Pdelay requests, and a probe compared every output in every cycle with and without each mutant. No attempt changed any output, and the reasons are in `runs/mutant_tests.rst`.
+- Mutants of release 1.2 (`atoll_tc_eco:mutants:all`, a row that starts with `tool:`): 23 of 30 caught at patience 30 in run mutants12 and 24 of 30 in the release run head-433ffa5, against 26. Patience does not lengthen the proofs' 20 s CPU limit, so survivors 26 and 31 stay undecided, and mutant 4's verdict moves between runs. The reasons for every survivor are those of release 1.1 below.
+- Mutants of release 1.1 (`atoll_tc:mutants:all`): 24 of 30 caught, against 26. Survivors 26 and 31 are equivalent, though sign-off's proof left them undecided. For survivors 3, 6, 13 and 30 the bench gained a `release` run (each reset alone at fixed phases, the reopening edge of every port to the cycle, the first frames after resets in flight) and tagged Pdelay requests, and a probe compared every output in every cycle with and without each mutant. No attempt changed any output, and the reasons are in `runs/mutant_tests.rst`.
 
 Known weaknesses:
 - The timing models carry no derates, have no arcs for `scan_mode`, which both modes hold constant, and were compared with the block at 27 points of their slew and load axes, not between them.
@@ -139,6 +170,10 @@ Known weaknesses:
 - The SRAMs have only a typical timing model, so the worst setup path and the SRAM power are estimates.
 - The drop map's split by layer comes from reruns of the static solver in OpenROAD, because the router's own solver gave a different drop on the same layout (`runs/ir-grid.rst`). Current density is not judged.
 - The spare flip-flops are clocked by `core_clk` only, so a change in another domain must take its flip-flop from that domain's logic or move a clock connection.
+- The two flip-flops of release 1.2's change are off the scan chains. The cost in stuck-at faults is counted from the netlist, not from pattern generation, which the project does not run.
+- At the top level, an expiry and a W1C clear of bit 4 in the same core cycle is not hit. The unit bench tests that case exactly, with an internal signal of the register block to time it.
+- The equivalence tool's own run on the ECO netlist ended undecided at its budget, so sign-off's `equiv` is the only proof of the change (`tools/README.rst`).
+- ID is unchanged in release 1.2. Software tells the release by writing IRQ_ENABLE[4] and reading it back.
 
 ## Building and testing
 
@@ -146,9 +181,9 @@ The test command is
 
     make ci
 
-which runs, side by side, sign-off's function checks (`signoff run signoff/atoll_tc.toml --only lock,design,bench,coverage,mutants`), the flow from synthesis through global placement with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supply connections, the floorplan, scan and scan-enable tree check, the Gray-bus report, equivalence of the placed netlist against the RTL, and sign-off's early checks on the placed DEF), and the unit benches with the four-state reset check. It took 15 min 48 s on commit 6e72215 from a clean clone with an empty HOME, beside the release run of 1.1, and 9 min 44 s on commit 8e7c248 alone. `.ci/run` calls it.
+which applies the patches of `eco/` to a copy of the RTL, bench and unit benches (`make eco-sources`), and then runs, side by side, sign-off's function checks of release 1.2 (`signoff run signoff/atoll_tc_eco.toml --only lock,design,bench,coverage,mutants`), the flow of the release 1.1 layout from synthesis through global placement with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supply connections, the floorplan, scan and scan-enable tree check, the Gray-bus report, equivalence of the placed netlist against the RTL, and sign-off's early checks on the placed DEF), and the unit benches with the four-state reset check on the patched copy. It took 21 min 24 s on commit 159fb66, whose code and checks are those of the landing commit, from a clean clone with an empty HOME beside the release run of 1.2 (17 min 3 s on commit 25e9b60 beside an earlier run), and 15 min 48 s on commit 6e72215 beside that of 1.1. `.ci/run` calls it.
 
-Other targets: `make place` (through detailed placement), `make gds` (clock trees, routing, ECO, extraction and the GDS), `make views` (the hand-off views and their checks), `make views-trial` (the abstract and the functional SS model under an empty top), `make views-commit` (copies the built views to `views/`), `make compensation` (the compensation table), `make layout-offsets` (the timestamp paths' offsets on the final layout), `make netlist-calibration` (the calibration test on the final netlist with the layout's delays), `make final-picture`, `make own-checks`, `make scan-enable-report`, `make spare-check`, `make unit`, `make check-reset-x`, and `make signoff` (everything from the sources to the GDS and the views, then the whole sign-off run and the own checks, 164 minutes for the release run of 1.1 and 107 minutes for that of 1.0 with `THREADS=8 SIGNOFF_JOBS=5` on one machine, while a run of commit 16664ba from a clean checkout took 169 minutes on a busier one; `SIGNOFF_RECORD=1` records its figures and `SIGNOFF_RELEASE=1` applies the release bars). Every stage keeps its database under `build/atoll_tc/` and reruns only when the content of its inputs changes.
+Other targets: `make place` (through detailed placement), `make final` (the release 1.1 layout), `make eco-sources`, `make eco-synth` and `make metal-eco` (the patched sources, their synthesis as equivalence reference, and the metal change on the release 1.1 layout), `make gds` (the GDS of the released layout), `make views` (the hand-off views and their checks), `make views-trial` (the abstract and the functional SS model under an empty top), `make views-commit` (copies the built views to `views/`), `make compensation` (the compensation table), `make layout-offsets` (the timestamp paths' offsets on the final layout), `make netlist-calibration` (the calibration test on the final netlist with the layout's delays), `make final-picture`, `make own-checks`, `make scan-enable-report`, `make spare-check`, `make unit`, `make check-reset-x`, and `make signoff` (everything from the sources to the GDS and the views, then the whole sign-off run and the own checks, 204 minutes for the release run of 1.2 on a machine that ran a landing check beside it for 22 minutes, 164 minutes for that of 1.1 and 107 minutes for that of 1.0 with `THREADS=8 SIGNOFF_JOBS=5` on one machine, while a run of commit 16664ba from a clean checkout took 169 minutes on a busier one; `SIGNOFF_RECORD=1` records its figures and `SIGNOFF_RELEASE=1` applies the release bars). Every stage keeps its database under `build/atoll_tc/` and reruns only when the content of its inputs changes.
 
 ## Tools
 
