@@ -181,7 +181,7 @@ The test command is
 
     make ci
 
-which applies the patches of `eco/` to a copy of the RTL, bench and unit benches (`make eco-sources`), and then runs, side by side, sign-off's function checks of release 1.2 (`signoff run signoff/atoll_tc_eco.toml --only lock,design,bench,coverage,mutants`), the flow of the release 1.1 layout from synthesis through global placement with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supply connections, the floorplan, scan and scan-enable tree check, the Gray-bus report, equivalence of the placed netlist against the RTL, and sign-off's early checks on the placed DEF), and the unit benches with the four-state reset check on the patched copy. It took 21 min 24 s on commit 159fb66, whose code and checks are those of the landing commit, from a clean clone with an empty HOME beside the release run of 1.2 (17 min 3 s on commit 25e9b60 beside an earlier run), and 15 min 48 s on commit 6e72215 beside that of 1.1. `.ci/run` calls it.
+which applies the patches of `eco/` to a copy of the RTL, bench and unit benches (`make eco-sources`), and then runs, side by side, sign-off's function checks of release 1.2 (`signoff run signoff/atoll_tc_eco.toml --only lock,design,bench,coverage,mutants`), the flow of the release 1.1 layout from synthesis through global placement with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supply connections, the floorplan, scan and scan-enable tree check, the Gray-bus report, equivalence of the placed netlist against the RTL, and sign-off's early checks on the placed DEF), and the unit benches with the four-state reset check on the patched copy. It took 19 min 33 s on commit b6650bc, whose code and checks are those of the landing commit, from a clean clone with an empty HOME and nothing else running (23 of 30 mutants, as expected while that row is open), 21 min 24 s on commit 159fb66 beside the release run of 1.2, and 15 min 48 s on commit 6e72215 beside that of 1.1. `.ci/run` calls it.
 
 Other targets: `make place` (through detailed placement), `make final` (the release 1.1 layout), `make eco-sources`, `make eco-synth` and `make metal-eco` (the patched sources, their synthesis as equivalence reference, and the metal change on the release 1.1 layout), `make gds` (the GDS of the released layout), `make views` (the hand-off views and their checks), `make views-trial` (the abstract and the functional SS model under an empty top), `make views-commit` (copies the built views to `views/`), `make compensation` (the compensation table), `make layout-offsets` (the timestamp paths' offsets on the final layout), `make netlist-calibration` (the calibration test on the final netlist with the layout's delays), `make final-picture`, `make own-checks`, `make scan-enable-report`, `make spare-check`, `make unit`, `make check-reset-x`, and `make signoff` (everything from the sources to the GDS and the views, then the whole sign-off run and the own checks, 204 minutes for the release run of 1.2 on a machine that ran a landing check beside it for 22 minutes, 164 minutes for that of 1.1 and 107 minutes for that of 1.0 with `THREADS=8 SIGNOFF_JOBS=5` on one machine, while a run of commit 16664ba from a clean checkout took 169 minutes on a busier one; `SIGNOFF_RECORD=1` records its figures and `SIGNOFF_RELEASE=1` applies the release bars). Every stage keeps its database under `build/atoll_tc/` and reruns only when the content of its inputs changes.
 
