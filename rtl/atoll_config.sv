@@ -39,7 +39,7 @@ module atoll_config
   localparam logic [30:0] NS_PER_SECOND = 31'd1_000_000_000;
   localparam int PORT_COUNTERS = 10;
   localparam int CORE_COUNTERS = 3;
-  localparam int IRQ_BITS = 4;
+  localparam int IRQ_BITS = 5;
 
   // global register words, byte address divided by 4
   localparam logic [5:0] WORD_ID = 6'd0;
@@ -399,6 +399,7 @@ module atoll_config
   assign irq_set[1] = core_events_seen.stats_overflow;
   assign irq_set[2] = |port_tx_abort;
   assign irq_set[3] = |port_rx_loss;
+  assign irq_set[4] = core_events_seen.sync_expired;
   assign irq_clear = (global_write && global_word == WORD_IRQ_STATUS && exec_strobe[0]) ? exec_data[IRQ_BITS-1:0] : '0;
 
   // a new event wins over a clear in the same cycle
@@ -469,8 +470,8 @@ module atoll_config
       WORD_ID: global_value = ID_VALUE;
       WORD_CONTROL: global_value = control_value;
       WORD_STATUS: global_value = {30'd0, time_valid, core_ready};
-      WORD_IRQ_STATUS: global_value = {28'd0, irq_status};
-      WORD_IRQ_ENABLE: global_value = {28'd0, irq_enable};
+      WORD_IRQ_STATUS: global_value = {27'd0, irq_status};
+      WORD_IRQ_ENABLE: global_value = {27'd0, irq_enable};
       WORD_INCREMENT_FRAC: global_value = cfg.increment_stage[31:0];
       WORD_INCREMENT_NS: global_value = {28'd0, cfg.increment_stage[35:32]};
       WORD_ACTIVE_INCREMENT_FRAC: global_value = increment[31:0];

@@ -78,6 +78,56 @@ package atoll_model_pkg;
     return PORT_BASE + PORT_STRIDE * 16'(port) + offset;
   endfunction
 
+  // interrupt bits
+  localparam int IRQ_LINK_DELAY = 0;
+  localparam int IRQ_STATS_OVERFLOW = 1;
+  localparam int IRQ_TX_ABORT = 2;
+  localparam int IRQ_RX_LOSS = 3;
+  localparam int IRQ_SYNC_EXPIRED = 4;
+  localparam logic [31:0] IRQ_USED = 32'h0000_001F;
+
+  // IRQ_STATUS, IRQ_ENABLE and axi_irq after it has settled
+  class irq_model;
+    logic [31:0] status;
+    logic [31:0] enable;
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      status = '0;
+      enable = '0;
+    endfunction
+
+    // one core cycle; an event keeps its bit set against a clear in the same cycle
+    function void cycle(logic [31:0] events, logic [31:0] clear);
+      status = ((status & ~clear) | events) & IRQ_USED;
+    endfunction
+
+    function void raise(int bit_index);
+      cycle(32'(1) << bit_index, '0);
+    endfunction
+
+    // W1C acts only with byte strobe 0
+    function void write_status(logic [31:0] data, logic [3:0] strobe);
+      cycle('0, strobe[0] ? data : '0);
+    endfunction
+
+    function void write_enable(logic [31:0] data, logic [3:0] strobe);
+      for (int b = 0; b < 4; b++) begin
+        if (strobe[b]) begin
+          enable[8*b +: 8] = data[8*b +: 8];
+        end
+      end
+      enable &= IRQ_USED;
+    endfunction
+
+    function bit irq();
+      return |(status & enable);
+    endfunction
+  endclass
+
   // PCS characters and framing
   localparam byte unsigned PCS_IDLE = 8'h07;
   localparam byte unsigned PCS_START = 8'hFB;

@@ -3148,6 +3148,66 @@ module atoll_tc_tb;
     return rx_ptp(p, message, layer2());
   endfunction
 
+  // interrupts: bit 4 is predicted from SYNC_EXPIRED read at quiet times, bits 0 to 3 are taken from the read
+  irq_model irq_expected;
+  logic [31:0] expired_seen;
+
+  task automatic write_irq_enable(logic [31:0] data);
+    irq_expected.write_enable(data, 4'hF);
+    write_register(REG_IRQ_ENABLE, data);
+  endtask
+
+  task automatic clear_irq(logic [31:0] data, logic [3:0] strobe);
+    logic [1:0] response;
+    irq_expected.write_status(data, strobe);
+    axi_write(REG_IRQ_STATUS, data, strobe, response);
+    if (response !== RESP_OKAY) begin
+      fail("axi_response", $sformatf("write of IRQ_STATUS answered %02b", response));
+    end
+  endtask
+
+  // a copy is removed SYNC_EXPIRY to SYNC_EXPIRY + 1 ticks after it arrives and counted by the scrub later,
+  // so the wait adds one more tick and 1 us
+  task automatic wait_expired(real pushed);
+    real deadline;
+    deadline = pushed + 1024.0 * core_period * real'(sync_expiry_units + 2) + 1000.0;
+    if ($realtime < deadline) begin
+      wait_ns(deadline - $realtime);
+    end
+  endtask
+
+  task automatic count_expiries(output int events);
+    logic [31:0] count;
+    read_register(REG_SYNC_EXPIRED, count);
+    events = int'(count - expired_seen);
+    if (events != 0) begin
+      irq_expected.raise(IRQ_SYNC_EXPIRED);
+    end
+    expired_seen = count;
+  endtask
+
+  task automatic check_irq(string what);
+    logic [31:0] status;
+    logic [31:0] enable;
+    read_register(REG_IRQ_STATUS, status);
+    read_register(REG_IRQ_ENABLE, enable);
+    if (status[IRQ_SYNC_EXPIRED] !== irq_expected.status[IRQ_SYNC_EXPIRED]) begin
+      fail("irq_expiry", $sformatf("%s: IRQ_STATUS reads %08h, bit 4 expected %0d", what, status, irq_expected.status[IRQ_SYNC_EXPIRED]));
+    end
+    if ((status & ~IRQ_USED) !== 32'd0) begin
+      fail("irq_unused", $sformatf("%s: IRQ_STATUS reads %08h, bits 31 to 5 set", what, status));
+    end
+    if (enable !== irq_expected.enable) begin
+      fail("irq_enable", $sformatf("%s: IRQ_ENABLE reads %08h, expected %08h", what, enable, irq_expected.enable));
+    end
+    irq_expected.status[3:0] = status[3:0];
+
+    // both reads followed the last write by more than the two core and one cfg cycle that axi_irq may lag
+    if (axi_irq !== irq_expected.irq()) begin
+      fail("irq_output", $sformatf("%s: axi_irq is %b with IRQ_STATUS %08h and IRQ_ENABLE %08h", what, axi_irq, status, enable));
+    end
+  endtask
+
   task automatic test_sync();
     frame f;
     logic [255:0] entry;
@@ -3156,6 +3216,10 @@ module atoll_tc_tb;
     logic [31:0] value;
     int index;
     int paired;
+    int events;
+    real last_lonely;
+    real asserted;
+    real released;
     rx_ppm[0] = 40.0;
     rx_ppm[1] = -40.0;
     rx_ppm[2] = 0.0;
@@ -3165,6 +3229,16 @@ module atoll_tc_tb;
     bring_up(1);
     wait_ns(1000.0);
     paired = 0;
+
+    // IRQ_STATUS and IRQ_ENABLE after reset and after writes of all ones
+    irq_expected.reset();
+    expired_seen = 0;
+    check_irq("after reset");
+    write_irq_enable(32'hFFFF_FFFF);
+    check_irq("IRQ_ENABLE written with all ones");
+    clear_irq(32'hFFFF_FFFF, 4'hF);
+    check_irq("IRQ_STATUS written with all ones");
+    write_irq_enable(32'h0);
 
     // pairs in both orders, then a copy whose partner comes after the expiry
     for (int k = 0; k < 20; k++) begin
@@ -3179,6 +3253,7 @@ module atoll_tc_tb;
     rx_plan[PORT_A].push(stats_sync(PORT_A, master_identity(PORT_A, 40), 16'd500, 500.0));
     wait_ns(1024.0 * core_period * 8.0 + 3000.0);
     rx_plan[PORT_B].push(stats_sync(PORT_B, master_identity(PORT_A, 40), 16'd500, 500.0));
+    last_lonely = $realtime;
     drain(5000.0, "pairs");
     expect_register(REG_SYNC_PAIRED, paired, 32'hFFFF_FFFF, "SYNC_PAIRED");
     read_register(REG_SYNC_EXPIRED, value);
@@ -3186,6 +3261,42 @@ module atoll_tc_tb;
       fail("sync_expiry", "SYNC_EXPIRED stayed 0 after a copy without partner");
     end
     wait_ns(1024.0 * core_period * 8.0 + 1000.0);
+
+    // IRQ_STATUS[4] from both copies of sequence 500, each expired without a partner
+    wait_expired(last_lonely);
+    count_expiries(events);
+    if (events != 2) begin
+      fail("sync_expiry", $sformatf("SYNC_EXPIRED grew by %0d for two copies without partner", events));
+    end
+    check_irq("two expiries, nothing enabled");
+    write_irq_enable(32'h0000_000F);
+    check_irq("bit 4 pending, bits 0 to 3 enabled");
+    write_irq_enable(32'h0000_0010);
+    check_irq("bit 4 pending and enabled");
+    // an expiry in the very cycle of a clear is checked in the register block's unit bench, because the
+    // cycle in which an expiry is counted cannot be told from the ports
+    clear_irq(32'h0000_0010, 4'hE);
+    check_irq("W1C of bit 4 without byte strobe 0");
+    clear_irq(32'hFFFF_FFE0, 4'hF);
+    check_irq("W1C of bits 31 to 5");
+    clear_irq(32'h0000_0010, 4'hF);
+    check_irq("W1C of bit 4");
+
+    // one more copy without partner, now with IRQ_ENABLE[4] set
+    rx_plan[PORT_B].push(stats_sync(PORT_B, master_identity(PORT_A, 41), 16'd501, 500.0));
+    last_lonely = $realtime;
+    drain(5000.0, "copy without partner");
+    count_expiries(events);
+    check_irq("copy pending before its expiry");
+    wait_expired(last_lonely);
+    count_expiries(events);
+    if (events != 1) begin
+      fail("sync_expiry", $sformatf("SYNC_EXPIRED grew by %0d for one copy without partner", events));
+    end
+    check_irq("expiry with IRQ_ENABLE[4] set");
+    write_irq_enable(32'h0000_000F);
+    check_irq("IRQ_ENABLE[4] cleared with bit 4 pending");
+    write_irq_enable(32'h0000_0010);
 
     // R13: 64 masters on both paths, then a 65th
     for (int k = 0; k < 60; k++) begin
@@ -3301,6 +3412,20 @@ module atoll_tc_tb;
     drain(10000.0, "64 pending");
     paired += 64;
     expect_register(REG_SYNC_PAIRED, paired, 32'hFFFF_FFFF, "SYNC_PAIRED after 64 pending pairs");
+
+    // a core reset clears bit 4 of both registers; no clear was written since the expiry of sequence 501
+    write_irq_enable(32'hFFFF_FFFF);
+    check_irq("bit 4 set and enabled before the core reset");
+    lenient_window(1, 1, 3'b111, $realtime - 300.0, $realtime + 1.0e9);
+    time_valid_expected = 0;
+    pulse_reset(0, asserted, released);
+    model_reset();
+    irq_expected.reset();
+    expired_seen = 0;
+    wait_core_ready();
+    check_irq("after a core reset");
+    expect_register(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS after a core reset");
+    end_lenient_windows();
   endtask
 
   // reset release: edges on which the ports reopen, and the first frames after a reset of each domain
@@ -3545,6 +3670,8 @@ module atoll_tc_tb;
     tx_cycle = 0;
     clock_model = new();
     pairing = new();
+    irq_expected = new();
+    expired_seen = 0;
     time_valid_expected = 0;
     sync_enable = 1;
     sync_expiry_ns = 1.0e9;

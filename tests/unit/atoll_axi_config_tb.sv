@@ -373,8 +373,19 @@ module atoll_axi_config_tb;
   // a link delay update can be made to land in the cycle that clears its status bit
   logic collide_irq = 1'b0;
 
+  // an expiry forced alone, or a given number of cycles after the core starts a transfer
+  logic expire_now = 1'b0;
+  logic collide_expiry = 1'b0;
+  int expiry_delay = 0;
+  logic [3:0] start_history = '0;
+
+  always @(posedge core_clk) begin
+    start_history <= {start_history[2:0], dut_config.start};
+  end
+
   assign core_events.sync_paired = random_core_events.sync_paired;
-  assign core_events.sync_expired = random_core_events.sync_expired;
+  assign core_events.sync_expired = random_core_events.sync_expired || expire_now
+                                    || (collide_expiry && (expiry_delay == 0 ? dut_config.start : start_history[expiry_delay - 1]));
   assign core_events.stats_overflow = random_core_events.stats_overflow;
   assign core_events.link_delay_update = random_core_events.link_delay_update || (collide_irq && dut_config.start);
 
@@ -938,7 +949,7 @@ module atoll_axi_config_tb;
   task automatic test_events_and_irq();
     logic [31:0] data;
     logic [1:0] resp;
-    write_expect(16'h000C, 32'hF, 4'hF, OKAY);
+    write_expect(16'h000C, 32'h1F, 4'hF, OKAY);
     write_register(16'h0010, 32'h0, 4'hF);
     events_on = 1'b1;
     repeat (3000) @(posedge core_clk);
@@ -947,7 +958,7 @@ module atoll_axi_config_tb;
     check_counters();
 
     // every source fired, so every status bit is set, and nothing is enabled yet
-    read_expect(16'h000C, 32'hF, OKAY);
+    read_expect(16'h000C, 32'h1F, OKAY);
     check(axi_irq == 1'b0, "irq while no bit is enabled");
     write_register(16'h0010, 32'h4, 4'hF);
     repeat (4) @(posedge cfg_clk);
@@ -955,15 +966,15 @@ module atoll_axi_config_tb;
 
     // write one to clear, byte strobe respected
     write_expect(16'h000C, 32'h4, 4'h0, OKAY);
-    read_expect(16'h000C, 32'hF, OKAY);
-    write_expect(16'h000C, 32'h5, 4'h1, OKAY);
+    read_expect(16'h000C, 32'h1F, OKAY);
+    write_expect(16'h000C, 32'h15, 4'h1, OKAY);
     read_expect(16'h000C, 32'hA, OKAY);
     repeat (4) @(posedge cfg_clk);
     check(axi_irq == 1'b0, "irq still high after its status bit was cleared");
     write_register(16'h0010, 32'hA, 4'hF);
     repeat (4) @(posedge cfg_clk);
     check(axi_irq == 1'b1, "irq not raised after enabling set bits");
-    write_expect(16'h000C, 32'hF, 4'hF, OKAY);
+    write_expect(16'h000C, 32'h1F, 4'hF, OKAY);
     read_expect(16'h000C, 32'h0, OKAY);
     repeat (4) @(posedge cfg_clk);
     check(axi_irq == 1'b0, "irq still high after clearing every bit");
@@ -977,6 +988,88 @@ module atoll_axi_config_tb;
     read_expect(16'h000C, 32'h0, OKAY);
     axi_read(16'h0010, data, resp);
     check(data == 32'hA && resp == OKAY, "IRQ_ENABLE");
+  endtask
+
+  task automatic pulse_expiry();
+    @(posedge core_clk);
+    #(DRIVE);
+    expire_now = 1'b1;
+    @(posedge core_clk);
+    #(DRIVE);
+    expire_now = 1'b0;
+    repeat (2) @(posedge core_clk);
+  endtask
+
+  task automatic check_irq_output(input logic expected, input string what);
+    repeat (4) @(posedge cfg_clk);
+    check(axi_irq === expected, $sformatf("axi_irq %b, expected %b: %s", axi_irq, expected, what));
+  endtask
+
+  task automatic test_expiry_irq();
+    logic [31:0] expired;
+    logic [31:0] data;
+    logic [1:0] resp;
+    write_register(16'h0010, 32'h0, 4'hF);
+    write_expect(16'h000C, 32'hFFFF_FFFF, 4'hF, OKAY);
+    read_expect(16'h000C, 32'h0, OKAY);
+
+    // set by an expiry and counted by SYNC_EXPIRED
+    axi_read(16'h00AC, expired, resp);
+    pulse_expiry();
+    read_expect(16'h000C, 32'h10, OKAY);
+    read_expect(16'h00AC, expired + 32'd1, OKAY);
+    check_irq_output(1'b0, "expiry pending, nothing enabled");
+
+    // IRQ_ENABLE[4] alone passes it to axi_irq
+    write_register(16'h0010, 32'hF, 4'hF);
+    check_irq_output(1'b0, "expiry pending, bits 0 to 3 enabled");
+    write_register(16'h0010, 32'h10, 4'hF);
+    read_expect(16'h0010, 32'h10, OKAY);
+    check_irq_output(1'b1, "expiry pending and enabled");
+
+    // W1C only with byte strobe 0, and only by bit 4
+    write_expect(16'h000C, 32'h10, 4'hE, OKAY);
+    read_expect(16'h000C, 32'h10, OKAY);
+    write_expect(16'h000C, 32'hFFFF_FFEF, 4'hF, OKAY);
+    read_expect(16'h000C, 32'h10, OKAY);
+    write_expect(16'h000C, 32'h10, 4'h1, OKAY);
+    read_expect(16'h000C, 32'h0, OKAY);
+    check_irq_output(1'b0, "expiry cleared");
+
+    // an expiry in the cycle of the clear and in each of the three after it stays pending
+    for (int delay = 0; delay < 4; delay++) begin
+      pulse_expiry();
+      read_expect(16'h000C, 32'h10, OKAY);
+      expiry_delay = delay;
+      collide_expiry = 1'b1;
+      write_expect(16'h000C, 32'h10, 4'hF, OKAY);
+      collide_expiry = 1'b0;
+      read_expect(16'h000C, 32'h10, OKAY);
+      check_irq_output(1'b1, $sformatf("expiry %0d cycles after the start of its clear", delay));
+      write_expect(16'h000C, 32'h10, 4'hF, OKAY);
+      read_expect(16'h000C, 32'h0, OKAY);
+      check_irq_output(1'b0, "expiry cleared after the collision");
+    end
+    expiry_delay = 0;
+
+    // unused bits of both registers after writes of all ones
+    write_register(16'h0010, 32'hFFFF_FFFF, 4'hF);
+    read_expect(16'h0010, 32'h1F, OKAY);
+    pulse_expiry();
+    write_expect(16'h000C, 32'hFFFF_FFE0, 4'hF, OKAY);
+    read_expect(16'h000C, 32'h10, OKAY);
+    check_irq_output(1'b1, "expiry pending, every bit enabled");
+
+    // a core reset clears bit 4 of both registers
+    pulse_core_reset(3);
+    full_reset_model();
+    wait (!core_ready);
+    wait (core_ready);
+    read_expect(16'h000C, 32'h0, OKAY);
+    read_expect(16'h0010, 32'h0, OKAY);
+    check_irq_output(1'b0, "after a core reset");
+    axi_read(16'h00AC, data, resp);
+    check(data == 32'd0 && resp == OKAY, $sformatf("SYNC_EXPIRED %0d after a core reset", data));
   endtask
 
   task automatic test_time();
@@ -1297,7 +1390,7 @@ module atoll_axi_config_tb;
 
   initial begin
     add_rw(16'h0004, 32'h0000_1177, 32'd0);
-    add_rw(16'h0010, 32'h0000_000F, 32'd0);
+    add_rw(16'h0010, 32'h0000_001F, 32'd0);
     add_rw(16'h0020, 32'hFFFF_FFFF, 32'hE38E_38E4);
     add_rw(16'h0024, 32'h0000_000F, 32'd0);
     add_rw(16'h0030, 32'h0000_FFFF, 32'd0);
@@ -1360,6 +1453,7 @@ module atoll_axi_config_tb;
   initial begin
     wait (phase == 2);
     test_events_and_irq();
+    test_expiry_irq();
     test_time();
     phase = 3;
   end
