@@ -11,8 +11,7 @@ BUILD ?= build/atoll_tc
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC := constraints/atoll_tc_func.sdc
 SHIFT_SDC := constraints/atoll_tc_shift.sdc
-SIGNOFF_CONFIG := signoff/atoll_tc_eco.toml
-BASE_SIGNOFF_CONFIG := signoff/atoll_tc.toml
+SIGNOFF_CONFIG := signoff/atoll_tc.toml
 
 export STAGE_DIR := $(BUILD)
 export FUNC_SDC
@@ -27,7 +26,7 @@ LATE_COMMON := $(LAYOUT_COMMON) flow/stage_timing.tcl $(PNR_SETTINGS)
 STAMP = scripts/stamp $@ $^ $(1)
 
 .PHONY: all synth floorplan global-place place cts global-route route eco final gds timing cell-count corners picture final-picture
-.PHONY: eco-sources eco-synth metal-eco
+.PHONY: metal-eco equiv-fold equiv-fold-run trial-1g25
 .PHONY: script flow-checks check-floorplan gray-report clock-report equiv early ci-flow signoff FORCE
 all: place
 
@@ -97,58 +96,36 @@ $(BUILD)/8_eco.odb: $(BUILD)/8_eco.sha
 	$(call run_pnr,flow/eco.tcl,$(BUILD)/8_eco.log)
 eco: $(BUILD)/8_eco.odb
 
-# fill, final database, DEF and netlist, extraction and timing: the release 1.1 layout, the base of the metal ECO
-BASE_FINAL := $(BUILD)/final/$(DESIGN)
+# fill, final database, DEF and netlist, extraction and timing
+FINAL := $(BUILD)/final/$(DESIGN)
 $(BUILD)/final.sha: $(BUILD)/8_eco.odb $(LATE_COMMON) $(FUNC_SDC) flow/final.tcl FORCE
 	@$(call STAMP,$(FAST_TIMING_LIBS))
-$(BASE_FINAL).def: $(BUILD)/final.sha
+$(FINAL).def: $(BUILD)/final.sha
 	$(call run_pnr,flow/final.tcl,$(BUILD)/final.log)
-final: $(BASE_FINAL).def
+final: $(FINAL).def
 
-# release 1.2: the patches of eco/ on a copy of the release 1.1 RTL, bench and unit benches
-ECO_SOURCES := build/eco_src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_RTL_FILES := $(addprefix $(ECO_SOURCES)/,$(RTL_FILES))
-$(ECO_SOURCES)/sources.sha: $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv tests/unit/*) $(ECO_PATCHES) FORCE
-	@$(call STAMP)
-$(ECO_SOURCES)/patched: $(ECO_SOURCES)/sources.sha
-	rm -rf $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb $(ECO_SOURCES)/tests $@
-	mkdir -p $(ECO_SOURCES)/tests
-	cp -r rtl tb $(ECO_SOURCES)/
-	cp -r tests/unit $(ECO_SOURCES)/tests/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCES) -p1 --quiet --no-backup-if-mismatch < $$patch; done
-	touch $@
-eco-sources: $(ECO_SOURCES)/patched
-export DESIGN_JSON := eco/design.json
-export DESIGN_SOURCES := $(ECO_SOURCES)
-
-# the patched RTL synthesized alone, as sign-off's reference for equivalence; nothing is laid out from it
-ECO_SYNTH := $(BUILD)/eco_synth/$(DESIGN).v
-$(BUILD)/eco_synth/inputs.sha: $(ECO_SOURCES)/patched $(FUNC_SDC) flow/config.mk tools/synth.tcl tools/tools.mk FORCE
-	@$(call STAMP,$(SS_LIBS) $(ECO_RTL_FILES))
-$(ECO_SYNTH): RTL_FILES := $(ECO_RTL_FILES)
-$(ECO_SYNTH): $(BUILD)/eco_synth/inputs.sha
-	$(call run_synth,$(BUILD)/eco_synth)
-eco-synth: $(ECO_SYNTH)
-
-# the metal ECO on the release 1.1 layout: spare cells rewired, only the touched nets routed, on M2 to M4
+# a metal-only change on the final layout: spare cells rewired after the table ECO_CHANGES, only the touched
+# nets routed, on M2 to M4, into a layout of its own. flow/metal_eco_changes.tcl is release 1.2's table,
+# whose function the RTL now holds, so the stage runs only with a new table given.
 export ECO_DIR := $(BUILD)/metal_eco
 export ECO_LAYERS := M2-M4
-export FINAL := $(ECO_DIR)/$(DESIGN)
-$(BUILD)/metal_eco.sha: $(BASE_FINAL).def $(LATE_COMMON) $(FUNC_SDC) $(SHIFT_SDC) $(wildcard flow/metal_eco*) FORCE
+ECO_FINAL := $(ECO_DIR)/$(DESIGN)
+$(BUILD)/metal_eco.sha: $(FINAL).def $(LATE_COMMON) $(FUNC_SDC) $(SHIFT_SDC) $(wildcard flow/metal_eco*) $(ECO_CHANGES) FORCE
+	@test -n "$(ECO_CHANGES)" || { echo "metal-eco: give the change table as ECO_CHANGES=FILE"; exit 1; }
 	@$(call STAMP,$(FAST_TIMING_LIBS) $(ECO_LAYERS))
-$(FINAL).def: export ECO_BASE = $(BASE_FINAL)
-$(FINAL).def: $(BUILD)/metal_eco.sha
+$(ECO_FINAL).def: export ECO_BASE = $(FINAL)
+$(ECO_FINAL).def: export ECO_CHANGES := $(ECO_CHANGES)
+$(ECO_FINAL).def: $(BUILD)/metal_eco.sha
 	mkdir -p $(ECO_DIR)
 	$(call run_pnr,flow/metal_eco.tcl,$(ECO_DIR)/route.log)
 	grep '^metal ECO' $(ECO_DIR)/route.log
-	$(PYTHON_EXE) flow/metal_eco_splice.py $(BASE_FINAL).def $(ECO_DIR)/route.def $(ECO_DIR)/touched.txt $(ECO_DIR)/spliced.def
+	$(PYTHON_EXE) flow/metal_eco_splice.py $(FINAL).def $(ECO_DIR)/route.def $(ECO_DIR)/touched.txt $(ECO_DIR)/spliced.def
 	$(call run_pnr,flow/metal_eco_final.tcl,$(ECO_DIR)/final.log)
 	sed -n '1,14p' $(BUILD)/metal_eco_timing.rpt
 	ECO_MODE_SDC=$(FUNC_SDC) ECO_REPORT=$(ECO_DIR)/new_paths_func.rpt $(call run_pnr,flow/metal_eco_paths.tcl,$(ECO_DIR)/paths_func.log)
 	ECO_MODE_SDC=$(SHIFT_SDC) ECO_REPORT=$(ECO_DIR)/new_paths_shift.rpt $(call run_pnr,flow/metal_eco_paths.tcl,$(ECO_DIR)/paths_shift.log)
 	grep -hE '^(slow|fast) (max|min) through|slack \(' $(ECO_DIR)/new_paths_func.rpt $(ECO_DIR)/new_paths_shift.rpt
-metal-eco: $(FINAL).def
+metal-eco: $(ECO_FINAL).def
 
 # GDS: the kit's cell layouts merged into the routed DEF
 $(FINAL).gds: $(FINAL).def flow/gds.py
@@ -174,8 +151,7 @@ picture: $(BUILD)/$(PICTURE_STAGE).odb
 
 # text needs the GUI application that -zz leaves out, hence -z on the offscreen platform
 final-picture: $(FINAL).def
-	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/floorplan_picture.py -rd def_in=$(FINAL).def -rd png=$(FINAL).png \
-	  -rd spares_used=$(ECO_DIR)/spares_used.txt
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/floorplan_picture.py -rd def_in=$(FINAL).def -rd png=$(FINAL).png
 
 # insertion delay and skew of the trees at SS and FF, from the extracted parasitics once the design is routed
 CLOCK_STAGE ?= 5_cts
@@ -229,7 +205,7 @@ scan-enable-report: $(FINAL).def
 
 # spare cells of the final layout against those of the floorplan
 spare-check: $(FINAL).def
-	python3 scripts/check_spare_cells.py $(BUILD)/1_floorplan.def $(FINAL).def $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(ECO_DIR)/spares_used.txt
+	python3 scripts/check_spare_cells.py $(BUILD)/1_floorplan.def $(FINAL).def $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 
 # offsets of the timestamp paths at SS and FF on the final layout, to be added to the compensation table
 layout-offsets: $(FINAL).def
@@ -253,7 +229,7 @@ $(BUILD)/views/$(DESIGN)_compensation.csv: $(COMPENSATION_TABLE) $(BUILD)/layout
 # calibration test on the final netlist with the layout's delays at SS and FF, beside the RTL with the same seed
 NETLIST_CALIBRATION_DIR ?= $(BUILD)/netlist_calibration
 netlist-calibration: netlist-calibration-ss netlist-calibration-ff
-netlist-calibration-%: $(FINAL).def $(ECO_SOURCES)/patched
+netlist-calibration-%: $(FINAL).def
 	mkdir -p $(NETLIST_CALIBRATION_DIR)/$*
 	FINAL=$(FINAL) SDF_CORNER=$* SDF_OUT=$(NETLIST_CALIBRATION_DIR)/$*/atoll_tc.sdf \
 	  $(call run_pnr,scripts/netlist_calibration.tcl,$(NETLIST_CALIBRATION_DIR)/$*/sdf.log)
@@ -266,22 +242,40 @@ equiv: $(BUILD)/2_gpl.odb
 	$(call run_pnr,flow/equiv_netlist.tcl,$(BUILD)/equiv_netlist.log)
 	$(call run_equiv,$(EQUIV_DIR),$(BUILD)/2_gpl_equiv.v)
 
+# release 1.2's RTL, that of FOLD_BASE with the patches of its eco/ applied, against the synthesis of these sources
+FOLD_BASE ?= 433ffa5
+FOLD_SOURCES := build/fold_$(FOLD_BASE)
+FOLD_RTL_FILES := $(addprefix $(FOLD_SOURCES)/,$(RTL_FILES))
+$(FOLD_SOURCES)/patched:
+	rm -rf $(FOLD_SOURCES) && mkdir -p $(FOLD_SOURCES)
+	git archive $(FOLD_BASE) rtl tb tests/unit eco | tar -x -C $(FOLD_SOURCES)
+	for patch in $(FOLD_SOURCES)/eco/*.patch; do patch -d $(FOLD_SOURCES) -p1 --quiet --no-backup-if-mismatch < $$patch; done
+	touch $@
+equiv-fold: export EQUIV_SOURCE = $(SYNTH_NETLIST)
+equiv-fold: export EQUIV_NETLIST = $(BUILD)/synth_equiv.v
+equiv-fold: $(SYNTH_NETLIST) $(FOLD_SOURCES)/patched
+	$(call run_pnr,flow/equiv_netlist.tcl,$(BUILD)/synth_equiv.log)
+	$(MAKE) --no-print-directory equiv-fold-run RTL_FILES="$(FOLD_RTL_FILES)"
+EQUIV_FOLD_DIR ?= $(realpath $(dir $(BUILD)))/$(notdir $(BUILD))/equiv_fold
+equiv-fold-run:
+	$(call run_equiv,$(EQUIV_FOLD_DIR),$(BUILD)/synth_equiv.v)
+
 EARLY_STAGE ?= 2_gpl
 EARLY_OUT ?= build/flow/signoff_early
 early: $(BUILD)/$(EARLY_STAGE).odb
-	signoff run $(BASE_SIGNOFF_CONFIG) --early $(BUILD)/$(EARLY_STAGE).def --out $(EARLY_OUT) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/$(EARLY_STAGE).def --out $(EARLY_OUT) -j $(THREADS)
 
 # sign-off of the whole block, from synthesis to GDS and the hand-off views; SIGNOFF_RECORD=1 writes its figures to runs/signoff.csv.
 # SIGNOFF_JOBS sets its parallel jobs apart from the flow's threads, which fix the layout, and SIGNOFF_RELEASE=1 applies the release bars.
 SIGNOFF_JOBS ?= $(THREADS)
-signoff: $(FINAL).gds $(ECO_SYNTH) views views-trial
+signoff: $(FINAL).gds views views-trial
 	python3 scripts/power_sources.py $(FINAL).def $(BUILD)/power_sources.toml
 	cmp $(BUILD)/power_sources.toml signoff/atoll_tc.power.toml || { echo "signoff/atoll_tc.power.toml does not match the final DEF's M7 straps"; exit 1; }
 	status=0; signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out build/signoff/full -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD),--record) $(if $(SIGNOFF_RELEASE),--release) || status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 # the project's own checks of what sign-off does not measure, on the final layout
-own-checks: $(FINAL).def $(ECO_SOURCES)/patched
+own-checks: $(FINAL).def
 	FINAL=$(FINAL) scripts/own_checks.sh
 
 vt-mix utilization: export REPORT_LAYOUT = $(FINAL).odb
@@ -292,6 +286,16 @@ vt-mix: $(FINAL).def
 utilization: $(FINAL).def
 	$(call run_pnr,scripts/report_utilization.tcl,$(BUILD)/utilization.log)
 	sed -n '/^utilization of/,$$p' $(BUILD)/utilization.log
+
+# trial of a 1.25 GHz grade: these sources with core_clk at 800 ps and cfg_clk at 1,600 ps, through detailed
+# placement in a build of its own, with its setup report and picture
+TRIAL_BUILD := build/trial_1g25
+TRIAL_SDC := constraints/atoll_tc_func_1g25.sdc
+trial-1g25:
+	$(MAKE) --no-print-directory place BUILD=$(TRIAL_BUILD) FUNC_SDC=$(TRIAL_SDC)
+	$(MAKE) --no-print-directory script BUILD=$(TRIAL_BUILD) FUNC_SDC=$(TRIAL_SDC) SCRIPT=flow/trial_report.tcl SCRIPT_LOG=$(TRIAL_BUILD)/trial_report.log
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/floorplan_picture.py -rd def_in=$(TRIAL_BUILD)/4_place.def -rd png=$(TRIAL_BUILD)/4_place.png
+	sed -n '/^setup at SS/,/^20 worst/p' $(TRIAL_BUILD)/trial_timing.rpt
 
 # every landing: synthesis through global placement, its checks, equivalence and the early sign-off
 ci-flow:
@@ -306,8 +310,8 @@ ci-flow:
 ci:
 	scripts/ci.sh
 
-unit: $(ECO_SOURCES)/patched
-	UNIT_ROOT=$(ECO_SOURCES) scripts/run_unit_tests.sh
+unit:
+	scripts/run_unit_tests.sh
 
 check-reset-x:
 	scripts/check_reset_x.sh

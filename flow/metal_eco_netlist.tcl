@@ -1,4 +1,4 @@
-source flow/metal_eco_changes.tcl
+source $env(ECO_CHANGES)
 
 set block [ord::get_db_block]
 

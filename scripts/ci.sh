@@ -1,25 +1,20 @@
 #!/usr/bin/env bash
-# the landing checks, three groups side by side: sign-off's function checks of the release (the RTL and
-# bench of release 1.1 with the metal ECO's patches), the flow through global placement of the release 1.1
-# layout with its checks, and the project's unit benches and four-state reset check on the patched RTL
+# the landing checks, side by side: sign-off's function checks, the bench at the 1.25 GHz trial grade, the flow
+# through global placement with its checks, and the project's unit benches and four-state reset check
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 out=build/ci
 mkdir -p "$out"
-if ! make --no-print-directory eco-sources > "$out/eco_sources.log" 2>&1; then
-  tail -20 "$out/eco_sources.log"
-  echo "ci: 0 passed, 1 failed (the patches of eco/ do not apply)"
-  exit 1
-fi
 signoff_checks=${CI_SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants}
 
-( signoff run signoff/atoll_tc_eco.toml --only "$signoff_checks" --out "$out/function" > "$out/function.log" 2>&1 ) &
+( signoff run signoff/atoll_tc.toml --only "$signoff_checks" --out "$out/function" > "$out/function.log" 2>&1 ) &
 function_job=$!
+( signoff run signoff/atoll_tc_1g25.toml --only bench --out "$out/grade_1g25" -j 2 > "$out/grade_1g25.log" 2>&1 ) &
+grade_job=$!
 ( make ci-flow THREADS=8 > "$out/flow.log" 2>&1 ) &
 flow_job=$!
-( UNIT_ROOT=build/eco_src UNIT_JOBS=4 scripts/run_unit_tests.sh > "$out/unit.log" 2>&1 \
-  && DESIGN_JSON=eco/design.json scripts/check_reset_x.sh > "$out/reset_x.log" 2>&1 ) &
+( UNIT_JOBS=4 scripts/run_unit_tests.sh > "$out/unit.log" 2>&1 && scripts/check_reset_x.sh > "$out/reset_x.log" 2>&1 ) &
 unit_job=$!
 
 passed=0
@@ -38,6 +33,8 @@ report() {
 
 wait $function_job
 report "sign-off $signoff_checks" $? "$out/function.log"
+wait $grade_job
+report "bench at core_clk 0.8 ns" $? "$out/grade_1g25.log"
 wait $unit_job
 status=$?
 report "unit benches" $status "$out/unit.log"

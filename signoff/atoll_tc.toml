@@ -1,7 +1,9 @@
 include = ["signoff/atoll_tc.limits.toml", "signoff/atoll_tc.power.toml"]
 design = "design.json"
 related_clocks = [["core_clk", "cfg_clk"]]
-patience = 3
+# the mutants' equivalence proofs on a design of this size need more than the default time-outs: at 3,
+# two survivors stayed undecided
+patience = 30
 
 # the flow's build folder; another run is signed off with -D build=FOLDER
 [vars]
@@ -100,4 +102,5 @@ from = ["u_tx_grid.bundle_valid*", "u_tx_grid.bundle_count*", "u_tx_grid.bundle_
 gated_by = ["u_tx_grid.u_bundle_sync.stage*"]
 reason = "the reference bundle is written one cycle before its toggle and then holds for 1,024 transmit cycles, and the core takes it only on the synchronized toggle"
 
-# the committed hand-off views are those of the latest release, compared in signoff/atoll_tc_eco.toml
+# the committed hand-off views are those of release 1.2, whose layout is rebuilt from its own commit, so a
+# new layout of these sources has no committed views to equal
