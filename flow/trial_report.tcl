@@ -65,6 +65,19 @@ foreach clock {core_clk cfg_clk rx_clk_a rx_clk_b rx_clk_i tx_clk} {
   puts $report [format "clock %-9s failing endpoints %6d  tns %10.1f ps" $clock [llength $ends] $total]
 }
 
+# worst setup slack between each pair of clocks
+puts $report ""
+set clocks {core_clk cfg_clk rx_clk_a rx_clk_b rx_clk_i tx_clk}
+foreach launch $clocks {
+  foreach capture $clocks {
+    set ends [find_timing_paths -path_delay max -from [get_clocks $launch] -to [get_clocks $capture] -group_path_count 1]
+    if {[llength $ends] == 0} continue
+    set path_end [lindex $ends 0]
+    puts $report [format "worst %-8s -> %-8s %8.1f ps  to %s" $launch $capture [get_property $path_end slack] \
+      [get_full_name [get_property $path_end endpoint]]]
+  }
+}
+
 # every failing endpoint by class, and the 20 worst
 set lines {}
 foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
