@@ -34,6 +34,7 @@ proc path_line {path_end} {
   set slack [get_property $path_end slack]
   set cells {}
   set flavours [dict create R 0 L 0 SL 0]
+  set members {}
   foreach point [get_property $path_end points] {
     set pin [get_property $point pin]
     set name [get_full_name $pin]
@@ -43,10 +44,11 @@ proc path_line {path_end} {
     lappend cells $instance
     if {[regexp {_ASAP7_75t_(R|L|SL)$} [pin_master $name] -> flavour]} {
       dict incr flavours $flavour
+      lappend members $instance $flavour
     }
   }
   set class [endpoint_class $start $end $start_clock $end_clock]
-  return [list $slack $class [llength $cells] $flavours $start_clock $end_clock $start $end]
+  return [list $slack $class [llength $cells] $flavours $start_clock $end_clock $start $end $members]
 }
 
 set report [open $env(STAGE_DIR)/trial_timing.rpt w]
@@ -121,7 +123,18 @@ foreach class {core_reg sram fabric axi_cfg core_cfg rx_tx} {
     }
   }
   if {[llength $members]} {
-    puts $report [format "    path cells R/L/SL %d/%d/%d" [dict get $flavours R] [dict get $flavours L] [dict get $flavours SL]]
+    set distinct [dict create]
+    foreach line $members {
+      dict for {instance flavour} [lindex $line 8] {
+        dict set distinct $instance $flavour
+      }
+    }
+    set counts [dict create R 0 L 0 SL 0]
+    dict for {instance flavour} $distinct {
+      dict incr counts $flavour
+    }
+    puts $report [format "    path cells R/L/SL %d/%d/%d, distinct cells R/L/SL %d/%d/%d" [dict get $flavours R] [dict get $flavours L] \
+      [dict get $flavours SL] [dict get $counts R] [dict get $counts L] [dict get $counts SL]]
     foreach {unit count} [lsort -stride 2 -index 1 -integer -decreasing $units] {
       lassign [dict get $unit_worst $unit] slack - depth cells - - start end
       puts $report [format "    %-24s %5d  worst %6.1f ps, %2d cells, R/L/SL %d/%d/%d, %s -> %s" $unit $count $slack $depth \
