@@ -97,7 +97,7 @@ $(BUILD)/8_eco.odb: $(BUILD)/8_eco.sha
 eco: $(BUILD)/8_eco.odb
 
 # fill, final database, DEF and netlist, extraction and timing
-FINAL := $(BUILD)/final/$(DESIGN)
+export FINAL := $(BUILD)/final/$(DESIGN)
 $(BUILD)/final.sha: $(BUILD)/8_eco.odb $(LATE_COMMON) $(FUNC_SDC) flow/final.tcl FORCE
 	@$(call STAMP,$(FAST_TIMING_LIBS))
 $(FINAL).def: $(BUILD)/final.sha
