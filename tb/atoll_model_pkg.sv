@@ -65,7 +65,15 @@ package atoll_model_pkg;
   localparam logic [15:0] TABLE_HISTORY_A = 16'h5800;
 
   localparam logic [31:0] ID_VALUE = 32'h4154_0100;
-  localparam logic [35:0] NOMINAL_INCREMENT = 36'h0_E38E_38E4;
+  localparam logic [35:0] RESET_INCREMENT = 36'h0_E38E_38E4;
+
+  // nominal increment of a core period, 4 ns bits and 32 fraction bits. A grade's period is its clock
+  // rounded to a kHz (0.888889 ns stands for 1.125 GHz), so the increment is taken from that clock
+  function automatic logic [35:0] nominal_increment(real period_ns);
+    longint clock_khz;
+    clock_khz = longint'(1.0e6 / period_ns);
+    return 36'(((64'd1_000_000 << 32) + 64'(clock_khz / 2)) / 64'(clock_khz));
+  endfunction
 
   localparam int CONTROL_PDELAY_LSB = 4;
   localparam int CONTROL_SYNC_ENABLE = 8;

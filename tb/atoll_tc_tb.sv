@@ -14,12 +14,27 @@ module atoll_tc_tb;
   localparam logic [63:0] CLOCK_IDENTITY = 64'h0CEF_ABFF_FE12_3456;
   localparam logic [47:0] ENGINE_MAC = 48'h0C_EF_AB_12_34_56;
 
+  // times that the programmed tick counts stand for, a tick being 1,024 core cycles. The test figures give one
+  // and eight ticks at 1.125 GHz, and one and nine ticks at 1.25 GHz
+  localparam real PDELAY_INTERVAL_NS = 1.0e9;
+  localparam real PDELAY_TEST_INTERVAL_NS = 1000.0;
+  localparam real SYNC_EXPIRY_NS = 1000.0;
+  localparam real SYNC_EXPIRY_TEST_NS = 8000.0;
+
+  // local time against simulation time; a period of 0.888889 ns alone is 0.125 ppm off 1.125 GHz
+  localparam real RATE_BOUND_PPM = 1.0;
+
   // run settings
   string test_name;
   bit started;
   real core_period;
   real watchdog_ns;
   bit finished;
+  logic [35:0] increment_nominal;
+  bit pdelay_knob;
+  bit sync_knob;
+  int pdelay_knob_value;
+  int sync_knob_value;
 
   check_log log = new();
 
@@ -29,6 +44,32 @@ module atoll_tc_tb;
 
   function automatic void note(string message);
     $display("note %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  // the whole ticks of 1,024 core cycles in a time, as the reset values count 1 s and 10 ms at 1.125 GHz, or
+  // the knob's count, which must be the same
+  function automatic logic [31:0] ticks(string check, real target_ns, bit knob, int knob_value);
+    real tick;
+    int count;
+    tick = 1024.0 * core_period;
+    count = knob ? knob_value : int'($floor(target_ns / tick));
+    if (real'(count) * tick > target_ns || target_ns - real'(count) * tick >= tick) begin
+      fail(check, $sformatf("%0d ticks of %0.3f ns give %0.1f ns, not the %0.1f ns meant", count, tick, real'(count) * tick, target_ns));
+    end
+    return 32'(count);
+  endfunction
+
+  function automatic logic [31:0] pdelay_ticks(real target_ns);
+    return ticks("pdelay_interval_ticks", target_ns, pdelay_knob, pdelay_knob_value);
+  endfunction
+
+  function automatic logic [31:0] sync_ticks(real target_ns);
+    return ticks("sync_expiry_ticks", target_ns, sync_knob, sync_knob_value);
+  endfunction
+
+  // a watchdog in core cycles, so that it follows the grade
+  function automatic void start_watchdog(longint cycles);
+    watchdog_ns = real'(cycles) * core_period;
   endfunction
 
   // clocks
@@ -1274,6 +1315,10 @@ module atoll_tc_tb;
                 REG_INCREMENT_FRAC, REG_INCREMENT_NS, REG_LOAD_SEC_HIGH, REG_LOAD_SEC_LOW, REG_LOAD_NS};
     value = '{CLOCK_IDENTITY[63:32], CLOCK_IDENTITY[31:0], {24'd0, domain_number}, sync_expiry_units, pdelay_interval_units,
               increment_stage[31:0], {28'd0, increment_stage[35:32]}, {16'd0, load_sec[47:32]}, load_sec[31:0], {2'd0, load_ns}};
+    if (use_table && (COMPENSATION_PERIOD_NS - core_period > 1.0e-5 * core_period || core_period - COMPENSATION_PERIOD_NS > 1.0e-5 * core_period)) begin
+      fail("compensation_period", $sformatf("the compensation table was measured at %0.6f ns, the core period is %0.6f ns",
+                                            COMPENSATION_PERIOD_NS, core_period));
+    end
     for (int p = 0; p < PORTS; p++) begin
       ingress_comp[p] = use_table ? INGRESS_COMPENSATION[p] : 32'd0;
       egress_comp[p] = use_table ? EGRESS_COMPENSATION[p] : 32'd0;
@@ -1741,6 +1786,35 @@ module atoll_tc_tb;
     value = ((128'({high[15:0], low}) * 128'd1_000_000_000 + 128'(ns[29:0])) << 32) + 128'(frac);
   endtask
 
+  // local time against simulation time between two captures, which does not rely on the programmed increment;
+  // the pulses must find CONTROL.load_arm clear
+  real rate_instant;
+  logic [127:0] rate_capture;
+
+  task automatic mark_time_rate(real instant, logic [127:0] captured);
+    rate_instant = instant;
+    rate_capture = captured;
+  endtask
+
+  task automatic check_time_rate(string what, real ppm);
+    real instant;
+    logic [127:0] captured;
+    real elapsed;
+    real advanced;
+    real error;
+    pulse_time_load(0, instant);
+    wait_core_cycles(4);
+    read_capture(captured);
+    elapsed = instant - rate_instant;
+    advanced = real'(64'(captured - rate_capture)) / 4294967296.0;
+    error = (advanced / elapsed - 1.0) * 1.0e6;
+    $display("time rate %s: local time advanced %0.3f ns in %0.3f ns, %0.3f ppm against %0.1f ppm meant", what, advanced, elapsed, error, ppm);
+    if (elapsed < 5000.0 || error - ppm > RATE_BOUND_PPM || ppm - error > RATE_BOUND_PPM) begin
+      fail("time_rate", $sformatf("%s: local time advanced %0.3f ns in %0.3f ns, %0.3f ppm against %0.1f ppm", what, advanced, elapsed, error, ppm));
+    end
+    mark_time_rate(instant, captured);
+  endtask
+
   task automatic read_entry(logic [15:0] base, int index, int stride, int count, output logic [255:0] entry);
     logic [31:0] word;
     entry = '0;
@@ -1787,6 +1861,7 @@ module atoll_tc_tb;
 
   task automatic test_burst_ppm();
     real capture_instant;
+    logic [127:0] captured;
     int phase_ns;
     if (!$value$plusargs("burst_ns=%d", phase_ns)) begin
       phase_ns = 100000;
@@ -1806,13 +1881,19 @@ module atoll_tc_tb;
 
     // equal clocks, local time trimmed fast by 100 ppm
     tx_ppm = 0.0;
-    increment_stage = 36'(longint'($floor(real'(NOMINAL_INCREMENT) * 1.0001 + 0.5)));
+    increment_stage = 36'(longint'($floor(real'(increment_nominal) * 1.0001 + 0.5)));
     write_register(REG_INCREMENT_FRAC, increment_stage[31:0]);
     write_register(REG_INCREMENT_NS, {28'd0, increment_stage[35:32]});
     pulse_time_load(1, capture_instant);
     wait_ns(3000.0);
     expect_register(REG_ACTIVE_INCREMENT_FRAC, increment_stage[31:0], 32'hFFFF_FFFF, "ACTIVE_INCREMENT_FRAC after the trim");
+    write_control(0);
+    pulse_time_load(0, capture_instant);
+    wait_core_cycles(4);
+    read_capture(captured);
+    mark_time_rate(capture_instant, captured);
     burst_phase("burst increment +100 ppm", real'(phase_ns), 64);
+    check_time_rate("with the increment trimmed", 100.0);
     for (int p = 0; p < PORTS; p++) begin
       expect_register(port_register(p, PORT_TX_ABORTS), 32'd0, 32'hFFFF_FFFF, "TX_ABORTS after the bursts");
     end
@@ -2135,6 +2216,7 @@ module atoll_tc_tb;
       fail("time_load", $sformatf("capture %0d, expected %0d (units of 2^-32 ns)", captured, expected));
     end
     expect_register(REG_STATUS, 32'h2, 32'h2, "STATUS.time_valid after the load");
+    mark_time_rate(capture_instant, captured);
 
     // R6: frames from another block carry its timestamp and link delay, offered with gaps
     wait_ns(3000.0);
@@ -2162,6 +2244,7 @@ module atoll_tc_tb;
         fail("time_foreign", $sformatf("port %s timed %0d of 24 frames", port_names[p], egress_error[p].count));
       end
     end
+    check_time_rate("after the load", 0.0);
 
     // R5: time of day stepped while event frames wait in the fabric and a Pdelay answer is under way
     pdelay_enabled = 3'b001;
@@ -2197,6 +2280,8 @@ module atoll_tc_tb;
     wait_core_ready();
     time_valid_expected = 0;
     model_reset();
+    expect_register(REG_ACTIVE_INCREMENT_FRAC, RESET_INCREMENT[31:0], 32'hFFFF_FFFF, "ACTIVE_INCREMENT_FRAC after the core reset");
+    expect_register(REG_ACTIVE_INCREMENT_NS, {28'd0, RESET_INCREMENT[35:32]}, 32'h0000_000F, "ACTIVE_INCREMENT_NS after the core reset");
     program_block(1, 0);
     expect_register(REG_STATUS, 32'h1, 32'h3, "STATUS after the core reset");
     pulse_time_load(0, capture_instant);
@@ -2221,10 +2306,12 @@ module atoll_tc_tb;
     if (captured !== expected) begin
       fail("time_adjust", $sformatf("capture after the adjustment %0d, expected %0d", captured, expected));
     end
+    mark_time_rate(capture_instant, captured);
     wait_ns(3000.0);
     clear_statistics();
     run_traffic(60, 0);
     print_timing("after the repair");
+    check_time_rate("after the repair", 0.0);
   endtask
 
   // resets, each alone, in back-to-back traffic
@@ -2479,11 +2566,12 @@ module atoll_tc_tb;
     logic [255:0] entry;
     logic [31:0] count;
     bit found;
+    int most;
     sync_enable = 1;
     pdelay_enabled = 3'b001;
-    pdelay_interval_units = 32'd1;
+    pdelay_interval_units = pdelay_ticks(PDELAY_TEST_INTERVAL_NS);
     link_delay_exact[PORT_A] = 0;
-    write_register(REG_PDELAY_INTERVAL, 32'd1);
+    write_register(REG_PDELAY_INTERVAL, pdelay_interval_units);
     write_control(0);
     f = rx_ptp(PORT_A, sync_message(master_identity(PORT_A, 20), 16'h0777), layer2());
     rx_plan[PORT_A].push(f);
@@ -2513,9 +2601,11 @@ module atoll_tc_tb;
     if (!found) begin
       fail("first_statistics", "no statistics entry for the first Sync after the core reset");
     end
+    // the responder answers the requests of about the first 3 us
     read_register(port_register(PORT_A, PORT_LINK_DELAY_COUNT), count);
-    if (count[6:0] < 1 || count[6:0] > 4) begin
-      fail("first_link_delay", $sformatf("LINK_DELAY_COUNT is %0d after the first exchanges", count[6:0]));
+    most = int'($floor(3000.0 / (1024.0 * core_period * real'(pdelay_interval_units)))) + 1;
+    if (count[6:0] < 1 || count[6:0] > most) begin
+      fail("first_link_delay", $sformatf("LINK_DELAY_COUNT is %0d after the first exchanges, 1 to %0d expected", count[6:0], most));
     end
     check_link_delay(PORT_A);
     link_delay_exact[PORT_A] = 1;
@@ -2789,17 +2879,22 @@ module atoll_tc_tb;
     encapsulation request_shape [PORTS];
     logic [31:0] value;
     int requests;
+    real enabled_from;
+    real enabled_ns;
+    int most;
+    int least;
     rx_ppm[0] = 60.0;
     rx_ppm[1] = -60.0;
     rx_ppm[2] = -10.0;
     tx_ppm = 40.0;
     pdelay_enabled = 3'b111;
-    pdelay_interval_units = 32'd1;
+    pdelay_interval_units = pdelay_ticks(PDELAY_TEST_INTERVAL_NS);
     domain_number = 8'd4;
     for (int p = 0; p < PORTS; p++) begin
       link_delay_exact[p] = 0;
     end
     bring_up(1);
+    enabled_from = $realtime;
     for (int p = 0; p < PORTS; p++) begin
       automatic int port = p;
       fork
@@ -2835,6 +2930,7 @@ module atoll_tc_tb;
     wait_ns(8000.0);
     pdelay_enabled = 3'b000;
     write_control(0);
+    enabled_ns = $realtime - enabled_from;
     wait_ns(3000.0);
     drain(5000.0, "peer delay");
     for (int p = 0; p < PORTS; p++) begin
@@ -2843,9 +2939,14 @@ module atoll_tc_tb;
       requests = engine_sequence[p];
       expect_register(port_register(p, PORT_PDELAY_RESP_TX), 32'd3, 32'hFFFF_FFFF, "PDELAY_RESP_TX");
       expect_register(port_register(p, PORT_PDELAY_RESP_RX), responses_delivered[p], 32'hFFFF_FFFF, "PDELAY_RESP_RX");
+      // never more than one request per interval, and requests held back absorb ticks, so about half as many
       read_register(port_register(p, PORT_PDELAY_REQ_TX), value);
-      if (value < 8 || value > 20) begin
-        fail("pdelay_counters", $sformatf("port %s PDELAY_REQ_TX %0d in about 14 us at one request per 0.91 us", port_names[p], value));
+      most = int'($floor(enabled_ns / (1024.0 * core_period * real'(pdelay_interval_units)))) + 2;
+      least = (most - 3) / 2;
+      $display("pdelay port %s: PDELAY_REQ_TX %0d in %0.0f ns, %0d to %0d expected", port_names[p], value, enabled_ns, least, most);
+      if (value < least || value > most) begin
+        fail("pdelay_counters", $sformatf("port %s PDELAY_REQ_TX %0d in %0.0f ns at one request per %0.1f ns, %0d to %0d expected", port_names[p], value,
+                                          enabled_ns, 1024.0 * core_period * real'(pdelay_interval_units), least, most));
       end
       link_delay_exact[p] = 1;
     end
@@ -3225,7 +3326,7 @@ module atoll_tc_tb;
     rx_ppm[2] = 0.0;
     tx_ppm = 0.0;
     sync_enable = 1;
-    sync_expiry_units = 32'd8;
+    sync_expiry_units = sync_ticks(SYNC_EXPIRY_TEST_NS);
     bring_up(1);
     wait_ns(1000.0);
     paired = 0;
@@ -3251,7 +3352,7 @@ module atoll_tc_tb;
       paired++;
     end
     rx_plan[PORT_A].push(stats_sync(PORT_A, master_identity(PORT_A, 40), 16'd500, 500.0));
-    wait_ns(1024.0 * core_period * 8.0 + 3000.0);
+    wait_ns(1024.0 * core_period * real'(sync_expiry_units) + 3000.0);
     rx_plan[PORT_B].push(stats_sync(PORT_B, master_identity(PORT_A, 40), 16'd500, 500.0));
     last_lonely = $realtime;
     drain(5000.0, "pairs");
@@ -3260,7 +3361,7 @@ module atoll_tc_tb;
     if (value < 1) begin
       fail("sync_expiry", "SYNC_EXPIRED stayed 0 after a copy without partner");
     end
-    wait_ns(1024.0 * core_period * 8.0 + 1000.0);
+    wait_ns(1024.0 * core_period * real'(sync_expiry_units) + 1000.0);
 
     // IRQ_STATUS[4] from both copies of sequence 500, each expired without a partner
     wait_expired(last_lonely);
@@ -3457,13 +3558,28 @@ module atoll_tc_tb;
     end
   end
 
-  // an rx_clk_X edge that follows a core_clk edge by a set delay, to within 0.12 ns
+  // two phases of a core cycle, 0.35 and 0.65 ns at 1.125 GHz
+  function automatic real reopen_phase(int phase);
+    return core_period * (0.39375 + 0.3375 * real'(phase));
+  endfunction
+
+  // an rx_clk_X edge that follows a core_clk edge by a set delay, to within 0.12 ns. At 1.25 GHz a receive
+  // cycle is exactly 3.2 core cycles, so without an offset its edges take only five phases, 0.16 ns apart,
+  // and the window widens by 0.04 ns after every 64 receive edges that miss it
   task automatic rx_edge_after_core(int p, real delay);
     real since;
+    real width;
+    int missed;
+    width = 0.12;
+    missed = 0;
     do begin
       @(posedge rx_clk[p]);
       since = $realtime - core_edge_time;
-    end while (!(since >= delay && since < delay + 0.12));
+      missed++;
+      if (missed % 64 == 0) begin
+        width += 0.04;
+      end
+    end while (!(since >= delay && since < delay + width));
   endtask
 
   // one receive reset released at a set phase, with a frame whose /S/ is sampled on edge start_edge after the release
@@ -3582,11 +3698,11 @@ module atoll_tc_tb;
     // each receive reset at two phases of core_clk away from the release edge, with /S/ one edge before and on the reopening edge
     for (int p = 0; p < PORTS; p++) begin
       for (int phase = 0; phase < 2; phase++) begin
-        receive_reopen(p, 0.35 + 0.3 * real'(phase), RX_REOPEN_EDGE - 1, delivered);
+        receive_reopen(p, reopen_phase(phase), RX_REOPEN_EDGE - 1, delivered);
         if (delivered) begin
           fail("receive_reopen", $sformatf("port %s received a frame whose /S/ came on edge %0d after the release", port_names[p], RX_REOPEN_EDGE - 1));
         end
-        receive_reopen(p, 0.35 + 0.3 * real'(phase), RX_REOPEN_EDGE, delivered);
+        receive_reopen(p, reopen_phase(phase), RX_REOPEN_EDGE, delivered);
         if (!delivered) begin
           fail("receive_reopen", $sformatf("port %s dropped a frame whose /S/ came on edge %0d after the release", port_names[p], RX_REOPEN_EDGE));
         end
@@ -3639,6 +3755,7 @@ module atoll_tc_tb;
       return;
     end
     finished = 1;
+    note($sformatf("test %s ends, %0.1f%% of its watchdog", test_name, 100.0 * $realtime / watchdog_ns));
     log.summary();
     if (log.failures == 0) begin
       $display("BENCH PASS");
@@ -3654,7 +3771,7 @@ module atoll_tc_tb;
     while ($realtime < watchdog_ns) begin
       #1000.0;
     end
-    fail("watchdog", $sformatf("test %s still running after %0.0f ns", test_name, watchdog_ns));
+    fail("watchdog", $sformatf("test %s still running after %0.0f ns (%0.0f core cycles)", test_name, watchdog_ns, watchdog_ns / core_period));
     finish_run();
   end
 
@@ -3677,10 +3794,7 @@ module atoll_tc_tb;
     sync_expiry_ns = 1.0e9;
     port_enabled = 3'b111;
     pdelay_enabled = 3'b000;
-    increment_stage = NOMINAL_INCREMENT;
     domain_number = 8'd0;
-    sync_expiry_units = 32'd1;
-    pdelay_interval_units = 32'd1_098_632;
     load_sec = 48'd1_700_000_000;
     load_ns = 30'd999_990_000;
     axi_bready_delay = 2;
@@ -3742,9 +3856,25 @@ module atoll_tc_tb;
     end
     $display("test %s, core period %0.6f ns", test_name, core_period);
 
+    // the grade's settings, which knobs may override
+    increment_nominal = nominal_increment(core_period);
+    if ($value$plusargs("increment=%h", increment_nominal)) begin
+      note($sformatf("increment %09h from the knob", increment_nominal));
+    end
+    pdelay_knob = $value$plusargs("pdelay_interval=%d", pdelay_knob_value);
+    sync_knob = $value$plusargs("sync_expiry=%d", sync_knob_value);
+    increment_stage = increment_nominal;
+    pdelay_interval_units = pdelay_ticks(PDELAY_INTERVAL_NS);
+    sync_expiry_units = sync_ticks(SYNC_EXPIRY_NS);
+    note($sformatf("increment %09h, Pdelay interval %0d and Sync expiry %0d in ticks of 1,024 core cycles", increment_nominal,
+                   pdelay_interval_units, sync_expiry_units));
+    if (increment_nominal !== RESET_INCREMENT) begin
+      note($sformatf("the block restarts from a core reset with the increment %09h", RESET_INCREMENT));
+    end
+
     started = 1;
     if (!(test_name inside {"workload", "calibration", "burst_ppm", "stall", "backpressure", "time", "resets", "errors", "pdelay", "sync", "release"})) begin
-      watchdog_ns = 1000.0;
+      start_watchdog(1_125);
       fail("test", $sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -3755,7 +3885,7 @@ module atoll_tc_tb;
   initial begin : run_workload
     wait (started);
     if (test_name == "workload") begin
-      watchdog_ns = 60000.0;
+      start_watchdog(67_500);
       test_workload();
       finish_run();
     end
@@ -3764,7 +3894,7 @@ module atoll_tc_tb;
   initial begin : run_calibration
     wait (started);
     if (test_name == "calibration") begin
-      watchdog_ns = 60000.0;
+      start_watchdog(67_500);
       test_calibration();
       finish_run();
     end
@@ -3773,7 +3903,7 @@ module atoll_tc_tb;
   initial begin : run_burst_ppm
     wait (started);
     if (test_name == "burst_ppm") begin
-      watchdog_ns = 500000.0;
+      start_watchdog(562_500);
       test_burst_ppm();
       finish_run();
     end
@@ -3782,7 +3912,7 @@ module atoll_tc_tb;
   initial begin : run_stall
     wait (started);
     if (test_name == "stall") begin
-      watchdog_ns = 80000.0;
+      start_watchdog(90_000);
       test_stall();
       finish_run();
     end
@@ -3791,7 +3921,7 @@ module atoll_tc_tb;
   initial begin : run_backpressure
     wait (started);
     if (test_name == "backpressure") begin
-      watchdog_ns = 200000.0;
+      start_watchdog(225_000);
       test_backpressure();
       finish_run();
     end
@@ -3800,7 +3930,7 @@ module atoll_tc_tb;
   initial begin : run_time
     wait (started);
     if (test_name == "time") begin
-      watchdog_ns = 150000.0;
+      start_watchdog(168_750);
       test_time();
       finish_run();
     end
@@ -3809,7 +3939,7 @@ module atoll_tc_tb;
   initial begin : run_resets
     wait (started);
     if (test_name == "resets") begin
-      watchdog_ns = 300000.0;
+      start_watchdog(337_500);
       test_resets();
       finish_run();
     end
@@ -3818,7 +3948,7 @@ module atoll_tc_tb;
   initial begin : run_errors
     wait (started);
     if (test_name == "errors") begin
-      watchdog_ns = 150000.0;
+      start_watchdog(168_750);
       test_errors();
       finish_run();
     end
@@ -3827,7 +3957,7 @@ module atoll_tc_tb;
   initial begin : run_pdelay
     wait (started);
     if (test_name == "pdelay") begin
-      watchdog_ns = 150000.0;
+      start_watchdog(168_750);
       test_pdelay();
       finish_run();
     end
@@ -3836,7 +3966,7 @@ module atoll_tc_tb;
   initial begin : run_release
     wait (started);
     if (test_name == "release") begin
-      watchdog_ns = 100000.0;
+      start_watchdog(112_500);
       test_release();
       finish_run();
     end
@@ -3845,7 +3975,7 @@ module atoll_tc_tb;
   initial begin : run_sync
     wait (started);
     if (test_name == "sync") begin
-      watchdog_ns = 300000.0;
+      start_watchdog(337_500);
       test_sync();
       finish_run();
     end

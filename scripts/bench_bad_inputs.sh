@@ -1,0 +1,101 @@
+#!/usr/bin/env bash
+# runs the top-level bench on inputs that do not suit the core period it is given, and expects each run to
+# fail on the one check that the input is meant to trip
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=${BAD_INPUTS_DIR:-build/bench_grade/bad_inputs}
+cell_models=${FLOW_HOME:-}/platforms/asap7/verilog/stdcell
+
+fail() {
+  echo "bench bad inputs: FAIL, $1"
+  exit 1
+}
+
+if [ ! -d "$cell_models" ]; then
+  fail "no cell models at '$cell_models' (FLOW_HOME unset or kit missing)"
+fi
+
+# one build per compensation table, named by its folder; each case is the table, the check that must fail
+# and the plusargs of its run
+cases=(
+  "tests/cases             compensation_period    +test=errors +period_ns=0.8"
+  "tests/cases/grade_1g25  compensation_period    +test=errors +period_ns=0.888889"
+  "tests/cases/grade_1g25  time_rate              +test=time +period_ns=0.8 +increment=0E38E38E4"
+  "tests/cases/grade_1g25  pdelay_interval_ticks  +test=errors +period_ns=0.8 +pdelay_interval=1098632"
+  "tests/cases             pdelay_interval_ticks  +test=errors +period_ns=0.888889 +pdelay_interval=1220703"
+  "tests/cases/grade_1g25  sync_expiry_ticks      +test=sync +period_ns=0.8 +sync_expiry=8"
+  "tests/cases             sync_expiry_ticks      +test=sync +period_ns=0.888889 +sync_expiry=9"
+)
+
+tables=$(for entry in "${cases[@]}"; do echo "$entry" | awk '{print $1}'; done | sort -u)
+for table in $tables; do
+  [ -s "$table/atoll_compensation.svh" ] || fail "no compensation table in $table"
+done
+
+# the design's files and the bench as in the sign-off build, with the kit's clock gate model
+for table in $tables; do
+  build="$out/$(echo "$table" | tr '/' '_')"
+  mkdir -p "$build" || fail "cannot create $build"
+  {
+    echo "+incdir+$(realpath "$table")"
+    python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' | xargs realpath
+    realpath tb/models/fakeram7_*.sv tb/atoll_model_pkg.sv tb/atoll_tc_tb.sv
+    realpath "$cell_models"/asap7sc7p5t_SEQ_RVT_*.v
+  } > "$build/batch.f" || fail "file list of $table not built"
+  : > "$build/lanes.txt"
+  for entry in "${cases[@]}"; do
+    read -r case_table check arguments <<< "$entry"
+    [ "$case_table" = "$table" ] && echo "$arguments" >> "$build/lanes.txt"
+  done
+done
+
+# the builds side by side, two rows at a time each
+for table in $tables; do
+  build="$out/$(echo "$table" | tr '/' '_')"
+  rm -f "$build/batch/records.txt"
+  make -s -f tools/sim.mk "$build/batch/records.txt" SIM_TOP=atoll_tc_tb SIM_JOBS=2 SIM_BUILD_THREADS=2 > /dev/null 2>&1 &
+done
+wait
+
+# a case passes when its run ends with BENCH FAIL and the intended check is the only one that failed
+caught=0
+missed=0
+for table in $tables; do
+  build="$out/$(echo "$table" | tr '/' '_')"
+  row=0
+  for entry in "${cases[@]}"; do
+    read -r case_table check arguments <<< "$entry"
+    [ "$case_table" = "$table" ] || continue
+    log="$build/batch/rows/$row/stdout"
+    name="$arguments with $table"
+    listed=$(sed -n "$((row + 1))p" "$build/batch/rows.txt" 2>/dev/null)
+    row=$((row + 1))
+    if [ "$listed" != "$((row - 1)) $arguments" ]; then
+      echo "bad input $name: FAIL, not among the simulator's rows (see $build/batch.log)"
+      missed=$((missed + 1))
+      continue
+    fi
+    if [ ! -s "$log" ]; then
+      echo "bad input $name: FAIL, no output (see $build/batch.log)"
+      missed=$((missed + 1))
+      continue
+    fi
+    failed=$(sed -n 's/^check \([a-z_]*\) failed [0-9]* times$/\1/p' "$log" | sort -u | tr '\n' ' ')
+    if grep -q '^BENCH PASS' "$log"; then
+      echo "bad input $name: FAIL, the bench passed"
+      missed=$((missed + 1))
+    elif ! grep -q 'BENCH FAIL' "$log"; then
+      echo "bad input $name: FAIL, the run did not finish, see $log"
+      missed=$((missed + 1))
+    elif [ "$failed" != "$check " ]; then
+      echo "bad input $name: FAIL, expected only $check to fail, failed: ${failed:-none}"
+      missed=$((missed + 1))
+    else
+      echo "bad input $name: caught by $check ($(grep -m1 "^FAIL $check " "$log" | sed 's/^FAIL [a-z_]* at [0-9.]* ns: //'))"
+      caught=$((caught + 1))
+    fi
+  done
+done
+echo "bench bad inputs: $caught caught, $missed not"
+[ "$missed" -eq 0 ] && [ "$caught" -eq "${#cases[@]}" ]
