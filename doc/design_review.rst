@@ -224,3 +224,34 @@ Findings E1 to E5 come from reading the change of release 1.2 (specification, Me
      - None in metal: a scan flip-flop would need a base-layer change. The integration notes give the cost, about 620 of 1.12 million stuck-at faults.
      - the own check ``scan-shift`` (the chains are unchanged) and the integration notes (Scan)
      - yes, in run head-433ffa5: ``scan-shift`` passes; the cost is written down, not recovered
+
+Findings F1 to F3 come from folding release 1.2 into the sources and from running the testbench at a second core clock grade (specification, Core clock grades). F1 and F2 are closed. F3 is open, and it stands in the sign-off pending list until the 1.25 GHz release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 24 21 16
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Passes now
+   * - F1
+     - The patches of release 1.2 applied to sources that already hold them are rejected as reversed hunks, so make and CI would stop before any check. Folded as the patch wrote it, bit 4 of both registers would keep the reset through its data input that the spare flip-flops needed, apart from the synchronous reset of bits 3 to 0, and a later change to that reset would miss it.
+     - moderate
+     - The patches are folded into the RTL, the bench and the unit bench and removed. Bit 4 joins bits 3 to 0 in one vector with the same reset and update. Make, CI and ``signoff/atoll_tc.toml`` take the sources directly, and the metal-change stage runs only with a change table given.
+     - ``make equiv-fold`` (the synthesis of the sources against release 1.2's patched RTL), the register block's unit bench, the bench's ``sync`` run and the landing checks
+     - yes: EQUIVALENT in run head-7e3e342; the unit bench and ``sync`` in the landing check of the landing commit
+   * - F2
+     - At core_clk 0.8 ns the bench programmed the fixed increment 0x0_E38E_38E4 and predicted local time as core edges times that increment, so a block whose time ran 11% fast passed every time check. Its tick counts, watchdogs, reopening phases and compensation table were also those of 1.125 GHz.
+     - serious
+     - Every figure that depends on the core period comes from ``+period_ns``. The nominal increment comes from the clock rounded to a kHz, tick counts from the times they stand for, and each grade has its own compensation table that states its period. A new check compares local time with simulated time.
+     - sign-off's bench at 0.888889 ns and at 0.8 ns (``signoff/atoll_tc_1g25.toml``), and ``scripts/bench_bad_inputs.sh`` with seven inputs that do not suit the grade
+     - yes: 19 of 19 at 0.888889 ns (run grade_0889) and 7 of 7 bad inputs caught; at 0.8 ns 18 of 19, see F3
+   * - F3
+     - At 0.8 ns a block whose core alone was reset restarts with the increment's reset value, 0x0_E38E_38E4, and its local time runs 111,111 ppm fast. The capture-and-adjust repair of the interface document (Time) then cannot bring it back to the other blocks' time.
+     - serious
+     - None yet, since these sources hold release 1.2's function. The RTL of the 1.25 GHz release needs reset values of the increment, PDELAY_INTERVAL and SYNC_EXPIRY that follow the grade.
+     - the bench's ``time`` run at 0.8 ns, with its row in the sign-off pending list
+     - no: ``time_adjust``, ``time_rate`` and the timestamp checks fail in run grade_08

@@ -509,6 +509,8 @@ Time
 
 ``fab_time_load`` is registered at the boundary. If it is high at core edge n, then on edge n+1 the block copies local time into CAPTURE_*, and when CONTROL.load_arm is set it also loads {LOAD_SEC, LOAD_NS, fraction 0} and the staged increment and sets ``time_valid``. Local time after edge n+1 then equals the loaded value, and it advances by the increment from edge n+2 on. Without load_arm a pulse only captures.
 
+The reset values of the increment, PDELAY_INTERVAL and SYNC_EXPIRY suit a core clock of 1.125 GHz. At another core clock, software writes the increment as the period in ns times 2^32 and both intervals in units of 1,024 core cycles before the first load. At 1.25 GHz these are 0x0_CCCC_CCCD, 1,220,703 (1 s) and 12,207 (10 ms).
+
 A write of ADJUST_NS adds {ADJUST_SEC, ADJUST_NS} once to local time, but only while ``time_valid`` is 0, and then sets ``time_valid``. ADJUST_NS is below 10^9, and a negative adjustment is written as two's complement seconds with a positive nanosecond part (for example, -0.3 s is seconds -1 and 700,000,000 ns). A write while ``time_valid`` is 1 has no effect. Core reset clears ``time_valid``.
 
 Time of day is read through SNAPSHOT, SNAP_* and TOD_* (see Registers). TOD_* is SNAP_* plus the TOD offset as it stands when read. The TOD offset changes nothing else, so time of day can be stepped at any time without affecting a timestamp or correction.

@@ -655,7 +655,7 @@ The shift mode times ``scan_en`` as a live input with the 2.0 ns budget against 
 Metal change of release 1.2
 ---------------------------
 
-Release 1.2 adds bit 4 of IRQ_STATUS and IRQ_ENABLE (a pending Sync copy expired without its partner, as the interface document describes) as a metal-only change of the release 1.1 layout. The base layers of release 1.1 stay exactly as they are. Make rebuilds the release 1.1 database from its unchanged RTL and scripts, and the change is a scripted stage on that database (``flow/metal_eco.tcl``). The RTL and bench of release 1.2 are those of release 1.1 with the patches of ``eco/`` applied to a copy, and the patched RTL is synthesized only as the reference for equivalence.
+Release 1.2 (commit 433ffa5) adds bit 4 of IRQ_STATUS and IRQ_ENABLE (a pending Sync copy expired without its partner, as the interface document describes) as a metal-only change of the release 1.1 layout. The base layers of release 1.1 stay exactly as they are. At that commit make rebuilds the release 1.1 database from its unchanged RTL and scripts, and the change is a scripted stage on that database (``flow/metal_eco.tcl``). The RTL and bench of release 1.2 are those of release 1.1 with the patches of ``eco/`` applied to a copy, and the patched RTL is synthesized only as the reference for equivalence.
 
 The two new register bits live in spare DFFHQNx1 flip-flops, which have no reset pin and only an inverted output. Each bit is therefore cleared through its data input in every core cycle in which the synchronized core reset is asserted, and its output is inverted again by a spare inverter. The interface places every register in the core domain and resets registers only with the core, and the synchronized core reset lasts at least two core cycles, so the bits are cleared at every reset that can clear a register, whatever state the flip-flops power up in. A reset of cfg_clk alone leaves them, like every other register. The new logic follows the existing bits exactly. The registered expiry event that SYNC_EXPIRED counts sets bit 4, a W1C write with byte strobe 0 clears it, and the event wins over a clear in the same cycle. The bit joins the OR of the ``irq`` register through the factor that bits 2 and 3 feed, so ``axi_irq`` keeps its latency, and both bits join the read multiplexer at read_value[4].
 
@@ -682,6 +682,44 @@ The two new register bits live in spare DFFHQNx1 flip-flops, which have no reset
 Groups 38 and 39 lie 10 to 30 um from the interrupt registers and group 36 beside read_value[4]. ``flow/metal_eco_changes.tcl`` lists every cell with its new function and nets. Where an existing signal has several buffered copies, the copy is taken whose wire stays on M4 and below. The existing inverter of bit 4 of the write data (INVx1) missed the 320 ps slew limit at SS once its net also reached group 39, so a spare inverter of group 37 drives that wire from the register's output instead. The 16 cells leave 49 AO22x1, 50 AOI22x1, 99 INVx2, 49 NAND2x1, 51 NOR2x1 and 50 DFFHQNx1 spare in 52 groups.
 
 Only the nets whose pins change are routed again: the 16 new nets, the 12 existing nets that gain a load or lose a pin, and the tie nets of the four groups. The router moves neighbouring wires to make way, so for the route every other net is held as special wiring in its place, and only the wiring of the 32 touched nets is taken into the release 1.1 DEF (``flow/metal_eco_splice.py``). The touched nets are routed on M2 to M4, the layers that the nets they replace used, and sign-off's frozen check holds every other layer, every cell, the pins, the outline and the clock trees to release 1.1. The new flip-flops are plain spare flip-flops, so they stay off the scan chains, which are unchanged. The integration notes give what that costs in test coverage.
+
+After release 1.2 the patches are part of the sources, and the next layout is made from them. Bit 4 of both registers is an ordinary register bit there, reset synchronously with bits 3 to 0 and updated by the same expressions, so the function is that of the interface document. The synthesis of these sources was proved equivalent to release 1.2's patched RTL (``make equiv-fold``, run head-7e3e342). The metal-change stage stays in the flow for the next metal-only change, and it runs only with a table of changes given (``ECO_CHANGES``). ``flow/metal_eco_changes.tcl`` keeps release 1.2's table, whose function the sources now hold.
+
+Core clock grades
+-----------------
+
+The RTL has no setting for the core clock. The block is specified at 1.125 GHz, and a 1.25 GHz grade is in trial: core_clk at 800 ps and cfg_clk at 1,600 ps, half of core_clk and edge-aligned, with the receive and transmit clocks, the outline, the pins, the port budgets in ns and every other target unchanged. The reset values of the increment, PDELAY_INTERVAL and SYNC_EXPIRY are those of 1.125 GHz, so software programs the others for a faster grade. The limits that are counted in cycles shrink with the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.125 GHz
+     - 1.25 GHz
+   * - Increment, ns and fraction
+     - 0x0_E38E_38E4 (reset value)
+     - 0x0_CCCC_CCCD
+   * - PDELAY_INTERVAL for 1 s
+     - 1,098,632 (reset value)
+     - 1,220,703
+   * - SYNC_EXPIRY for 10 ms
+     - 10,986 (reset value)
+     - 12,207
+   * - Receive latency limit, 3 rx + 6 core cycles
+     - 13.01 ns
+     - 12.48 ns
+   * - Transmit latency limit, 9 core + 5 tx cycles
+     - 20.80 ns
+     - 20.00 ns
+   * - Fabric port budget left inside the block
+     - 449 ps
+     - 360 ps
+   * - Compensation table for the bench
+     - ``tests/cases/atoll_compensation.svh``
+     - ``tests/cases/grade_1g25/atoll_compensation.svh``
+
+The testbench runs at the core period that it is given and takes every figure that depends on it from that period, the increment above among them, so each grade is tested at its own values (``signoff/atoll_tc_1g25.toml`` runs the whole bench at 800 ps). At 800 ps the time test fails. A block whose core alone was reset restarts with the reset value of the increment and runs 111,111 ppm fast, so the capture-and-adjust repair of the interface document cannot restore its time (design review, F3). The RTL of a 1.25 GHz release therefore needs reset values of the increment, PDELAY_INTERVAL and SYNC_EXPIRY that follow the grade. The 1.25 GHz grade has a constraint file of its own (``constraints/atoll_tc_func_1g25.sdc``), which changes only the two periods and the scan ports' budgets, which are a share of the period. Its placed trial (``make trial-1g25``, run trial-b979c2b) misses setup at SS by 85.7 ps after detailed placement, with 1,212 failing core_clk endpoints in three classes: carry chains between registers, the Sync tracker's pending-table read and the rewriters' decisions on the fabric inputs. The trial's record gives the cause of each class and what would close it.
 
 Sign-off
 --------

@@ -21,7 +21,10 @@ passed=0
 failed=0
 report() {
   local name=$1 status=$2 log=$3
-  if [ "$status" -eq 0 ]; then
+  if [ "$status" -eq 0 ] && grep -qE '^SIGNOFF (OPEN|PARTIAL .*; open: )' "$log"; then
+    echo "ci $name: PASS, open items as listed in signoff/pending"
+    passed=$((passed + 1))
+  elif [ "$status" -eq 0 ]; then
     echo "ci $name: PASS"
     passed=$((passed + 1))
   else
