@@ -176,6 +176,17 @@ there, and mutants 3, 6, 13, 26, 30 and 31, the six survivors of release 1.1, st
 25e9b60 and 159fb66 gave 24 and 23 of 30, so mutant 4's proof ends near its limit and its verdict moves from run to
 run. The pending row follows run mutants12 and names the release run's figure.
 
+Folded sources
+--------------
+
+With release 1.2's patches folded into the sources, ``signoff/atoll_tc.toml`` sets the same patience of 30. The
+landing check of commit 49e31f9 (``.ci/run`` from a clean clone) drew the same 30 mutants on the folded RTL, with the
+paths of ``rtl/``, and caught 23 of 30 in 788 s, with 20 of 20 in control logic. Mutants 25 and 29 were proved
+equivalent, 17 and 19 set aside, and the proofs of survivors 3, 4, 6, 13, 26, 30 and 31 ran out of their 20 s CPU
+limit, as in run mutants12. Mutant 2 inverts the reset condition of the interrupt process, which the fold changed,
+and it is caught. The bench used the
+period-dependent figures of ``runs/bench-grades.rst``, whose changes catch none of the survivors.
+
 Not checked, and weaknesses
 ---------------------------
 

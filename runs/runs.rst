@@ -10,66 +10,75 @@ that stop at placement have ideal clocks and placement parasitics. Routed runs
 give the final figures on propagated clocks and extracted parasitics, with
 hold as the worse of SS and FF.
 
-============  ====================  ========  =========  =========  ========  =====  =================  ============  ======================
-Run           Stage reached         WNS (ns)  TNS (ns)   Hold (ns)  Overflow  DRC    Cell area (um2)    Macros (um2)  Record
-============  ====================  ========  =========  =========  ========  =====  =================  ============  ======================
-head-80ec195  global placement,     n/a       n/a        n/a        n/a       n/a    1,846 (synthesis)  n/a           ``head-80ec195.rst``
-              flow checks failed
-wt-0542       detailed placement    -0.508    -869.2     +0.010     0.099     n/a    27,170             4,098         ``wt-0542.rst``
-head-d1ca1e0  detailed placement    -0.055    -7.56      +0.010     0.099     n/a    17,151             263           ``head-d1ca1e0.rst``
-wt-0714       GDS, stacked macros   +0.015    0.0        +0.012     0         3      24,265             4,279 (a)     ``wt-0714.rst``
-              broke M4 spacing
-wt-0748       GDS, crossings        -0.004    -0.03      +0.012     0         0      24,161             4,279 (a)     ``wt-0748.rst``
-              failed
-wt-0815       GDS, crossings        -0.367    -68.31     +0.008     0         0      not taken          not taken     ``wt-0815.rst``
-              failed
-wt-0835       GDS                   +0.005    0.0        +0.009     0         0      20,472             4,269 (a)     ``wt-0835.rst``
-wt-0855       GDS                   +0.025    0.0        +0.009     0         0      20,095             4,263 (a)     ``wt-0855.rst``
-wt-0956       final database, own   +0.013    0.0        +0.007     0         0      20,027             4,098         ``wt-0956.rst``
-              checks
-head-d8d5177  detailed placement    -0.054    -0.079     -0.002     n/a       n/a    not taken          not taken     ``head-d8d5177.rst``
-head-7269257  whole sign-off, FAIL  +0.035    0.0        +0.008     0         0      20,190             4,098         ``head-7269257.rst``
-              (ir, clocks)
-wt-1237       GDS, IR-drop check    +0.016    0.0        +0.009     0         0      not taken          not taken     ``wt-1237.rst``
-head-e9cf18f  whole sign-off        +0.016    0.0        +0.008     0         0      20,217             4,098         ``head-e9cf18f.rst``
-head-501e2db  partial sign-off      +0.025    0.0        +0.010     0         0      not taken          not taken     ``head-501e2db.rst``
-              (layout, timing)
-head-a680b7e  whole sign-off, OPEN  +0.033    0.0        +0.009     0         0      20,150             4,098         ``head-a680b7e.rst``
-              (mutants)
-wt-1959       function checks,      n/a       n/a        n/a        n/a       n/a    n/a                n/a           ``mutant_tests.rst``
-              mutants open
-wt-2025       function checks,      n/a       n/a        n/a        n/a       n/a    n/a                n/a           ``mutant_tests.rst``
-              mutants open
-head-145bb84  release run, whole    +0.033    0.0        +0.009     0         0      20,150             4,098         ``head-145bb84.rst``
-              sign-off, OPEN
-              (mutants)
-wt-0156       GDS, scan_en tree     n/a       n/a        n/a        0         0      not taken          not taken     ``head-6e72215.rst``
-              rebuilt by repair
-wt-0202       GDS, flow checks      +0.022    0.0        +0.009     0         0      not taken          4,098         ``head-6e72215.rst``
-              failed (unclocked
-              spare flops)
-wt-0210       GDS, sign-off part    +0.019    0.0        +0.008     0         0      not taken          4,098         ``head-6e72215.rst``
-              ERROR (equiv), early
-              FAIL (constrained)
-ir-a          GDS, IR-drop check    +0.032    0.0        +0.008     0         0      20,164             4,098         ``ir-grid.rst``
-models        views, models failed  n/a       n/a        n/a        n/a       n/a    n/a                n/a           ``head-6e72215.rst``
-              their comparison
-wt-0314       GDS, views            +0.013    0.0        +0.009     0         0      20,206             4,098         ``head-6e72215.rst``
-head-6e72215  release run 1.1,      +0.020    0.0        +0.009     0         0      20,206             4,098         ``head-6e72215.rst``
-              whole sign-off, OPEN
-              (mutants)
-b2            metal ECO, first      +0.013    0.0        +0.009     0         0      20,206             4,098         ``metal-eco.rst``
-              layout, sign-off
-              parts
-mutants12     mutants at patience   n/a       n/a        n/a        n/a       n/a    n/a                n/a           ``mutant_tests.rst``
-              30, open
-head-229f7cb  release run 1.2,      n/a       n/a        n/a        0         0      20,206             4,098         ``metal-eco.rst``
-              stopped (electrical
-              FAIL, slew)
-head-433ffa5  release run 1.2,      +0.020    0.0        +0.009     0         0      20,206             4,098         ``head-433ffa5.rst``
-              whole sign-off, OPEN
-              (mutants)
-============  ====================  ========  =========  =========  ========  =====  =================  ============  ======================
+==============  ====================  ========  =========  =========  ========  =====  =================  ============  ======================
+Run             Stage reached         WNS (ns)  TNS (ns)   Hold (ns)  Overflow  DRC    Cell area (um2)    Macros (um2)  Record
+==============  ====================  ========  =========  =========  ========  =====  =================  ============  ======================
+head-80ec195    global placement,     n/a       n/a        n/a        n/a       n/a    1,846 (synthesis)  n/a           ``head-80ec195.rst``
+                flow checks failed
+wt-0542         detailed placement    -0.508    -869.2     +0.010     0.099     n/a    27,170             4,098         ``wt-0542.rst``
+head-d1ca1e0    detailed placement    -0.055    -7.56      +0.010     0.099     n/a    17,151             263           ``head-d1ca1e0.rst``
+wt-0714         GDS, stacked macros   +0.015    0.0        +0.012     0         3      24,265             4,279 (a)     ``wt-0714.rst``
+                broke M4 spacing
+wt-0748         GDS, crossings        -0.004    -0.03      +0.012     0         0      24,161             4,279 (a)     ``wt-0748.rst``
+                failed
+wt-0815         GDS, crossings        -0.367    -68.31     +0.008     0         0      not taken          not taken     ``wt-0815.rst``
+                failed
+wt-0835         GDS                   +0.005    0.0        +0.009     0         0      20,472             4,269 (a)     ``wt-0835.rst``
+wt-0855         GDS                   +0.025    0.0        +0.009     0         0      20,095             4,263 (a)     ``wt-0855.rst``
+wt-0956         final database, own   +0.013    0.0        +0.007     0         0      20,027             4,098         ``wt-0956.rst``
+                checks
+head-d8d5177    detailed placement    -0.054    -0.079     -0.002     n/a       n/a    not taken          not taken     ``head-d8d5177.rst``
+head-7269257    whole sign-off, FAIL  +0.035    0.0        +0.008     0         0      20,190             4,098         ``head-7269257.rst``
+                (ir, clocks)
+wt-1237         GDS, IR-drop check    +0.016    0.0        +0.009     0         0      not taken          not taken     ``wt-1237.rst``
+head-e9cf18f    whole sign-off        +0.016    0.0        +0.008     0         0      20,217             4,098         ``head-e9cf18f.rst``
+head-501e2db    partial sign-off      +0.025    0.0        +0.010     0         0      not taken          not taken     ``head-501e2db.rst``
+                (layout, timing)
+head-a680b7e    whole sign-off, OPEN  +0.033    0.0        +0.009     0         0      20,150             4,098         ``head-a680b7e.rst``
+                (mutants)
+wt-1959         function checks,      n/a       n/a        n/a        n/a       n/a    n/a                n/a           ``mutant_tests.rst``
+                mutants open
+wt-2025         function checks,      n/a       n/a        n/a        n/a       n/a    n/a                n/a           ``mutant_tests.rst``
+                mutants open
+head-145bb84    release run, whole    +0.033    0.0        +0.009     0         0      20,150             4,098         ``head-145bb84.rst``
+                sign-off, OPEN
+                (mutants)
+wt-0156         GDS, scan_en tree     n/a       n/a        n/a        0         0      not taken          not taken     ``head-6e72215.rst``
+                rebuilt by repair
+wt-0202         GDS, flow checks      +0.022    0.0        +0.009     0         0      not taken          4,098         ``head-6e72215.rst``
+                failed (unclocked
+                spare flops)
+wt-0210         GDS, sign-off part    +0.019    0.0        +0.008     0         0      not taken          4,098         ``head-6e72215.rst``
+                ERROR (equiv), early
+                FAIL (constrained)
+ir-a            GDS, IR-drop check    +0.032    0.0        +0.008     0         0      20,164             4,098         ``ir-grid.rst``
+models          views, models failed  n/a       n/a        n/a        n/a       n/a    n/a                n/a           ``head-6e72215.rst``
+                their comparison
+wt-0314         GDS, views            +0.013    0.0        +0.009     0         0      20,206             4,098         ``head-6e72215.rst``
+head-6e72215    release run 1.1,      +0.020    0.0        +0.009     0         0      20,206             4,098         ``head-6e72215.rst``
+                whole sign-off, OPEN
+                (mutants)
+b2              metal ECO, first      +0.013    0.0        +0.009     0         0      20,206             4,098         ``metal-eco.rst``
+                layout, sign-off
+                parts
+mutants12       mutants at patience   n/a       n/a        n/a        n/a       n/a    n/a                n/a           ``mutant_tests.rst``
+                30, open
+head-229f7cb    release run 1.2,      n/a       n/a        n/a        0         0      20,206             4,098         ``metal-eco.rst``
+                stopped (electrical
+                FAIL, slew)
+head-433ffa5    release run 1.2,      +0.020    0.0        +0.009     0         0      20,206             4,098         ``head-433ffa5.rst``
+                whole sign-off, OPEN
+                (mutants)
+head-7e3e342    equivalence of the    n/a       n/a        n/a        n/a       n/a    n/a                n/a           ``tools/logs/``
+                folded sources,
+                EQUIVALENT
+grade_0889      bench at 0.888889     n/a       n/a        n/a        n/a       n/a    n/a                n/a           ``bench-grades.rst``
+                ns, 19 of 19
+grade_08        bench at 0.8 ns, 18   n/a       n/a        n/a        n/a       n/a    n/a                n/a           ``bench-grades.rst``
+                of 19 (time open)
+trial-b979c2b   1.25 GHz trial,       -0.086    -28.53     n/a        n/a       n/a    not taken          4,098         ``trial-1g25.rst``
+                detailed placement
+==============  ====================  ========  =========  =========  ========  =====  =================  ============  ======================
 
 Cell area is the area of the standard cells, for head-80ec195 that of the synthesized netlist. Macro area is the area of the SRAMs placed in that run. Where it is marked (a), the flow reported the area of every fixed instance, which includes the macros, and the macros alone were not taken.
 

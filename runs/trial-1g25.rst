@@ -56,36 +56,32 @@ rewriter.
 The 20 worst endpoints
 ----------------------
 
-======  ========================================================  =============================================  ======  ===========
-Slack   Start                                                     End                                            Cells   R / L / SL
-======  ========================================================  =============================================  ======  ===========
-**Core register to register**
--------------------------------------------------------------------------------------------------------------------------------------
--85.7   g_port[0].u_rewriter.residence_top[8]                     g_port[0].u_rewriter.cf_new[63]                23      3 / 13 / 7
--63.9   u_tx_grid.slot_ref[157]                                   g_port[0].u_rewriter.candidate_slot[13]        22      2 / 11 / 9
--63.2   u_tx_grid.slot_ref[157]                                   g_port[0].u_rewriter.candidate_slot[11]        22      2 / 11 / 9
--62.1   u_tx_grid.slot_ref[157]                                   g_port[0].u_rewriter.candidate_slot[14]        21      2 / 11 / 8
--61.6   u_tx_grid.slot_ref[157]                                   g_port[0].u_rewriter.candidate_slot[12]        21      2 / 11 / 8
-**SRAM**
--------------------------------------------------------------------------------------------------------------------------------------
--81.2   u_sync_track.u_pending_b.u_macro/rd_out[54]               u_sync_track.overflow_backlog[2]               26      1 / 0 / 24
--77.5   u_sync_track.u_pending_b.u_macro/rd_out[54]               u_sync_track.overflow_backlog[1]               26      1 / 0 / 24
--77.1   u_sync_track.u_pending_b.u_macro/rd_out[54]               u_sync_track.overflow_backlog[0]               25      1 / 1 / 22
--70.1   u_sync_track.u_pending_b.u_macro/rd_out[54]               u_sync_track.overflow_backlog[3]               26      1 / 0 / 24
--61.1   u_sync_track.u_pending_b.u_macro/rd_out[54]               u_sync_track.write_slot[1][21]                 24      1 / 2 / 20
--60.7   u_sync_track.u_pending_b.u_macro/rd_out[54]               u_sync_track.paired_backlog[1]                 25      1 / 2 / 21
--60.5   u_sync_track.u_pending_b.u_macro/rd_out[54]               u_sync_track.write_slot[1][8]                  22      1 / 2 / 18
--60.3   u_sync_track.u_pending_a.u_macro/rd_out[61]               u_sync_track.write_data[0][226]                23      2 / 1 / 19
--60.1   u_sync_track.u_pending_a.u_macro/rd_out[61]               u_sync_track.write_data[0][229]                23      2 / 1 / 19
--59.3   u_sync_track.u_pending_b.u_macro/rd_out[54]               u_sync_track.write_data[1][121]                23      1 / 2 / 19
--59.1   u_sync_track.u_pending_b.u_macro/rd_out[54]               u_sync_track.write_data[1][71]                 23      1 / 2 / 19
--58.8   u_sync_track.u_pending_b.u_macro/rd_out[54]               u_sync_track.paired_backlog[2]                 26      1 / 4 / 20
-**Fabric in and out**
--------------------------------------------------------------------------------------------------------------------------------------
--83.1   fab_tx_a_valid                                            g_port[0].u_rewriter.offer_engine              16      1 / 4 / 11
--79.1   fab_tx_b_last                                             g_port[1].u_rewriter.offer_engine              10      1 / 1 / 8
--59.1   fab_tx_b_last                                             g_port[1].u_rewriter.fab_ready                 10      0 / 2 / 8
-======  ========================================================  =============================================  ======  ===========
+========  =======  =============================================  ==========================================  ======  ===========
+Class     Slack    Start                                          End                                         Cells   R / L / SL
+========  =======  =============================================  ==========================================  ======  ===========
+core      -85.7    g_port[0].u_rewriter.residence_top[8]          g_port[0].u_rewriter.cf_new[63]             23      3 / 13 / 7
+core      -63.9    u_tx_grid.slot_ref[157]                        g_port[0].u_rewriter.candidate_slot[13]     22      2 / 11 / 9
+core      -63.2    u_tx_grid.slot_ref[157]                        g_port[0].u_rewriter.candidate_slot[11]     22      2 / 11 / 9
+core      -62.1    u_tx_grid.slot_ref[157]                        g_port[0].u_rewriter.candidate_slot[14]     21      2 / 11 / 8
+core      -61.6    u_tx_grid.slot_ref[157]                        g_port[0].u_rewriter.candidate_slot[12]     21      2 / 11 / 8
+SRAM      -81.2    u_sync_track.u_pending_b.u_macro/rd_out[54]    u_sync_track.overflow_backlog[2]            26      1 / 0 / 24
+SRAM      -77.5    u_sync_track.u_pending_b.u_macro/rd_out[54]    u_sync_track.overflow_backlog[1]            26      1 / 0 / 24
+SRAM      -77.1    u_sync_track.u_pending_b.u_macro/rd_out[54]    u_sync_track.overflow_backlog[0]            25      1 / 1 / 22
+SRAM      -70.1    u_sync_track.u_pending_b.u_macro/rd_out[54]    u_sync_track.overflow_backlog[3]            26      1 / 0 / 24
+SRAM      -61.1    u_sync_track.u_pending_b.u_macro/rd_out[54]    u_sync_track.write_slot[1][21]              24      1 / 2 / 20
+SRAM      -60.7    u_sync_track.u_pending_b.u_macro/rd_out[54]    u_sync_track.paired_backlog[1]              25      1 / 2 / 21
+SRAM      -60.5    u_sync_track.u_pending_b.u_macro/rd_out[54]    u_sync_track.write_slot[1][8]               22      1 / 2 / 18
+SRAM      -60.3    u_sync_track.u_pending_a.u_macro/rd_out[61]    u_sync_track.write_data[0][226]             23      2 / 1 / 19
+SRAM      -60.1    u_sync_track.u_pending_a.u_macro/rd_out[61]    u_sync_track.write_data[0][229]             23      2 / 1 / 19
+SRAM      -59.3    u_sync_track.u_pending_b.u_macro/rd_out[54]    u_sync_track.write_data[1][121]             23      1 / 2 / 19
+SRAM      -59.1    u_sync_track.u_pending_b.u_macro/rd_out[54]    u_sync_track.write_data[1][71]              23      1 / 2 / 19
+SRAM      -58.8    u_sync_track.u_pending_b.u_macro/rd_out[54]    u_sync_track.paired_backlog[2]              26      1 / 4 / 20
+fabric    -83.1    fab_tx_a_valid                                 g_port[0].u_rewriter.offer_engine           16      1 / 4 / 11
+fabric    -79.1    fab_tx_b_last                                  g_port[1].u_rewriter.offer_engine           10      1 / 1 / 8
+fabric    -59.1    fab_tx_b_last                                  g_port[1].u_rewriter.fab_ready              10      0 / 2 / 8
+========  =======  =============================================  ==========================================  ======  ===========
+
+The slack is in ps, and the cells are those on the path with their threshold flavours.
 
 Cause and cure of each class
 ----------------------------
@@ -102,8 +98,8 @@ included, and making every LVT cell of them SLVT raises the share from 9.7% to a
 of 35%. In this kit an SLVT cell is 16 to 19% faster than
 its LVT twin at the middle of its SS table (FAx1 38.3 against 47.4 ps, INVx1 20.0 against 23.7 ps), which
 takes about 80 ps off the 470 ps of LVT cells on the worst path, a little short of its 85.7 ps. The correction
-add also needs the split of its upper half over one more of the three cycles in which the first word
-already waits, which leaves the latency in cycles as it is. ``slot_ref`` needs sizing and a copy of the
+add also needs its upper half split further. The specification gives the correction-field update three
+cycles while the first word waits, so a split within them leaves the latency as it is. ``slot_ref`` needs sizing and a copy of the
 register per rewriter, placed beside each, which is a change of the RTL's register count but not of its
 cycles.
 
@@ -123,11 +119,12 @@ which leaves 291 ps after uncertainty and setup at 800 ps, against 380 ps at 1.1
 ``offer_engine``, ``fab_ready``, ``input_state`` and the previous frame's end from ``fab_tx_X_valid`` and
 ``fab_tx_X_last`` in the same cycle, through 10 to 16 cells that are mostly SLVT already, behind the input
 buffer and a rebuffer. The fabric's outputs meet. Placement's repair has already buffered these inputs,
-and the logic behind them is mostly SLVT, so the cure is in the RTL: register ``valid`` and ``last`` at the boundary and
-take the arbitration one cycle later, or compute it from registered state. Either adds one core cycle
-between acceptance and the decision. The transmit latency limit is 9 core plus 5 transmit cycles (20.00
-ns at 800 ps), and the frame's start on the wire is fixed by the slot grid at 16 slots after the decision,
-so the added cycle moves acceptance earlier relative to /S/ and uses up 0.8 ns of the margin.
+and the logic behind them is mostly SLVT, so the cure is in the RTL. A register on ``valid`` and ``last`` at
+the boundary would add a core cycle between acceptance and the decision, and so 0.8 ns to the transmit
+latency. At 0.8 ns that latency reaches 19.71 ns against the limit of 9 core plus 5 transmit cycles (20.00
+ns) in the bench's ``burst_ppm`` run (run grade_08, ``runs/bench-grades.rst``), so such a stage does not fit.
+The decision must instead be prepared a cycle ahead for both values of ``valid`` and ``last``, from
+registered state, so that the inputs only select between the two results in the last gate.
 
 AXI and cfg_clk, core to cfg and back, and the receive and transmit domains need nothing. Their least
 margins are +308.9 ps, +201.9 ps and +25.6 ps, the last on a crossing bounded in ns.

@@ -8,9 +8,41 @@ Atoll-TC is the IEEE 1588 transparent clock of one HSR RedBox in a 25G substatio
 
 The specification, the interface document, the design review and the integration notes are in `doc/`. Run records and their table are in `runs/`, and the hand-off views kept in the repository are in `views/`.
 
+## Sources at HEAD
+
+HEAD holds release 1.2's function in its sources. The patches that release 1.2 kept in `eco/` are folded into `rtl/`, `tb/` and the unit benches, and IRQ_STATUS[4] and IRQ_ENABLE[4] are ordinary register bits with the synchronous core reset of bits 3 to 0 (specification, Metal change of release 1.2). The synthesis of these sources was proved equivalent to release 1.2's patched RTL (`make equiv-fold`, run head-7e3e342: EQUIVALENT, `tools/logs/head-7e3e342.txt`). The same proof against release 1.1's RTL, which lacks bit 4, ended undecided at its budget, so the target failed as it should. Make, CI and `signoff/atoll_tc.toml` build and judge these sources, and the metal-change stage (`make metal-eco`) stays for the next metal-only change, run with its change table given as `ECO_CHANGES`.
+
+**No layout of HEAD's sources is signed off.** Each release is rebuilt from its own commit with `make signoff`: release 1.2 from 433ffa5, release 1.1 from 6e72215 and release 1.0 from 145bb84. Each release's figures below come from its own run, and the views in `views/` are release 1.2's.
+
+The testbench is now the same for every core clock grade. It takes each figure that depends on the core period from `+period_ns`, the nominal increment among them, checks local time against simulated time, and reads the compensation table of its grade (specification, Core clock grades; `runs/bench-grades.rst`). Seven inputs that do not suit the grade each fail their named check (`scripts/bench_bad_inputs.sh`).
+
+| Bench | 1.125 GHz, 0.888889 ns | 1.25 GHz, 0.8 ns |
+|---|---|---|
+| Configuration | `signoff/atoll_tc.toml` | `signoff/atoll_tc_1g25.toml` |
+| Sign-off's bench | 19 of 19 (run grade_0889) | 18 of 19, `+test=time` open (run grade_08) |
+| Line rate, timestamp error, mean error | 99.994%, 0.946 ns, 0.042 ns | 100%, 0.837 ns, 0.022 ns |
+| Coverage, lines and branches | 94.86%, 92.31% (run grade_cov) | not run |
+
+At 0.8 ns the time test fails because a block whose core alone was reset restarts with the 1.125 GHz grade's increment and runs 111,111 ppm fast, so the capture-and-adjust repair cannot restore its time. The RTL of a 1.25 GHz release needs reset values that follow the grade (design review, F3). The run stays in and is listed open in `signoff/pending`.
+
+### 1.25 GHz trial
+
+![Placed cells of the 1.25 GHz trial, run trial-b979c2b](runs/trial-b979c2b.png)
+
+*Detailed placement of the 1.25 GHz trial (`make trial-1g25`, run trial-b979c2b): release 1.2's outline, pins and floorplan, 130,543 cells, coloured by unit.*
+
+`make trial-1g25` synthesizes and places HEAD's sources with core_clk at 800 ps and cfg_clk at 1,600 ps under `constraints/atoll_tc_func_1g25.sdc`, in `build/trial_1g25`, and stops after detailed placement. No RTL was changed for speed. At SS with placement parasitics it misses setup by 85.7 ps with a total of -28.5 ns over 1,212 endpoints, all captured by core_clk, where the 1.125 GHz placement of the same sources misses by 2.8 ps at 3 endpoints. The failing endpoints fall in three classes, each with its cause and cure in `runs/trial-1g25.rst`.
+
+| Class | Endpoints | Worst | Cure |
+|---|---|---|---|
+| Core register to register | 582 | -85.7 ps | SLVT for the LVT cells of the carry chains (9.7% to about 11% SLVT, limit 35%), the correction add's upper half split within the three cycles the first word already waits, a copy of the grid's `slot_ref` per rewriter |
+| SRAM (Sync tracker's pending tables) | 503 | -81.2 ps | a pipeline stage between the read and the write queue and counters, with the verdict in its cycle; the path is already SLVT |
+| Fabric in and out | 127 | -83.1 ps | the rewriter's decisions prepared a cycle ahead for both values of `valid` and `last`, which only select the result; a register at the boundary would add 0.8 ns to a transmit latency of 19.71 ns against 20.00 ns |
+| AXI and cfg_clk, core and cfg, receive and transmit | 0 | +308.9, +201.9 and +25.6 ps | none |
+
 ## Release 1.2
 
-Release 1.2 is commit 433ffa5. It adds an interrupt for a break in the ring as a metal-only change of release 1.1 (specification, Metal change of release 1.2; interface, Change history): IRQ_STATUS[4] is set in each core cycle in which a pending Sync copy expires without its partner, that is, for each event that SYNC_EXPIRED counts, IRQ_ENABLE[4] enables it, and `axi_irq` is the OR of the five enabled bits with its latency unchanged. The base layers of release 1.1 are unchanged. Make rebuilds release 1.1's database from its own RTL and scripts, and its final DEF is byte for byte that of the release 1.1 run. The RTL and bench of release 1.2 are the patches in `eco/` applied to a copy, and the patched RTL is synthesized only as the reference for equivalence. The stage `make metal-eco` (`flow/metal_eco.tcl`, with its table of cells and nets in `flow/metal_eco_changes.tcl`) rewires spare cells and routes only the nets whose pins change, with every other net held in place.
+Release 1.2 is commit 433ffa5. It adds an interrupt for a break in the ring as a metal-only change of release 1.1 (specification, Metal change of release 1.2; interface, Change history): IRQ_STATUS[4] is set in each core cycle in which a pending Sync copy expires without its partner, that is, for each event that SYNC_EXPIRED counts, IRQ_ENABLE[4] enables it, and `axi_irq` is the OR of the five enabled bits with its latency unchanged. The base layers of release 1.1 are unchanged. At that commit make rebuilds release 1.1's database from its own RTL and scripts, and its final DEF is byte for byte that of the release 1.1 run. The RTL and bench of release 1.2 are there the patches in `eco/` applied to a copy, and the patched RTL is synthesized only as the reference for equivalence. The stage `make metal-eco` (`flow/metal_eco.tcl`, with its table of cells and nets in `flow/metal_eco_changes.tcl`) rewires spare cells and routes only the nets whose pins change, with every other net held in place.
 
 - Spare cells used: 16 of the 416, in groups 36 to 39, two DFFHQNx1 for the two bits, which have no reset pin and are cleared through their data input during the synchronized core reset, and 3 AO22x1, 2 AOI22x1, 5 INVx2, 3 NAND2x1 and 1 NOR2x1. Left: 50 DFFHQNx1, 49 AO22x1, 50 AOI22x1, 99 INVx2, 49 NAND2x1 and 51 NOR2x1.
 - Layers changed: M1 and V1 (via landings on the cell pins), M2, V2 and M3 (short connections in and between the groups), V3 and M4 (the three long connections, and four touched nets whose release 1.1 wire was on M4). Sign-off's frozen check holds the others, V4 to V9, M5 to M9 and Pad. The `[frozen]` section's `layers` names those held layers, because the check holds the layers it names (naming M1 to M4 failed it in the development run so_eco1, `runs/metal-eco.rst`), and its comment lists each changed layer with its reason.
@@ -20,7 +52,7 @@ Release 1.2 is commit 433ffa5. It adds an interrupt for a break in the ring as a
 - The two new flip-flops stay off the scan chains, which are unchanged. This costs about 620 of 1.12 million stuck-at faults (integration notes, Scan).
 - The abstract and the four models were rebuilt and committed. They have the same pins and arcs as release 1.1's, and up to 3.14 ps of change in some arcs (integration notes, Hand-off views). The compensation table is unchanged. `make netlist-calibration` and the drop map by layer were run on the 1.2 layout (`runs/metal-eco.rst`, `runs/ir-grid.rst`).
 
-One `make signoff SIGNOFF_RECORD=1 THREADS=8 SIGNOFF_JOBS=5` from a clean checkout of 433ffa5 beside the locked limits (run `head-433ffa5`, `runs/head-433ffa5.rst`, its rows in `runs/signoff.csv` under `atoll_tc_eco`) rebuilt release 1.1's layout, made the metal change, the GDS and the hand-off views, ran the whole sign-off of `signoff/atoll_tc_eco.toml` in both modes at SS, TT and FF (with `frozen`, and `equiv`, `rtl` and `gatesim` on the ECO netlist), and then the own checks. It ended SIGNOFF OPEN: 29 checks pass, the lock, `frozen`, the rebuilt views and `equiv`, `rtl` and `gatesim` on the ECO netlist among them, `mutants` alone is open at 24 of 30, and all 10 own checks pass. The command took 204 minutes. The views in `views/` and every figure in the targets table come from that run, and the commits after 433ffa5 change only this README, the documents and the records.
+One `make signoff SIGNOFF_RECORD=1 THREADS=8 SIGNOFF_JOBS=5` from a clean checkout of 433ffa5 beside the locked limits (run `head-433ffa5`, `runs/head-433ffa5.rst`, its rows in `runs/signoff.csv` under `atoll_tc_eco`) rebuilt release 1.1's layout, made the metal change, the GDS and the hand-off views, ran the whole sign-off of `signoff/atoll_tc_eco.toml` in both modes at SS, TT and FF (with `frozen`, and `equiv`, `rtl` and `gatesim` on the ECO netlist), and then the own checks. It ended SIGNOFF OPEN: 29 checks pass, the lock, `frozen`, the rebuilt views and `equiv`, `rtl` and `gatesim` on the ECO netlist among them, `mutants` alone is open at 24 of 30, and all 10 own checks pass. The command took 204 minutes. The views in `views/` and every figure in the targets table come from that run. The commits after 433ffa5 up to b6650bc changed only this README, the documents and the records, and the sources were folded after it.
 
 | Figure | Release 1.1 (head-6e72215) | Release 1.2 (head-433ffa5) |
 |---|---|---|
@@ -74,7 +106,7 @@ Release 1.0 is commit 145bb84, and it stays buildable from that commit. One `mak
 
 ## Targets and results
 
-The RTL is frozen at commit 715d2ba, with the patches of `eco/` for release 1.2, and the die at 263.25 x 175.5 um (specification, Size). Every figure comes from the release run head-433ffa5 of release 1.2 unless the row says otherwise.
+These are release 1.2's figures, for its RTL (frozen at commit 715d2ba, with the patches of `eco/` at commit 433ffa5) and its die of 263.25 x 175.5 um (specification, Size). Every figure comes from the release run head-433ffa5 unless the row says otherwise. HEAD's sources hold the same function, and no layout of them is signed off.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -146,9 +178,12 @@ The own Gray-bus check of run head-6e72215 times every bus that crosses clocks i
 ## Status
 
 Closed:
-- RTL of every unit at full function, frozen at commit 715d2ba. Later RTL changes need a reason from a report, a review or a failing test, and after a tape-out they are patches in `eco/` made in metal.
+- Release 1.2's function folded into the sources, with the synthesis of HEAD's sources proved equivalent to release 1.2's patched RTL (run head-7e3e342), and make, CI and `signoff/atoll_tc.toml` on those sources (design review, F1).
+- The testbench for any core clock grade, passing whole at 0.888889 ns, with each new period-dependent check seen to fail on an input that does not suit the grade (design review, F2; `runs/bench-grades.rst`).
+- The placed trial at 1.25 GHz, measured and recorded with the cause and cure of each class of failing endpoint (`runs/trial-1g25.rst`).
+- RTL of every unit at full function, frozen at commit 715d2ba, with release 1.2's change folded in after 433ffa5. Later RTL changes need a reason from a report, a review or a failing test, and after a tape-out they are patches in `eco/` made in metal.
 - Release 1.2's interrupt for expired Sync copies as a metal-only change in 16 spare cells: sign-off's `frozen`, `equiv` and `rtl` on the ECO netlist, the bench's new checks (set, W1C with and without byte strobe 0, masking, read-back, unused bits, reset) and the unit bench's exact same-cycle case, each seen to fail on a faulty copy of the RTL, the design review's rows E1 to E5, and the integration notes' cost in test coverage.
-- Unit benches (18 cases) and the top-level testbench with its reference model (11 runs, the `release` run among them), all passing, with coverage above 90%.
+- Unit benches (18 cases) and the top-level testbench with its reference model (11 runs, the `release` run among them), all passing at 1.125 GHz, with coverage above 90%.
 - The flow from synthesis to a merged GDS, with setup repair after detailed placement that took the worst endpoint from -51.5 ps to +10.7 ps at SS.
 - The hand-off views (`make views`): the abstract, timing models of `func` and `shift` at SS and FF, each compared with the block's own port timing at 27 points of its slew and load axes, an empty-top trial of the abstract and the functional SS model, and the compensation table. The abstract, the models and the table are kept in `views/`, and sign-off's `rebuilt` check found them equal to the release run's. The GDS, netlist, SPEF and SDCs are built, not kept.
 - `scan_en` timed in `shift` against every chain's clock, with the functional paths as capture paths, and built as a planned four-level tree that the own check `scan-enable` holds to its reach, fan-out, depth and slack at SS and FF.
@@ -160,10 +195,12 @@ Closed:
 - The locked limits, with the frozen outline as a goal on die area, are compared by sign-off's `lock` check, which passes.
 
 Open, with its row in `signoff/pending`:
-- Mutants of release 1.2 (`atoll_tc_eco:mutants:all`, a row that starts with `tool:`): 23 of 30 caught at patience 30 in run mutants12 and 24 of 30 in the release run head-433ffa5, against 26. Patience does not lengthen the proofs' 20 s CPU limit, so survivors 26 and 31 stay undecided, and mutant 4's verdict moves between runs. The reasons for every survivor are those of release 1.1 below.
-- Mutants of release 1.1 (`atoll_tc:mutants:all`): 24 of 30 caught, against 26. Survivors 26 and 31 are equivalent, though sign-off's proof left them undecided. For survivors 3, 6, 13 and 30 the bench gained a `release` run (each reset alone at fixed phases, the reopening edge of every port to the cycle, the first frames after resets in flight) and tagged Pdelay requests, and a probe compared every output in every cycle with and without each mutant. No attempt changed any output, and the reasons are in `runs/mutant_tests.rst`.
+- The bench's time test at 0.8 ns (`atoll_tc_1g25:bench:run/test=time`): a block whose core alone was reset restarts with the 1.125 GHz increment, so at 1.25 GHz the capture-and-adjust repair cannot restore its time. The 1.25 GHz release needs reset values that follow the grade (design review, F3).
+- Mutants (`atoll_tc:mutants:all`, a row that starts with `tool:`): on HEAD's sources 23 of 30 were caught against 26 in the landing check of commit 49e31f9, with the proofs of all seven survivors (3, 4, 6, 13, 26, 30 and 31) undecided. Release 1.2's run head-433ffa5 caught 24 of 30, with mutant 4 proved equivalent, and run mutants12 23 of 30, all at patience 30. Patience does not lengthen the proofs' 20 s CPU limit, so survivors 26 and 31 stay undecided, though they are equivalent. For survivors 3, 6, 13 and 30 the bench gained a `release` run (each reset alone at fixed phases, the reopening edge of every port to the cycle, the first frames after resets in flight) and tagged Pdelay requests, and a probe compared every output in every cycle with and without each mutant. No attempt changed any output, and the reasons are in `runs/mutant_tests.rst`.
 
 Known weaknesses:
+- No layout of HEAD's sources is signed off, and the 1.25 GHz grade has no routed layout. Its trial stops after detailed placement, so clock skew, hold and routed parasitics are not in its figures.
+- The bench's checks of the Pdelay interval and Sync expiry ticks compare the programmed count with the time it stands for, and measure nothing in the block. Coverage, mutants and gate-level runs were not made at 0.8 ns, and the 1.25 GHz compensation table has no layout offsets.
 - The timing models carry no derates, have no arcs for `scan_mode`, which both modes hold constant, and were compared with the block at 27 points of their slew and load axes, not between them.
 - The reopening edges that the interface now gives after each reset were read from runs of the design, and the receive port's edge near a core_clk edge comes from a phase sweep, not a proof.
 - The layout offsets assume that the chip balances its trees to the block's mean clock arrival.
@@ -181,9 +218,9 @@ The test command is
 
     make ci
 
-which applies the patches of `eco/` to a copy of the RTL, bench and unit benches (`make eco-sources`), and then runs, side by side, sign-off's function checks of release 1.2 (`signoff run signoff/atoll_tc_eco.toml --only lock,design,bench,coverage,mutants`), the flow of the release 1.1 layout from synthesis through global placement with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supply connections, the floorplan, scan and scan-enable tree check, the Gray-bus report, equivalence of the placed netlist against the RTL, and sign-off's early checks on the placed DEF), and the unit benches with the four-state reset check on the patched copy. It took 19 min 33 s on commit b6650bc, whose code and checks are those of the landing commit, from a clean clone with an empty HOME and nothing else running (23 of 30 mutants, as expected while that row is open), 21 min 24 s on commit 159fb66 beside the release run of 1.2, and 15 min 48 s on commit 6e72215 beside that of 1.1. `.ci/run` calls it.
+which runs, side by side, sign-off's function checks of HEAD's sources (`signoff run signoff/atoll_tc.toml --only lock,design,bench,coverage,mutants`), sign-off's bench at core_clk 0.8 ns (`signoff run signoff/atoll_tc_1g25.toml --only bench`, whose open time test it names), the flow from synthesis through global placement with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supply connections, the floorplan, scan and scan-enable tree check, the Gray-bus report, equivalence of the placed netlist against the RTL, and sign-off's early checks on the placed DEF), and the unit benches with the four-state reset check. It took 23 min 48 s on commit 49e31f9 from a clean clone with an empty HOME, with a build of the views and own checks beside it for its first 6 minutes (4 of 4 groups passing, mutants and the time test at 0.8 ns open as listed). The longest part is sign-off's early timing of the placed DEF, about 20 minutes on one thread. `.ci/run` calls it.
 
-Other targets: `make place` (through detailed placement), `make final` (the release 1.1 layout), `make eco-sources`, `make eco-synth` and `make metal-eco` (the patched sources, their synthesis as equivalence reference, and the metal change on the release 1.1 layout), `make gds` (the GDS of the released layout), `make views` (the hand-off views and their checks), `make views-trial` (the abstract and the functional SS model under an empty top), `make views-commit` (copies the built views to `views/`), `make compensation` (the compensation table), `make layout-offsets` (the timestamp paths' offsets on the final layout), `make netlist-calibration` (the calibration test on the final netlist with the layout's delays), `make final-picture`, `make own-checks`, `make scan-enable-report`, `make spare-check`, `make unit`, `make check-reset-x`, and `make signoff` (everything from the sources to the GDS and the views, then the whole sign-off run and the own checks, 204 minutes for the release run of 1.2 on a machine that ran a landing check beside it for 22 minutes, 164 minutes for that of 1.1 and 107 minutes for that of 1.0 with `THREADS=8 SIGNOFF_JOBS=5` on one machine, while a run of commit 16664ba from a clean checkout took 169 minutes on a busier one; `SIGNOFF_RECORD=1` records its figures and `SIGNOFF_RELEASE=1` applies the release bars). Every stage keeps its database under `build/atoll_tc/` and reruns only when the content of its inputs changes.
+Other targets: `make place` (through detailed placement), `make final` (the final layout of HEAD's sources), `make gds`, `make views` (the hand-off views and their checks), `make views-trial` (the abstract and the functional SS model under an empty top), `make views-commit` (copies the built views to `views/`), `make compensation` (the compensation table), `make layout-offsets`, `make netlist-calibration` (the calibration test on the final netlist with the layout's delays), `make final-picture`, `make own-checks`, `make scan-enable-report`, `make spare-check`, `make unit`, `make check-reset-x`, `make equiv-fold` (release 1.2's patched RTL against the synthesis of HEAD's sources), `make trial-1g25` (the 1.25 GHz trial through detailed placement, with its report and picture), `make metal-eco ECO_CHANGES=FILE` (a metal-only change on the final layout), `scripts/bench_bad_inputs.sh` (the bench on inputs that do not suit the grade), and `make signoff` (everything from the sources to the GDS and the views, then the whole sign-off run and the own checks, 204 minutes for the release run of 1.2 on a machine that ran a landing check beside it, 164 minutes for that of 1.1 and 107 minutes for that of 1.0 with `THREADS=8 SIGNOFF_JOBS=5`; `SIGNOFF_RECORD=1` records its figures and `SIGNOFF_RELEASE=1` applies the release bars). A release is rebuilt by the same command on a checkout of its own commit. Every stage keeps its database under `build/atoll_tc/` and reruns only when the content of its inputs changes.
 
 ## Tools
 
