@@ -53,7 +53,8 @@ Checks against bad inputs
 
 ``scripts/bench_bad_inputs.sh`` builds the bench once for each compensation table with the simulator (two builds,
 through the batch rule of ``tools/sim.mk``) and runs each case. A case passes only when its run ends with BENCH FAIL
-and the named check is the only one that failed. All seven cases passed (``build/bench_grade/bad_inputs``).
+and the named check is the only one that failed. All seven cases passed (``build/bench_grade/bad_inputs``), and
+again on a clean checkout of commit 47eee6f (7 caught, 0 not, in 8 s).
 
 ==========================  =========  ===================================  =======================  ==================================
 Check                       Test       Input                                Table                    What the check printed
@@ -133,3 +134,6 @@ Not done and weak points
 * Coverage, mutants and gate-level runs were not made at 0.8 ns. The 1.25 GHz table has only its calibration part,
   since that grade has no layout.
 * The local time model starts with the 1.125 GHz figures before the first load. No check reads it before a load.
+* The bounds that now follow the period (PDELAY_REQ_TX, LINK_DELAY_COUNT after a core reset, the watchdogs in core
+  cycles and the widening reopening window) were not each seen to fail on a bad input. The seven cases above cover the
+  four new checks: ``compensation_period``, ``time_rate``, ``pdelay_interval_ticks`` and ``sync_expiry_ticks``.
