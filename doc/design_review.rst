@@ -242,7 +242,7 @@ Findings F1 to F3 come from folding release 1.2 into the sources and from runnin
      - moderate
      - The patches are folded into the RTL, the bench and the unit bench and removed. Bit 4 joins bits 3 to 0 in one vector with the same reset and update. Make, CI and ``signoff/atoll_tc.toml`` take the sources directly, and the metal-change stage runs only with a change table given.
      - ``make equiv-fold`` (the synthesis of the sources against release 1.2's patched RTL), the register block's unit bench, the bench's ``sync`` run and the landing checks
-     - yes: EQUIVALENT in run head-7e3e342; the unit bench and ``sync`` in the landing check of the landing commit
+     - yes: EQUIVALENT in run head-7e3e342; the unit bench and ``sync`` in the landing check of commit 49e31f9, and sign-off's ``equiv`` on the new layout of run head-47eee6f
    * - F2
      - At core_clk 0.8 ns the bench programmed the fixed increment 0x0_E38E_38E4 and predicted local time as core edges times that increment, so a block whose time ran 11% fast passed every time check. Its tick counts, watchdogs, reopening phases and compensation table were also those of 1.125 GHz.
      - serious

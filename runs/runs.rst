@@ -78,6 +78,9 @@ grade_08        bench at 0.8 ns, 18   n/a       n/a        n/a        n/a       
                 of 19 (time open)
 trial-b979c2b   1.25 GHz trial,       -0.086    -28.53     n/a        n/a       n/a    not taken          4,098         ``trial-1g25.rst``
                 detailed placement
+head-47eee6f    whole sign-off of     +0.025    0.0        +0.007     0         0      20,171             4,098         ``head-47eee6f.rst``
+                the folded sources,
+                FAIL (record)
 ==============  ====================  ========  =========  =========  ========  =====  =================  ============  ======================
 
 Cell area is the area of the standard cells, for head-80ec195 that of the synthesized netlist. Macro area is the area of the SRAMs placed in that run. Where it is marked (a), the flow reported the area of every fixed instance, which includes the macros, and the macros alone were not taken.

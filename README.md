@@ -12,7 +12,7 @@ The specification, the interface document, the design review and the integration
 
 HEAD holds release 1.2's function in its sources. The patches that release 1.2 kept in `eco/` are folded into `rtl/`, `tb/` and the unit benches, and IRQ_STATUS[4] and IRQ_ENABLE[4] are ordinary register bits with the synchronous core reset of bits 3 to 0 (specification, Metal change of release 1.2). The synthesis of these sources was proved equivalent to release 1.2's patched RTL (`make equiv-fold`, run head-7e3e342: EQUIVALENT, `tools/logs/head-7e3e342.txt`). The same proof against release 1.1's RTL, which lacks bit 4, ended undecided at its budget, so the target failed as it should. Make, CI and `signoff/atoll_tc.toml` build and judge these sources, and the metal-change stage (`make metal-eco`) stays for the next metal-only change, run with its change table given as `ECO_CHANGES`.
 
-**No layout of HEAD's sources is signed off.** Each release is rebuilt from its own commit with `make signoff`: release 1.2 from 433ffa5, release 1.1 from 6e72215 and release 1.0 from 145bb84. Each release's figures below come from its own run, and the views in `views/` are release 1.2's.
+**No layout of HEAD's sources is signed off.** Each release is rebuilt from its own commit with `make signoff`: release 1.2 from 433ffa5, release 1.1 from 6e72215 and release 1.0 from 145bb84. Each release's figures below come from its own run, and the views in `views/` are release 1.2's. One development run of `make signoff THREADS=8 SIGNOFF_JOBS=4` on a clean checkout of commit 47eee6f (run head-47eee6f, `runs/head-47eee6f.rst`, 198 minutes) built a new layout of these sources and ended SIGNOFF FAIL: 27 checks pass, among them slack (+24.7 ps setup at SS, +7.3 ps hold at FF), `equiv`, `gatesim`, LVS and DRC, `mutants` is open at 23 of 30, and `record` fails because the 19 exceptions reach 21 more endpoints than release 1.1's recorded row. All 10 own checks pass. Its views were not committed, and it wrote no record.
 
 The testbench is now the same for every core clock grade. It takes each figure that depends on the core period from `+period_ns`, the nominal increment among them, checks local time against simulated time, and reads the compensation table of its grade (specification, Core clock grades; `runs/bench-grades.rst`). Seven inputs that do not suit the grade each fail their named check (`scripts/bench_bad_inputs.sh`).
 
@@ -195,6 +195,7 @@ Closed:
 - The locked limits, with the frozen outline as a goal on die area, are compared by sign-off's `lock` check, which passes.
 
 Open, with its row in `signoff/pending`:
+- The record of HEAD's sources (`atoll_tc:record:excepted_endpoints`): in run head-47eee6f the exceptions reach 220,041 endpoints against the 220,020 of release 1.1's row in `runs/signoff.csv`. The cause of the 21 was not traced, and a release run records its own figures.
 - The bench's time test at 0.8 ns (`atoll_tc_1g25:bench:run/test=time`): a block whose core alone was reset restarts with the 1.125 GHz increment, so at 1.25 GHz the capture-and-adjust repair cannot restore its time. The 1.25 GHz release needs reset values that follow the grade (design review, F3).
 - Mutants (`atoll_tc:mutants:all`, a row that starts with `tool:`): on HEAD's sources 23 of 30 were caught against 26 in the landing check of commit 49e31f9, with the proofs of all seven survivors (3, 4, 6, 13, 26, 30 and 31) undecided. Release 1.2's run head-433ffa5 caught 24 of 30, with mutant 4 proved equivalent, and run mutants12 23 of 30, all at patience 30. Patience does not lengthen the proofs' 20 s CPU limit, so survivors 26 and 31 stay undecided, though they are equivalent. For survivors 3, 6, 13 and 30 the bench gained a `release` run (each reset alone at fixed phases, the reopening edge of every port to the cycle, the first frames after resets in flight) and tagged Pdelay requests, and a probe compared every output in every cycle with and without each mutant. No attempt changed any output, and the reasons are in `runs/mutant_tests.rst`.
 
