@@ -219,7 +219,7 @@ The test command is
 
     make ci
 
-which runs, side by side, sign-off's function checks of HEAD's sources (`signoff run signoff/atoll_tc.toml --only lock,design,bench,coverage,mutants`), sign-off's bench at core_clk 0.8 ns (`signoff run signoff/atoll_tc_1g25.toml --only bench`, whose open time test it names), the flow from synthesis through global placement with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supply connections, the floorplan, scan and scan-enable tree check, the Gray-bus report, equivalence of the placed netlist against the RTL, and sign-off's early checks on the placed DEF), and the unit benches with the four-state reset check. It took 23 min 48 s on commit 49e31f9 from a clean clone with an empty HOME, with a build of the views and own checks beside it for its first 6 minutes (4 of 4 groups passing, mutants and the time test at 0.8 ns open as listed). The longest part is sign-off's early timing of the placed DEF, about 20 minutes on one thread. `.ci/run` calls it.
+which runs, side by side, sign-off's function checks of HEAD's sources (`signoff run signoff/atoll_tc.toml --only lock,design,bench,coverage,mutants`), sign-off's bench at core_clk 0.8 ns (`signoff run signoff/atoll_tc_1g25.toml --only bench`, whose open time test it names), the flow from synthesis through global placement with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supply connections, the floorplan, scan and scan-enable tree check, the Gray-bus report, equivalence of the placed netlist against the RTL, and sign-off's early checks on the placed DEF), and the unit benches with the four-state reset check. It took 19 min 47 s on commit a1fac42, whose code and checks are those of the landing commit, from a clean clone with an empty HOME and nothing else running (4 of 4 groups passing, mutants at 23 of 30 and the time test at 0.8 ns open as listed), and 23 min 48 s on commit 49e31f9 with a build of the views beside it for its first 6 minutes. The longest part is sign-off's early timing of the placed DEF on one thread. `.ci/run` calls it.
 
 Other targets: `make place` (through detailed placement), `make final` (the final layout of HEAD's sources), `make gds`, `make views` (the hand-off views and their checks), `make views-trial` (the abstract and the functional SS model under an empty top), `make views-commit` (copies the built views to `views/`), `make compensation` (the compensation table), `make layout-offsets`, `make netlist-calibration` (the calibration test on the final netlist with the layout's delays), `make final-picture`, `make own-checks`, `make scan-enable-report`, `make spare-check`, `make unit`, `make check-reset-x`, `make equiv-fold` (release 1.2's patched RTL against the synthesis of HEAD's sources), `make trial-1g25` (the 1.25 GHz trial through detailed placement, with its report and picture), `make metal-eco ECO_CHANGES=FILE` (a metal-only change on the final layout, written to `build/atoll_tc/metal_eco/`, which needs a sign-off configuration of its own with a `[frozen]` table, as release 1.2's `signoff/atoll_tc_eco.toml` at 433ffa5), `scripts/bench_bad_inputs.sh` (the bench on inputs that do not suit the grade), and `make signoff` (everything from the sources to the GDS and the views, then the whole sign-off run and the own checks, 204 minutes for the release run of 1.2 on a machine that ran a landing check beside it, 164 minutes for that of 1.1 and 107 minutes for that of 1.0 with `THREADS=8 SIGNOFF_JOBS=5`; `SIGNOFF_RECORD=1` records its figures and `SIGNOFF_RELEASE=1` applies the release bars). A release is rebuilt by the same command on a checkout of its own commit. Every stage keeps its database under `build/atoll_tc/` and reruns only when the content of its inputs changes.
 
