@@ -2,6 +2,7 @@
   "top": "atoll_tc",
   "files": [
     "rtl/atoll_pkg.sv",
+    "rtl/atoll_grade_1125.sv",
     "rtl/atoll_sync.sv",
     "rtl/atoll_reset_sync.sv",
     "rtl/atoll_clock_gate.sv",

@@ -1,5 +1,6 @@
 module atoll_config
   import atoll_pkg::*;
+  import atoll_grade_pkg::*;
 (
   input  logic clk,
   input  logic rst,
@@ -33,9 +34,6 @@ module atoll_config
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4154_0100;
-  localparam logic [31:0] INCREMENT_FRAC_RESET = 32'hE38E_38E4;
-  localparam logic [31:0] PDELAY_INTERVAL_RESET = 32'd1_098_632;
-  localparam logic [31:0] SYNC_EXPIRY_RESET = 32'd10_986;
   localparam logic [30:0] NS_PER_SECOND = 31'd1_000_000_000;
   localparam int PORT_COUNTERS = 10;
   localparam int CORE_COUNTERS = 3;
@@ -539,7 +537,7 @@ module atoll_config
       cfg.pdelay_enable <= '0;
       cfg.sync_enable <= 1'b0;
       cfg.load_arm <= 1'b0;
-      cfg.increment_stage <= {4'd0, INCREMENT_FRAC_RESET};
+      cfg.increment_stage <= NOMINAL_INCREMENT;
       cfg.load_sec <= '0;
       cfg.load_ns <= '0;
       cfg.adjust_strobe <= 1'b0;

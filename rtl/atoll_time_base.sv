@@ -1,5 +1,6 @@
 module atoll_time_base
   import atoll_pkg::*;
+  import atoll_grade_pkg::*;
 (
   input  logic clk,
   input  logic rst,
@@ -14,7 +15,6 @@ module atoll_time_base
 );
 
   localparam logic [30:0] NS_PER_SECOND = 31'd1_000_000_000;
-  localparam increment_t NOMINAL_INCREMENT = 36'h0_E38E_38E4;
 
   // one cycle of local time, with an optional one-time adjustment
   logic apply_load;

@@ -11,12 +11,13 @@ mkdir -p "$build"
 passed=0
 failed=0
 
-# build
-for top in $(awk '{print $1}' tests/unit/runs.txt | sort -u); do
+# build, one for each file list tests/unit/NAME.f; the top is NAME up to its first dot, so that one bench can
+# build against another file list, such as another core clock grade
+for name in $(awk '{print $1}' tests/unit/runs.txt tests/unit/bad_runs.txt | sort -u); do
   if ! verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style \
-      --top-module "$top" -f "tests/unit/$top.f" --Mdir "$build/$top" -o sim \
-      > "$build/$top.build.log" 2>&1; then
-    echo "unit $top: FAIL (build, see $build/$top.build.log)"
+      --top-module "${name%%.*}" -f "tests/unit/$name.f" --Mdir "$build/$name" -o sim \
+      > "$build/$name.build.log" 2>&1; then
+    echo "unit $name: FAIL (build, see $build/$name.build.log)"
     failed=$((failed + 1))
   fi
 done
@@ -44,6 +45,29 @@ while read -r top arguments; do
     failed=$((failed + 1))
   fi
 done < tests/unit/runs.txt
+
+# bad inputs: each run must stop on an error that matches its pattern, since the first error ends a run
+while read -r top pattern arguments; do
+  [ -z "$top" ] && continue
+  name="$top ${arguments:-}"
+  log="$build/bad.$top.$(echo "${arguments:-default}" | tr -c 'a-zA-Z0-9=.-' '_').log"
+  if [ ! -x "$build/$top/sim" ]; then
+    echo "unit bad input $name: FAIL (not built)"
+    failed=$((failed + 1))
+    continue
+  fi
+  timeout 600 "$build/$top/sim" $arguments > "$log" 2>&1
+  status=$?
+  matched=$(grep -E '%Error' "$log" | grep -cE "$pattern")
+  others=$(grep -E '%Error' "$log" | grep -v 'Verilog \$stop' | grep -vcE "$pattern")
+  if [ $status -ne 0 ] && [ $status -ne 124 ] && ! grep -q 'BENCH PASS' "$log" && [ "$matched" -gt 0 ]; then
+    echo "unit bad input $name: PASS, caught by $matched errors on '$pattern', $others others"
+    passed=$((passed + 1))
+  else
+    echo "unit bad input $name: FAIL, not caught on '$pattern' (exit $status, see $log)"
+    failed=$((failed + 1))
+  fi
+done < tests/unit/bad_runs.txt
 
 echo "unit: $passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -1,4 +1,5 @@
 rtl/atoll_pkg.sv
+rtl/atoll_grade_1125.sv
 rtl/atoll_sync.sv
 rtl/atoll_reset_sync.sv
 rtl/atoll_axi.sv

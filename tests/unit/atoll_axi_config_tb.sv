@@ -900,8 +900,49 @@ module atoll_axi_config_tb;
     return longint'(sec) * 64'd1_000_000_000 + longint'(ns);
   endfunction
 
+  // reset values of the core clock grade that the file list selects
+  int grade_mhz;
+  logic [35:0] grade_increment;
+  logic [31:0] grade_pdelay_interval;
+  logic [31:0] grade_sync_expiry;
+
+  task automatic choose_grade();
+    if (!$value$plusargs("grade_mhz=%d", grade_mhz)) begin
+      grade_mhz = 1125;
+    end
+    case (grade_mhz)
+      1125: begin
+        grade_increment = 36'h0_E38E_38E4;
+        grade_pdelay_interval = 32'd1_098_632;
+        grade_sync_expiry = 32'd10_986;
+      end
+      1250: begin
+        grade_increment = 36'h0_CCCC_CCCD;
+        grade_pdelay_interval = 32'd1_220_703;
+        grade_sync_expiry = 32'd12_207;
+      end
+      default: begin
+        $error("no reset values for a core clock of %0d MHz", grade_mhz);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endcase
+    $display("core clock grade %0d MHz", grade_mhz);
+  endtask
+
+  task automatic check_grade_value(input logic [15:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] data;
+    logic [1:0] resp;
+    axi_read(address, data, resp);
+    check(resp == OKAY && data === expected, $sformatf("grade reset value of %s: %h, expected %h for %0d MHz", name, data, expected, grade_mhz));
+  endtask
+
   // test sequences
   task automatic test_reset_values();
+    check_grade_value(16'h0020, grade_increment[31:0], "INCREMENT_FRAC");
+    check_grade_value(16'h0024, {28'd0, grade_increment[35:32]}, "INCREMENT_NS");
+    check_grade_value(16'h0090, grade_pdelay_interval, "PDELAY_INTERVAL");
+    check_grade_value(16'h0094, grade_sync_expiry, "SYNC_EXPIRY");
     check_rw_registers();
     check_cfg_outputs();
     check_status_registers();
@@ -1389,10 +1430,11 @@ module atoll_axi_config_tb;
   int phase = 0;
 
   initial begin
+    choose_grade();
     add_rw(16'h0004, 32'h0000_1177, 32'd0);
     add_rw(16'h0010, 32'h0000_001F, 32'd0);
-    add_rw(16'h0020, 32'hFFFF_FFFF, 32'hE38E_38E4);
-    add_rw(16'h0024, 32'h0000_000F, 32'd0);
+    add_rw(16'h0020, 32'hFFFF_FFFF, grade_increment[31:0]);
+    add_rw(16'h0024, 32'h0000_000F, {28'd0, grade_increment[35:32]});
     add_rw(16'h0030, 32'h0000_FFFF, 32'd0);
     add_rw(16'h0034, 32'hFFFF_FFFF, 32'd0);
     add_rw(16'h0038, 32'h3FFF_FFFF, 32'd0);
@@ -1402,8 +1444,8 @@ module atoll_axi_config_tb;
     add_rw(16'h0080, 32'h0000_FFFF, 32'd0);
     add_rw(16'h0084, 32'hFFFF_FFFF, 32'd0);
     add_rw(16'h0088, 32'h3FFF_FFFF, 32'd0);
-    add_rw(16'h0090, 32'hFFFF_FFFF, 32'd1_098_632);
-    add_rw(16'h0094, 32'hFFFF_FFFF, 32'd10_986);
+    add_rw(16'h0090, 32'hFFFF_FFFF, grade_pdelay_interval);
+    add_rw(16'h0094, 32'hFFFF_FFFF, grade_sync_expiry);
     add_rw(16'h0098, 32'hFFFF_FFFF, 32'd0);
     add_rw(16'h009C, 32'hFFFF_FFFF, 32'd0);
     add_rw(16'h00A0, 32'h0000_00FF, 32'd0);

@@ -1,5 +1,6 @@
 tests/unit/icg_cell_model.sv
 rtl/atoll_pkg.sv
+rtl/atoll_grade_1125.sv
 rtl/atoll_sync.sv
 rtl/atoll_reset_sync.sv
 rtl/atoll_clock_gate.sv
