@@ -7,11 +7,25 @@ SHELL := /bin/bash
 include flow/config.mk
 include tools/tools.mk
 
-BUILD ?= build/atoll_tc
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# core clock grade in MHz: 1125, or 1250 with its own design description, func constraints, sign-off
+# configuration and build folder; both share the outline, floorplan, grid and every flow setting
+GRADE ?= 1125
+ifeq ($(GRADE),1125)
+DESIGN_JSON := design.json
+BUILD := build/atoll_tc
 FUNC_SDC := constraints/atoll_tc_func.sdc
-SHIFT_SDC := constraints/atoll_tc_shift.sdc
 SIGNOFF_CONFIG := signoff/atoll_tc.toml
+else ifeq ($(GRADE),1250)
+DESIGN_JSON := design_1g25.json
+BUILD := build/atoll_tc_1g25
+FUNC_SDC := constraints/atoll_tc_func_1g25.sdc
+SIGNOFF_CONFIG := signoff/atoll_tc_1g25.toml
+else
+$(error GRADE is 1125 or 1250, not '$(GRADE)')
+endif
+export DESIGN_JSON
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+SHIFT_SDC := constraints/atoll_tc_shift.sdc
 
 export STAGE_DIR := $(BUILD)
 export FUNC_SDC
@@ -26,7 +40,7 @@ LATE_COMMON := $(LAYOUT_COMMON) flow/stage_timing.tcl $(PNR_SETTINGS)
 STAMP = scripts/stamp $@ $^ $(1)
 
 .PHONY: all synth floorplan global-place place cts global-route route eco final gds timing cell-count corners picture final-picture
-.PHONY: metal-eco equiv-fold equiv-fold-run trial-1g25
+.PHONY: metal-eco equiv-fold equiv-fold-run trial-1g25 gds-1g25 report-1g25 timing-1g25
 .PHONY: script flow-checks check-floorplan gray-report clock-report equiv early ci-flow signoff FORCE
 all: place
 
@@ -158,6 +172,7 @@ CLOCK_STAGE ?= 5_cts
 CLOCK_FINAL = $(filter final,$(CLOCK_STAGE))
 clock-report: export REPORT_LAYOUT = $(if $(CLOCK_FINAL),$(FINAL).odb,$(BUILD)/$(CLOCK_STAGE).odb)
 clock-report: export REPORT_SPEF = $(if $(CLOCK_FINAL),$(FINAL).spef)
+clock-report: export REPORT_SDC = $(FUNC_SDC)
 clock-report: $(if $(CLOCK_FINAL),$(FINAL).def,$(BUILD)/$(CLOCK_STAGE).odb)
 	REPORT_CORNER=SS $(call run_pnr,scripts/report_clock_tree.tcl,$(BUILD)/clock_tree_ss.log)
 	sed -n '/^clock tree of/,$$p' $(BUILD)/clock_tree_ss.log
@@ -245,10 +260,10 @@ equiv: $(BUILD)/2_gpl.odb
 # release 1.2's RTL, that of FOLD_BASE with the patches of its eco/ applied, against the synthesis of these sources
 FOLD_BASE ?= 433ffa5
 FOLD_SOURCES := build/fold_$(FOLD_BASE)
-FOLD_RTL_FILES := $(addprefix $(FOLD_SOURCES)/,$(RTL_FILES))
+FOLD_RTL_FILES = $(addprefix $(FOLD_SOURCES)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(FOLD_SOURCES)/design.json"))["files"]))'))
 $(FOLD_SOURCES)/patched:
 	rm -rf $(FOLD_SOURCES) && mkdir -p $(FOLD_SOURCES)
-	git archive $(FOLD_BASE) rtl tb tests/unit eco | tar -x -C $(FOLD_SOURCES)
+	git archive $(FOLD_BASE) design.json rtl tb tests/unit eco | tar -x -C $(FOLD_SOURCES)
 	for patch in $(FOLD_SOURCES)/eco/*.patch; do patch -d $(FOLD_SOURCES) -p1 --quiet --no-backup-if-mismatch < $$patch; done
 	touch $@
 equiv-fold: export EQUIV_SOURCE = $(SYNTH_NETLIST)
@@ -287,15 +302,33 @@ utilization: $(FINAL).def
 	$(call run_pnr,scripts/report_utilization.tcl,$(BUILD)/utilization.log)
 	sed -n '/^utilization of/,$$p' $(BUILD)/utilization.log
 
-# trial of a 1.25 GHz grade: these sources with core_clk at 800 ps and cfg_clk at 1,600 ps, through detailed
-# placement in a build of its own, with its setup report and picture
+# trial of the 1.25 GHz grade through detailed placement in a build of its own, with its setup report and picture
 TRIAL_BUILD := build/trial_1g25
-TRIAL_SDC := constraints/atoll_tc_func_1g25.sdc
 trial-1g25:
-	$(MAKE) --no-print-directory place BUILD=$(TRIAL_BUILD) FUNC_SDC=$(TRIAL_SDC)
-	$(MAKE) --no-print-directory script BUILD=$(TRIAL_BUILD) FUNC_SDC=$(TRIAL_SDC) SCRIPT=flow/trial_report.tcl SCRIPT_LOG=$(TRIAL_BUILD)/trial_report.log
+	$(MAKE) --no-print-directory place GRADE=1250 BUILD=$(TRIAL_BUILD)
+	$(MAKE) --no-print-directory script GRADE=1250 BUILD=$(TRIAL_BUILD) SCRIPT=flow/trial_report.tcl SCRIPT_LOG=$(TRIAL_BUILD)/trial_report.log
 	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/floorplan_picture.py -rd def_in=$(TRIAL_BUILD)/4_place.def -rd png=$(TRIAL_BUILD)/4_place.png
 	sed -n '/^setup at SS/,/^20 worst/p' $(TRIAL_BUILD)/trial_timing.rpt
+
+# the 1.25 GHz grade to GDS in build/atoll_tc_1g25 with no change for speed; its report gives the trial's endpoint
+# classes after the tree and on the final layout at SS and FF, the trees, the flavours, utilization and the picture,
+# and its timing is sign-off's timing group on that layout
+GRADE_1250_BUILD := build/atoll_tc_1g25
+GRADE_1250 = $(MAKE) --no-print-directory GRADE=1250
+gds-1g25:
+	$(GRADE_1250) gds
+report-1g25: gds-1g25
+	for stage in 5_cts final; do \
+	  for corner in SS FF; do \
+	    TRIAL_STAGE=$$stage TRIAL_CORNER=$$corner $(GRADE_1250) script SCRIPT=flow/trial_report.tcl SCRIPT_LOG=$(GRADE_1250_BUILD)/trial_$${stage}_$${corner}.log; \
+	    sed -n '/ at [SF][SF] after/,/^20 worst/p' $(GRADE_1250_BUILD)/trial_$${stage}_$${corner}.rpt; \
+	  done; \
+	done
+	$(GRADE_1250) clock-report CLOCK_STAGE=5_cts
+	$(GRADE_1250) clock-report CLOCK_STAGE=final
+	$(GRADE_1250) vt-mix utilization final-picture
+timing-1g25: gds-1g25
+	signoff run signoff/atoll_tc_1g25.toml -D build=$(GRADE_1250_BUILD) --only timing --out build/signoff/timing_1g25 -j $(SIGNOFF_JOBS)
 
 # every landing: synthesis through global placement, its checks, equivalence and the early sign-off
 ci-flow:

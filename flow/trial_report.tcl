@@ -1,8 +1,39 @@
 source flow/common.tcl
-load_stage 4_place
 
-set_routing_layers -signal $env(SIGNAL_LAYERS) -clock $env(CLOCK_LAYERS)
-estimate_parasitics -placement
+# a stage and one corner a session: setup at SS, hold at FF. Placement has ideal clocks and placement
+# parasitics, the clock tree propagated clocks, and the final layout its extracted parasitics
+set stage [expr {[info exists env(TRIAL_STAGE)] ? $env(TRIAL_STAGE) : "4_place"}]
+set corner [expr {[info exists env(TRIAL_CORNER)] ? $env(TRIAL_CORNER) : "SS"}]
+if {$corner eq "SS"} {
+  set delay max
+  set check setup
+} elseif {$corner eq "FF"} {
+  set delay min
+  set check hold
+  set env(TIMING_LIBS) $env(FAST_TIMING_LIBS)
+} else {
+  puts "trial report: FAIL, TRIAL_CORNER is '$corner', not SS or FF"
+  exit 2
+}
+if {$stage eq "final"} {
+  read_db $env(FINAL).odb
+  read_timing_libs
+  read_sdc_after_tree
+  source $env(PLATFORM_DIR)/setRC.tcl
+  read_spef $env(FINAL).spef
+  set basis "propagated clocks, extracted parasitics"
+} elseif {$stage eq "4_place"} {
+  load_stage $stage
+  set_routing_layers -signal $env(SIGNAL_LAYERS) -clock $env(CLOCK_LAYERS)
+  estimate_parasitics -placement
+  set basis "ideal clocks, placement parasitics"
+} else {
+  load_stage $stage
+  read_sdc_after_tree
+  set_routing_layers -signal $env(SIGNAL_LAYERS) -clock $env(CLOCK_LAYERS)
+  estimate_parasitics -placement
+  set basis "propagated clocks, placement parasitics"
+}
 
 # endpoint classes, from the clocks, ports and macros at both ends
 proc endpoint_class {start end start_clock end_clock} {
@@ -51,15 +82,21 @@ proc path_line {path_end} {
   return [list $slack $class [llength $cells] $flavours $start_clock $end_clock $start $end $members]
 }
 
-set report [open $env(STAGE_DIR)/trial_timing.rpt w]
-puts $report "setup at SS after detailed placement, ideal clocks, placement parasitics"
+set name [expr {$stage eq "4_place" && $corner eq "SS" ? "trial_timing.rpt" : "trial_${stage}_${corner}.rpt"}]
+set report [open $env(STAGE_DIR)/$name w]
+puts $report "$check at $corner after $stage, $basis"
 with_output_to_variable text {
-  report_worst_slack -max -digits 1
-  report_tns -digits 1
+  if {$delay eq "max"} {
+    report_worst_slack -max -digits 1
+    report_tns -digits 1
+  } else {
+    report_worst_slack -min -digits 1
+    report_tns -min -digits 1
+  }
 }
 puts $report $text
 foreach clock {core_clk cfg_clk rx_clk_a rx_clk_b rx_clk_i tx_clk} {
-  set ends [find_timing_paths -path_delay max -to [get_clocks $clock] -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+  set ends [find_timing_paths -path_delay $delay -to [get_clocks $clock] -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
   set total 0.0
   foreach path_end $ends {
     set total [expr {$total + [get_property $path_end slack]}]
@@ -67,12 +104,12 @@ foreach clock {core_clk cfg_clk rx_clk_a rx_clk_b rx_clk_i tx_clk} {
   puts $report [format "clock %-9s failing endpoints %6d  tns %10.1f ps" $clock [llength $ends] $total]
 }
 
-# worst setup slack between each pair of clocks
+# worst slack between each pair of clocks
 puts $report ""
 set clocks {core_clk cfg_clk rx_clk_a rx_clk_b rx_clk_i tx_clk}
 foreach launch $clocks {
   foreach capture $clocks {
-    set ends [find_timing_paths -path_delay max -from [get_clocks $launch] -to [get_clocks $capture] -group_path_count 1]
+    set ends [find_timing_paths -path_delay $delay -from [get_clocks $launch] -to [get_clocks $capture] -group_path_count 1]
     if {[llength $ends] == 0} continue
     set path_end [lindex $ends 0]
     puts $report [format "worst %-8s -> %-8s %8.1f ps  to %s" $launch $capture [get_property $path_end slack] \
@@ -82,7 +119,7 @@ foreach launch $clocks {
 
 # every failing endpoint by class, and the 20 worst
 set lines {}
-foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+foreach path_end [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
   lappend lines [path_line $path_end]
 }
 set lines [lsort -real -index 0 $lines]
@@ -155,14 +192,14 @@ foreach class {core_reg sram fabric axi_cfg core_cfg rx_tx} {
   set end [lindex [dict get $classes $class] 0 7]
   puts $report "\nworst path of class $class"
   with_output_to_variable text {
-    report_checks -path_delay max -to [get_pins -quiet $end] -fields {fanout cap slew} -digits 1
+    report_checks -path_delay $delay -to [get_pins -quiet $end] -fields {fanout cap slew} -digits 1
   }
   if {[string first / $end] < 0} {
     with_output_to_variable text {
-      report_checks -path_delay max -to [get_ports $end] -fields {fanout cap slew} -digits 1
+      report_checks -path_delay $delay -to [get_ports $end] -fields {fanout cap slew} -digits 1
     }
   }
   puts $report $text
 }
 close $report
-puts "trial report: $env(STAGE_DIR)/trial_timing.rpt"
+puts "trial report: $env(STAGE_DIR)/$name"

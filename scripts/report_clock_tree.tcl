@@ -64,9 +64,9 @@ attempt "reading $sdc" {
 
 # times in ps whatever unit the session reports in
 set core_period [get_property [get_clocks core_clk] period]
-if {abs($core_period - 888.889) < 0.01} {
+if {$core_period > 500.0 && $core_period < 2000.0} {
   set to_ps 1.0
-} elseif {abs($core_period - 0.888889) < 0.00001} {
+} elseif {$core_period > 0.5 && $core_period < 2.0} {
   set to_ps 1000.0
 } else {
   give_up "units" "core_clk period reads '$core_period'"

@@ -1,20 +1,11 @@
-# trial of a 1.25 GHz grade: the same RTL and bench, with core_clk at 800 ps and cfg_clk at 1,600 ps and the
-# grade's own compensation table; only its function checks are run, since the grade has no layout and no
-# limits of its own
-kind = "block"
-kit = "asap7"
+# the 1.25 GHz grade: core_clk at 800 ps and cfg_clk at 1,600 ps, the RTL's grade reset values and the
+# grade's own compensation table, on the 1.125 GHz grade's outline, floorplan and grid
+include = ["signoff/atoll_tc_1g25.limits.toml", "signoff/atoll_tc.power.toml", "signoff/atoll_tc.common.toml"]
 design = "design_1g25.json"
-related_clocks = [["core_clk", "cfg_clk"]]
-patience = 3
 
-[[macro]]
-name = "fakeram7_128x64"
-model = ["tb/models/fakeram7_128x64.sv"]
+[vars]
+build = "build/atoll_tc_1g25"
 
-[[macro]]
-name = "fakeram7_64x256"
-model = ["tb/models/fakeram7_64x256.sv"]
-
-[[macro]]
-name = "fakeram7_64x28"
-model = ["tb/models/fakeram7_64x28.sv"]
+[[mode]]
+name = "func"
+sdc = ["constraints/atoll_tc_func_1g25.sdc"]
