@@ -308,7 +308,7 @@ trial-1g25:
 	$(MAKE) --no-print-directory place GRADE=1250 BUILD=$(TRIAL_BUILD)
 	$(MAKE) --no-print-directory script GRADE=1250 BUILD=$(TRIAL_BUILD) SCRIPT=flow/trial_report.tcl SCRIPT_LOG=$(TRIAL_BUILD)/trial_report.log
 	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/floorplan_picture.py -rd def_in=$(TRIAL_BUILD)/4_place.def -rd png=$(TRIAL_BUILD)/4_place.png
-	sed -n '/^setup at SS/,/^20 worst/p' $(TRIAL_BUILD)/trial_timing.rpt
+	sed -n '/^setup at SS/,/^20 worst/p' $(TRIAL_BUILD)/trial_4_place_SS.rpt
 
 # the 1.25 GHz grade to GDS in build/atoll_tc_1g25 with no change for speed; its report gives the trial's endpoint
 # classes after the tree and on the final layout at SS and FF, the trees, the flavours, utilization and the picture,
@@ -318,8 +318,8 @@ GRADE_1250 = $(MAKE) --no-print-directory GRADE=1250
 gds-1g25:
 	$(GRADE_1250) gds
 report-1g25: gds-1g25
-	for stage in 5_cts final; do \
-	  for corner in SS FF; do \
+	for stage in 4_place 5_cts final; do \
+	  for corner in $$(test $$stage = 4_place && echo SS || echo SS FF); do \
 	    TRIAL_STAGE=$$stage TRIAL_CORNER=$$corner $(GRADE_1250) script SCRIPT=flow/trial_report.tcl SCRIPT_LOG=$(GRADE_1250_BUILD)/trial_$${stage}_$${corner}.log; \
 	    sed -n '/ at [SF][SF] after/,/^20 worst/p' $(GRADE_1250_BUILD)/trial_$${stage}_$${corner}.rpt; \
 	  done; \

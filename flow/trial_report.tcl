@@ -82,7 +82,7 @@ proc path_line {path_end} {
   return [list $slack $class [llength $cells] $flavours $start_clock $end_clock $start $end $members]
 }
 
-set name [expr {$stage eq "4_place" && $corner eq "SS" ? "trial_timing.rpt" : "trial_${stage}_${corner}.rpt"}]
+set name trial_${stage}_${corner}.rpt
 set report [open $env(STAGE_DIR)/$name w]
 puts $report "$check at $corner after $stage, $basis"
 with_output_to_variable text {
