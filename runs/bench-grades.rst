@@ -1,139 +1,226 @@
 Bench at both core-clock grades
 ===============================
 
-The top-level bench now takes every figure that depends on the core clock from the period it is given with
-``+period_ns``, so that the 1.125 GHz grade (0.888889 ns) and the planned 1.25 GHz grade (0.8 ns) are each tested at
-their own settings. The RTL was not changed. The nominal increment is taken from the core clock rounded to a kHz,
-which gives 0x0_E38E_38E4 at 0.888889 ns (1,125,000 kHz) and 0x0_CCCC_CCCD at 0.8 ns. A plain rounding of the
-period times 2^32 would give 0x0_E38E_3AC1 for 0.888889 ns, because that period is itself a rounded 8/9 ns.
+The top-level bench takes every figure that depends on the core clock from the period it is given with
+``+period_ns``, so that the 1.125 GHz grade (0.888889 ns) and the 1.25 GHz grade (0.8 ns) are each tested at
+their own settings. The nominal increment is taken from the core clock rounded to a kHz, which gives
+0x0_E38E_38E4 at 0.888889 ns (1,125,000 kHz) and 0x0_CCCC_CCCD at 0.8 ns. A plain rounding of the period times
+2^32 would give 0x0_E38E_3AC1 for 0.888889 ns, because that period is itself a rounded 8/9 ns. Each grade has its
+own compensation table, which states the period of its calibration run, and the bench fails
+``compensation_period`` when a test that programs the table runs at another period.
 
-Each grade has its own compensation table, generated from the calibration run of that grade. The table now states
-the period of its calibration run, and the bench fails ``compensation_period`` when a test that programs the table
-runs at another period. The format change left both readers of the 1.125 GHz table unchanged in what they print.
-``scripts/check_calibration_table.sh`` passed on the calibration logs of runs ``grade_0889`` and ``grade_08``. The
-view that ``scripts/compensation_table.py`` builds from the new table is byte-identical to
-``views/atoll_tc_compensation.csv``, with layout offset logs rebuilt from that view, since the work tree holds no
-layout offset runs.
+Reset values of the grade
+-------------------------
+
+The RTL now takes its grade from its file list. The design description of 1.125 GHz names the grade file with
+the reset values 0x0_E38E_38E4, 1,098,632 and 10,986 for the increment, PDELAY_INTERVAL and SYNC_EXPIRY, and that
+of 1.25 GHz names the one with 0x0_CCCC_CCCD, 1,220,703 and 12,207. The bench still reads nothing of the grade
+from the RTL. It derives the expected reset values from ``+period_ns``, the increment as the nominal increment of
+the period and the two tick counts as the whole ticks of 1,024 core cycles in 1 s and in 10 ms. The fixed
+1.125 GHz reset increment of the model is gone. The ``+increment`` knob still replaces only the programmed
+increment, never the expected reset value.
+
+Two checks read the reset values. ``reset_increment`` compares INCREMENT and ACTIVE_INCREMENT with the grade's
+increment, and ``reset_ticks`` compares PDELAY_INTERVAL and SYNC_EXPIRY with the grade's tick counts. Both run
+after every core reset of the block alone (the time test, the resets test twice, the sync test and the release
+test). ``reset_increment`` also runs after the reset of every domain at the start of the errors test. Neither
+runs after the bring-up reset of the other tests, because four more register reads there move the traffic of the
+workload and calibration runs. An earlier pass of run b22_0889 with the reads in the bring-up changed the
+calibration's ingress entries from (-821, -309, 403) to (-2,901, -1,359, 459) and the workload's worst and mean
+timestamp errors from 0.946 and 0.042 ns to 0.920 and 0.035 ns, so ``scripts/check_calibration_table.sh`` would no
+longer have found the committed table in the calibration run.
+
+A run without ``+period_ns`` now fails ``period`` at once. It used to take 0.888889 ns, and on the 1.25 GHz RTL
+the calibration run, which reads neither the table nor the reset values, would then have passed.
+
+The resets test no longer covered two branches of the Sync tracker (the negative offset of the square and the
+saturated 24-bit minimum), which a single Sync of its random traffic had reached by chance before the reads moved
+its timing. The sync test now sends its last pair 10 ms before their origin time, and the model saturates the
+minimum and the maximum at 24 bits as the entry does. Without that saturation in the model the sync test fails
+``statistics`` on both paths (minimum -8,388,608 against -9,999,999.9), so the new pair is checked and not only
+covered.
 
 Runs
 ----
 
-The two grade runs were made with ``signoff run signoff/atoll_tc.toml --only bench --out build/signoff/grade_0889 -j 4``
-and ``signoff run signoff/atoll_tc_1g25.toml --only bench --out build/signoff/grade_08 -j 4``, and the coverage run with
-``signoff run signoff/atoll_tc.toml --only bench,coverage --out build/signoff/grade_cov -j 4``. The simulated time is
-sign-off's ``rtl_simulation_s`` over all eleven runs. It follows the machine's load, which another sign-off shared
-during these runs, and the unchanged bench gave 32.9 s in run ``grade_base`` before this change.
+The three runs are ``signoff run signoff/atoll_tc.toml --only bench --out build/signoff/b22_0889 -j 4``,
+``signoff run signoff/atoll_tc_1g25.toml --only bench --out build/signoff/b22_08 -j 4`` and
+``signoff run signoff/atoll_tc.toml --only bench,coverage --out build/signoff/b22_cov -j 4``. The runs before
+this change are grade_0889, grade_08 and grade_cov. The simulated time is sign-off's ``rtl_simulation_s`` over
+the eleven runs of each. It follows the machine's load, and a timing sign-off of another configuration ran beside
+b22_0889 and the first pass of b22_08. Earlier passes of those two runs on a quieter machine, with a bench that
+differed only in the sync test's last pair and in how it treats a missing period, gave 19.9 s and 24.0 s.
 
 ==========  ==========  ==============  =========  ==============  ===================  ================
 Run         Core clock  Bench           Line rate  Timestamp       Mean timestamp       Simulation (s)
                                         (%)        error (ns)      error (ns)
 ==========  ==========  ==============  =========  ==============  ===================  ================
 grade_0889  0.888889    19 of 19 items  99.994     0.946           0.042                30.1
+b22_0889    0.888889    19 of 19 items  99.994     0.946           0.042                34.7
 grade_08    0.8         18 of 19 items  100        0.837           0.022                21.3
+b22_08      0.8         19 of 19 items  100        0.837           0.022                29.0
 grade_cov   0.888889    19 of 19 items  99.994     0.946           0.042                21.9
+b22_cov     0.888889    19 of 19 items  99.994     0.946           0.042                19.9
 ==========  ==========  ==============  =========  ==============  ===================  ================
 
-Coverage in run ``grade_cov`` passed with 94.858% of lines (2,601 of 2,742) and 92.308% of branches (1,152 of 1,248),
-the same as the 94.86% and 92.31% before the change. At 0.888889 ns the bench programs the values it programmed
-before (the same increment, Pdelay intervals and Sync expiries), and ``scripts/check_calibration_table.sh`` confirmed
-that the calibration run still gives the committed table.
+At 0.888889 ns the bench programs the values it programmed before, and the figures are the same to the last
+digit. ``scripts/check_calibration_table.sh`` finds each committed table in the calibration run of its grade
+(b22_0889 and b22_08). In run b22_08 all eleven runs end with BENCH PASS, the time test among them.
 
-The one item that fails in run ``grade_08`` is ``+test=time``, and it shows a gap between the RTL and the 1.25 GHz
-grade, not a fault of the bench. A block whose core alone was reset restarts with the increment's reset value,
-0x0_E38E_38E4, which runs local time 111,111 ppm fast at 0.8 ns. The capture-and-adjust repair of the interface
-document (Time) then leaves the block's time off the switch's, and the run fails ``time_adjust`` once,
-``ingress_error`` 180 times, ``egress_error`` 84 times and ``time_rate`` after the repair (111,111.111 ppm). The
-specification (Limitations) lets the repair restore time only while the switch runs the nominal increment, and at
-1.25 GHz the switch runs 0x0_CCCC_CCCD, so the repair cannot work in that grade. A reset value that follows the
-grade, or a statement that in the 1.25 GHz grade every block is loaded again after a core reset of one, would settle
-it. The failing run stays in.
+.. code-block:: text
 
-Checks against bad inputs
--------------------------
+   test time, core period 0.800000 ns
+   note 0.000 ns: reset values expected: increment 0cccccccd, Pdelay interval 1220703 and Sync expiry 12207 ticks
+   time rate after the repair: local time advanced 9237.600 ns in 9237.600 ns, 0.000 ppm against 0.0 ppm meant
+   BENCH PASS
 
-``scripts/bench_bad_inputs.sh`` builds the bench once for each compensation table with the simulator (two builds,
-through the batch rule of ``tools/sim.mk``) and runs each case. A case passes only when its run ends with BENCH FAIL
-and the named check is the only one that failed. All seven cases passed (``build/bench_grade/bad_inputs``), and
-again on a clean checkout of commit 47eee6f (7 caught, 0 not, in 8 s).
+The first pass of run b22_08 failed on the one item that is not a run. ``signoff/pending`` still held the row
+``atoll_tc_1g25:bench:run/test=time`` for the time test that used to fail, and sign-off fails a pending row under
+which nothing fails. That pass took 37.7 s of simulation.
 
-==========================  =========  ===================================  =======================  ==================================
-Check                       Test       Input                                Table                    What the check printed
-==========================  =========  ===================================  =======================  ==================================
-``compensation_period``     errors     ``+period_ns=0.8``                   1.125 GHz                table measured at 0.888889 ns
-``compensation_period``     errors     ``+period_ns=0.888889``              1.25 GHz                 table measured at 0.800000 ns
-``time_rate``               time       ``+period_ns=0.8``,                  1.25 GHz                 9,136.889 ns of local time in
-                                       ``+increment=0E38E38E4``                                      8,223.200 ns, 111,111.111 ppm
-``pdelay_interval_ticks``   errors     ``+period_ns=0.8``,                  1.25 GHz                 1,098,632 ticks give 0.900 s
-                                       ``+pdelay_interval=1098632``
-``pdelay_interval_ticks``   errors     ``+period_ns=0.888889``,             1.125 GHz                1,220,703 ticks give 1.111 s
-                                       ``+pdelay_interval=1220703``
-``sync_expiry_ticks``       sync       ``+period_ns=0.8``,                  1.25 GHz                 8 ticks give 6,553.6 ns
-                                       ``+sync_expiry=8``
-``sync_expiry_ticks``       sync       ``+period_ns=0.888889``,             1.125 GHz                9 ticks give 8,192.0 ns
-                                       ``+sync_expiry=9``
-==========================  =========  ===================================  =======================  ==================================
+.. code-block:: text
 
-The knobs ``+increment``, ``+pdelay_interval`` and ``+sync_expiry`` replace every value of that setting that the bench
-programs. ``time_rate`` compares two captures of local time with the simulation time between their core edges, so it
-does not rely on the programmed increment. It runs after the load and after the core reset repair in ``+test=time``,
-and with the increment trimmed by 100 ppm in ``+test=burst_ppm``, with a bound of 1 ppm. The period of 0.888889 ns is
-itself 0.125 ppm off 1.125 GHz, and run ``grade_0889`` measured -0.125 ppm after the load.
+   FAIL  bench        19 of 20 items passed, 243 s
+           fail pending/run/test=time: nothing fails under the pending row atoll_tc_1g25:bench:run/test=time: remove the row
+
+The row has since been taken out of ``signoff/pending``, and the repeated run b22_08 in the table passed.
+
+.. code-block:: text
+
+   PASS  bench        19 of 19 items passed, 286 s
+   figures: bench_line_rate_pct=100 bench_ts_error_ns=0.837 bench_ts_mean_error_ns=0.022
+
+Coverage in run b22_cov passed with 94.858% of lines (2,601 of 2,742) and 92.308% of branches (1,152 of 1,248),
+the same as in run grade_cov. An earlier pass without the sync test's new pair gave 94.785% and 92.147%, and the
+two Sync tracker lines named above made the difference.
 
 Figures that follow the core period
 -----------------------------------
 
-A tick is 1,024 core cycles. Each tick count is the number of whole ticks in its time, as the reset values count
-1 s and 10 ms at 1.125 GHz, and ``pdelay_interval_ticks`` and ``sync_expiry_ticks`` fail when a programmed count is
-not that number.
+Every constant of the bench and the model that could be tied to the 1.125 GHz grade was looked up again. Places
+are lines of ``tb/atoll_tc_tb.sv`` unless the model (``tb/atoll_model_pkg.sv``) is named.
 
-===========================================  ==========================  ==================================================
-Figure                                       Before                      Now
-===========================================  ==========================  ==================================================
-Nominal increment (bring-up, time model)     0x0_E38E_38E4 fixed         from the clock rounded to a kHz
-Increment trimmed by 100 ppm (burst_ppm)     from the fixed value        from the grade's nominal increment
-Default Pdelay interval                      1,098,632 ticks             1 s (1,098,632 and 1,220,703 ticks)
-Pdelay interval in the pdelay and resets     1 tick                      1 us (1 tick at both grades)
-Default Sync expiry                          1 tick                      1 us (1 tick at both grades)
-Sync expiry of the sync test                 8 ticks                     8 us (8 and 9 ticks)
-Waits for an expiry in the sync test         8 ticks of the period       the programmed ticks of the period
-PDELAY_REQ_TX bounds (pdelay)                8 to 20                     from the enabled time over the interval
-                                                                         (8 to 19 and 8 to 20)
-LINK_DELAY_COUNT bound after a core reset    1 to 4                      requests in the first 3 us, plus one (4 at both)
-Watchdogs                                    ns per test                 core cycles, the same ns at 1.125 GHz
-Receive reopening phases (release)           0.35 and 0.65 ns            the same fractions of the core cycle
-Receive reopening window (release)           0.12 ns                     0.12 ns, widened by 0.04 ns after 64 misses
-===========================================  ==========================  ==================================================
-
-These already followed the period and were kept: the pairing model's expiry (ticks times 1,024 core cycles), the wait
-for a counted expiry, the transmit latency bound (9 core plus 5 transmit cycles) and its spread (one core plus one
-transmit cycle), the word latency bound (3 receive plus 6 core cycles), the line time of a disabled port plus one core
-cycle, the core reset a few picoseconds before a core edge, and the half-cycle offsets of the fabric and AXI drivers.
-The AXI time-out and the reset and reopening edges are counted in clock cycles. These do not depend on the core period
-and were kept: the line-rate bound of 99.5% (bytes on the PCS), the timestamp bounds of 2 ns and 0.5 ns (interface
-document), the receive and transmit periods, and fixed waits that exceed a core-cycle bound several times over at both
-grades, such as 1,000 ns for 64 probes of three core cycles.
+======================================================  ================  ===========  ==============================================
+Constant                                                Place             Verdict      Reason
+======================================================  ================  ===========  ==============================================
+Reset increment 0x0_E38E_38E4 of the model              model 68 (gone)   follows      the expected reset value is the nominal
+                                                                                       increment of the period (3926)
+Reset PDELAY_INTERVAL 1,098,632 and SYNC_EXPIRY 10,986  26, 27, 3927      follows      whole ticks of 1 s and 10 ms at the period
+Default core period 0.888889 ns                         3916 (gone)       follows      no default, a run without ``+period_ns``
+                                                                                       fails ``period``
+Local time model's first period and increment           model 669, 670    follows      taken from the period when the model is made
+Nominal increment of bring-up and time model            model 72          follows      the clock rounded to a kHz
+Programmed times of 1 s, 1 us, 1 us and 8 us            20 to 23          follows      converted to whole ticks at the period
+Increment trimmed by 100 ppm                            1923              follows      from the nominal increment
+Watchdogs of 1,125 to 562,500                           3959 to 4060      follows      core cycles, the same ns as before at
+                                                                                       1.125 GHz
+AXI time-out of 4,000                                   14                follows      cfg cycles
+Reset and reopening edges 3, 6, 4 and 67                361, 3584 to 86   follows      clock edges
+Transmit latency, 9 core plus 5 transmit cycles         778               follows      cycles (20.8 ns and 20.0 ns)
+Transmit latency spread, one core plus one transmit     1894              follows      cycles
+Word latency, 3 receive plus 6 core cycles              963               follows      cycles (13.01 ns and 12.48 ns)
+Disabled port, line time plus one core cycle            3202              follows      cycles
+PDELAY_REQ_TX bound                                     2987              follows      enabled time over the interval in ticks
+LINK_DELAY_COUNT bound after a core reset               2649              follows      requests of the first 3 us in ticks
+Sync expiry waits                                       1350, 3321, 3403  follows      programmed ticks of the period
+Reopening phases 0.35 and 0.65 ns                       3614              follows      0.39375 and 0.73125 core cycles
+Reopening window 0.12 ns, widened by 0.04 ns            3626              follows      now 0.135 and 0.045 core cycles, with a
+                                                                                       limit of 256 edges
+Core reset 4 to 6 ns after an indirect read starts      2476              follows      now 4.5 to 6.75 core cycles
+Receive hold of 70,000 core cycles                      2072              follows      core cycles
+Core reset 5 ps before a core edge                      2505              follows      one period less 5 ps
+Compensation tables                                     tests/cases       follows      one per grade, named by the design
+                                                                                       description, ``compensation_period``
+Receive and transmit period 2.56 ns                     11                independent  link clocks of 390.625 MHz (comment)
+Timestamp bounds 2 ns and 0.5 ns                        12, 13            independent  interface document (comment)
+Rate bound of 1 ppm                                     30                independent  a ratio, with its comment
+Line rate bound 99.5%, 0.32 ns per byte                 1870              independent  bytes on the PCS
+Lane-4 offset 1.28 ns                                   model 156         independent  half a receive cycle
+Reset 0.3 ns after a cfg edge                           3693, 3701        independent  before the next core edge at either grade
+                                                                                       (comment)
+Wait of 1 us for a full probe                           3461              independent  192 core cycles at most (comment)
+Reset widths of 10 to 40 ns, release spread of 3 ns     2368, 1289        independent  many cycles of every clock at either grade
+Fixed waits and drain limits in ns                      throughout        independent  line time, not core cycles
+======================================================  ================  ===========  ==============================================
 
 At 0.8 ns a receive cycle is exactly 3.2 core cycles, so with no frequency offset the receive edges meet only five
-phases of the core clock, 0.16 ns apart. The reopening window of 0.12 ns could then miss every edge, which hung the
-release test until the window was allowed to widen. A sweep of that test at 0.8 ns in the simulator, over windows of 0.17 ns
-from 0.0 to 0.7 ns after a core edge and seeds 1 to 3, gave the sixth receive edge at every phase met (0.009 to
-0.723 ns), on all three ports.
+phases of the core clock, 0.16 ns apart. The reopening window starts at 0.108 ns there and widens to 0.144 ns and
+0.18 ns, so it always finds an edge. It fails ``reopen_window`` after 256 receive edges, where it spans 0.315
+cycles, and the test then goes on from that edge.
+
+Checks against bad inputs
+-------------------------
+
+``scripts/bench_bad_inputs.sh`` builds the bench once for each pair of design description and compensation table
+(four builds, through the batch rule of ``tools/sim.mk``, three at a time) and runs each case. A case passes only
+when its run ends with BENCH FAIL and the named check is the only one that failed. All fourteen cases passed in
+the bad-input run ``build/bench22/bad_inputs`` (14 caught, 0 not, in 65 s while a timing sign-off of another
+configuration ran beside it).
+
+Every case that runs at 0.8 ns builds the 1.25 GHz RTL, and every case at 0.888889 ns the 1.125 GHz RTL, except
+where the RTL of the other grade is the bad input. The time-rate case now runs the burst test with 10 us phases.
+In the time test the same knob also fails ``time_adjust`` and both timestamp checks, because the block restarts
+from its core reset with the grade's increment while the switch runs the knob's. Two knobs were added, and
+neither changes anything when absent. ``+count_bound_period_ns`` gives the bounds of PDELAY_REQ_TX and
+LINK_DELAY_COUNT another core period, and those bounds sit in different tests. ``+reopen_skew`` moves both
+reopening phases by a share of a core cycle.
+
+===========================  =========  =====================================  =========  =========  ==========================================
+Check                        Test       Input                                  RTL        Table      What the check printed
+===========================  =========  =====================================  =========  =========  ==========================================
+``compensation_period``      errors     ``+period_ns=0.8``                     1.25 GHz   1.125 GHz  table measured at 0.888889 ns
+``compensation_period``      errors     ``+period_ns=0.888889``                1.125 GHz  1.25 GHz   table measured at 0.800000 ns
+``time_rate``                burst_ppm  ``+period_ns=0.8``,                    1.25 GHz   1.25 GHz   11,313.131 ns of local time in
+                                        ``+increment=0E38E38E4``,                                    10,180.800 ns, 111,222.222 ppm against 100
+                                        ``+burst_ns=10000``
+``pdelay_interval_ticks``    errors     ``+period_ns=0.8``,                    1.25 GHz   1.25 GHz   1,098,632 ticks give 0.900 s
+                                        ``+pdelay_interval=1098632``
+``pdelay_interval_ticks``    errors     ``+period_ns=0.888889``,               1.125 GHz  1.125 GHz  1,220,703 ticks give 1.111 s
+                                        ``+pdelay_interval=1220703``
+``sync_expiry_ticks``        sync       ``+period_ns=0.8``,                    1.25 GHz   1.25 GHz   8 ticks give 6,553.6 ns
+                                        ``+sync_expiry=8``
+``sync_expiry_ticks``        sync       ``+period_ns=0.888889``,               1.125 GHz  1.125 GHz  9 ticks give 8,192.0 ns
+                                        ``+sync_expiry=9``
+``reset_increment``          errors     ``+period_ns=0.8``                     1.125 GHz  1.25 GHz   INCREMENT and ACTIVE_INCREMENT
+                                                                                                     0x0_E38E_38E4, expected 0x0_CCCC_CCCD
+``period``                   errors     no ``+period_ns``                      1.125 GHz  1.125 GHz  no +period_ns
+``reset_ticks``              release    ``+period_ns=0.8000002``               1.25 GHz   1.25 GHz   1,220,703 and 12,207, expected 1,220,702
+                                                                                                     and 12,207
+``pdelay_counters``          pdelay     ``+period_ns=0.8``,                    1.25 GHz   1.25 GHz   PDELAY_REQ_TX 11 in 15,510 ns, 3 to 9
+                                        ``+count_bound_period_ns=2.0``                               expected
+``first_link_delay``         resets     ``+period_ns=0.888889``,               1.125 GHz  1.125 GHz  LINK_DELAY_COUNT 3, 1 to 2 expected
+                                        ``+count_bound_period_ns=2.0``
+``watchdog``                 burst_ppm  ``+period_ns=0.888889``,               1.125 GHz  1.125 GHz  still running after 500,000 ns
+                                        ``+burst_ns=160000``                                         (562,500 core cycles)
+``reopen_window``            release    ``+period_ns=0.8``,                    1.25 GHz   1.25 GHz   none of 256 receive edges 0.875 to
+                                        ``+reopen_skew=0.7``                                         1.127 ns after a core edge
+===========================  =========  =====================================  =========  =========  ==========================================
+
+The RTL of the other grade fails both reset checks at once, so ``reset_ticks`` is shown on a period 0.25 ppm
+longer than 0.8 ns. That period keeps the 1.25 GHz increment, which holds up to 0.8000003 ns, but 1 s then holds
+only 1,220,702 whole ticks. The reset-increment case runs the errors test, which reads no tick count.
 
 Not done and weak points
 ------------------------
 
-* ``+test=time`` fails at 0.8 ns, as described above, so the 1.25 GHz grade does not pass the whole bench.
-* ``pdelay_interval_ticks`` and ``sync_expiry_ticks`` compare the programmed tick count with the intended time at the
-  bench's period, so they catch a setting that does not suit the grade but measure nothing in the block. The block's
-  tick is seen only through the PDELAY_REQ_TX bounds and the expiry waits, whose tolerances are wide. The 1 s default
-  interval is never observed in simulation.
-* The test figures of the Pdelay interval and the default Sync expiry give one tick at both grades, so a setting of
-  the other grade is caught only for the 1 s interval and the sync test's expiry.
-* No ``time_rate`` case runs at 0.888889 ns, because a wrong increment there also fails ``time_adjust``, the block
-  restarting with the reset value.
-* Coverage, mutants and gate-level runs were not made at 0.8 ns. The 1.25 GHz table has only its calibration part,
-  since that grade has no layout.
-* The local time model starts with the 1.125 GHz figures before the first load. No check reads it before a load.
-* The bounds that now follow the period (PDELAY_REQ_TX, LINK_DELAY_COUNT after a core reset, the watchdogs in core
-  cycles and the widening reopening window) were not each seen to fail on a bad input. The seven cases above cover the
-  four new checks: ``compensation_period``, ``time_rate``, ``pdelay_interval_ticks`` and ``sync_expiry_ticks``.
+* Coverage, mutants and gate-level runs were not made at 0.8 ns, nor mutants and gate-level runs at 0.888889 ns.
+  The unit benches were not run. The 1.25 GHz table has only its calibration part, since that grade has no
+  layout.
+* At 0.8 ns the transmit latency bound of 9 core plus 5 transmit cycles is 20.0 ns, below the fixed latency of
+  16 slots (20.48 ns) of the specification (Latency). The burst test passes at its 100 us phases. A probe in the
+  batch simulator with ``+burst_ns=145000`` at 0.8 ns failed ``tx_latency`` 9 times (20.125 ns in the six it
+  printed), all in the phase with equal clocks and the increment trimmed, before the watchdog ended it. At
+  0.888889 ns the bound is 20.8 ns, and the watchdog case with 160 us phases failed nothing else.
+* The bounds of PDELAY_REQ_TX (8 to 19 at 0.888889 ns, 8 to 20 at 0.8 ns, with 10 and 11 counted) and of
+  LINK_DELAY_COUNT after a core reset (1 to 4, with 3 counted) are wide. Their cases needed a period of 2 ns, and
+  by their arithmetic bounds that kept the period of the other grade would still pass.
+* ``reset_increment`` and ``reset_ticks`` compare the block with what the bench derives from the period. Six tests
+  (workload, calibration, burst_ppm, stall, backpressure and pdelay) read no reset value, for the reason given
+  above. The 1 s interval is still never observed in simulation.
+* A probe of the release test in the batch simulator at 0.888889 ns with ``+reopen_skew=0.7`` failed
+  ``receive_reopen`` twice besides ``reopen_window``, as port i dropped a frame whose /S/ came on the sixth
+  receive edge. At that grade the reopening edge depends on the phase, and the test covers only its two phases.
+* A time-rate case in the time test would also fail ``time_adjust``, ``ingress_error`` and ``egress_error``, so
+  the case runs the burst test instead.
+* The simulated time of b22_0889 and of the first pass of b22_08 rose with the load of a timing sign-off beside
+  them, and that pass used 37.7 s of the 40 s.

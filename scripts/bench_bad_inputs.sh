@@ -16,44 +16,63 @@ if [ ! -d "$cell_models" ]; then
   fail "no cell models at '$cell_models' (FLOW_HOME unset or kit missing)"
 fi
 
-# one build per compensation table, named by its folder; each case is the table, the check that must fail
-# and the plusargs of its run
+# each case is the design description that gives the RTL grade, the compensation table, the check that must
+# fail and the plusargs of its run
 cases=(
-  "tests/cases             compensation_period    +test=errors +period_ns=0.8"
-  "tests/cases/grade_1g25  compensation_period    +test=errors +period_ns=0.888889"
-  "tests/cases/grade_1g25  time_rate              +test=time +period_ns=0.8 +increment=0E38E38E4"
-  "tests/cases/grade_1g25  pdelay_interval_ticks  +test=errors +period_ns=0.8 +pdelay_interval=1098632"
-  "tests/cases             pdelay_interval_ticks  +test=errors +period_ns=0.888889 +pdelay_interval=1220703"
-  "tests/cases/grade_1g25  sync_expiry_ticks      +test=sync +period_ns=0.8 +sync_expiry=8"
-  "tests/cases             sync_expiry_ticks      +test=sync +period_ns=0.888889 +sync_expiry=9"
+  "design_1g25.json  tests/cases             compensation_period              +test=errors +period_ns=0.8"
+  "design.json       tests/cases/grade_1g25  compensation_period              +test=errors +period_ns=0.888889"
+  "design_1g25.json  tests/cases/grade_1g25  time_rate                        +test=burst_ppm +period_ns=0.8 +increment=0E38E38E4 +burst_ns=10000"
+  "design_1g25.json  tests/cases/grade_1g25  pdelay_interval_ticks            +test=errors +period_ns=0.8 +pdelay_interval=1098632"
+  "design.json       tests/cases             pdelay_interval_ticks            +test=errors +period_ns=0.888889 +pdelay_interval=1220703"
+  "design_1g25.json  tests/cases/grade_1g25  sync_expiry_ticks                +test=sync +period_ns=0.8 +sync_expiry=8"
+  "design.json       tests/cases             sync_expiry_ticks                +test=sync +period_ns=0.888889 +sync_expiry=9"
+  "design.json       tests/cases/grade_1g25  reset_increment                  +test=errors +period_ns=0.8"
+  "design.json       tests/cases             period                           +test=errors"
+  "design_1g25.json  tests/cases/grade_1g25  reset_ticks                      +test=release +period_ns=0.8000002"
+  "design_1g25.json  tests/cases/grade_1g25  pdelay_counters                  +test=pdelay +period_ns=0.8 +count_bound_period_ns=2.0"
+  "design.json       tests/cases             first_link_delay                 +test=resets +period_ns=0.888889 +count_bound_period_ns=2.0"
+  "design.json       tests/cases             watchdog                         +test=burst_ppm +period_ns=0.888889 +burst_ns=160000"
+  "design_1g25.json  tests/cases/grade_1g25  reopen_window                    +test=release +period_ns=0.8 +reopen_skew=0.7"
 )
 
-tables=$(for entry in "${cases[@]}"; do echo "$entry" | awk '{print $1}'; done | sort -u)
-for table in $tables; do
+build_name() {
+  echo "${1%.json}_$(echo "$2" | tr '/' '_')"
+}
+
+builds=$(for entry in "${cases[@]}"; do echo "$entry" | awk '{print $1, $2}'; done | sort -u | tr ' ' ':')
+for pair in $builds; do
+  design=${pair%%:*}
+  table=${pair#*:}
+  [ -s "$design" ] || fail "no design description $design"
   [ -s "$table/atoll_compensation.svh" ] || fail "no compensation table in $table"
 done
 
 # the design's files and the bench as in the sign-off build, with the kit's clock gate model
-for table in $tables; do
-  build="$out/$(echo "$table" | tr '/' '_')"
+for pair in $builds; do
+  design=${pair%%:*}
+  table=${pair#*:}
+  build="$out/$(build_name "$design" "$table")"
   mkdir -p "$build" || fail "cannot create $build"
   {
     echo "+incdir+$(realpath "$table")"
-    python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' | xargs realpath
+    python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design" | xargs realpath
     realpath tb/models/fakeram7_*.sv tb/atoll_model_pkg.sv tb/atoll_tc_tb.sv
     realpath "$cell_models"/asap7sc7p5t_SEQ_RVT_*.v
-  } > "$build/batch.f" || fail "file list of $table not built"
+  } > "$build/batch.f" || fail "file list of $design with $table not built"
   : > "$build/lanes.txt"
   for entry in "${cases[@]}"; do
-    read -r case_table check arguments <<< "$entry"
-    [ "$case_table" = "$table" ] && echo "$arguments" >> "$build/lanes.txt"
+    read -r case_design case_table check arguments <<< "$entry"
+    [ "$case_design" = "$design" ] && [ "$case_table" = "$table" ] && echo "$arguments" >> "$build/lanes.txt"
   done
 done
 
-# the builds side by side, two rows at a time each
-for table in $tables; do
-  build="$out/$(echo "$table" | tr '/' '_')"
+# three builds at a time, two rows at a time each, so that no more than six threads run
+for pair in $builds; do
+  build="$out/$(build_name "${pair%%:*}" "${pair#*:}")"
   rm -f "$build/batch/records.txt"
+  while [ "$(jobs -rp | wc -l)" -ge 3 ]; do
+    wait -n
+  done
   make -s -f tools/sim.mk "$build/batch/records.txt" SIM_TOP=atoll_tc_tb SIM_JOBS=2 SIM_BUILD_THREADS=2 > /dev/null 2>&1 &
 done
 wait
@@ -61,14 +80,16 @@ wait
 # a case passes when its run ends with BENCH FAIL and the intended check is the only one that failed
 caught=0
 missed=0
-for table in $tables; do
-  build="$out/$(echo "$table" | tr '/' '_')"
+for pair in $builds; do
+  design=${pair%%:*}
+  table=${pair#*:}
+  build="$out/$(build_name "$design" "$table")"
   row=0
   for entry in "${cases[@]}"; do
-    read -r case_table check arguments <<< "$entry"
-    [ "$case_table" = "$table" ] || continue
+    read -r case_design case_table check arguments <<< "$entry"
+    [ "$case_design" = "$design" ] && [ "$case_table" = "$table" ] || continue
     log="$build/batch/rows/$row/stdout"
-    name="$arguments with $table"
+    name="$arguments on $design with $table"
     listed=$(sed -n "$((row + 1))p" "$build/batch/rows.txt" 2>/dev/null)
     row=$((row + 1))
     if [ "$listed" != "$((row - 1)) $arguments" ]; then

@@ -65,14 +65,24 @@ package atoll_model_pkg;
   localparam logic [15:0] TABLE_HISTORY_A = 16'h5800;
 
   localparam logic [31:0] ID_VALUE = 32'h4154_0100;
-  localparam logic [35:0] RESET_INCREMENT = 36'h0_E38E_38E4;
 
   // nominal increment of a core period, 4 ns bits and 32 fraction bits. A grade's period is its clock
-  // rounded to a kHz (0.888889 ns stands for 1.125 GHz), so the increment is taken from that clock
+  // rounded to a kHz (0.888889 ns stands for 1.125 GHz), so the increment is taken from that clock. A core
+  // reset sets the increment to this value of the block's grade
   function automatic logic [35:0] nominal_increment(real period_ns);
     longint clock_khz;
     clock_khz = longint'(1.0e6 / period_ns);
     return 36'(((64'd1_000_000 << 32) + 64'(clock_khz / 2)) / 64'(clock_khz));
+  endfunction
+
+  function automatic real increment_ns(logic [35:0] increment);
+    return real'(increment[35:32]) + real'(increment[31:0]) / 4294967296.0;
+  endfunction
+
+  // whole ticks of 1,024 core cycles in a time; a core reset sets PDELAY_INTERVAL to those of 1 s and
+  // SYNC_EXPIRY to those of 10 ms
+  function automatic logic [31:0] whole_ticks(real time_ns, real period_ns);
+    return 32'(longint'($floor(time_ns / (1024.0 * period_ns))));
   endfunction
 
   localparam int CONTROL_PDELAY_LSB = 4;
@@ -654,10 +664,10 @@ package atoll_model_pkg;
     real offset;
     bit valid;
 
-    function new();
+    function new(real core_period);
       anchor_time = 0.0;
-      period = 0.888889;
-      increment = 0.888888889;
+      period = core_period;
+      increment = increment_ns(nominal_increment(core_period));
       base_sec = 0;
       base_ns = 0;
       offset = 0.0;
@@ -667,7 +677,7 @@ package atoll_model_pkg;
     function void load(real anchor, real core_period, logic [35:0] increment_value, longint sec, longint ns);
       anchor_time = anchor;
       period = core_period;
-      increment = real'(increment_value[35:32]) + real'(increment_value[31:0]) / 4294967296.0;
+      increment = increment_ns(increment_value);
       base_sec = sec;
       base_ns = ns;
       offset = 0.0;

@@ -7,6 +7,7 @@ module atoll_tc_tb;
 
   localparam int PORTS = 3;
   localparam string port_names [3] = '{"a", "b", "i"};
+  // the link clocks and the interface's timestamp bounds are the same at every core grade
   localparam real RX_NOMINAL_PERIOD = 2.56;
   localparam real TIMESTAMP_BOUND = 2.0;
   localparam real MEAN_BOUND = 0.5;
@@ -21,6 +22,10 @@ module atoll_tc_tb;
   localparam real SYNC_EXPIRY_NS = 1000.0;
   localparam real SYNC_EXPIRY_TEST_NS = 8000.0;
 
+  // times that the reset values count
+  localparam real PDELAY_INTERVAL_RESET_NS = 1.0e9;
+  localparam real SYNC_EXPIRY_RESET_NS = 1.0e7;
+
   // local time against simulation time; a period of 0.888889 ns alone is 0.125 ppm off 1.125 GHz
   localparam real RATE_BOUND_PPM = 1.0;
 
@@ -31,6 +36,11 @@ module atoll_tc_tb;
   real watchdog_ns;
   bit finished;
   logic [35:0] increment_nominal;
+  logic [35:0] increment_at_reset;
+  logic [31:0] pdelay_interval_at_reset;
+  logic [31:0] sync_expiry_at_reset;
+  real count_bound_period;
+  real reopen_skew;
   bit pdelay_knob;
   bit sync_knob;
   int pdelay_knob_value;
@@ -46,13 +56,13 @@ module atoll_tc_tb;
     $display("note %0.3f ns: %s", $realtime, message);
   endfunction
 
-  // the whole ticks of 1,024 core cycles in a time, as the reset values count 1 s and 10 ms at 1.125 GHz, or
-  // the knob's count, which must be the same
+  // the whole ticks of 1,024 core cycles in a time, as the reset values count 1 s and 10 ms, or the knob's
+  // count, which must be the same
   function automatic logic [31:0] ticks(string check, real target_ns, bit knob, int knob_value);
     real tick;
     int count;
     tick = 1024.0 * core_period;
-    count = knob ? knob_value : int'($floor(target_ns / tick));
+    count = knob ? knob_value : int'(whole_ticks(target_ns, core_period));
     if (real'(count) * tick > target_ns || target_ns - real'(count) * tick >= tick) begin
       fail(check, $sformatf("%0d ticks of %0.3f ns give %0.1f ns, not the %0.1f ns meant", count, tick, real'(count) * tick, target_ns));
     end
@@ -1240,6 +1250,33 @@ module atoll_tc_tb;
     end
   endtask
 
+  // values that a core reset sets from the grade, read before software writes them
+  task automatic check_reset_increment(string what);
+    logic [31:0] frac;
+    logic [31:0] ns;
+    logic [31:0] active_frac;
+    logic [31:0] active_ns;
+    read_register(REG_INCREMENT_FRAC, frac);
+    read_register(REG_INCREMENT_NS, ns);
+    read_register(REG_ACTIVE_INCREMENT_FRAC, active_frac);
+    read_register(REG_ACTIVE_INCREMENT_NS, active_ns);
+    if ({ns[3:0], frac} !== increment_at_reset || {active_ns[3:0], active_frac} !== increment_at_reset) begin
+      fail("reset_increment", $sformatf("%s: INCREMENT %09h and ACTIVE_INCREMENT %09h, expected %09h at %0.6f ns", what,
+                                        {ns[3:0], frac}, {active_ns[3:0], active_frac}, increment_at_reset, core_period));
+    end
+  endtask
+
+  task automatic check_reset_ticks(string what);
+    logic [31:0] interval;
+    logic [31:0] expiry;
+    read_register(REG_PDELAY_INTERVAL, interval);
+    read_register(REG_SYNC_EXPIRY, expiry);
+    if (interval !== pdelay_interval_at_reset || expiry !== sync_expiry_at_reset) begin
+      fail("reset_ticks", $sformatf("%s: PDELAY_INTERVAL %0d and SYNC_EXPIRY %0d, expected %0d and %0d ticks of %0.3f ns", what,
+                                    interval, expiry, pdelay_interval_at_reset, sync_expiry_at_reset, 1024.0 * core_period));
+    end
+  endtask
+
   // resets
   task automatic reset_all();
     core_rst_n = 1'b0;
@@ -1386,6 +1423,8 @@ module atoll_tc_tb;
       note("the block never became ready, so the test stops here");
       finish_run();
     end
+    // the reset values are not read here. Reads would move the traffic of the workload and calibration runs,
+    // and the calibration run must still give the committed compensation table
     program_block(use_table, 1);
     pulse_time_load(1, capture_instant);
     wait_core_cycles(4);
@@ -2280,8 +2319,8 @@ module atoll_tc_tb;
     wait_core_ready();
     time_valid_expected = 0;
     model_reset();
-    expect_register(REG_ACTIVE_INCREMENT_FRAC, RESET_INCREMENT[31:0], 32'hFFFF_FFFF, "ACTIVE_INCREMENT_FRAC after the core reset");
-    expect_register(REG_ACTIVE_INCREMENT_NS, {28'd0, RESET_INCREMENT[35:32]}, 32'h0000_000F, "ACTIVE_INCREMENT_NS after the core reset");
+    check_reset_increment("after the core reset");
+    check_reset_ticks("after the core reset");
     program_block(1, 0);
     expect_register(REG_STATUS, 32'h1, 32'h3, "STATUS after the core reset");
     pulse_time_load(0, capture_instant);
@@ -2434,7 +2473,7 @@ module atoll_tc_tb;
         end
       end
       begin
-        wait_ns(4.0 + real'($urandom_range(0, 2000)) / 1000.0);
+        wait_ns(core_period * (4.5 + 2.25 * real'($urandom_range(0, 2000)) / 2000.0));
         pulse_reset(0, asserted, released);
       end
     join
@@ -2452,6 +2491,8 @@ module atoll_tc_tb;
     end
     skid_write_across_core_reset();
     expect_register(REG_DOMAIN, 32'd0, 32'hFFFF_FFFF, "DOMAIN after a write refused in the core reset");
+    check_reset_increment("after core resets in traffic");
+    check_reset_ticks("after core resets in traffic");
     model_reset();
     program_block(1, 1);
     pulse_time_load(1, capture_instant);
@@ -2467,6 +2508,8 @@ module atoll_tc_tb;
     pulse_reset(0, asserted, released);
     model_reset();
     wait_core_ready();
+    check_reset_increment("after a core reset near an edge");
+    check_reset_ticks("after a core reset near an edge");
     program_block(1, 1);
     pulse_time_load(1, capture_instant);
     drain(10000.0, "core reset near an edge");
@@ -2603,7 +2646,7 @@ module atoll_tc_tb;
     end
     // the responder answers the requests of about the first 3 us
     read_register(port_register(PORT_A, PORT_LINK_DELAY_COUNT), count);
-    most = int'($floor(3000.0 / (1024.0 * core_period * real'(pdelay_interval_units)))) + 1;
+    most = int'($floor(3000.0 / (1024.0 * count_bound_period * real'(pdelay_interval_units)))) + 1;
     if (count[6:0] < 1 || count[6:0] > most) begin
       fail("first_link_delay", $sformatf("LINK_DELAY_COUNT is %0d after the first exchanges, 1 to %0d expected", count[6:0], most));
     end
@@ -2941,12 +2984,12 @@ module atoll_tc_tb;
       expect_register(port_register(p, PORT_PDELAY_RESP_RX), responses_delivered[p], 32'hFFFF_FFFF, "PDELAY_RESP_RX");
       // never more than one request per interval, and requests held back absorb ticks, so about half as many
       read_register(port_register(p, PORT_PDELAY_REQ_TX), value);
-      most = int'($floor(enabled_ns / (1024.0 * core_period * real'(pdelay_interval_units)))) + 2;
+      most = int'($floor(enabled_ns / (1024.0 * count_bound_period * real'(pdelay_interval_units)))) + 2;
       least = (most - 3) / 2;
       $display("pdelay port %s: PDELAY_REQ_TX %0d in %0.0f ns, %0d to %0d expected", port_names[p], value, enabled_ns, least, most);
       if (value < least || value > most) begin
         fail("pdelay_counters", $sformatf("port %s PDELAY_REQ_TX %0d in %0.0f ns at one request per %0.1f ns, %0d to %0d expected", port_names[p], value,
-                                          enabled_ns, 1024.0 * core_period * real'(pdelay_interval_units), least, most));
+                                          enabled_ns, 1024.0 * count_bound_period * real'(pdelay_interval_units), least, most));
       end
       link_delay_exact[p] = 1;
     end
@@ -3006,6 +3049,7 @@ module atoll_tc_tb;
     if (log.failures > 0) begin
       finish_run();
     end
+    check_reset_increment("after the reset of every domain");
     program_block(1, 0);
     wait_ns(3000.0);
     for (int p = 0; p < PORTS; p++) begin
@@ -3177,21 +3221,24 @@ module atoll_tc_tb;
   function automatic void stats_model(int p, frame f);
     string key;
     real offset;
+    real held;
     key = $sformatf("%0d/%020h", p, f.source_port);
     offset = clock_model.at(f.ref_time) - (clock_model.relative_ts(f.body_timestamp) + correction_ns(f.correction)
                                            + real'(link_delay_expected[p]) / 65536.0);
+    // minimum and maximum saturate at 24 bits
+    held = offset > 8388607.0 ? 8388607.0 : (offset < -8388608.0 ? -8388608.0 : offset);
     if (!stats_count.exists(key)) begin
       stats_count[key] = 0.0;
       stats_sum[key] = 0.0;
       stats_square[key] = 0.0;
-      stats_low[key] = offset;
-      stats_high[key] = offset;
+      stats_low[key] = held;
+      stats_high[key] = held;
     end
     stats_count[key] += 1.0;
     stats_sum[key] += offset;
     stats_square[key] += offset * offset;
-    if (offset < stats_low[key]) stats_low[key] = offset;
-    if (offset > stats_high[key]) stats_high[key] = offset;
+    if (held < stats_low[key]) stats_low[key] = held;
+    if (held > stats_high[key]) stats_high[key] = held;
   endfunction
 
   task automatic check_statistics_table(int p, int expected_masters);
@@ -3341,12 +3388,13 @@ module atoll_tc_tb;
     check_irq("IRQ_STATUS written with all ones");
     write_irq_enable(32'h0);
 
-    // pairs in both orders, then a copy whose partner comes after the expiry
+    // pairs in both orders, the last sent 10 ms before its origin time so that its offset passes the 24-bit
+    // minimum, then a copy whose partner comes after the expiry
     for (int k = 0; k < 20; k++) begin
-      f = stats_sync(k % 2, master_identity(PORT_A, 40 + k % 4), 16'(100 + k), 500.0);
+      f = stats_sync(k % 2, master_identity(PORT_A, 40 + k % 4), 16'(100 + k), k == 19 ? -1.0e7 : 500.0);
       rx_plan[k % 2].push(f);
       wait_ns(300.0);
-      f = stats_sync(1 - k % 2, master_identity(PORT_A, 40 + k % 4), 16'(100 + k), 500.0);
+      f = stats_sync(1 - k % 2, master_identity(PORT_A, 40 + k % 4), 16'(100 + k), k == 19 ? -1.0e7 : 500.0);
       rx_plan[1 - k % 2].push(f);
       wait_ns(200.0);
       paired++;
@@ -3408,7 +3456,8 @@ module atoll_tc_tb;
     expect_register(REG_STATS_OVERFLOW, 32'd0, 32'hFFFF_FFFF, "STATS_OVERFLOW with 64 masters");
     rx_plan[PORT_A].push(stats_sync(PORT_A, colliding_master(64), 16'd1, 300.0));
     drain(5000.0, "65th master");
-    // a full probe of the 64 entries may take up to 64 reads of three cycles after delivery
+    // a full probe of the 64 entries may take up to 64 reads of three core cycles after delivery, well inside
+    // 1 us at either grade
     wait_ns(1000.0);
     expect_register(REG_STATS_OVERFLOW, 32'd1, 32'hFFFF_FFFF, "STATS_OVERFLOW with a 65th master");
     expect_register(REG_IRQ_STATUS, 32'h2, 32'h2, "IRQ_STATUS statistics overflow");
@@ -3526,6 +3575,8 @@ module atoll_tc_tb;
     wait_core_ready();
     check_irq("after a core reset");
     expect_register(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS after a core reset");
+    check_reset_increment("after the core reset");
+    check_reset_ticks("after the core reset");
     end_lenient_windows();
   endtask
 
@@ -3560,26 +3611,33 @@ module atoll_tc_tb;
 
   // two phases of a core cycle, 0.35 and 0.65 ns at 1.125 GHz
   function automatic real reopen_phase(int phase);
-    return core_period * (0.39375 + 0.3375 * real'(phase));
+    return core_period * (0.39375 + 0.3375 * real'(phase) + reopen_skew);
   endfunction
 
-  // an rx_clk_X edge that follows a core_clk edge by a set delay, to within 0.12 ns. At 1.25 GHz a receive
-  // cycle is exactly 3.2 core cycles, so without an offset its edges take only five phases, 0.16 ns apart,
-  // and the window widens by 0.04 ns after every 64 receive edges that miss it
+  // an rx_clk_X edge that follows a core_clk edge by a set delay, to within 0.135 core cycles (0.12 ns at
+  // 1.125 GHz). At 1.25 GHz a receive cycle is exactly 3.2 core cycles, so without an offset its edges take only
+  // five phases, 0.16 ns apart, and the window widens by 0.045 cycles after every 64 receive edges that miss it.
+  // By the 256th edge it spans 0.315 cycles, so the check fails there and the test goes on from that edge
   task automatic rx_edge_after_core(int p, real delay);
     real since;
     real width;
-    int missed;
-    width = 0.12;
-    missed = 0;
+    int edges;
+    bit found;
+    width = 0.135 * core_period;
+    edges = 0;
     do begin
       @(posedge rx_clk[p]);
       since = $realtime - core_edge_time;
-      missed++;
-      if (missed % 64 == 0) begin
-        width += 0.04;
+      edges++;
+      if (edges % 64 == 0) begin
+        width += 0.045 * core_period;
       end
-    end while (!(since >= delay && since < delay + width));
+      found = since >= delay && since < delay + width;
+    end while (!found && edges < 256);
+    if (!found) begin
+      fail("reopen_window", $sformatf("port %s: none of %0d receive edges came %0.3f to %0.3f ns after a core edge", port_names[p],
+                                      edges, delay, delay + width));
+    end
   endtask
 
   // one receive reset released at a set phase, with a frame whose /S/ is sampled on edge start_edge after the release
@@ -3621,7 +3679,8 @@ module atoll_tc_tb;
     clear_statistics();
   endtask
 
-  // the AXI ready signals after a release, counted in cfg edges from the release edge
+  // the AXI ready signals after a release, counted in cfg edges from the release edge. The reset changes 0.3 ns
+  // after a cfg edge, which is before the next core edge at either grade
   task automatic axi_reopen(bit core, int expected_edge);
     int edge_count;
     bit seen;
@@ -3742,6 +3801,8 @@ module atoll_tc_tb;
     drain(1000.0, "core reset");
     model_reset();
     wait_core_ready();
+    check_reset_increment("after the core reset");
+    check_reset_ticks("after the core reset");
     program_block(1, 1);
     pulse_time_load(1, capture_instant);
     end_lenient_windows();
@@ -3755,7 +3816,7 @@ module atoll_tc_tb;
       return;
     end
     finished = 1;
-    note($sformatf("test %s ends, %0.1f%% of its watchdog", test_name, 100.0 * $realtime / watchdog_ns));
+    note($sformatf("test %s ends, %0.1f%% of its watchdog", test_name, watchdog_ns > 0.0 ? 100.0 * $realtime / watchdog_ns : 0.0));
     log.summary();
     if (log.failures == 0) begin
       $display("BENCH PASS");
@@ -3785,7 +3846,6 @@ module atoll_tc_tb;
     check_word_latency = 0;
     serial_next = 1;
     tx_cycle = 0;
-    clock_model = new();
     pairing = new();
     irq_expected = new();
     expired_seen = 0;
@@ -3851,13 +3911,26 @@ module atoll_tc_tb;
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end
-    if (!$value$plusargs("period_ns=%f", core_period)) begin
-      core_period = 0.888889;
+    // a run without +period_ns stops here. A default period would suit one grade's RTL only, and the calibration
+    // run, which reads neither the table nor the reset values, would pass on the other
+    if (!$value$plusargs("period_ns=%f", core_period) || core_period <= 0.0) begin
+      core_period = 0.0;
+      fail("period", "no +period_ns, so the core grade is unknown");
+      finish_run();
+      disable main;
     end
     $display("test %s, core period %0.6f ns", test_name, core_period);
+    clock_model = new(core_period);
+
+    // the grade's reset values, which no knob changes
+    increment_at_reset = nominal_increment(core_period);
+    pdelay_interval_at_reset = whole_ticks(PDELAY_INTERVAL_RESET_NS, core_period);
+    sync_expiry_at_reset = whole_ticks(SYNC_EXPIRY_RESET_NS, core_period);
+    note($sformatf("reset values expected: increment %09h, Pdelay interval %0d and Sync expiry %0d ticks", increment_at_reset,
+                   pdelay_interval_at_reset, sync_expiry_at_reset));
 
     // the grade's settings, which knobs may override
-    increment_nominal = nominal_increment(core_period);
+    increment_nominal = increment_at_reset;
     if ($value$plusargs("increment=%h", increment_nominal)) begin
       note($sformatf("increment %09h from the knob", increment_nominal));
     end
@@ -3868,8 +3941,17 @@ module atoll_tc_tb;
     sync_expiry_units = sync_ticks(SYNC_EXPIRY_NS);
     note($sformatf("increment %09h, Pdelay interval %0d and Sync expiry %0d in ticks of 1,024 core cycles", increment_nominal,
                    pdelay_interval_units, sync_expiry_units));
-    if (increment_nominal !== RESET_INCREMENT) begin
-      note($sformatf("the block restarts from a core reset with the increment %09h", RESET_INCREMENT));
+
+    // knobs that skew the input of one bound, for runs that must fail it
+    if ($value$plusargs("count_bound_period_ns=%f", count_bound_period)) begin
+      note($sformatf("the bounds of PDELAY_REQ_TX and LINK_DELAY_COUNT take a core period of %0.6f ns from the knob", count_bound_period));
+    end else begin
+      count_bound_period = core_period;
+    end
+    if ($value$plusargs("reopen_skew=%f", reopen_skew)) begin
+      note($sformatf("the receive reopening phases move by %0.3f core cycles from the knob", reopen_skew));
+    end else begin
+      reopen_skew = 0.0;
     end
 
     started = 1;
