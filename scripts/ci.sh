@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# the landing checks, side by side: sign-off's function checks, the bench at the 1.25 GHz trial grade, the flow
+# the landing checks, side by side: sign-off's function checks, the bench at the 1.25 GHz grade on its own RTL, the flow
 # through global placement with its checks, and the project's unit benches and four-state reset check
 set -uo pipefail
 cd "$(dirname "$0")/.."

@@ -1,5 +1,6 @@
 # what both core clock grades share: macros, inserted scan ports, unread inputs, crossings and the
-# proofs' time-outs; each grade's own file adds its limits, design description, build folder and modes
+# proofs' time-outs and both modes; each grade's own file adds its limits, design description, build folder and
+# func constraints
 related_clocks = [["core_clk", "cfg_clk"]]
 # the mutants' equivalence proofs on a design of this size need more than the default time-outs: at 3,
 # two survivors stayed undecided
@@ -10,6 +11,11 @@ patience = 30
 synth = "$build/synth/atoll_tc.v"
 def = "$build/final/atoll_tc.def"
 gds = "$build/final/atoll_tc.gds"
+
+# func first, as the main mode; each grade names its own func constraints
+[[mode]]
+name = "func"
+sdc = ["$func_sdc"]
 
 [[mode]]
 name = "shift"

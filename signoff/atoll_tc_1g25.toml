@@ -5,7 +5,4 @@ design = "design_1g25.json"
 
 [vars]
 build = "build/atoll_tc_1g25"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/atoll_tc_func_1g25.sdc"]
+func_sdc = "constraints/atoll_tc_func_1g25.sdc"
