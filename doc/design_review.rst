@@ -225,7 +225,7 @@ Findings E1 to E5 come from reading the change of release 1.2 (specification, Me
      - the own check ``scan-shift`` (the chains are unchanged) and the integration notes (Scan)
      - yes, in run head-433ffa5: ``scan-shift`` passes; the cost is written down, not recovered
 
-Findings F1 to F3 come from folding release 1.2 into the sources and from running the testbench at a second core clock grade (specification, Core clock grades). F1 and F2 are closed. F3 is open, and it stands in the sign-off pending list until the 1.25 GHz release.
+Findings F1 to F3 come from folding release 1.2 into the sources and from running the testbench at a second core clock grade (specification, Core clock grades), and F4 to F8 from making the grade a build setting and laying out the 1.25 GHz grade. F1 to F5 are closed. F6 to F8 are open and concern a 1.25 GHz release only. The 1.125 GHz grade is unchanged by them.
 
 .. list-table::
    :header-rows: 1
@@ -248,10 +248,40 @@ Findings F1 to F3 come from folding release 1.2 into the sources and from runnin
      - serious
      - Every figure that depends on the core period comes from ``+period_ns``. The nominal increment comes from the clock rounded to a kHz, tick counts from the times they stand for, and each grade has its own compensation table that states its period. A new check compares local time with simulated time.
      - sign-off's bench at 0.888889 ns and at 0.8 ns (``signoff/atoll_tc_1g25.toml``), and ``scripts/bench_bad_inputs.sh`` with seven inputs that do not suit the grade
-     - yes: 19 of 19 at 0.888889 ns (run grade_0889) and 7 of 7 bad inputs caught; at 0.8 ns 18 of 19, see F3
+     - yes: 19 of 19 at 0.888889 ns (run grade_0889) and 7 of 7 bad inputs caught; at 0.8 ns 19 of 19 once F3 was closed (run b22_08)
    * - F3
      - At 0.8 ns a block whose core alone was reset restarts with the increment's reset value, 0x0_E38E_38E4, and its local time runs 111,111 ppm fast. The capture-and-adjust repair of the interface document (Time) then cannot bring it back to the other blocks' time.
      - serious
-     - None yet, since these sources hold release 1.2's function. The RTL of the 1.25 GHz release needs reset values of the increment, PDELAY_INTERVAL and SYNC_EXPIRY that follow the grade.
-     - the bench's ``time`` run at 0.8 ns, with its row in the sign-off pending list
-     - no: ``time_adjust``, ``time_rate`` and the timestamp checks fail in run grade_08
+     - The grade is a build setting. Each design description names a grade package with the reset values of the increment, PDELAY_INTERVAL and SYNC_EXPIRY of its grade, and the bench expects the reset values that follow from ``+period_ns`` after every core reset of the block alone (checks ``reset_increment`` and ``reset_ticks``).
+     - the bench's ``time``, ``resets``, ``sync`` and ``release`` runs at both grades, the register block's unit bench on each grade's package, ``scripts/bench_bad_inputs.sh`` (the bench at 0.8 ns on the 1.125 GHz RTL), and ``make equiv-fold`` for the 1.125 GHz grade
+     - yes: 19 of 19 at 0.8 ns on the 1.25 GHz RTL (run b22_08) and at 0.888889 ns on the 1.125 GHz RTL (run b22_0889); 14 of 14 bad inputs caught; the unit bench and its two bad inputs in the landing check; EQUIVALENT in run head-c769a7d
+   * - F4
+     - ``make equiv-fold`` took HEAD's file list for release 1.2's sources, so a new RTL file such as a grade package left the reference without its top module, and the proof stopped before it started.
+     - minor
+     - The fold's reference takes release 1.2's own design description from the archive of its commit.
+     - ``make equiv-fold`` from a clean checkout
+     - yes: EQUIVALENT in run head-c769a7d
+   * - F5
+     - The clock-tree report recognized only the 1.125 GHz period when it chose its time unit, and it read the 1.125 GHz constraints unless told otherwise. On a 1.25 GHz layout it would have stopped, or measured the trees against the wrong clocks.
+     - minor
+     - The unit follows the size of the period, and ``make clock-report`` passes the grade's own func constraints.
+     - ``make report-1g25``
+     - yes: insertion and skew of every clock at SS and FF in run grade-c769a7d
+   * - F6
+     - At 0.8 ns the bench's transmit latency bound, 9 core plus 5 transmit cycles, is 20.00 ns, which lies below the fixed latency L of 16 slots (20.48 ns) that the transmit grid aims at. A bench probe at 0.8 ns with ``+burst_ns=145000`` failed ``tx_latency`` 9 times at 20.125 ns, all in the phase with equal clocks and the trimmed increment. Sign-off's runs do not reach that phase.
+     - serious for a 1.25 GHz release
+     - None yet. The 1.25 GHz release needs either a transmit latency limit in ns that covers L, or a shorter L, and the bench's bound then follows that limit.
+     - the bench's ``burst_ppm`` run with a longer burst at 0.8 ns
+     - no: open, listed in the bench record (``runs/bench-grades.rst``)
+   * - F7
+     - The 1.25 GHz layout with no change for speed misses setup at SS after routing. Sign-off's timing gives -15.8 ps on 23 endpoints, all behind the read of the Sync tracker's pending table B.
+     - serious for a 1.25 GHz release
+     - None yet. A pipeline stage after the pending tables' read (``runs/trial-1g25.rst``, ``runs/grade-c769a7d.rst``).
+     - ``make timing-1g25``
+     - no: SIGNOFF FAIL on ``slack`` in run grade-c769a7d
+   * - F8
+     - The layout offsets and the calibration on the final netlist recognize only the 1.125 GHz period when they choose their time unit, so the 1.25 GHz compensation table cannot yet gain its layout offsets.
+     - moderate for a 1.25 GHz release
+     - None yet. The scripts need the unit rule of the clock-tree report, and the 1.25 GHz hand-off needs its own offsets and table.
+     - ``make layout-offsets GRADE=1250`` and ``make netlist-calibration GRADE=1250``, not run
+     - no: open

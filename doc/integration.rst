@@ -3,7 +3,7 @@ Atoll-TC integration notes
 
 Atoll-TC is delivered as one hard block, ``atoll_tc``, which the switch places four times on one fabric, all four sharing core_clk and ``fab_time_load``. The ports, registers and their rules are in the interface specification, and the derivations behind the figures below are in the specification.
 
-These notes describe the hand-off of release 1.2, built from commit 433ffa5. The sources after it hold the same function with bit 4 of IRQ_STATUS and IRQ_ENABLE as ordinary register bits, and a layout made from them would leave every spare cell free. No such layout has been handed off.
+These notes describe the hand-off of release 1.2, built from commit 433ffa5. The sources after it hold the same function with bit 4 of IRQ_STATUS and IRQ_ENABLE as ordinary register bits, and a layout made from them would leave every spare cell free. No such layout has been handed off. The sources also hold a 1.25 GHz grade, which differs in its reset values of the increment and the two intervals (specification, Core clock grades). Its layout is a development baseline that misses setup, and it has no hand-off views.
 
 Hand-off views
 --------------

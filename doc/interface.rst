@@ -509,7 +509,24 @@ Time
 
 ``fab_time_load`` is registered at the boundary. If it is high at core edge n, then on edge n+1 the block copies local time into CAPTURE_*, and when CONTROL.load_arm is set it also loads {LOAD_SEC, LOAD_NS, fraction 0} and the staged increment and sets ``time_valid``. Local time after edge n+1 then equals the loaded value, and it advances by the increment from edge n+2 on. Without load_arm a pulse only captures.
 
-The reset values of the increment, PDELAY_INTERVAL and SYNC_EXPIRY suit a core clock of 1.125 GHz. At another core clock, software writes the increment as the period in ns times 2^32 and both intervals in units of 1,024 core cycles before the first load. At 1.25 GHz these are 0x0_CCCC_CCCD, 1,220,703 (1 s) and 12,207 (10 ms).
+The reset values of the increment, PDELAY_INTERVAL and SYNC_EXPIRY follow the block's core clock grade, so after a core reset the staged and active increment are the grade's nominal increment and both intervals stand for 1 s and 10 ms. Software that keeps these defaults writes none of them after a core reset. It writes the increment, as the period in ns times 2^32, only to trim the rate, and it loads or adjusts time as below. A block that is reset alone keeps nominal rate from the release, so capture and adjust restore its time in either grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Grade
+     - INCREMENT_NS, INCREMENT_FRAC and the active increment after a core reset
+     - PDELAY_INTERVAL (1 s)
+     - SYNC_EXPIRY (10 ms)
+   * - 1.125 GHz, core_clk 888.889 ps
+     - 0, 0xE38E_38E4
+     - 1,098,632
+     - 10,986
+   * - 1.25 GHz, core_clk 800 ps
+     - 0, 0xCCCC_CCCD
+     - 1,220,703
+     - 12,207
 
 A write of ADJUST_NS adds {ADJUST_SEC, ADJUST_NS} once to local time, but only while ``time_valid`` is 0, and then sets ``time_valid``. ADJUST_NS is below 10^9, and a negative adjustment is written as two's complement seconds with a positive nanosecond part (for example, -0.3 s is seconds -1 and 700,000,000 ns). A write while ``time_valid`` is 1 has no effect. Core reset clears ``time_valid``.
 
@@ -576,7 +593,7 @@ The response is OKAY, or SLVERR with read data 0 for an unmapped address, for a 
    * - 0x0020
      - INCREMENT_FRAC
      - RW
-     - 0xE38E_38E4
+     - 0xE38E_38E4 at 1.125 GHz, 0xCCCC_CCCD at 1.25 GHz
      - staged increment, fraction of a nanosecond
    * - 0x0024
      - INCREMENT_NS
@@ -586,7 +603,7 @@ The response is OKAY, or SLVERR with read data 0 for an unmapped address, for a 
    * - 0x0028
      - ACTIVE_INCREMENT_FRAC
      - RO
-     - 0xE38E_38E4
+     - 0xE38E_38E4 at 1.125 GHz, 0xCCCC_CCCD at 1.25 GHz
      - increment in use, fraction
    * - 0x002C
      - ACTIVE_INCREMENT_NS
@@ -696,12 +713,12 @@ The response is OKAY, or SLVERR with read data 0 for an unmapped address, for a 
    * - 0x0090
      - PDELAY_INTERVAL
      - RW
-     - 1,098,632
+     - 1,098,632 at 1.125 GHz, 1,220,703 at 1.25 GHz
      - Pdelay_Req interval in units of 1,024 core cycles (1.000 s at reset)
    * - 0x0094
      - SYNC_EXPIRY
      - RW
-     - 10,986
+     - 10,986 at 1.125 GHz, 12,207 at 1.25 GHz
      - pending-copy lifetime in units of 1,024 core cycles (10.0 ms at reset)
    * - 0x0098
      - CLOCK_IDENTITY_HIGH

@@ -688,7 +688,7 @@ After release 1.2 the patches are part of the sources, and the next layout is ma
 Core clock grades
 -----------------
 
-The RTL has no setting for the core clock. The block is specified at 1.125 GHz, and a 1.25 GHz grade is in trial: core_clk at 800 ps and cfg_clk at 1,600 ps, half of core_clk and edge-aligned, with the receive and transmit clocks, the outline, the pins, the port budgets in ns and every other target unchanged. The reset values of the increment, PDELAY_INTERVAL and SYNC_EXPIRY are those of 1.125 GHz, so software programs the others for a faster grade. The limits that are counted in cycles shrink with the period.
+The block is specified at 1.125 GHz, and a 1.25 GHz grade is planned: core_clk at 800 ps and cfg_clk at 1,600 ps, half of core_clk and edge-aligned, with the receive and transmit clocks, the outline, the pins, the port budgets in ns and every other target unchanged. A build selects its grade by its design description, whose file list names one grade package: ``design.json`` names ``rtl/atoll_grade_1125.sv`` and ``design_1g25.json`` names ``rtl/atoll_grade_1250.sv``. Both files declare ``atoll_grade_pkg``, and nothing else in the RTL differs between the grades. The package gives the reset values of the increment, PDELAY_INTERVAL and SYNC_EXPIRY, so a block of either grade keeps nominal time from a reset with no register written. The limits that are counted in cycles shrink with the period.
 
 .. list-table::
    :header-rows: 1
@@ -697,14 +697,14 @@ The RTL has no setting for the core clock. The block is specified at 1.125 GHz, 
    * - Figure
      - 1.125 GHz
      - 1.25 GHz
-   * - Increment, ns and fraction
-     - 0x0_E38E_38E4 (reset value)
+   * - Increment reset value, ns and fraction
+     - 0x0_E38E_38E4
      - 0x0_CCCC_CCCD
-   * - PDELAY_INTERVAL for 1 s
-     - 1,098,632 (reset value)
+   * - PDELAY_INTERVAL reset value, 1 s
+     - 1,098,632
      - 1,220,703
-   * - SYNC_EXPIRY for 10 ms
-     - 10,986 (reset value)
+   * - SYNC_EXPIRY reset value, 10 ms
+     - 10,986
      - 12,207
    * - Receive latency limit, 3 rx + 6 core cycles
      - 13.01 ns
@@ -715,11 +715,29 @@ The RTL has no setting for the core clock. The block is specified at 1.125 GHz, 
    * - Fabric port budget left inside the block
      - 449 ps
      - 360 ps
+   * - Design description
+     - ``design.json``
+     - ``design_1g25.json``
+   * - Func constraints
+     - ``constraints/atoll_tc_func.sdc``
+     - ``constraints/atoll_tc_func_1g25.sdc``
+   * - Sign-off configuration
+     - ``signoff/atoll_tc.toml``
+     - ``signoff/atoll_tc_1g25.toml``
+   * - Build folder (``make GRADE=...``)
+     - ``build/atoll_tc`` (1125, the default)
+     - ``build/atoll_tc_1g25`` (1250)
    * - Compensation table for the bench
      - ``tests/cases/atoll_compensation.svh``
      - ``tests/cases/grade_1g25/atoll_compensation.svh``
 
-The testbench runs at the core period that it is given and takes every figure that depends on it from that period, the increment above among them, so each grade is tested at its own values (``signoff/atoll_tc_1g25.toml`` runs the whole bench at 800 ps). At 800 ps the time test fails. A block whose core alone was reset restarts with the reset value of the increment and runs 111,111 ppm fast, so the capture-and-adjust repair of the interface document cannot restore its time (design review, F3). The RTL of a 1.25 GHz release therefore needs reset values of the increment, PDELAY_INTERVAL and SYNC_EXPIRY that follow the grade. The 1.25 GHz grade has a constraint file of its own (``constraints/atoll_tc_func_1g25.sdc``), which changes only the two periods and the scan ports' budgets, which are a share of the period. Its placed trial (``make trial-1g25``, run trial-b979c2b) misses setup at SS by 85.7 ps after detailed placement, with 1,212 failing core_clk endpoints in three classes: carry chains between registers, the Sync tracker's pending-table read and the rewriters' decisions on the fabric inputs. The trial's record gives the cause of each class and what would close it.
+The interval reset values are the whole ticks of 1,024 core cycles in 1 s and 10 ms, rounded down, and the increment is 2^32 times the period in ns, rounded. The shift mode, the scan chains, the floorplan, the spare groups and the power grid are shared, and so are the two sign-off configurations' macros, scan ports, crossings and allowances, which stand in ``signoff/atoll_tc.common.toml``. The 1.25 GHz grade's limits are locked beside those of 1.125 GHz.
+
+The testbench instantiates the block without parameters and reads no grade from the RTL. It runs at the core period that it is given and takes every figure that depends on it from that period, the reset increment among them, so each grade is tested at its own values and a block built for the other grade fails. The register block's unit bench checks the reset values of each grade's package. The 1.125 GHz synthesis of these sources was proved equivalent to release 1.2's patched RTL after the change (``make equiv-fold``, runs/runs.rst).
+
+At 1.25 GHz the transmit latency limit of 9 core and 5 transmit cycles (20.00 ns) lies below the fixed latency L of 20.48 ns, and a bench run with a longer burst than sign-off's exceeded it by 0.125 ns. A 1.25 GHz release must change the limit or L (design review, F6).
+
+Design review F3 was the reason for the grade package. Before it, a 1.25 GHz block whose core alone was reset restarted with the 1.125 GHz increment, ran 111,111 ppm fast, and the capture-and-adjust repair of the interface document could not bring it back. The 1.25 GHz layout of these sources (``make gds-1g25``, run grade-c769a7d) is a baseline with no change for speed. After routing it misses setup at SS by 15.8 ps on 23 endpoints in sign-off's timing, all behind the read of the Sync tracker's pending table B, and meets hold (design review, F7). Its record gives its slack after placement, after the clock trees and after routing by the endpoint classes of the placed trial.
 
 Sign-off
 --------
