@@ -204,8 +204,9 @@ Not done and weak points
 ------------------------
 
 * Coverage, mutants and gate-level runs were not made at 0.8 ns, nor mutants and gate-level runs at 0.888889 ns.
-  The unit benches were not run. The 1.25 GHz table has only its calibration part, since that grade has no
-  layout.
+  The unit benches, with the register block's bench at both grades and its two bad inputs, passed 21 of 21 in
+  the landing check of commit c2965e2. The 1.25 GHz table has only its calibration part, since the offset scripts
+  do not yet accept that period (design review, F8).
 * At 0.8 ns the transmit latency bound of 9 core plus 5 transmit cycles is 20.0 ns, below the fixed latency of
   16 slots (20.48 ns) of the specification (Latency). The burst test passes at its 100 us phases. A probe in the
   batch simulator with ``+burst_ns=145000`` at 0.8 ns failed ``tx_latency`` 9 times (20.125 ns in the six it
