@@ -61,6 +61,9 @@ grade_08    0.8         18 of 19 items  100        0.837           0.022        
 b22_08      0.8         19 of 19 items  100        0.837           0.022                29.0
 grade_cov   0.888889    19 of 19 items  99.994     0.946           0.042                21.9
 b22_cov     0.888889    19 of 19 items  99.994     0.946           0.042                19.9
+m10_0889    0.888889    19 of 19 items  99.994     0.946           0.042                28.3
+m10_08      0.8         19 of 19 items  100        0.837           0.022                35.1
+m10_cov     0.888889    19 of 19 items  99.994     0.946           0.042                23.3
 ==========  ==========  ==============  =========  ==============  ===================  ================
 
 At 0.888889 ns the bench programs the values it programmed before, and the figures are the same to the last
@@ -200,13 +203,64 @@ The RTL of the other grade fails both reset checks at once, so ``reset_ticks`` i
 longer than 0.8 ns. That period keeps the 1.25 GHz increment, which holds up to 0.8000003 ns, but 1 s then holds
 only 1,220,702 whole ticks. The reset-increment case runs the errors test, which reads no tick count.
 
+Frames that find the receive buffer full
+----------------------------------------
+
+In run g08_func the mutants check at 0.8 ns caught 22 of 30 mutants. Its survivor 10 was the only one beyond the
+seven of the 1.125 GHz grade. That mutant inverts bit 1 of the free-entry count in the start decision of port A's
+receive front end (``wr_free >= 2``), so a full buffer reads as two free entries and one free entry as three.
+The back-pressure test already fills that buffer. It holds ``fab_rx_a_ready`` low for 70,000 core cycles in a
+stream of 2,700 minimum frames, so more than 2,000 frame starts find no room. The mutant takes those starts, and
+their frames are then neither delivered nor counted. The test only demanded that some frame be dropped or cut,
+and the single frame that the mutant cut by overflow met that.
+
+The test now reads RX_FRAMES and RX_DROPPED of port A before the stream and fails ``rx_dropped`` unless together
+they grew by the 2,700 frames sent. The Atoll-TC interface gives this in its Receive rules, where every frame is
+delivered (error-marked ones included in RX_FRAMES) or dropped whole and counted in RX_DROPPED. The test sends
+the same frames, two register reads later, and no other test changes.
+
+The runs are ``signoff run signoff/atoll_tc.toml --only bench --out build/signoff/m10_0889 -j 4``, the same with
+``signoff/atoll_tc_1g25.toml`` and ``m10_08``, ``signoff run signoff/atoll_tc_1g25.toml --only mutants --out
+build/signoff/m10_mut08 -j 6`` and ``signoff run signoff/atoll_tc.toml --only bench,coverage --out
+build/signoff/m10_cov -j 4``. All eleven runs pass at both grades, with the workload's figures of the Runs table
+unchanged, and ``scripts/check_calibration_table.sh`` finds each committed table in the calibration run of its
+grade (m10_0889 and m10_08). Runs m10_0889 and m10_08 ran side by side on a machine with a load of about eight,
+and the burst test alone took 18.1 s of the 35.1 s of m10_08. Coverage in run m10_cov passed with 94.967% of lines
+(2,604 of 2,742) and 92.388% of branches (1,153 of 1,248), against 94.858% and 92.308% in run b22_cov at the same
+grade and 95.113% and 92.388% in run g08_func at 0.8 ns.
+
+===========  ==========  ======  ============  ============  ===========  =========================================
+Run          Core clock  Mutant  RX_FRAMES     RX_DROPPED    RX_OVERFLOW  Verdict of the back-pressure run
+                                 grew by       grew by
+===========  ==========  ======  ============  ============  ===========  =========================================
+m10_0889     0.888889    none    385           2,315         0            BENCH PASS
+m10_08       0.8         none    617           2,083         0            BENCH PASS
+m10_mut08    0.8         10      618           0             1            BENCH FAIL, ``rx_dropped`` only
+m10_mut0889  0.888889    10      386           0             1            BENCH FAIL, ``rx_dropped`` only
+===========  ==========  ======  ============  ============  ===========  =========================================
+
+Run m10_mut08 caught 23 of 30 mutants at 0.8 ns, with mutant 10 caught by the back-pressure run and the control
+draw at 20 of 20. Its seven survivors (3, 4, 6, 13, 26, 30 and 31) are the other survivors of run g08_func.
+Run m10_mut0889 (``signoff run signoff/atoll_tc.toml --only mutants --out build/signoff/m10_mut0889 -j 6``)
+caught 23 of 30 at 0.888889 ns as in run head-47eee6f, with the same seven survivors and the control draw at 20 of
+20. Sign-off reports the check there as open under its pending row and names the errors run for mutant 10. The
+back-pressure and calibration runs of that mutant, repeated from the same mutant build, fail as well, the first
+with ``rx_dropped`` only as in the table and the second with ``rx_missing`` five times.
+
+The check sees only the wrong acceptance of a start with fewer than two free entries. The wrong refusal of a start
+with two or three free entries is counted in RX_DROPPED like a right one, and the bench cannot tell them apart
+unless it knows the free entries at the frame's /S/. The Atoll-TC specification says only that no frame is
+dropped for lack of room while the core keeps reading (Elastic buffer depth). At 0.888889 ns, where the writer sees
+three entries in use while a frame streams, the calibration run catches the mutant with frames never delivered. At
+0.8 ns the bench has no run that would fail on that refusal alone.
+
 Not done and weak points
 ------------------------
 
-* Coverage, mutants and gate-level runs were not made at 0.8 ns, nor mutants and gate-level runs at 0.888889 ns.
-  The unit benches, with the register block's bench at both grades and its two bad inputs, passed 21 of 21 in
-  the landing check of commit c2965e2. The 1.25 GHz table has only its calibration part, since the offset scripts
-  do not yet accept that period (design review, F8).
+* No gate-level run is recorded here at either grade. The mutants checks of both grades are in the section on
+  frames that find the receive buffer full. The unit benches, with the register block's bench at both grades and
+  its two bad inputs, passed 21 of 21 in the landing check of commit c2965e2. The 1.25 GHz table has only its
+  calibration part, since the offset scripts do not yet accept that period (design review, F8).
 * At 0.8 ns the transmit latency bound of 9 core plus 5 transmit cycles is 20.0 ns, below the fixed latency of
   16 slots (20.48 ns) of the specification (Latency). The burst test passes at its 100 us phases. A probe in the
   batch simulator with ``+burst_ns=145000`` at 0.8 ns failed ``tx_latency`` 9 times (20.125 ns in the six it

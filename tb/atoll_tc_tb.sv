@@ -2032,6 +2032,9 @@ module atoll_tc_tb;
     int after_hold;
     logic [31:0] dropped;
     logic [31:0] overflow;
+    logic [31:0] frames_before;
+    logic [31:0] dropped_before;
+    logic [31:0] frames_after;
     frame f;
     rx_ppm[0] = 100.0;
     rx_ppm[1] = -100.0;
@@ -2062,6 +2065,8 @@ module atoll_tc_tb;
     end
 
     // R4: fab_rx_a_ready low for 70,000 core cycles in a stream of minimum frames
+    read_register(port_register(PORT_A, PORT_RX_FRAMES), frames_before);
+    read_register(port_register(PORT_A, PORT_RX_DROPPED), dropped_before);
     for (int k = 0; k < 2700; k++) begin
       f = (k % 3 == 0) ? rx_ptp(PORT_A, sync_message(master_identity(PORT_A, 7), 16'(k)), layer2()) : rx_plain(PORT_A, 64);
       rx_plan[PORT_A].push(f);
@@ -2074,11 +2079,19 @@ module atoll_tc_tb;
     hold_to = $realtime;
     lenient_window(1, 0, 3'b001, hold_from - 300.0, hold_to + 300.0);
     drain(40000.0, "back-pressure");
+    read_register(port_register(PORT_A, PORT_RX_FRAMES), frames_after);
     read_register(port_register(PORT_A, PORT_RX_DROPPED), dropped);
     read_register(port_register(PORT_A, PORT_RX_OVERFLOW), overflow);
     $display("back-pressure: %0d frames delivered, RX_DROPPED %0d, RX_OVERFLOW %0d", rx_delivered[PORT_A].size(), dropped, overflow);
     if (dropped + overflow == 0) begin
       fail("backpressure", "no frame was dropped or cut while the fabric held ready low");
+    end
+    // a start that finds the buffer full must be dropped whole and counted, never taken and lost
+    $display("back-pressure accounting: 2700 frames sent, RX_FRAMES grew by %0d, RX_DROPPED by %0d", frames_after - frames_before,
+             dropped - dropped_before);
+    if (frames_after - frames_before + dropped - dropped_before != 2700) begin
+      fail("rx_dropped", $sformatf("port a delivered %0d and dropped %0d of 2700 frames sent while the fabric held ready low",
+                                   frames_after - frames_before, dropped - dropped_before));
     end
     expect_register(REG_IRQ_STATUS, 32'h8, 32'h8, "IRQ_STATUS receive drop");
     after_hold = 0;
