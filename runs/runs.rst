@@ -81,6 +81,26 @@ trial-b979c2b   1.25 GHz trial,       -0.086    -28.53     n/a        n/a       
 head-47eee6f    whole sign-off of     +0.025    0.0        +0.007     0         0      20,171             4,098         ``head-47eee6f.rst``
                 the folded sources,
                 FAIL (record)
+head-c769a7d    equivalence of the    n/a       n/a        n/a        n/a       n/a    n/a                n/a           ``tools/logs/``
+                grade package,
+                EQUIVALENT
+grade-c769a7d   1.25 GHz grade, GDS   -0.016    -0.073     +0.009     0         0      20,424             4,098         ``grade-c769a7d.rst``
+                and sign-off's
+                timing (setup fails)
+b22_0889        bench at 0.888889     n/a       n/a        n/a        n/a       n/a    n/a                n/a           ``bench-grades.rst``
+                ns, 19 of 19
+b22_08          bench at 0.8 ns on    n/a       n/a        n/a        n/a       n/a    n/a                n/a           ``bench-grades.rst``
+                the 1.25 GHz RTL,
+                19 of 19
+g08_func        bench, coverage and   n/a       n/a        n/a        n/a       n/a    n/a                n/a           ``bench-grades.rst``
+                mutants at 0.8 ns,
+                mutants 22 of 30
+g08_gatesim     gate level at 0.8     n/a       n/a        n/a        n/a       n/a    n/a                n/a           ``grade-c769a7d.rst``
+                ns on the baseline's
+                netlists, 22 of 22
+m10_mut08       mutants at 0.8 ns     n/a       n/a        n/a        n/a       n/a    n/a                n/a           ``bench-grades.rst``
+                after the frame
+                count, 23 of 30
 ==============  ====================  ========  =========  =========  ========  =====  =================  ============  ======================
 
 Cell area is the area of the standard cells, for head-80ec195 that of the synthesized netlist. Macro area is the area of the SRAMs placed in that run. Where it is marked (a), the flow reported the area of every fixed instance, which includes the macros, and the macros alone were not taken.

@@ -12,18 +12,23 @@ The specification, the interface document, the design review and the integration
 
 HEAD holds release 1.2's function in its sources. The patches that release 1.2 kept in `eco/` are folded into `rtl/`, `tb/` and the unit benches, and IRQ_STATUS[4] and IRQ_ENABLE[4] are ordinary register bits with the synchronous core reset of bits 3 to 0 (specification, Metal change of release 1.2). The synthesis of these sources was proved equivalent to release 1.2's patched RTL (`make equiv-fold`, run head-7e3e342: EQUIVALENT, `tools/logs/head-7e3e342.txt`). The same proof against release 1.1's RTL, which lacks bit 4, ended undecided at its budget, so the target failed as it should. Make, CI and `signoff/atoll_tc.toml` build and judge these sources, and the metal-change stage (`make metal-eco`) stays for the next metal-only change, run with its change table given as `ECO_CHANGES`.
 
-**No layout of HEAD's sources is signed off.** Each release is rebuilt from its own commit with `make signoff`: release 1.2 from 433ffa5, release 1.1 from 6e72215 and release 1.0 from 145bb84. Each release's figures below come from its own run, and the views in `views/` are release 1.2's. One development run of `make signoff THREADS=8 SIGNOFF_JOBS=4` on a clean checkout of commit 47eee6f (run head-47eee6f, `runs/head-47eee6f.rst`, 198 minutes) built a new layout of these sources and ended SIGNOFF FAIL: 27 checks pass, among them slack (+24.7 ps setup at SS, +7.3 ps hold at FF), `equiv`, `gatesim`, LVS and DRC, `mutants` is open at 23 of 30, and `record` fails because the 19 exceptions reach 21 more endpoints than release 1.1's recorded row. All 10 own checks pass. Its views were not committed, and it wrote no record.
+The core clock grade is a build setting (specification, Core clock grades). `design.json` builds the 1.125 GHz grade and `design_1g25.json` the 1.25 GHz grade, and each names its own grade package (`rtl/atoll_grade_1125.sv`, `rtl/atoll_grade_1250.sv`) with the reset values of the increment, PDELAY_INTERVAL and SYNC_EXPIRY. `make GRADE=1250 ...` builds the 1.25 GHz grade in `build/atoll_tc_1g25` with the same outline, floorplan and settings, judged by `signoff/atoll_tc_1g25.toml`. Both sign-off configurations include `signoff/atoll_tc.common.toml`, which holds what they share. After the grade package the 1.125 GHz synthesis is byte-identical to that of run head-47eee6f, and it was proved equivalent to release 1.2's patched RTL again (`make equiv-fold` from a clean checkout of c769a7d, run head-c769a7d: EQUIVALENT in 1 min 40 s, `tools/logs/head-c769a7d.txt`).
 
-The testbench is now the same for every core clock grade. It takes each figure that depends on the core period from `+period_ns`, the nominal increment among them, checks local time against simulated time, and reads the compensation table of its grade (specification, Core clock grades; `runs/bench-grades.rst`). Seven inputs that do not suit the grade each fail their named check (`scripts/bench_bad_inputs.sh`).
+**No layout of HEAD's sources is signed off.** Each release is rebuilt from its own commit with `make signoff`: release 1.2 from 433ffa5, release 1.1 from 6e72215 and release 1.0 from 145bb84. Each release's figures below come from its own run, and the views in `views/` are release 1.2's. One development run of `make signoff THREADS=8 SIGNOFF_JOBS=4` on a clean checkout of commit 47eee6f (run head-47eee6f, `runs/head-47eee6f.rst`, 198 minutes) built a new layout of these sources and ended SIGNOFF FAIL: 27 checks pass, among them slack (+24.7 ps setup at SS, +7.3 ps hold at FF), `equiv`, `gatesim`, LVS and DRC, `mutants` is open at 23 of 30, and `record` fails because the 19 exceptions reach 21 more endpoints than release 1.1's recorded row. All 10 own checks pass. Its views were not committed, and it wrote no record. HEAD's 1.125 GHz layout is that run's layout, byte for byte (final DEF of a clean checkout of 0614334), because the grade package left the synthesis unchanged.
+
+The testbench is the same for every core clock grade. It takes each figure that depends on the core period from `+period_ns`, checks local time against simulated time, reads the compensation table of its grade, and after every core reset of the block alone expects the reset values of the increment, PDELAY_INTERVAL and SYNC_EXPIRY that follow from the period (`runs/bench-grades.rst`). Fourteen inputs that do not suit the grade each fail their named check alone (`scripts/bench_bad_inputs.sh`, 14 of 14), among them the bench at 0.8 ns on the 1.125 GHz RTL. The register block's unit bench checks each grade's reset values, and each grade's expectation fails on the other grade's RTL.
 
 | Bench | 1.125 GHz, 0.888889 ns | 1.25 GHz, 0.8 ns |
 |---|---|---|
 | Configuration | `signoff/atoll_tc.toml` | `signoff/atoll_tc_1g25.toml` |
-| Sign-off's bench | 19 of 19 (run grade_0889) | 18 of 19, `+test=time` open (run grade_08) |
+| RTL | `design.json`, grade package 1125 | `design_1g25.json`, grade package 1250 |
+| Sign-off's bench | 19 of 19 (runs b22_0889, m10_0889) | 19 of 19 (runs b22_08, m10_08) |
 | Line rate, timestamp error, mean error | 99.994%, 0.946 ns, 0.042 ns | 100%, 0.837 ns, 0.022 ns |
-| Coverage, lines and branches | 94.86%, 92.31% (run grade_cov) | not run |
+| Coverage, lines and branches | 94.97%, 92.39% (run m10_cov) | 95.11%, 92.39% (run g08_func, before the back-pressure count) |
+| Mutants | 23 of 30 (landing checks) | 23 of 30 (run m10_mut08), the same seven survivors |
+| Gate level, synthesis and final netlists | 22 of 22 in run head-47eee6f | 22 of 22 on the baseline layout (run g08_gatesim) |
 
-At 0.8 ns the time test fails because a block whose core alone was reset restarts with the 1.125 GHz grade's increment and runs 111,111 ppm fast, so the capture-and-adjust repair cannot restore its time. The RTL of a 1.25 GHz release needs reset values that follow the grade (design review, F3). The run stays in and is listed open in `signoff/pending`.
+At 0.8 ns one more mutant survived at first (run g08_func), a frame start that the receive front takes without room, because the back-pressure test only asked that some frame be dropped. The test now counts every frame sent to port A as delivered or dropped, which catches that mutant at both grades (runs m10_mut08 and m10_mut0889). Before the grade package the time test failed at 0.8 ns, because a block whose core alone was reset restarted with the 1.125 GHz increment and ran 111,111 ppm fast (design review, F3, now closed). One limit does not yet suit 1.25 GHz. The transmit latency bound of 9 core and 5 transmit cycles is 20.00 ns there, below the fixed latency of 20.48 ns, and a bench run with a longer burst than sign-off's exceeded it by 0.125 ns (design review, F6).
 
 ### 1.25 GHz trial
 
@@ -39,6 +44,23 @@ At 0.8 ns the time test fails because a block whose core alone was reset restart
 | SRAM (Sync tracker's pending tables) | 503 | -81.2 ps | a pipeline stage between the read and the write queue and counters, with the verdict in its cycle; the path is already SLVT |
 | Fabric in and out | 127 | -83.1 ps | the rewriter's decisions prepared a cycle ahead for both values of `valid` and `last`, which only select the result; a register at the boundary would add 0.8 ns to a transmit latency of 19.71 ns against 20.00 ns |
 | AXI and cfg_clk, core and cfg, receive and transmit | 0 | +308.9, +201.9 and +25.6 ps | none |
+
+### 1.25 GHz baseline layout
+
+![Final layout of the 1.25 GHz grade, run grade-c769a7d](runs/grade-c769a7d.png)
+
+*Final layout of the 1.25 GHz grade (`make gds-1g25`, run grade-c769a7d): the 1.125 GHz outline, floorplan, spare groups, scan chains and grid, 137,675 cells, coloured by unit.*
+
+`make gds-1g25` builds the 1.25 GHz grade of HEAD's sources to GDS in `build/atoll_tc_1g25`, with no change for speed, `make report-1g25` gives the trial's endpoint classes after placement, after the clock trees and after routing with the trees, flavours, utilization and picture, and `make timing-1g25` runs sign-off's timing group on it. Both grades build from a clean checkout: on commit 0614334 with 8 threads, `make gds-1g25` took 11 min 44 s and `make gds` 7 min 55 s, and each final DEF was byte-identical to that of its run (grade-c769a7d, head-47eee6f). The baseline is not closed and not a release (`runs/grade-c769a7d.rst`).
+
+| Setup at SS, hold at FF | Placement | Clock trees | Routed |
+|---|---|---|---|
+| Worst setup | -101.7 ps | -23.8 ps | -19.0 ps (sign-off: -15.8 ps) |
+| TNS, failing endpoints | -45,065.9 ps, 1,308 | -2,052.1 ps, 281 | -246.0 ps, 88 (sign-off: -73.3 ps, 23) |
+| Core register, SRAM, fabric endpoints | 482, 589, 237 | 2, 171, 108 | 1, 87, 0 |
+| Worst hold | not timed | +9.2 ps | +9.4 ps, no failing endpoint |
+
+Sign-off's timing (`make timing-1g25`, 142 minutes) ended SIGNOFF PARTIAL with 7 checks passing and `slack` open on its one failing item, setup in `func` at SS (listed in `signoff/pending`). Hold is met with +9.3 ps at FF, `shift` meets setup, and `electrical`, `parasitics`, `corners`, `exceptions`, `clocks`, `constrained` and `sdc` pass. The same layout's netlists pass sign-off's gate-level runs at 0.8 ns (22 of 22, run g08_gatesim). The remaining misses all lie behind the read of the Sync tracker's pending table B (design review, F7). core_clk has 267.7 ps of insertion and 33.4 ps of skew at SS (1.125 GHz: 255.0 and 34.3), hold repair added 3,329 buffers (2,494), routing has no overflow, SLVT is 10.9% of the cells (9.3%), and utilization is 54.5% (53.9%).
 
 ## Release 1.2
 
@@ -180,7 +202,9 @@ The own Gray-bus check of run head-6e72215 times every bus that crosses clocks i
 Closed:
 - Release 1.2's function folded into the sources, with the synthesis of HEAD's sources proved equivalent to release 1.2's patched RTL (run head-7e3e342), and make, CI and `signoff/atoll_tc.toml` on those sources (design review, F1).
 - The testbench for any core clock grade, passing whole at 0.888889 ns, with each new period-dependent check seen to fail on an input that does not suit the grade (design review, F2; `runs/bench-grades.rst`).
+- The core clock grade as a build setting: grade packages with each grade's reset values, the bench passing whole at 0.888889 ns on the 1.125 GHz RTL and at 0.8 ns on the 1.25 GHz RTL (runs b22_0889 and b22_08), 14 of 14 bad inputs caught, the unit bench at both grades, and the 1.125 GHz synthesis equivalent to release 1.2's RTL (run head-c769a7d) (design review, F3 to F5).
 - The placed trial at 1.25 GHz, measured and recorded with the cause and cure of each class of failing endpoint (`runs/trial-1g25.rst`).
+- The 1.25 GHz baseline through clock trees, routing and GDS with sign-off's timing, recorded by the trial's classes (run grade-c769a7d, `runs/grade-c769a7d.rst`). It is not closed.
 - RTL of every unit at full function, frozen at commit 715d2ba, with release 1.2's change folded in after 433ffa5. Later RTL changes need a reason from a report, a review or a failing test, and after a tape-out they are patches in `eco/` made in metal.
 - Release 1.2's interrupt for expired Sync copies as a metal-only change in 16 spare cells: sign-off's `frozen`, `equiv` and `rtl` on the ECO netlist, the bench's new checks (set, W1C with and without byte strobe 0, masking, read-back, unused bits, reset) and the unit bench's exact same-cycle case, each seen to fail on a faulty copy of the RTL, the design review's rows E1 to E5, and the integration notes' cost in test coverage.
 - Unit benches (18 cases) and the top-level testbench with its reference model (11 runs, the `release` run among them), all passing at 1.125 GHz, with coverage above 90%.
@@ -196,14 +220,16 @@ Closed:
 
 Open, with its row in `signoff/pending`:
 - The record of HEAD's sources (`atoll_tc:record:excepted_endpoints`): in run head-47eee6f the exceptions reach 220,041 endpoints against the 220,020 of release 1.1's row in `runs/signoff.csv`. The cause of the 21 was not traced, and a release run records its own figures.
-- The bench's time test at 0.8 ns (`atoll_tc_1g25:bench:run/test=time`): a block whose core alone was reset restarts with the 1.125 GHz increment, so at 1.25 GHz the capture-and-adjust repair cannot restore its time. The 1.25 GHz release needs reset values that follow the grade (design review, F3).
-- Mutants (`atoll_tc:mutants:all`, a row that starts with `tool:`): on HEAD's sources 23 of 30 were caught against 26 in the landing check of commit 49e31f9, with the proofs of all seven survivors (3, 4, 6, 13, 26, 30 and 31) undecided. Release 1.2's run head-433ffa5 caught 24 of 30, with mutant 4 proved equivalent, and run mutants12 23 of 30, all at patience 30. Patience does not lengthen the proofs' 20 s CPU limit, so survivors 26 and 31 stay undecided, though they are equivalent. For survivors 3, 6, 13 and 30 the bench gained a `release` run (each reset alone at fixed phases, the reopening edge of every port to the cycle, the first frames after resets in flight) and tagged Pdelay requests, and a probe compared every output in every cycle with and without each mutant. No attempt changed any output, and the reasons are in `runs/mutant_tests.rst`.
+- Mutants of the 1.25 GHz grade (`atoll_tc_1g25:mutants:all`, a `tool:` row): 23 of 30 at 0.8 ns in run m10_mut08, with the seven survivors of the 1.125 GHz grade below.
+- Setup of the 1.25 GHz baseline (`atoll_tc_1g25:slack:setup/func/SS`): -15.8 ps on 23 endpoints behind the read of the Sync tracker's pending table B in run grade-c769a7d, for the RTL of the 1.25 GHz release (design review, F7).
+- Mutants (`atoll_tc:mutants:all`, a row that starts with `tool:`): on HEAD's sources 23 of 30 were caught against 26 in the landing checks of commits 49e31f9, c2965e2 and 9449b61, with the proofs of all seven survivors (3, 4, 6, 13, 26, 30 and 31) undecided. Release 1.2's run head-433ffa5 caught 24 of 30, with mutant 4 proved equivalent, and run mutants12 23 of 30, all at patience 30. Patience does not lengthen the proofs' 20 s CPU limit, so survivors 26 and 31 stay undecided, though they are equivalent. For survivors 3, 6, 13 and 30 the bench gained a `release` run (each reset alone at fixed phases, the reopening edge of every port to the cycle, the first frames after resets in flight) and tagged Pdelay requests, and a probe compared every output in every cycle with and without each mutant. No attempt changed any output, and the reasons are in `runs/mutant_tests.rst`.
 
 Known weaknesses:
-- No layout of HEAD's sources is signed off, and the 1.25 GHz grade has no routed layout. Its trial stops after detailed placement, so clock skew, hold and routed parasitics are not in its figures.
-- The bench's checks of the Pdelay interval and Sync expiry ticks compare the programmed count with the time it stands for, and measure nothing in the block. The four new period-dependent checks were each seen to fail on a bad input, but the bounds that now follow the period (PDELAY_REQ_TX, LINK_DELAY_COUNT, the watchdogs and the reopening window) were not. Coverage, mutants and gate-level runs were not made at 0.8 ns, and the 1.25 GHz compensation table has no layout offsets.
+- No layout of HEAD's sources is signed off. The 1.25 GHz layout is a baseline that misses setup, and sign-off's timing is the only part of sign-off run on it.
+- For a 1.25 GHz release: the transmit latency limit lies below the fixed latency L (design review, F6), and the layout offsets and the netlist calibration do not yet accept its period, so its compensation table has no layout offsets (F8).
+- The bench's checks of the Pdelay interval and Sync expiry ticks compare the programmed count with the time it stands for. Its bounds of PDELAY_REQ_TX (8 to 20 against 10 or 11 counted) and LINK_DELAY_COUNT (1 to 4 against 3) are loose enough that they failed only with a count period of 2 ns. The reset values are not read after the bring-up reset of six tests, because the reads would move the calibration run's traffic. The watchdogs count core cycles while most test time is line time, so burst_ppm uses 74.8% of its watchdog at 0.8 ns.
 - The timing models carry no derates, have no arcs for `scan_mode`, which both modes hold constant, and were compared with the block at 27 points of their slew and load axes, not between them.
-- The reopening edges that the interface now gives after each reset were read from runs of the design, and the receive port's edge near a core_clk edge comes from a phase sweep, not a proof.
+- The reopening edges that the interface now gives after each reset were read from runs of the design, and the receive port's edge near a core_clk edge comes from a phase sweep, not a proof. A bench probe at 0.888889 ns with the reopening phases moved by 0.7 core cycles saw port I drop a frame whose /S/ came on the sixth receive edge, and the release test covers only its two phases (`runs/bench-grades.rst`).
 - The layout offsets assume that the chip balances its trees to the block's mean clock arrival.
 - The SRAMs have only a typical timing model, so the worst setup path and the SRAM power are estimates.
 - The drop map's split by layer comes from reruns of the static solver in OpenROAD, because the router's own solver gave a different drop on the same layout (`runs/ir-grid.rst`). Current density is not judged.
@@ -219,9 +245,9 @@ The test command is
 
     make ci
 
-which runs, side by side, sign-off's function checks of HEAD's sources (`signoff run signoff/atoll_tc.toml --only lock,design,bench,coverage,mutants`), sign-off's bench at core_clk 0.8 ns (`signoff run signoff/atoll_tc_1g25.toml --only bench`, whose open time test it names), the flow from synthesis through global placement with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supply connections, the floorplan, scan and scan-enable tree check, the Gray-bus report, equivalence of the placed netlist against the RTL, and sign-off's early checks on the placed DEF), and the unit benches with the four-state reset check. It took 19 min 47 s on commit a1fac42, whose code and checks are those of the landing commit, from a clean clone with an empty HOME and nothing else running (4 of 4 groups passing, mutants at 23 of 30 and the time test at 0.8 ns open as listed), and 23 min 48 s on commit 49e31f9 with a build of the views beside it for its first 6 minutes. The longest part is sign-off's early timing of the placed DEF on one thread. `.ci/run` calls it.
+which runs, side by side, sign-off's function checks of HEAD's sources (`signoff run signoff/atoll_tc.toml --only lock,design,bench,coverage,mutants`), sign-off's bench at core_clk 0.8 ns on the 1.25 GHz RTL (`signoff run signoff/atoll_tc_1g25.toml --only bench`), the flow from synthesis through global placement with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supply connections, the floorplan, scan and scan-enable tree check, the Gray-bus report, equivalence of the placed netlist against the RTL, and sign-off's early checks on the placed DEF), and the unit benches, with the register block's bench at both grades and its two bad inputs, and the four-state reset check. It took 18 min 13 s on commit 9449b61, whose code and checks are those of the landing commit, from a clean clone with an empty HOME and a two-thread timing sign-off beside it (4 of 4 groups passing, mutants at 23 of 30 open as listed), and 18 min 1 s on commit c2965e2. The longest part is sign-off's early timing of the placed DEF on one thread. `.ci/run` calls it.
 
-Other targets: `make place` (through detailed placement), `make final` (the final layout of HEAD's sources), `make gds`, `make views` (the hand-off views and their checks), `make views-trial` (the abstract and the functional SS model under an empty top), `make views-commit` (copies the built views to `views/`), `make compensation` (the compensation table), `make layout-offsets`, `make netlist-calibration` (the calibration test on the final netlist with the layout's delays), `make final-picture`, `make own-checks`, `make scan-enable-report`, `make spare-check`, `make unit`, `make check-reset-x`, `make equiv-fold` (release 1.2's patched RTL against the synthesis of HEAD's sources), `make trial-1g25` (the 1.25 GHz trial through detailed placement, with its report and picture), `make metal-eco ECO_CHANGES=FILE` (a metal-only change on the final layout, written to `build/atoll_tc/metal_eco/`, which needs a sign-off configuration of its own with a `[frozen]` table, as release 1.2's `signoff/atoll_tc_eco.toml` at 433ffa5), `scripts/bench_bad_inputs.sh` (the bench on inputs that do not suit the grade), and `make signoff` (everything from the sources to the GDS and the views, then the whole sign-off run and the own checks, 204 minutes for the release run of 1.2 on a machine that ran a landing check beside it, 164 minutes for that of 1.1 and 107 minutes for that of 1.0 with `THREADS=8 SIGNOFF_JOBS=5`; `SIGNOFF_RECORD=1` records its figures and `SIGNOFF_RELEASE=1` applies the release bars). A release is rebuilt by the same command on a checkout of its own commit. Every stage keeps its database under `build/atoll_tc/` and reruns only when the content of its inputs changes.
+Other targets: `make place` (through detailed placement), `make final` (the final layout of HEAD's sources), `make gds`, `make views` (the hand-off views and their checks), `make views-trial` (the abstract and the functional SS model under an empty top), `make views-commit` (copies the built views to `views/`), `make compensation` (the compensation table), `make layout-offsets`, `make netlist-calibration` (the calibration test on the final netlist with the layout's delays), `make final-picture`, `make own-checks`, `make scan-enable-report`, `make spare-check`, `make unit`, `make check-reset-x`, `make equiv-fold` (release 1.2's patched RTL against the synthesis of HEAD's sources), `make trial-1g25` (the 1.25 GHz trial through detailed placement, with its report and picture), `make gds-1g25`, `make report-1g25` and `make timing-1g25` (the 1.25 GHz grade to GDS in `build/atoll_tc_1g25`, its endpoint classes, trees, flavours, utilization and picture, and sign-off's timing group on it; any target takes `GRADE=1250` for that grade), `make metal-eco ECO_CHANGES=FILE` (a metal-only change on the final layout, written to `build/atoll_tc/metal_eco/`, which needs a sign-off configuration of its own with a `[frozen]` table, as release 1.2's `signoff/atoll_tc_eco.toml` at 433ffa5), `scripts/bench_bad_inputs.sh` (the bench on inputs that do not suit the grade), and `make signoff` (everything from the sources to the GDS and the views, then the whole sign-off run and the own checks, 204 minutes for the release run of 1.2 on a machine that ran a landing check beside it, 164 minutes for that of 1.1 and 107 minutes for that of 1.0 with `THREADS=8 SIGNOFF_JOBS=5`; `SIGNOFF_RECORD=1` records its figures and `SIGNOFF_RELEASE=1` applies the release bars). A release is rebuilt by the same command on a checkout of its own commit. Every stage keeps its database under `build/atoll_tc/` (`build/atoll_tc_1g25/` for the 1.25 GHz grade) and reruns only when the content of its inputs changes.
 
 ## Tools
 
