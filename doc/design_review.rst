@@ -225,7 +225,7 @@ Findings E1 to E5 come from reading the change of release 1.2 (specification, Me
      - the own check ``scan-shift`` (the chains are unchanged) and the integration notes (Scan)
      - yes, in run head-433ffa5: ``scan-shift`` passes; the cost is written down, not recovered
 
-Findings F1 to F3 come from folding release 1.2 into the sources and from running the testbench at a second core clock grade (specification, Core clock grades), and F4 to F8 from making the grade a build setting and laying out the 1.25 GHz grade. F1 to F5 are closed. F6 to F8 are open and concern a 1.25 GHz release only. The 1.125 GHz grade is unchanged by them.
+Findings F1 to F3 come from folding release 1.2 into the sources and from running the testbench at a second core clock grade (specification, Core clock grades), and F4 to F9 from making the grade a build setting, laying out the 1.25 GHz grade and running the mutants at 0.8 ns. F1 to F5 and F9 are closed. F6 to F8 are open and concern a 1.25 GHz release only, and none of them changed the 1.125 GHz grade's RTL.
 
 .. list-table::
    :header-rows: 1
@@ -285,3 +285,9 @@ Findings F1 to F3 come from folding release 1.2 into the sources and from runnin
      - None yet. The scripts need the unit rule of the clock-tree report, and the 1.25 GHz hand-off needs its own offsets and table.
      - ``make layout-offsets GRADE=1250`` and ``make netlist-calibration GRADE=1250``, not run
      - no: open
+   * - F9
+     - At 0.8 ns a receive front that takes a frame start with fewer than two free buffer entries passed the whole bench (mutant 10 of the draw), because the back-pressure test only asked that some frame be dropped or cut, and the faster core left no other test with a full buffer at a frame start.
+     - moderate
+     - The back-pressure test counts every frame sent to port A as delivered (RX_FRAMES) or dropped (RX_DROPPED). The other direction, a start refused with room, is counted like a correct drop, and only the calibration run at 0.888889 ns catches it.
+     - sign-off's mutants at both grades
+     - yes: mutant 10 caught at 0.8 ns and at 0.888889 ns (runs m10_mut08 and m10_mut0889); 23 of 30 at 0.8 ns
