@@ -222,7 +222,7 @@ Open, with its row in `signoff/pending`:
 - The record of HEAD's sources (`atoll_tc:record:excepted_endpoints`): in run head-47eee6f the exceptions reach 220,041 endpoints against the 220,020 of release 1.1's row in `runs/signoff.csv`. The cause of the 21 was not traced, and a release run records its own figures.
 - Mutants of the 1.25 GHz grade (`atoll_tc_1g25:mutants:all`, a `tool:` row): 23 of 30 at 0.8 ns in run m10_mut08, with the seven survivors of the 1.125 GHz grade below.
 - Setup of the 1.25 GHz baseline (`atoll_tc_1g25:slack:setup/func/SS`): -15.8 ps on 23 endpoints behind the read of the Sync tracker's pending table B in run grade-c769a7d, for the RTL of the 1.25 GHz release (design review, F7).
-- Mutants (`atoll_tc:mutants:all`, a row that starts with `tool:`): on HEAD's sources 23 of 30 were caught against 26 in the landing checks of commits 49e31f9, c2965e2 and 9449b61, with the proofs of all seven survivors (3, 4, 6, 13, 26, 30 and 31) undecided. Release 1.2's run head-433ffa5 caught 24 of 30, with mutant 4 proved equivalent, and run mutants12 23 of 30, all at patience 30. Patience does not lengthen the proofs' 20 s CPU limit, so survivors 26 and 31 stay undecided, though they are equivalent. For survivors 3, 6, 13 and 30 the bench gained a `release` run (each reset alone at fixed phases, the reopening edge of every port to the cycle, the first frames after resets in flight) and tagged Pdelay requests, and a probe compared every output in every cycle with and without each mutant. No attempt changed any output, and the reasons are in `runs/mutant_tests.rst`.
+- Mutants (`atoll_tc:mutants:all`, a row that starts with `tool:`): on HEAD's sources 23 of 30 were caught against 26 in the landing checks of commits 49e31f9, c2965e2, 9449b61 and ec9c7e8, with the proofs of all seven survivors (3, 4, 6, 13, 26, 30 and 31) undecided. Release 1.2's run head-433ffa5 caught 24 of 30, with mutant 4 proved equivalent, and run mutants12 23 of 30, all at patience 30. Patience does not lengthen the proofs' 20 s CPU limit, so survivors 26 and 31 stay undecided, though they are equivalent. For survivors 3, 6, 13 and 30 the bench gained a `release` run (each reset alone at fixed phases, the reopening edge of every port to the cycle, the first frames after resets in flight) and tagged Pdelay requests, and a probe compared every output in every cycle with and without each mutant. No attempt changed any output, and the reasons are in `runs/mutant_tests.rst`.
 
 Known weaknesses:
 - No layout of HEAD's sources is signed off. The 1.25 GHz layout is a baseline that misses setup, and sign-off's timing is the only part of sign-off run on it.
@@ -245,7 +245,7 @@ The test command is
 
     make ci
 
-which runs, side by side, sign-off's function checks of HEAD's sources (`signoff run signoff/atoll_tc.toml --only lock,design,bench,coverage,mutants`), sign-off's bench at core_clk 0.8 ns on the 1.25 GHz RTL (`signoff run signoff/atoll_tc_1g25.toml --only bench`), the flow from synthesis through global placement with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supply connections, the floorplan, scan and scan-enable tree check, the Gray-bus report, equivalence of the placed netlist against the RTL, and sign-off's early checks on the placed DEF), and the unit benches, with the register block's bench at both grades and its two bad inputs, and the four-state reset check. It took 18 min 13 s on commit 9449b61, whose code and checks are those of the landing commit, from a clean clone with an empty HOME and a two-thread timing sign-off beside it (4 of 4 groups passing, mutants at 23 of 30 open as listed), and 18 min 1 s on commit c2965e2. The longest part is sign-off's early timing of the placed DEF on one thread. `.ci/run` calls it.
+which runs, side by side, sign-off's function checks of HEAD's sources (`signoff run signoff/atoll_tc.toml --only lock,design,bench,coverage,mutants`), sign-off's bench at core_clk 0.8 ns on the 1.25 GHz RTL (`signoff run signoff/atoll_tc_1g25.toml --only bench`), the flow from synthesis through global placement with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supply connections, the floorplan, scan and scan-enable tree check, the Gray-bus report, equivalence of the placed netlist against the RTL, and sign-off's early checks on the placed DEF), and the unit benches, with the register block's bench at both grades and its two bad inputs, and the four-state reset check. It took 19 min 59 s on commit ec9c7e8, whose code and checks are those of the landing commit, from a clean clone with an empty HOME and nothing else running (4 of 4 groups passing, mutants at 23 of 30 open as listed), and 18 min 13 s on commit 9449b61 before the back-pressure count. The longest part is sign-off's early timing of the placed DEF on one thread. `.ci/run` calls it.
 
 Other targets: `make place` (through detailed placement), `make final` (the final layout of HEAD's sources), `make gds`, `make views` (the hand-off views and their checks), `make views-trial` (the abstract and the functional SS model under an empty top), `make views-commit` (copies the built views to `views/`), `make compensation` (the compensation table), `make layout-offsets`, `make netlist-calibration` (the calibration test on the final netlist with the layout's delays), `make final-picture`, `make own-checks`, `make scan-enable-report`, `make spare-check`, `make unit`, `make check-reset-x`, `make equiv-fold` (release 1.2's patched RTL against the synthesis of HEAD's sources), `make trial-1g25` (the 1.25 GHz trial through detailed placement, with its report and picture), `make gds-1g25`, `make report-1g25` and `make timing-1g25` (the 1.25 GHz grade to GDS in `build/atoll_tc_1g25`, its endpoint classes, trees, flavours, utilization and picture, and sign-off's timing group on it; any target takes `GRADE=1250` for that grade), `make metal-eco ECO_CHANGES=FILE` (a metal-only change on the final layout, written to `build/atoll_tc/metal_eco/`, which needs a sign-off configuration of its own with a `[frozen]` table, as release 1.2's `signoff/atoll_tc_eco.toml` at 433ffa5), `scripts/bench_bad_inputs.sh` (the bench on inputs that do not suit the grade), and `make signoff` (everything from the sources to the GDS and the views, then the whole sign-off run and the own checks, 204 minutes for the release run of 1.2 on a machine that ran a landing check beside it, 164 minutes for that of 1.1 and 107 minutes for that of 1.0 with `THREADS=8 SIGNOFF_JOBS=5`; `SIGNOFF_RECORD=1` records its figures and `SIGNOFF_RELEASE=1` applies the release bars). A release is rebuilt by the same command on a checkout of its own commit. Every stage keeps its database under `build/atoll_tc/` (`build/atoll_tc_1g25/` for the 1.25 GHz grade) and reruns only when the content of its inputs changes.
 
