@@ -94,6 +94,7 @@ module atoll_pdelay
   logic [PORTS-1:0] sample_pending;
   logic [PORTS-1:0] sample_take;
   short_time_t [PORTS-1:0] request_time;
+  logic [PORTS-1:0][31:0] request_comp;
   short_time_t [PORTS-1:0] response_time;
   logic [PORTS-1:0][63:0] response_correction;
   logic [PORTS-1:0] request_sent;
@@ -129,6 +130,8 @@ module atoll_pdelay
     logic [15:0] reported_sequence;
     short_time_t t1;
     short_time_t earlier_t1;
+    logic [31:0] t1_comp;
+    logic [31:0] earlier_t1_comp;
     logic awaiting;
     logic earlier_awaiting;
     logic latest_match;
@@ -136,6 +139,7 @@ module atoll_pdelay
 
     // sample handed to the sequencer
     short_time_t sample_t1;
+    logic [31:0] sample_t1_comp;
     short_time_t t4;
     logic [63:0] correction;
     logic measured;
@@ -280,8 +284,10 @@ module atoll_pdelay
         end
         if (request_report) begin
           earlier_t1 <= t1;
+          earlier_t1_comp <= t1_comp;
           earlier_awaiting <= awaiting && !latest_match;
           t1 <= shorten(egress_report[p].egress_time);
+          t1_comp <= egress_report[p].egress_comp;
           awaiting <= 1'b1;
           reported_sequence <= reported_sequence + 16'd1;
         end
@@ -290,6 +296,7 @@ module atoll_pdelay
         if (latest_match || earlier_match) begin
           measured <= 1'b1;
           sample_t1 <= latest_match ? t1 : earlier_t1;
+          sample_t1_comp <= latest_match ? t1_comp : earlier_t1_comp;
           t4 <= shorten(rx_msg[p].ingress_time);
           correction <= rx_msg[p].correction;
         end else if (sample_take[p]) begin
@@ -300,6 +307,7 @@ module atoll_pdelay
 
     assign sample_pending[p] = measured;
     assign request_time[p] = sample_t1;
+    assign request_comp[p] = sample_t1_comp;
     assign response_time[p] = t4;
     assign response_correction[p] = correction;
 
@@ -487,9 +495,9 @@ module atoll_pdelay
         end
 
         // ((t4 - t1) - correction) / 2, in ns with 16 fraction bits until the end
-        // t1 arrives as the slot time, without the egress compensation that the wire time carries
+        // t1 arrives as the slot time, with the egress compensation that the request's frame took at its start
         SECONDS: begin
-          total <= total + ((seconds_apart == 8'd1) ? SECOND_SCALED : 64'd0) - {{32{cfg.egress_comp[work_port][31]}}, cfg.egress_comp[work_port]};
+          total <= total + ((seconds_apart == 8'd1) ? SECOND_SCALED : 64'd0) - {{32{request_comp[work_port][31]}}, request_comp[work_port]};
           in_range <= seconds_apart == 8'd0 || seconds_apart == 8'd1;
           state <= CORRECT;
         end

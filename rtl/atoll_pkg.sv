@@ -100,6 +100,7 @@ package atoll_pkg;
   typedef struct packed {
     logic valid;
     local_time_t egress_time;
+    logic [31:0] egress_comp;
   } egress_report_t;
 
   // transmit slot grid as measured against local time

@@ -264,6 +264,7 @@ module atoll_rewriter
   logic [2:0] frame_size;
   logic [31:0] frame_ts;
   logic [31:0] frame_link_delay;
+  logic [31:0] frame_egress_comp;
   logic [47:0] decision_sec;
   logic [29:0] decision_ns;
   logic [7:0] decision_period_ns;
@@ -276,6 +277,20 @@ module atoll_rewriter
   logic room;
   logic burst_break;
   logic [15:0] break_limit;
+
+  // a frame whose slot an abort of the frame ahead reaches
+  logic behind_abort;
+  logic ahead_abort;
+  logic reslot;
+  logic [15:0] abort_end;
+  logic [15:0] earliest_slot;
+  logic [15:0] reslot_slot;
+  logic redecide_pending;
+  logic redecide_bit;
+  logic [15:0] redecide_slot;
+  logic redecide;
+  logic redecide_missed;
+  logic redecided;
 
   logic [15:0] ref_slot;
 
@@ -327,7 +342,7 @@ module atoll_rewriter
 
   assign offered = fab_valid || engine_word.valid;
   assign silent_open = !port_enable && core_ready && !close && !flush;
-  assign schedule_go = schedule_ok && candidate_valid && slot_reached(ref_slot, acceptance_slot) &&
+  assign schedule_go = schedule_ok && candidate_valid && room_held && slot_reached(ref_slot, acceptance_slot) &&
                        !slot_reached(last_ref_slot, acceptance_slot) && !(burst_break && candidate_continues);
   assign idle_start = schedule_go || (silent_open && offered);
 
@@ -383,11 +398,35 @@ module atoll_rewriter
 
   assign input_drained = process_pointer == tail && !in_keep;
 
-  // a frame accepted at or before the end of an aborted one is aborted as well
-  logic inside_abort;
+  // a frame accepted for a slot that an abort of the frame ahead reaches starts a new burst after that abort, at the
+  // first slot that is also L ahead. its egress time is taken again when the grid publishes that slot less L.
+  assign abort_end = (burst_break && (!abort_limit_valid || slot_reached(break_limit, abort_limit))) ?
+                     break_limit : abort_limit;
+  assign earliest_slot = ref_slot + LATENCY_SLOTS + 16'd1;
+  assign reslot_slot = slot_reached(abort_end, earliest_slot) ? abort_end : earliest_slot;
+  assign behind_abort = first_fire && ((abort_limit_valid && !slot_reached(candidate_slot, abort_limit)) ||
+                                       (burst_break && !slot_reached(candidate_slot, break_limit)));
+  assign reslot = behind_abort || ahead_abort;
+  assign redecide = redecide_pending && slot_ref.valid && ref_slot == redecide_slot;
+  assign redecide_missed = redecide_pending && !redecide && slot_reached(ref_slot, redecide_slot);
 
-  assign inside_abort = (abort_limit_valid && !slot_reached(candidate_slot, abort_limit)) ||
-                        (burst_break && !slot_reached(candidate_slot, break_limit));
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      redecide_pending <= 1'b0;
+      redecided <= 1'b0;
+    end else begin
+      redecided <= redecide;
+      if (reslot) begin
+        redecide_pending <= 1'b1;
+        redecide_bit <= behind_abort ? !frame_bit : !out_bit;
+        redecide_slot <= reslot_slot - LATENCY_SLOTS;
+      end else if (redecide) begin
+        redecide_pending <= 1'b0;
+      end else if (redecide_missed) begin
+        redecide_slot <= ref_slot + 16'd1;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -449,11 +488,7 @@ module atoll_rewriter
           if (idle_start) begin
             input_state <= (port_enable && candidate_valid) ? IN_OFFER : IN_SILENT;
             frame_words <= '0;
-          end else if (flush) begin
-            candidate_valid <= 1'b0;
-            previous_end_valid <= 1'b0;
-            abort_limit_valid <= 1'b0;
-          end else if (candidate_valid && slot_reached(ref_slot, acceptance_slot)) begin
+          end else if (!flush && candidate_valid && slot_reached(ref_slot, acceptance_slot)) begin
             // the continuing slot passed without a frame: the burst ends there
             candidate_valid <= 1'b0;
             if (candidate_continues) begin
@@ -462,8 +497,10 @@ module atoll_rewriter
             end
           end
 
-          // a fresh burst excludes every branch above, so the late valid gates only this enable
-          if (!candidate_valid && schedule_ok && port_enable && offered) begin
+          // a fresh burst excludes every branch above, so the late valid gates only this enable. it waits while the
+          // frame ahead is being aborted, until the abort's end is known
+          if (!candidate_valid && schedule_ok && port_enable && offered &&
+              !(record_valid[frame_bit] && record_abort[frame_bit])) begin
             candidate_valid <= 1'b1;
             candidate_continues <= 1'b0;
             candidate_slot <= fresh_slot;
@@ -480,6 +517,7 @@ module atoll_rewriter
             frame_add_residence <= engine_word.add_residence;
             frame_ts <= engine_fire ? engine_word.ts.ns : fab_ts[31:0];
             frame_link_delay <= engine_fire ? 32'd0 : fab_link_delay;
+            frame_egress_comp <= egress_comp;
             if (!candidate_continues) begin
               deficit <= '0;
             end
@@ -508,7 +546,7 @@ module atoll_rewriter
         IN_FINISH: begin
           if (flush) begin
             input_state <= IN_IDLE;
-          end else if (input_drained && !cf_busy) begin
+          end else if (input_drained && !cf_busy && !record_valid[!frame_bit] && !redecide_pending) begin
             input_state <= IN_IDLE;
             previous_end <= next_slot;
             previous_end_valid <= 1'b1;
@@ -531,6 +569,20 @@ module atoll_rewriter
           input_state <= IN_IDLE;
         end
       endcase
+
+      if (reslot) begin
+        frame_slot <= reslot_slot;
+        deficit <= '0;
+      end else if (redecide_missed) begin
+        frame_slot <= ref_slot + LATENCY_SLOTS + 16'd1;
+      end
+
+      // the grid counts slots from 0 again after a flush, so no slot of the old count is kept
+      if (flush) begin
+        candidate_valid <= 1'b0;
+        previous_end_valid <= 1'b0;
+        abort_limit_valid <= 1'b0;
+      end
     end
   end
 
@@ -678,28 +730,21 @@ module atoll_rewriter
   assign time_ns_sum = {1'b0, decision_ns} + {23'd0, decision_period_ns} + {30'd0, time_carry};
   assign time_ns_wrapped = time_ns_sum - NS_PER_SECOND[30:0];
 
-  // the residence lies within half a second, so a wrap of the nanoseconds is undone
-  always_comb begin
-    if (!ns_difference[32] && ns_difference[29]) begin
-      second_fix = 32'd0 - NS_PER_SECOND;
-    end else if (ns_difference[32] && !ns_difference[29]) begin
-      second_fix = NS_PER_SECOND;
-    end else begin
-      second_fix = 32'd0;
-    end
-  end
+  // the residence is taken modulo one second
+  assign second_fix = ns_difference[32] ? NS_PER_SECOND : 32'd0;
 
   assign residence_value = {ns_difference[31:0], difference_frac};
-  assign addend = {{16{egress_comp[31]}}, egress_comp};
+  assign addend = {{16{frame_egress_comp[31]}}, frame_egress_comp};
   assign residence = {{15{residence_top[24]}}, residence_top, residence_low[23:0]};
 
   logic report_valid;
 
   assign egress_report.valid = report_valid;
   assign egress_report.egress_time = {decision_sec, decision_ns, time_frac};
+  assign egress_report.egress_comp = frame_egress_comp;
 
   always_ff @(posedge clk) begin
-    if (decision) begin
+    if (decision || redecide) begin
       {time_carry, time_frac} <= {1'b0, slot_ref.slot_time.frac} + {1'b0, slot_ref.slot_period[27:0], 4'd0};
       decision_ns <= slot_ref.slot_time.ns;
       decision_sec <= slot_ref.slot_time.sec;
@@ -714,16 +759,27 @@ module atoll_rewriter
     end
   end
 
+  // an engine frame's report waits until the frame ahead has left, since an abort there may still move it
+  logic report_due;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       residence_stage <= '0;
       residence_ready <= 1'b0;
+      report_due <= 1'b0;
       report_valid <= 1'b0;
     end else begin
-      residence_stage <= {residence_stage[5:0], first_fire};
-      report_valid <= residence_stage[2] && frame_engine;
+      residence_stage <= reslot ? '0 : {residence_stage[5:0], first_fire || redecided};
+      report_valid <= (report_due && !reslot && !record_valid[!frame_bit]) ||
+                      (input_state == IN_SILENT && engine_fire && fire_word.last);
 
-      if (first_fire) begin
+      if (reslot || (report_due && !record_valid[!frame_bit])) begin
+        report_due <= 1'b0;
+      end else if (residence_stage[2] && frame_engine) begin
+        report_due <= 1'b1;
+      end
+
+      if (first_fire || reslot) begin
         residence_ready <= 1'b0;
       end
 
@@ -818,7 +874,7 @@ module atoll_rewriter
     end
   end
   assign cf_start = process_present && process_parsed && frame_modify && has_cf && process_index == cf_word &&
-                    !cf_done && !cf_busy && residence_ready &&
+                    !cf_done && !cf_busy && residence_ready && !record_valid[!process_frame] &&
                     (!cf_span || next_present || queue_last[process_pointer[QUEUE_INDEX-1:0]]) &&
                     !record_abort[process_frame];
 
@@ -869,6 +925,25 @@ module atoll_rewriter
     endcase
   end
 
+  // bytes of the word ahead of the frame's own FCS; the FCS reaches into the word before the last when the
+  // last word holds fewer than four bytes
+  logic [3:0] data_bytes;
+  logic [QUEUE_INDEX-1:0] next_index;
+
+  assign next_index = process_pointer[QUEUE_INDEX-1:0] + 1'b1;
+
+  always_comb begin
+    data_bytes = 4'd8;
+    if (!frame_engine) begin
+      if (queue_last[process_pointer[QUEUE_INDEX-1:0]]) begin
+        data_bytes = (queue_size[process_pointer[QUEUE_INDEX-1:0]] >= 3'd3) ?
+                     {1'b0, queue_size[process_pointer[QUEUE_INDEX-1:0]]} - 4'd3 : 4'd0;
+      end else if (queue_last[next_index] && queue_size[next_index] < 3'd3) begin
+        data_bytes = 4'd5 + {1'b0, queue_size[next_index]};
+      end
+    end
+  end
+
   // a word that is rewritten waits one more cycle for the bytes it changes
   logic word_modified;
   logic base_ready;
@@ -885,6 +960,9 @@ module atoll_rewriter
       base_ready = 1'b0;
     end
     if (frame_modify && has_cf && !cf_done) begin
+      base_ready = 1'b0;
+    end
+    if (word_modified && !frame_engine && !queue_last[process_pointer[QUEUE_INDEX-1:0]] && !next_present) begin
       base_ready = 1'b0;
     end
     process_ready = base_ready && (!word_modified || difference_wait);
@@ -907,10 +985,10 @@ module atoll_rewriter
   always_comb begin
     processed_data = process_word;
     for (int k = 0; k < 8; k++) begin
-      if (frame_modify && has_checksum && (checksum_position + 8'(k) <= 8'd1)) begin
+      if (frame_modify && has_checksum && (checksum_position + 8'(k) <= 8'd1) && 4'(k) < data_bytes) begin
         processed_data[8*k +: 8] = 8'd0;
       end
-      if (frame_modify && has_cf && (cf_position + 8'(k) <= 8'd7)) begin
+      if (frame_modify && has_cf && (cf_position + 8'(k) <= 8'd7) && 4'(k) < data_bytes) begin
         processed_data[8*k +: 8] = cf_lanes[8*k +: 8];
       end
     end
@@ -1208,6 +1286,8 @@ module atoll_rewriter
   // frame records
   logic new_bit;
 
+  assign ahead_abort = write_abort && record_valid[!out_bit] && !slot_reached(record_slot[!out_bit], break_limit);
+
   assign new_bit = !frame_bit;
 
   always_ff @(posedge clk) begin
@@ -1220,14 +1300,14 @@ module atoll_rewriter
     end else begin
       if (first_fire) begin
         record_valid[new_bit] <= 1'b1;
-        record_slot[new_bit] <= candidate_slot;
+        record_slot[new_bit] <= behind_abort ? reslot_slot : candidate_slot;
         record_engine[new_bit] <= engine_fire;
         record_fcs_mode[new_bit] <= engine_fire;
         record_fcs_ready[new_bit] <= 1'b0;
-        record_abort[new_bit] <= inside_abort;
+        record_abort[new_bit] <= 1'b0;
       end
 
-      if (process_write && frame_modify && has_cf) begin
+      if (process_write && word_modified) begin
         record_fcs_mode[process_frame] <= 1'b1;
       end
 
@@ -1242,9 +1322,14 @@ module atoll_rewriter
 
       if (write_abort) begin
         record_abort[out_bit] <= 1'b1;
-        if (record_valid[!out_bit] && !slot_reached(record_slot[!out_bit], break_limit)) begin
-          record_abort[!out_bit] <= 1'b1;
-        end
+      end
+
+      if (ahead_abort) begin
+        record_slot[!out_bit] <= reslot_slot;
+      end
+
+      if (redecide_missed) begin
+        record_slot[redecide_bit] <= ref_slot + LATENCY_SLOTS + 16'd1;
       end
 
       if (out_finish) begin

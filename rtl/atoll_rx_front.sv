@@ -126,7 +126,7 @@ module atoll_rx_front
   logic start_room;
   logic start_accept;
 
-  assign start_lane0 = word_ctrl == 8'h01 && word_data[7:0] == PCS_START && !in_ctrl[0];
+  assign start_lane0 = word_ctrl == 8'h01 && word_data[7:0] == PCS_START;
   assign start_lane4 = word_ctrl[7:4] == 4'b0001 && word_data[39:32] == PCS_START && in_ctrl[3:0] == 4'b0000;
   assign start_seen = (start_lane0 || start_lane4) && word_count_valid && wr_open;
   assign start_room = wr_free >= 2;

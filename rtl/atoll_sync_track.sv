@@ -695,9 +695,9 @@ module atoll_sync_track
     logic signed [33:0] m1_nanoseconds;
     logic [15:0] m1_frac;
     logic signed [64:0] m1_adjust;
-    logic [47:0] seconds_difference;
+    logic [48:0] seconds_difference;
 
-    assign seconds_difference = rx_msg[path].ingress_time.sec - rx_msg[path].body_timestamp[79:32];
+    assign seconds_difference = {1'b0, rx_msg[path].ingress_time.sec} - {1'b0, rx_msg[path].body_timestamp[79:32]};
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -708,8 +708,8 @@ module atoll_sync_track
     end
 
     always_ff @(posedge clk) begin
-      m1_saturate <= !(seconds_difference[47:2] == '0 || (seconds_difference[47:2] == '1 && seconds_difference[1:0] != 2'b00));
-      m1_negative <= seconds_difference[47];
+      m1_saturate <= !(seconds_difference[48:2] == '0 || (seconds_difference[48:2] == '1 && seconds_difference[1:0] != 2'b00));
+      m1_negative <= seconds_difference[48];
       m1_seconds <= seconds_difference[2:0];
       m1_nanoseconds <= $signed({4'b0, rx_msg[path].ingress_time.ns}) - $signed({2'b0, rx_msg[path].body_timestamp[31:0]});
       m1_frac <= rx_msg[path].ingress_time.frac[31:16];

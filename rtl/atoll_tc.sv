@@ -290,6 +290,7 @@ module atoll_tc
   logic [15:0] cycle_gray;
   logic time_valid;
   logic time_load;
+  logic time_step;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -309,6 +310,7 @@ module atoll_tc
     .cycle_count(cycle_count),
     .cycle_gray(cycle_gray),
     .time_valid(time_valid),
+    .time_step(time_step),
     .captured_time(captured_time)
   );
 
@@ -353,6 +355,7 @@ module atoll_tc
     .time_now(time_now),
     .increment(increment),
     .cycle_count(cycle_count),
+    .time_step(time_step),
     .slot_ref(slot_ref)
   );
 

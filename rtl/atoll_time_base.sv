@@ -11,6 +11,7 @@ module atoll_time_base
   output logic [15:0] cycle_count,
   output logic [15:0] cycle_gray,
   output logic time_valid,
+  output logic time_step,
   output local_time_t captured_time
 );
 
@@ -28,6 +29,7 @@ module atoll_time_base
 
   assign apply_load = time_load && cfg.load_arm;
   assign apply_adjust = cfg.adjust_strobe && !time_valid;
+  assign time_step = apply_load || apply_adjust;
   assign add_ns = apply_adjust ? cfg.adjust_ns : '0;
   assign add_sec = apply_adjust ? cfg.adjust_sec : '0;
 

@@ -11,6 +11,7 @@ module atoll_tx_grid
   input  local_time_t time_now,
   input  increment_t increment,
   input  logic [15:0] cycle_count,
+  input  logic time_step,
   output slot_ref_t slot_ref
 );
 
@@ -363,8 +364,9 @@ module atoll_tx_grid
     endcase
   end
 
+  // a time load or adjustment abandons the anchor being computed, whose snapshot may be of the old time
   always_ff @(posedge core_clk) begin
-    if (restart || rebase_error) begin
+    if (restart || rebase_error || time_step) begin
       rebase_state <= REBASE_IDLE;
       anchor_ready <= 1'b0;
     end else begin
@@ -474,7 +476,7 @@ module atoll_tx_grid
 
   // slots the generator may still emit before it reaches the anchor being computed
   always_ff @(posedge core_clk) begin
-    if (restart) begin
+    if (restart || time_step) begin
       lead_left <= '0;
     end else if (rebase_state == REBASE_IDLE && multiplier_start) begin
       lead_left <= 8'(REBASE_LEAD) - 8'(gen_emit);
@@ -510,6 +512,20 @@ module atoll_tx_grid
       offset_frac <= offset_frac_sum[31:0];
       offset_ns <= offset_ns + {12'd0, gen_period[35:32]} + {15'd0, offset_carry};
       offset_carry <= offset_frac_sum[32];
+    end
+  end
+
+  // bases taken before the last time load or adjustment; their slots are published as not valid, so that no
+  // frame start is decided on them
+  logic [1:0] base_stale;
+
+  always_ff @(posedge core_clk) begin
+    if (restart) begin
+      base_stale <= '0;
+    end else if (time_step) begin
+      base_stale <= '1;
+    end else if (anchor_take) begin
+      base_stale[!gen_tag] <= 1'b0;
     end
   end
 
@@ -608,12 +624,14 @@ module atoll_tx_grid
       end
 
       if (pop) begin
-        slot_ref.valid <= 1'b1;
+        slot_ref.valid <= !base_stale[head_tag] && !time_step;
         slot_ref.slot <= head_slot;
         slot_ref.slot_time.sec <= base_second[head_tag] + {47'd0, head_next_second};
         slot_ref.slot_time.ns <= head_ns;
         slot_ref.slot_time.frac <= head_frac;
         slot_ref.slot_period <= gen_period;
+      end else if (time_step) begin
+        slot_ref.valid <= 1'b0;
       end
     end
   end
