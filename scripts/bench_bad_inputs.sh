@@ -55,6 +55,7 @@ for pair in $builds; do
   mkdir -p "$build" || fail "cannot create $build"
   {
     echo "+incdir+$(realpath "$table")"
+    echo "+incdir+$(realpath tb)"
     python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design" | xargs realpath
     realpath tb/models/fakeram7_*.sv tb/atoll_model_pkg.sv tb/atoll_tc_tb.sv
     realpath "$cell_models"/asap7sc7p5t_SEQ_RVT_*.v

@@ -340,6 +340,7 @@ module atoll_tc_tb;
   error_stats ingress_error [PORTS];
   error_stats egress_error [PORTS];
   error_stats transmit_latency [PORTS];
+  real tx_abort_end [PORTS];
   error_stats receive_latency [PORTS];
   bit check_bounds;
   bit check_word_latency;
@@ -672,6 +673,7 @@ module atoll_tc_tb;
     byte_queue_t expected;
     logic [63:0] correction_out;
     real reported;
+    real residence_mod;
     real error;
     real latency;
 
@@ -692,6 +694,9 @@ module atoll_tc_tb;
     seen.sample_time = launch_time;
     seen.port = p;
     seen.expect_abort = aborted;
+    if (aborted) begin
+      tx_abort_end[p] = $realtime;
+    end
 
     serial = mac_serial(bytes, TAG_TRANSMIT, tag_port);
     if (bytes.size() >= 12 && {bytes[6], bytes[7], bytes[8], bytes[9], bytes[10], bytes[11]} == ENGINE_MAC) begin
@@ -747,6 +752,21 @@ module atoll_tc_tb;
       fail("tx_time_invalid", $sformatf("port %0d event frame %0d left while time was not valid", p, serial));
     end
     expected = expected_egress(offered, correction_out);
+
+    // a frame cut inside its PTP header may have the bytes present and the UDP checksum rewritten, but its FCS
+    // stays good exactly when it came good (interface, PTP processing)
+    if (offered.is_truncated && offered.cf_offset >= 8 && bytes.size() == expected.size()) begin
+      if (fcs_good(bytes) != fcs_good(offered.bytes)) begin
+        fail("tx_fcs", $sformatf("port %0d frame %0d (%s) left with its FCS %s", p, serial, offered.kind,
+                                 fcs_good(offered.bytes) ? "bad" : "good"));
+      end
+      for (int k = 0; k < bytes.size(); k++) begin
+        if (k >= offered.cf_offset - 8 || (offered.is_udp && k >= offered.checksum_offset && k < offered.checksum_offset + 2)) begin
+          expected[k] = bytes[k];
+        end
+      end
+    end
+
     if (bytes.size() != expected.size()) begin
       fail("tx_length", $sformatf("port %0d frame %0d (%s) has %0d bytes, expected %0d", p, serial, offered.kind, bytes.size(), expected.size()));
     end else begin
@@ -764,7 +784,15 @@ module atoll_tc_tb;
       if (offered.msg_type == MSG_SYNC) begin
         reported -= real'(offered.link_delay) / 65536.0;
       end
+      // only the nanoseconds of _ts are read, so the residence is expected modulo one second. within the
+      // timestamp bound of a whole second either side of the wrap is accepted.
       error = reported - clock_model.at(start_time);
+      residence_mod = clock_model.at(start_time) - clock_model.relative_ts(offered.ts);
+      error += 1.0e9 * $floor(residence_mod / 1.0e9);
+      residence_mod -= 1.0e9 * $floor(residence_mod / 1.0e9);
+      if (residence_mod < TIMESTAMP_BOUND || residence_mod > 1.0e9 - TIMESTAMP_BOUND) begin
+        error -= 1.0e9 * $floor(error / 1.0e9 + 0.5);
+      end
       egress_error[p].add(error);
       if (check_bounds && (error > TIMESTAMP_BOUND || error < -TIMESTAMP_BOUND)) begin
         fail("egress_error", $sformatf("port %0d frame %0d (%s) egress error %0.3f ns", p, serial, offered.kind, error));
@@ -775,7 +803,9 @@ module atoll_tc_tb;
     if (offered.accept_time > 0.0) begin
       latency = launch_time - offered.accept_time;
       transmit_latency[p].add(start_time - offered.accept_time);
-      if (latency > 9.0 * core_period + 5.0 * tx_period() + 0.001) begin
+      // a frame accepted before the frame ahead of it ended in an abort starts up to 8 slots later
+      if (latency > 9.0 * core_period + 5.0 * tx_period() + (offered.accept_time < tx_abort_end[p] ? 4.0 * tx_period() : 0.0) +
+          0.001) begin
         fail("tx_latency", $sformatf("port %0d frame %0d /S/ %0.3f ns after acceptance", p, serial, latency));
       end
     end
@@ -3968,13 +3998,20 @@ module atoll_tc_tb;
     end
 
     started = 1;
-    if (!(test_name inside {"workload", "calibration", "burst_ppm", "stall", "backpressure", "time", "resets", "errors", "pdelay", "sync", "release"})) begin
+    if (!(test_name inside {"workload", "calibration", "burst_ppm", "stall", "backpressure", "time", "resets", "errors", "pdelay", "sync", "release",
+                         "abort_follow", "tx_reset_frame", "short_header", "load_egress", "comp_change", "long_residence",
+                         "pdelay_disable", "rx_early_end", "offset_sign"})) begin
       start_watchdog(1_125);
       fail("test", $sformatf("unknown test %s", test_name));
       finish_run();
     end
   end
 
+
+  // tests of single transmit, time and port cases
+  `include "atoll_tc_tb_transmit.svh"
+  `include "atoll_tc_tb_time.svh"
+  `include "atoll_tc_tb_ports.svh"
 
   // one process per test keeps each coroutine small
   initial begin : run_workload
