@@ -291,3 +291,70 @@ Findings F1 to F3 come from folding release 1.2 into the sources and from runnin
      - The back-pressure test counts every frame sent to port A as delivered (RX_FRAMES) or dropped (RX_DROPPED). The other direction, a start refused with room, is counted like a correct drop, and only the calibration run at 0.888889 ns catches it.
      - sign-off's mutants at both grades
      - yes: mutant 10 caught at 0.8 ns and at 0.888889 ns (runs m10_mut08 and m10_mut0889); 23 of 30 at 0.8 ns
+
+Findings F10 to F18 come from tests of single transmit, time and port cases on the function of release 1.2. Each was mended in the RTL of release 1.3, and each has a test of its own that fails on the RTL before the mend (commit 89d5408) and passes after it at both core clock grades (runs/function-mends.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 24 21 16
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Passes now
+   * - F10
+     - A good fab_tx frame accepted in the core cycle in which the frame ahead was aborted, or for a slot that the abort reached, was dropped unseen or aborted, and an engine request behind an aborted frame was counted but never sent.
+     - high
+     - The frame moves to a new burst at the abort's end, and its egress time is taken again for the new slot. A fresh burst waits for the abort's end, and a frame is scheduled only with room for its first word.
+     - test abort_follow
+     - yes: run mends-b67bb07
+   * - F11
+     - Event frames that started up to about 250 ns after a time load or adjustment got their egress time in the old time base.
+     - high
+     - Slots of bases taken before the step are published as not valid, so frame starts pause until the grid's new base is in use (at most 200 slots).
+     - test load_egress
+     - yes: run mends-b67bb07
+   * - F12
+     - A port's peer delay engine stopped for good after its frames fell due while port_enable was 0, because dropped engine frames got no egress report.
+     - high
+     - The rewriter reports an engine frame that it drops while the port is disabled.
+     - test pdelay_disable
+     - yes: run mends-b67bb07
+   * - F13
+     - A write of EGRESS_COMP one cycle after a frame's first word gave a correction from a mix of the old and new value, up to 9,472 ns off.
+     - high
+     - The value is taken at the acceptance of the first word and used whole, also for the peer delay sample of a request.
+     - test comp_change
+     - yes: run mends-b67bb07
+   * - F14
+     - After a transmit reset during a frame's acceptance, the ports stayed closed for up to about 50 us, because the rewriter kept a slot number of the grid before the reset.
+     - moderate
+     - Every flush clears the candidate, previous end and abort limit, in any input state.
+     - test tx_reset_frame
+     - yes: run mends-b67bb07
+   * - F15
+     - Residences from about 0.46 s to 1 s were added as the residence minus one second.
+     - moderate
+     - The residence is taken modulo one second.
+     - test long_residence
+     - yes: run mends-b67bb07
+   * - F16
+     - A UDP frame to port 319 cut within the first 15 bytes of its PTP header left with a bad FCS, because the correction field's bytes were rewritten over the frame's own FCS.
+     - moderate
+     - No byte of the FCS or past the frame's end is rewritten, and every rewritten word selects the regenerated FCS.
+     - test short_header, and the bench's FCS check of cut frames
+     - yes: run mends-b67bb07
+   * - F17
+     - A received frame with /S/ in lane 0 whose first byte was /E/ was lost without a count.
+     - low
+     - A lane-0 start no longer looks at the next word's lane 0.
+     - test rx_early_end
+     - yes: run mends-b67bb07
+   * - F18
+     - A statistics offset of 2^47 s or more, or of -2^47 s or less, saturated with the wrong sign.
+     - low
+     - The seconds difference is formed in 49 bits.
+     - test offset_sign
+     - yes: run mends-b67bb07

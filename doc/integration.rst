@@ -221,7 +221,7 @@ The block's trees reach their registers within 350 ps with at most 80 ps of skew
 
 core_clk and cfg_clk are timed together, because cfg_clk is core_clk divided by two with aligned rising edges. The chip must deliver them with their rising edges aligned at the block's pins, and inside the block the skew between the two trees is at most 34.0 ps at SS and 43.8 ps at FF (own clock-tree check, run head-6e72215). The Liberty models carry these insertion delays from the hand-off run. In the shift mode every clock runs at 5000 ps.
 
-The six resets are active low and may be asserted and released at any time, because each passes a synchronizer in every domain that sees it. A reset must be held low for at least 10 ns, and the clocks of both sides of each elastic buffer must run during the pulse and for about ten cycles after it, or the buffer's clearing handshake does not complete. After core_rst_n is released the block clears its SRAMs, and AXI holds its ready signals low until ``core_ready``, about 150 core cycles later. Software then programs CLOCK_IDENTITY, DOMAIN, the compensation table, the intervals and CONTROL, because a core reset clears them all. After a core or transmit reset no frame leaves on ``pcs_tx`` until the transmit grid has measured again, about 8 us. The interface specification (Resets at the ports) gives, for each reset, the edges on which each port closes and reopens, counting the first rising edge that samples the reset port high as edge 1. A receive port takes a frame whose /S/ is sampled on rx_clk_X edge 6 or later after its rx reset (edge 7 when the release lies close to a core_clk edge), the AXI ready signals rise on cfg_clk edge 4 after a cfg reset, and on cfg_clk edge 67 after a core reset released in the first half of a cfg_clk cycle, once the SRAMs are cleared.
+The six resets are active low and may be asserted and released at any time, because each passes a synchronizer in every domain that sees it. A reset must be held low for at least 10 ns, and the clocks of both sides of each elastic buffer must run during the pulse and for about ten cycles after it, or the buffer's clearing handshake does not complete. After core_rst_n is released the block clears its SRAMs, and AXI holds its ready signals low until ``core_ready``, about 150 core cycles later. Software then programs CLOCK_IDENTITY, DOMAIN, the compensation table, the intervals and CONTROL, because a core reset clears them all. After a core or transmit reset no frame leaves on ``pcs_tx`` until the transmit grid has measured again, about 8 us. The interface specification (Resets at the ports) gives, for each reset, the edges on which each port closes and reopens, counting the first rising edge that samples the reset port high as edge 1. A receive port takes a frame whose /S/ is sampled on rx_clk_X edge 7 or later after its rx reset, and drops one sampled on edge 5 or earlier, while one sampled on edge 6 may be either, depending on the phase of the release against core_clk, the AXI ready signals rise on cfg_clk edge 4 after a cfg reset, and on cfg_clk edge 67 after a core reset released in the first half of a cfg_clk cycle, once the SRAMs are cleared.
 
 ``fab_time_load`` must be high for exactly one core cycle and reach all four blocks on the same core_clk edge. A pulse held for two cycles loads twice.
 

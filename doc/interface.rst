@@ -408,7 +408,7 @@ Frames leave back to back with a minimum gap of 12 bytes and the deficit idle co
 Fabric streams
 --------------
 
-A frame on either stream runs from the destination address through the FCS inclusive, 8 bytes a word, first byte in bits [7:0]. ``_keep`` is all ones except on the last word, where it is contiguous from bit 0. A word moves on a core_clk edge at which ``_valid`` and ``_ready`` are both high. ``_ts`` and ``_link_delay`` are valid with the first word, ``_flags`` and ``_error`` with the last. While ``fab_rx_X_valid`` is high and ``fab_rx_X_ready`` low, the block holds the word unchanged.
+A frame on either stream runs from the destination address through the FCS inclusive, 8 bytes a word, first byte in bits [7:0]. ``_keep`` is all ones except on the last word, where it is contiguous from bit 0. The last word of a frame that carries ``_error`` may have ``_keep`` 0. A word moves on a core_clk edge at which ``_valid`` and ``_ready`` are both high. ``_ts`` and ``_link_delay`` are valid with the first word, ``_flags`` and ``_error`` with the last. While ``fab_rx_X_valid`` is high and ``fab_rx_X_ready`` low, the block holds the word unchanged.
 
 fab_rx
 ~~~~~~
@@ -433,11 +433,11 @@ fab_rx
 fab_tx
 ~~~~~~
 
-``fab_tx_X_ts`` and ``fab_tx_X_link_delay`` are the values that the fabric carried with the frame from its ingress port, in any of the four blocks. Only the nanoseconds of ``fab_tx_X_ts`` are read: the residence time is the egress time minus the ingress time modulo one second, so a frame must leave within one second of its ingress. For a frame that starts at slot S, ``fab_tx_X_ready`` rises for the first word in the core cycle after the transmit grid has published slot S - 16, which is L = 16 slots (20.48 ns) before the frame, and it is low at a frame's start until then. The grid publishes a slot up to one core cycle before the slot starts. Later words are accepted as the buffer has room. The latency from acceptance to /S/ is therefore the same for every frame within one core cycle plus one transmit cycle, and at most 9 core plus 5 transmit cycles.
+``fab_tx_X_ts`` and ``fab_tx_X_link_delay`` are the values that the fabric carried with the frame from its ingress port, in any of the four blocks. Only the nanoseconds of ``fab_tx_X_ts`` are read: the residence time is the egress time minus the ingress time modulo one second, so a frame must leave within one second of its ingress. For a frame that starts at slot S, ``fab_tx_X_ready`` rises for the first word in the core cycle after the transmit grid has published slot S - 16, which is L = 16 slots (20.48 ns) before the frame, and it is low at a frame's start until then. The grid publishes a slot up to one core cycle before the slot starts. Later words are accepted as the buffer has room. The latency from acceptance to /S/ is therefore the same for every frame within one core cycle plus one transmit cycle, and at most 9 core plus 5 transmit cycles, except for a frame moved behind an abort as below.
 
-A frame starts a new burst when nothing is being sent or when its first word is not offered (valid) by the acceptance time of the continuing slot. A new burst starts at the first slot that is at least L after the current local time and at or after the end of the previous frame, including an abort's /E/ and /T/, plus the minimum gap.
+A frame starts a new burst when nothing is being sent or when its first word is not offered (valid) by the acceptance time of the continuing slot. It may also start a new burst when the previous frame's last word was accepted less than 8 core cycles before that acceptance time. A new burst starts at the first slot that is at least L after the current local time and at or after the end of the previous frame, including an abort's /E/ and /T/, plus the minimum gap.
 
-Each later word has a deadline, the last core cycle at which it can still reach the formatter in time. When a word misses it, the rewriter aborts the frame. The formatter ends it with /E/ and /T/, the rest of the frame is accepted and dropped, TX_ABORTS counts it, and the burst ends. A frame whose last word carries ``fab_tx_X_error`` is also ended with /E/ and /T/ and counted in TX_ABORTS. While CONTROL.port_enable of the port is 0, frames are accepted at least as fast as the port's line rate (the frame length plus 20 bytes per frame) and dropped without being sent or counted. While ``time_valid`` is 0, every PTP event frame is aborted.
+Each later word has a deadline, the last core cycle at which it can still reach the formatter in time. When a word misses it, the rewriter aborts the frame. The formatter ends it with /E/ and /T/, the rest of the frame is accepted and dropped, TX_ABORTS counts it, and the burst ends. A frame aborted before its /S/ leaves nothing on pcs_tx and is still counted in TX_ABORTS. A frame whose first word was accepted before the frame ahead of it was aborted, for a slot that the abort reaches, starts a new burst after that abort's /E/ and /T/ and the minimum gap instead, at most 8 slots (10.24 ns) later, and its latency grows by as much. A frame whose last word carries ``fab_tx_X_error`` is also ended with /E/ and /T/ and counted in TX_ABORTS. While CONTROL.port_enable of the port is 0, frames are accepted, also before the transmit grid has measured, at least as fast as the port's line rate (the frame length plus 20 bytes per frame) and dropped without being sent or counted. While ``time_valid`` is 0, every PTP event frame is aborted.
 
 For every PTP event message the rewriter adds T + EGRESS_COMP - ``_ts`` to the correction field, and for a Sync also ``_link_delay``, which is the one-step peer-to-peer correction (slides 39 and 46). It sets the UDP checksum of UDP over IPv4 to zero. It checks the incoming FCS and writes a regenerated one, CRC(modified) xor CRC(original) xor incoming FCS, which is bad exactly when the incoming FCS was bad. TX_BAD_FCS counts the frames whose incoming FCS was bad. All other frames pass unchanged.
 
@@ -446,14 +446,14 @@ Frames of the peer delay engine go out through the same rewriter between fabric 
 PTP processing
 --------------
 
-The parsers recognize IEEE 1588-2008 messages behind a destination and source address, at most two VLAN tags (0x8100 or 0x88A8) and an HSR tag (0x892F, 6 bytes, followed by the EtherType), carried either at layer 2 (EtherType 0x88F7) or in UDP over IPv4 (EtherType 0x0800, IHL 5 to 15, protocol 17, not a fragment, UDP destination port 319 for event and 320 for general messages). Messages of types 0 to 3 are event messages.
+The parsers recognize IEEE 1588-2008 messages behind a destination and source address, at most two VLAN tags (0x8100 or 0x88A8) and an HSR tag (0x892F, 6 bytes, followed by the EtherType), carried either at layer 2 (EtherType 0x88F7) or in UDP over IPv4 (EtherType 0x0800, IHL 5 to 15, protocol 17, not a fragment, UDP destination port 319 for event and 320 for general messages). Messages of types 0 to 3 are event messages. For a frame that ends inside its PTP header or inside a Sync's originTimestamp, the flags, counters, statistics and rewriting of the bytes present are free, but its FCS stays good exactly when it came good.
 
 Correction fields and link delays are in ns x 2^16, the correction field signed in 64 bits and the link delay unsigned in 32 bits. Compensation registers are signed 32-bit ns x 2^16.
 
 Peer delay
 ~~~~~~~~~~
 
-The engine is one-step only. On each port whose CONTROL.pdelay_enable bit is set it sends a Pdelay_Req every PDELAY_INTERVAL x 1,024 core cycles. A request that the rewriter holds back absorbs the interval ticks that pass meanwhile, so a second request never follows it at once. t1 is the request's egress time T as the rewriter reports it plus EGRESS_COMP. The engine answers every Pdelay_Req received on a port, whatever its pdelay_enable bit, with a Pdelay_Resp on the same port, whose correction the rewriter increases by the turnaround T + EGRESS_COMP - t2, where t2 is the request's ingress time rounded to the nanosecond. Up to two answers wait per port, and they go out before the port's own request. A Pdelay_Req that arrives while two answers wait is not answered. The engine considers only messages received without error whose domainNumber equals DOMAIN.
+The engine is one-step only. On each port whose CONTROL.pdelay_enable bit is set it sends a Pdelay_Req every PDELAY_INTERVAL x 1,024 core cycles. A request that the rewriter holds back absorbs the interval ticks that pass meanwhile, but the next tick may fall right after it leaves. While port_enable is 0 the engine's frames are dropped like fabric frames. t1 is the request's egress time T as the rewriter reports it plus EGRESS_COMP as sampled at the request's start. The engine answers every Pdelay_Req received on a port, whatever its pdelay_enable bit, with a Pdelay_Resp on the same port, whose correction the rewriter increases by the turnaround T + EGRESS_COMP - t2, where t2 is the request's ingress time rounded to the nanosecond. Up to two answers wait per port, and they go out before the port's own request, unless the rewriter already holds that request. A Pdelay_Req that arrives while two answers wait is not answered. The engine considers only messages received without error whose domainNumber equals DOMAIN.
 
 .. list-table::
    :header-rows: 1
@@ -493,7 +493,7 @@ The engine is one-step only. On each port whose CONTROL.pdelay_enable bit is set
      - 68 bytes and the FCS
      - 68 bytes and the FCS
 
-A Pdelay_Resp received on port p at t4 answers the engine's own request when its twoStepFlag is 0, its requestingPortIdentity is {clock_identity, p + 1}, and its sequenceId is that of the port's latest reported request or of the one before it. The engine keeps t1 of both, so a response that arrives after the next request has left still gives a sample, and each request gives at most one. The sample is ((t4 - t1) - correction) / 2 and is kept in ns with 12 fraction bits in 28 bits. A negative sample, or one of 2^16 ns or more, is discarded. Samples are written round-robin into the port's history from entry 0. LINK_DELAY is the mean of the written entries within 2^-12 ns, and LINK_DELAY_COUNT the number of written entries, saturating at 64. A Pdelay_Resp with twoStepFlag set is ignored, so no link delay is measured against a two-step peer.
+A Pdelay_Resp received on port p at t4 answers the engine's own request when its twoStepFlag is 0, its requestingPortIdentity is {clock_identity, p + 1}, and its sequenceId is that of the port's latest reported request or of the one before it. A response is matched whatever the port's pdelay_enable bit. The engine keeps t1 of both, so a response that arrives after the next request has left still gives a sample, and each request gives at most one. The sample is ((t4 - t1) - correction) / 2 and is kept in ns with 12 fraction bits in 28 bits. A negative sample, or one of 2^16 ns or more, is discarded. Samples are written round-robin into the port's history from entry 0. LINK_DELAY is the mean of the written entries within 2^-12 ns, and LINK_DELAY_COUNT the number of written entries, saturating at 64. A Pdelay_Resp with twoStepFlag set is ignored, so no link delay is measured against a two-step peer.
 
 Sync pairing
 ~~~~~~~~~~~~
@@ -502,12 +502,12 @@ The tracker pairs the two copies of each Sync (key sourcePortIdentity and sequen
 
 Each copy is looked up in the pending-copy table of the other ring port and, when no partner is found there, stored in its own port's table (PENDING_A for port A, PENDING_B for port B). A fold of the identity and the low seven bits of the sequenceId selects a group of four entries, and the lookup compares every live entry of that group. Collisions within a group never lose a pair. A copy whose group in its own table already holds four live copies is not stored. It is selected and counted in STATS_OVERFLOW, and its partner is selected too.
 
-For every Sync copy received without error, the statistics table of its port (STATS_A for port A, STATS_B for port B) is updated with offset = ingress time - (originTimestamp + correction + link delay of that port), in ns, signed, saturated to 32 bits, within one nanosecond. A master's entry is found by probing from the hash of its identity, so it may lie at any index. Each table holds 64 masters, and the update for a 65th master is dropped and counted in STATS_OVERFLOW. A probe takes three core cycles, so an update, and the count of a 65th master, is complete at most 64 probes (171 ns) after the frame's last word. Each path takes a Sync at most every sixth core cycle and holds two waiting for its table. A Sync that finds its path busy is not entered in the statistics and is counted in STATS_OVERFLOW, which can happen while a new master probes a nearly full table.
+For every Sync copy received without error, the statistics table of its port (STATS_A for port A, STATS_B for port B) is updated with offset = ingress time - (originTimestamp + correction + link delay of that port), in ns, signed, saturated to 32 bits, within one nanosecond. Once the count has saturated, the sum and the sum of squares stay as they are, and the minimum and maximum still follow. A master's entry is found by probing from the hash of its identity, so it may lie at any index. Each table holds 64 masters, and the update for a 65th master is dropped and counted in STATS_OVERFLOW. A probe takes three core cycles, so an update, and the count of a 65th master, is complete at most 64 probes (171 ns) after the frame's last word. Each path takes a Sync at most every sixth core cycle and holds at most two Syncs, the one being applied included. A Sync that finds its path busy is not entered in the statistics and is counted in STATS_OVERFLOW, which can happen while a new master probes a nearly full table.
 
 Time
 ----
 
-``fab_time_load`` is registered at the boundary. If it is high at core edge n, then on edge n+1 the block copies local time into CAPTURE_*, and when CONTROL.load_arm is set it also loads {LOAD_SEC, LOAD_NS, fraction 0} and the staged increment and sets ``time_valid``. Local time after edge n+1 then equals the loaded value, and it advances by the increment from edge n+2 on. Without load_arm a pulse only captures.
+``fab_time_load`` is registered at the boundary. If it is high at core edge n, then on edge n+1 the block copies local time as it was after edge n into CAPTURE_*, and when CONTROL.load_arm is set it also loads {LOAD_SEC, LOAD_NS, fraction 0} and the staged increment and sets ``time_valid``. Local time after edge n+1 then equals the loaded value, and it advances by the increment from edge n+2 on. Without load_arm a pulse only captures. A frame whose /S/ is sampled less than 3 receive plus 6 core cycles before a load may get its ingress time in either time base. After a load or an adjustment, ``fab_tx_X_ready`` stays low at every frame's start until the transmit grid publishes slot times in the new time base, at most 200 slots (256 ns) later, so every egress time T is in that base.
 
 The reset values of the increment, PDELAY_INTERVAL and SYNC_EXPIRY follow the block's core clock grade, so after a core reset the staged and active increment are the grade's nominal increment and both intervals stand for 1 s and 10 ms. Software that keeps these defaults writes none of them after a core reset. It writes the increment, as the period in ns times 2^32, only to trim the rate, and it loads or adjusts time as below. A block that is reset alone keeps nominal rate from the release, so capture and adjust restore its time in either grade.
 
@@ -714,12 +714,12 @@ The response is OKAY, or SLVERR with read data 0 for an unmapped address, for a 
      - PDELAY_INTERVAL
      - RW
      - 1,098,632 at 1.125 GHz, 1,220,703 at 1.25 GHz
-     - Pdelay_Req interval in units of 1,024 core cycles (1.000 s at reset)
+     - [31:0] Pdelay_Req interval in units of 1,024 core cycles (1.000 s at reset)
    * - 0x0094
      - SYNC_EXPIRY
      - RW
      - 10,986 at 1.125 GHz, 12,207 at 1.25 GHz
-     - pending-copy lifetime in units of 1,024 core cycles (10.0 ms at reset)
+     - [31:0] pending-copy lifetime in units of 1,024 core cycles (10.0 ms at reset)
    * - 0x0098
      - CLOCK_IDENTITY_HIGH
      - RW
@@ -810,7 +810,7 @@ Each port p has a block of registers at 0x0100 + 0x40 p (0x0100 for A, 0x0140 fo
      - TX_FRAMES
      - RO
      - 0
-     - frames sent, engine frames included
+     - frames that the rewriter passes whole, engine frames included. An aborted frame counts only in TX_ABORTS, and a frame cut on pcs_tx by a transmit or core reset may also count here
    * - 0x24
      - TX_ABORTS
      - RO
@@ -825,12 +825,12 @@ Each port p has a block of registers at 0x0100 + 0x40 p (0x0100 for A, 0x0140 fo
      - PDELAY_REQ_TX
      - RO
      - 0
-     - Pdelay_Req sent
+     - Pdelay_Req frames that the engine hands to the rewriter, dropped, aborted and cut ones included
    * - 0x30
      - PDELAY_RESP_TX
      - RO
      - 0
-     - Pdelay_Resp sent
+     - Pdelay_Resp frames that the engine hands to the rewriter, dropped, aborted and cut ones included
    * - 0x34
      - PDELAY_RESP_RX
      - RO
@@ -884,7 +884,7 @@ Table windows
    * - Statistics bits
      - Content
    * - [79:0]
-     - sourcePortIdentity of the master
+     - sourcePortIdentity of the master, its first byte in bits [79:72]
    * - [80]
      - entry in use
    * - [95:81]
@@ -953,14 +953,14 @@ Where requests meet
    * - Counter increment and a read of it
      - The read returns the value before or after the increment (the order is free).
    * - Write of a configuration register while frames pass
-     - The register changes on the core edge after the write is executed. port_enable, INGRESS_COMP and EGRESS_COMP are sampled at a frame's start, so they take effect from the next frame start and a frame never sees two values. pdelay_enable, sync_enable, PDELAY_INTERVAL, SYNC_EXPIRY, CLOCK_IDENTITY and DOMAIN take effect immediately. load_arm, LOAD_* and the staged increment are used only at the next ``fab_time_load``.
+     - The register changes on the core edge after the write is executed. port_enable, INGRESS_COMP and EGRESS_COMP are sampled at a frame's start, so they take effect from the next frame start and a frame never sees two values. For a received frame, the value is taken between the rx_clk_X edge that samples its /S/ and 3 receive plus 6 core cycles after it. For a transmitted frame, it is taken in the core cycle in which its first word is accepted. pdelay_enable, sync_enable, PDELAY_INTERVAL, SYNC_EXPIRY, CLOCK_IDENTITY and DOMAIN take effect immediately. load_arm, LOAD_* and the staged increment are used only at the next ``fab_time_load``.
    * - Two writes of ADJUST_NS
      - Each write gives one adjustment with the values then held in ADJUST_SEC_* and ADJUST_NS, even with no byte strobe set. Only the first one after a core reset can act, because ``time_valid`` is then 1.
 
 Resets at the ports
 -------------------
 
-Every reset port may be asserted at any time, and must be held low for at least 10 ns (about four cycles of the slowest clock, 2.56 ns) so that both sides of each elastic buffer see it. ``close`` of a domain asserts on the second edge of its clock that samples the port low. ``fab_rx_X_valid`` and the AXI ready and response valid signals are low from that edge on, and ``fab_tx_X_ready`` from the next edge, so a handshake can still complete on the second or third edge that samples the port low, but not later. A frame that such a handshake belongs to is completed or ended with an error mark as below. Ports reopen after the release has passed the synchronizer and, for the fabric ports, once ``core_ready`` is high. After a transmit or core reset the transmit grid needs about 8 us to measure again, and until then ``fab_tx_X_ready`` stays low at every frame's start.
+Every reset port may be asserted at any time, and must be held low for at least 10 ns (about four cycles of the slowest clock, 2.56 ns) so that both sides of each elastic buffer see it. ``close`` of a domain asserts on the second edge of its clock that samples the port low. ``fab_rx_X_valid`` and the AXI ready and response valid signals are low from that edge on, and ``fab_tx_X_ready`` from the next edge, so a handshake can still complete on the second or third edge that samples the port low, but not later. A frame that such a handshake belongs to is completed or ended with an error mark as below. Ports reopen after the release has passed the synchronizer and, for the fabric ports, once ``core_ready`` is high. After a transmit or core reset the transmit grid needs about 8 us to measure again, and until then ``fab_tx_X_ready`` stays low at every frame's start on ports whose port_enable is 1.
 
 .. list-table::
    :header-rows: 1
@@ -973,17 +973,17 @@ Every reset port may be asserted at any time, and must be held low for at least 
    * - core
      - All valid and ready low until ``core_ready``. An open ``fab_rx`` frame is left without its last word, so the fabric must discard every ``fab_rx`` frame open when core_rst_n asserts. The block cannot tell the rest of a frame cut on ``fab_tx`` from a new frame, so the fabric must offer that frame again from its first word, or drop it.
      - An open ``pcs_tx`` frame ends with /E/ /T/, then idles. Received frames are dropped uncounted.
-     - ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low from the first cfg edge after ``core_ready`` falls to the first cfg edge after it rises again. A transfer in progress, or already accepted into a skid buffer, ends with SLVERR and read data 0 and has no effect. A request that reaches the register block after its reset but before ``core_ready`` is refused with SLVERR and has no effect. The first access after ``core_ready`` is served normally.
+     - ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low from the first cfg edge after ``core_ready`` falls to the first cfg edge after it rises again. A transfer in progress, or already accepted into a skid buffer, ends with SLVERR and read data 0 and has no effect. A request that reaches the register block after its reset but before ``core_ready`` is refused with SLVERR and has no effect. The first access after ``core_ready`` is served normally. A transfer whose response is raised before the first cfg edge after ``core_ready`` falls keeps that response. One not yet answered then ends with SLVERR.
    * - cfg
      - no effect
      - no effect
-     - The ready and response valid signals drop as soon as the cfg side closes, and the slave's state and skid buffers are cleared, so transfers accepted before the reset get no response and the master must be reset with the slave. The registers keep their values. A request already passed to the register block completes there (a write takes effect) and its response is discarded. The ready signals rise one cfg cycle after the reset ends. ``axi_irq`` is low during the reset and follows the enabled status bits again from the first cfg edge after it.
+     - The ready and response valid signals drop as soon as the cfg side closes, and the slave's state and skid buffers are cleared, so transfers accepted before the reset get no response and the master must be reset with the slave. The registers keep their values. A request already passed to the register block completes there (a write takes effect) and its response is discarded. The ready signals rise one cfg cycle after the reset ends. ``axi_irq`` is low from the fourth cfg_clk edge that samples cfg_rst_n low and follows the enabled status bits again from the first cfg edge after it.
    * - rx_X
      - An open ``fab_rx_X`` frame ends with one word carrying ``_last`` and ``_error``, then ``fab_rx_X_valid`` stays low until the buffer reopens.
      - Frames on ``pcs_rx_X`` are lost and not counted.
      - no effect, and the counters keep counting
    * - tx
-     - ``fab_tx_X_ready`` drops on the transmit close seen in the core. A frame being accepted is counted in TX_ABORTS, and its remaining words are accepted and dropped once the buffer has reopened. No new frame is accepted until the grid has measured again.
+     - ``fab_tx_X_ready`` drops on the transmit close seen in the core. A frame being accepted is counted in TX_ABORTS, and its remaining words are accepted and dropped once the buffer has reopened. No new frame is accepted until the grid has measured again. An engine frame in flight ends like a fabric frame. A request held over the reset leaves once the grid has measured, and it is matched like any other.
      - An open ``pcs_tx_X`` frame ends at once with one word holding /E/ and /T/, then idles.
      - no effect, and the counters keep counting
 
@@ -1000,7 +1000,7 @@ Edges are counted in the clock of the port. Edge 1 is the release edge, the firs
    * - rx_X
      - ``pcs_rx_X``
      - rx_clk_X
-     - A frame whose /S/ is sampled on edge 6 or later is received, and one sampled on edge 5 or earlier is dropped, when the release edge lies 0.2 to 0.7 ns after a core_clk rising edge. At other phases the port may reopen one edge later, on edge 7.
+     - A frame whose /S/ is sampled on edge 7 or later is received, and one sampled on edge 5 or earlier is dropped. One sampled on edge 6 may be either, depending on the phase of the release against core_clk.
    * - cfg
      - ``axi_awready``, ``axi_wready``, ``axi_arready``
      - cfg_clk
@@ -1025,3 +1025,5 @@ Change history
      - The register map as above, with bits 0 to 3 in IRQ_STATUS and IRQ_ENABLE.
    * - 1.2
      - IRQ_STATUS[4] (pending Sync copy expired) and IRQ_ENABLE[4] added, and ``axi_irq`` takes the OR of five enabled bits. ID is unchanged, so software tells release 1.2 from earlier ones by writing 1 to IRQ_ENABLE[4] and reading it back.
+   * - 1.3
+     - No register changes. A good frame behind an aborted one is sent, moved to a new burst where needed. Frame starts pause after a time load or adjustment, so egress times are never in the old time base. EGRESS_COMP is taken at a frame's start. The peer delay engine keeps running after its frames were dropped while port_enable was 0. Residences are taken modulo one second. A frame cut inside its PTP header keeps a good FCS. A lane-0 start followed by /E/ gives a frame ended with ``_error``. Offsets of 2^47 s or more saturate with the right sign. A transmit reset during a frame's acceptance no longer delays the ports' reopening.

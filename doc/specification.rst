@@ -125,7 +125,7 @@ The ingress conversion is
 
 where cycle_count is taken in the cycle in which the buffer reports the entry and now one cycle later (hence the + 1), and the product is formed from the low 6 bits of the age. The recorded count names a core edge that lies on average 3.893 ns (one receive cycle and one and a half core cycles) before the reference edge, and the constant adds that back. A count 64 or more core cycles old gets no time, and its frame ends with ``_error``. Because the conversion runs on arrival, fabric back-pressure cannot age a count. INGRESS_COMP takes the rest of the offset, and the testbench's calibration run measures it per port.
 
-The transmit grid averages the synchronized time count in the transmit domain over windows of 1,024 transmit cycles. It takes the slot period first from one window and then from 64 windows (2^16 transmit cycles), and hands the result to the core once per 1,024 transmit cycles as a held bundle announced by a toggle. From the bundle the core side generates the local time of every slot, with 32 fraction bits of a nanosecond, and publishes ``slot_ref`` (slot number, its local time and the slot period) up to one core cycle before the slot starts. The rewriter only compares slot numbers. The egress time of a frame that starts at slot S is the local time of the published slot S - 16 plus 16 slot periods. After a transmit or core reset the grid has to measure again before the first frame can leave (see the interface specification, Resets at the ports).
+The transmit grid averages the synchronized time count in the transmit domain over windows of 1,024 transmit cycles. It takes the slot period first from one window and then from 64 windows (2^16 transmit cycles), and hands the result to the core once per 1,024 transmit cycles as a held bundle announced by a toggle. From the bundle the core side generates the local time of every slot, with 32 fraction bits of a nanosecond, and publishes ``slot_ref`` (slot number, its local time and the slot period) up to one core cycle before the slot starts. The rewriter only compares slot numbers. The egress time of a frame that starts at slot S is the local time of the published slot S - 16 plus 16 slot periods. A time load or adjustment abandons the anchor being computed, and the slots of every base taken before it are published as not valid, so no frame start is decided on the old time. The next anchor lies 192 slots ahead, so frame starts pause for at most 200 slots (256 ns). After a transmit or core reset the grid has to measure again before the first frame can leave (see the interface specification, Resets at the ports).
 
 Each port has its own parser, rewriter and buffers because a port carries one word per receive cycle with minimum frames back to back, about 2.9 core cycles per word. The workload run measures the line rate of every port and direction, and the lowest must be at least 99.5%. In the sign-off function run on commit 976ede8 the lowest was 99.994% (receive on ports A and I).
 
@@ -371,7 +371,7 @@ The verdict wait is the hazard in this budget. In a VLAN-tagged Sync that starts
    * - Receive path unit bench ``atoll_rx_path_tb +seed=2 +ppm=100``, working tree of 08:50 UTC, with Syncs given the slowest verdict
      - largest 12.33 ns (66-byte lane-4 Sync), 11.34 ns outside Sync frames
 
-The transmit path must start every frame at most 9 core plus 5 transmit cycles (20.80 ns) after the core cycle that accepts its first word. The fixed latency L is 16 slots (20.48 ns). For a frame that starts at slot S, the rewriter takes its decision in the first core cycle in which the grid publishes slot S - 16, and ``fab_tx_X_ready`` rises for the first word in the next cycle. The grid publishes a slot up to one core cycle before the slot starts, and every measured latency is below L.
+The transmit path must start every frame at most 9 core plus 5 transmit cycles (20.80 ns) after the core cycle that accepts its first word. The fixed latency L is 16 slots (20.48 ns). For a frame that starts at slot S, the rewriter takes its decision in the first core cycle in which the grid publishes slot S - 16, and ``fab_tx_X_ready`` rises for the first word in the next cycle. The grid publishes a slot up to one core cycle before the slot starts, and every measured latency is below L. A frame accepted before the frame ahead of it is aborted, for a slot that the abort's /E/ and /T/ reach, moves to a new burst after them, at most 8 slots later, and the rewriter takes its egress time again when the grid publishes the new slot less 16. Its correction and, for an engine frame, its egress report wait until the frame ahead has left the rewriter's output.
 
 Behind the acceptance the rewriter holds a word in its boundary register, a queue of four words and the parser's two-cycle lag, updates the correction field in place over three cycles while the first word waits, and writes the transmit buffer from its output register. A word must be in the buffer 6 slots (3 transmit cycles) before the formatter reads it: one cycle for the phase of the write and two for the pointer synchronizer. A synchronizer that resolves a cycle late is not covered by this margin, and the formatter then ends the frame with /E/ itself. The formatter compares the slot number of the word at the buffer's head with the slot that its next output word carries, and its output register launches the word holding /S/.
 
@@ -475,12 +475,12 @@ Each statistics update is a read-modify-write of one 256-bit entry at 888.889 ps
 
 On the final layout of run head-a680b7e, extracted at SS, the worst core_clk setup slack is +25.2 ps, at the saturation flag of the offset stage ahead of the table (statistics path 1), and the loop's own registers (the entry register and the sum of squares) have +28.3 to +29.6 ps. These figures rest on the typical SRAM model and are estimates. At detailed placement, before setup repair, the offset sum of path 0 missed by 51.5 ps at one bit. Its launching flop (SDFHx1) drove a long wire, so the first two cells took 278 ps of the path. The flow therefore repairs setup on failing paths after detailed placement, and the 43 cells that it sized left +10.7 ps there.
 
-A new access to the same table starts only after the write, so a table is busy for four cycles per update once the master's slot is found. Finding the slot takes one read of three cycles per probe, up to 64 probes for a new master in a nearly full table. A ring port can deliver a Sync every 30 core cycles at line rate, and the profile sends Syncs at most 8 times a second per master (slide 32), so the rate matters only for bursts. Each path forms the 32-bit square from four 32 x 8 products, so it takes a Sync at most every sixth core cycle, and it holds two Syncs waiting for the table. A Sync that finds its path busy is not entered and is counted in STATS_OVERFLOW. An update can therefore be lost while a new master probes a nearly full table.
+A new access to the same table starts only after the write, so a table is busy for four cycles per update once the master's slot is found. Finding the slot takes one read of three cycles per probe, up to 64 probes for a new master in a nearly full table. A ring port can deliver a Sync every 30 core cycles at line rate, and the profile sends Syncs at most 8 times a second per master (slide 32), so the rate matters only for bursts. Each path forms the 32-bit square from four 32 x 8 products, so it takes a Sync at most every sixth core cycle, and it holds at most two Syncs, the one being applied included. A Sync that finds its path busy is not entered and is counted in STATS_OVERFLOW. An update can therefore be lost while a new master probes a nearly full table.
 
 Gray buses
 ----------
 
-A Gray bus is safe to sample when its bits' delays differ by less than the interval between two changes. The fastest source changes every core cycle (888.889 ps), so the bit-to-bit skew is limited to 400 ps and the total delay to 800 ps, which also keeps the crossing latency within one core cycle of the synchronizer's own stages. Each bus is constrained with a maximum delay of 0.4 ns from its last launching register, which bounds the skew too. The time count leaves the time base in the middle of the south half and must reach four boundaries along the south edge, so it is re-registered in core_clk beside each destination. The long part of the path is then an ordinary core-to-core path, and the Gray bus itself is a few micrometres long. Every other crossing (single-bit flags and toggles, the clearing handshake, the grid's held bundle) is limited to 0.8 ns.
+A Gray bus is safe to sample when its bits' delays differ by less than the interval between two changes. The fastest source changes every core cycle (888.889 ps), so the bit-to-bit skew is limited to 400 ps and the total delay to 800 ps, which also keeps the crossing latency within one core cycle of the synchronizer's own stages. Each bus is constrained with a maximum delay of 0.4 ns from its last launching register, which bounds the skew too. The time count leaves the time base in the middle of the south half and must reach four boundaries along the south edge, so it is re-registered in core_clk beside each destination. The long part of the path is then an ordinary core-to-core path, and the Gray bus itself is a few micrometres long. Every other crossing (single-bit flags and toggles, the time copy's valid bit, the clearing handshake, the grid's held bundle) is limited to 0.8 ns.
 
 .. list-table::
    :header-rows: 1
@@ -506,8 +506,8 @@ A Gray bus is safe to sample when its bits' delays differ by less than the inter
      - 4
      - tx_clk to core_clk
      - 118.2 ps, 11.3 ps
-   * - Time copy (4, with its valid bit)
-     - 16 + 1
+   * - Time copy (4)
+     - 16
      - core_clk to rx_clk_X and tx_clk
      - 110.1 ps, 10.7 ps
 

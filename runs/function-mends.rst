@@ -1,0 +1,157 @@
+Function mends of release 1.3
+=============================
+
+Nine defects of the release 1.2 function were mended in one RTL change (commit b4aaa11), and each got a test in
+the top-level bench (commit b67bb07). Every test was run on the RTL before the mend (``rtl/`` of commit 89d5408)
+and on the mended RTL, at 0.888889 ns on the 1.125 GHz files and at 0.8 ns on the 1.25 GHz files, with the bench
+of b67bb07, in the four-state simulator (run mends-b67bb07). The command for one run is the bench's file list of
+the design description with the chosen ``rtl/`` folder, then ``+test=NAME +period_ns=P``.
+
+Causes and fixes
+----------------
+
+Frame behind an abort (F10, ``abort_follow``). The rewriter fixed a frame's slot at its acceptance and marked it
+aborted when an abort of the frame ahead reached that slot, in the same cycle or later. A frame marked at its
+first word was squashed before the queue and never counted, and one marked later was aborted before its /S/. The
+frame now moves to a new burst at the abort's end, at least L ahead, and the rewriter takes its egress time again
+when the grid publishes the new slot less L. Its correction and an engine frame's egress report wait until the
+frame ahead has left the output, so that no moved frame carries the time of its old slot. The first mended RTL
+kept the old slot instead. That left frames lost and gaps of 4 to 8 bytes after an abort of a short last word,
+whose /E/ and /T/ take one word more than the frame, so the move is needed. A second pass showed that a fresh
+burst planned while the frame ahead was being aborted at its input let a first word into a full queue, behind a
+frame that filled the buffer. A fresh burst now waits until the abort is written and the frame has left, and a
+frame is scheduled only with room for its first word.
+
+Time step (F11, ``load_egress``). The grid took local time only at each anchor, 192 slots apart, so slots
+published after a load or an adjustment carried the old base. A step now abandons the anchor being computed and
+marks every base taken before it, and slots of those bases are published as not valid. The first frame after a
+step therefore starts 268.5 to 272.3 ns after it (this run), where it started about 21 ns after it before. The
+test allows the pause of 200 slots that the interface gives.
+
+Peer delay engine (F12, ``pdelay_disable``). The engine waits for an egress report of each frame it hands over and
+stops at two outstanding. The rewriter dropped engine frames while port_enable was 0 without a report. It now
+reports them.
+
+EGRESS_COMP (F13, ``comp_change``). The residence added the live register's low 24 bits one cycle before its top
+bits. The rewriter now takes the value at the acceptance of the first word. The egress report carries it, and the
+peer delay sample subtracts the request's own value instead of the register's value at the time of the sample.
+
+Transmit reset (F14, ``tx_reset_frame``). Only a flush in the idle input state cleared the candidate, previous end
+and abort limit, so a rewriter accepting a frame at the reset kept a slot number of the old grid up to 2^15 slots
+ahead. Every flush clears them now. Each port accepted again 7.868 to 7.870 us after each release.
+
+Residence (F15, ``long_residence``). The nanosecond wrap was undone on the assumption of a residence within half a
+second. The residence is now taken modulo one second.
+
+Cut PTP header (F16, ``short_header``). The correction field's bytes were rewritten wherever they fell, the
+frame's own FCS included, and the incoming FCS was then read from the rewritten words. No byte of the FCS or past
+the frame's end is rewritten now. A rewritten word whose FCS bytes may reach into it waits for the next word, and
+every rewritten word, the UDP checksum included, selects the regenerated FCS.
+
+Lane-0 start (F17, ``rx_early_end``). The receive front took a lane-0 start only when the next word's lane 0 was
+data, which is the frame's first byte. That term is gone.
+
+Offset sign (F18, ``offset_sign``). The seconds difference was formed in 48 bits with bit 47 as the sign. It is
+formed in 49 bits now.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 38 23 23
+
+   * - Test
+     - Before the mend, 0.888889 ns: failing checks and count
+     - Before, 0.8 ns
+     - After, both grades
+   * - abort_follow
+     - abort_follow_lost 25, tx_missing 24, engine_request 6, abort_follow_count 3
+     - abort_follow_lost 13, tx_missing 12, engine_request 2, abort_follow_count 3
+     - pass (47.7 and 45.6 us simulated)
+   * - tx_reset_frame
+     - tx_reset_recovery 4
+     - tx_reset_recovery 4
+     - pass (57.0 and 57.2 us)
+   * - short_header
+     - short_header_fcs 202, tx_fcs 202
+     - short_header_fcs 201, tx_fcs 201
+     - pass (11.6 and 11.7 us)
+   * - load_egress
+     - egress_after_time_step 127
+     - egress_after_time_step 128
+     - pass (13.5 and 13.7 us)
+   * - comp_change
+     - egress_comp_whole 6
+     - egress_comp_whole 3
+     - pass (26.8 and 27.5 us)
+   * - long_residence
+     - residence_modulo 132
+     - residence_modulo 132
+     - pass (13.3 and 14.0 us)
+   * - pdelay_disable
+     - pdelay_resume 6, pdelay_resume_answer 4
+     - pdelay_resume 6, pdelay_resume_answer 4
+     - pass (60.2 and 57.4 us)
+   * - rx_early_end
+     - rx_early_error 3, rx_early_count 3
+     - rx_early_error 3, rx_early_count 3
+     - pass (3.8 and 3.5 us)
+   * - offset_sign
+     - offset_saturation 24
+     - offset_saturation 24
+     - pass (13.9 and 13.1 us)
+
+First failure of each test before the mend, at 0.888889 ns::
+
+    FAIL tx_missing at 8142.185 ns: port 2 frame 3 (plain70) never left
+    FAIL tx_reset_recovery at 33193.435 ns: reset 0: port b accepted its first new frame 16560.891 ns after the release, bound 12000 ns
+    FAIL short_header_fcs at 7934.825 ns: port i frame 61 (type1/udp4+hsr cut after 1 header bytes, 69 bytes) left with a bad FCS
+    FAIL egress_after_time_step at 8487.656 ns: after the adjustment: port a frame 4 (type0/l2) started 21.4 ns after the step with egress error -299992021.999 ns
+    FAIL egress_comp_whole at 10650.323 ns: port a, EGRESS_COMP written from ffffec5e to 01e00973 changed 6 core cycles after the Delay_Req's first word was accepted
+    FAIL residence_modulo at 10066.323 ns: same second: port a frame 64 (type0/l2) with a residence of 536999955 ns ... egress error -999999999.999 ns
+    FAIL pdelay_resume at 18991.213 ns: port i enabled again: port i sent no Pdelay_Req between 14839.7 and 15960.5 ns
+    FAIL rx_early_error at 1712.544 ns: port a: frame with /E/ at byte 0 and /S/ in lane 0 was not delivered with _error
+    FAIL offset_saturation at 11536.545 ns: port a master 001b19fffe00003c0001 offset 1.407375e+23 ns: sum -2147483648, expected 2147483647.0
+
+On the mended sources, sign-off's bench passed 28 of 28 items at each grade and its coverage gave 95.445% of lines
+and 93.478% of branches (run b29, ``signoff run signoff/atoll_tc.toml --only bench,coverage`` and
+``signoff run signoff/atoll_tc_1g25.toml --only bench``, on the sources of b67bb07). The workload's figures are
+unchanged: 99.994% line rate, 0.946 ns worst and 0.042 ns mean timestamp error at 0.888889 ns, and 100%, 0.837 and
+0.022 ns at 0.8 ns. The unit benches passed 21 of 21, the reset check passed, and the bad-input script caught 14 of
+14.
+
+Changes to the bench's own checks
+---------------------------------
+
+Three existing checks asked more than the interface and failed on correct behaviour of the mended RTL:
+
+- The egress error took the residence as signed. The resets test sends frames across a core reset and a new load,
+  whose ingress time lies 2 ps after their egress, and the mended RTL adds one second less 2 ps, as the modulo rule
+  says. The check now expects the residence modulo one second, and accepts either side of the wrap only within the
+  timestamp bound of a whole second, so a whole-second error elsewhere still fails.
+- A frame cut inside its PTP header was compared byte for byte with an unchanged header. It is now checked for its
+  length, the bytes ahead of its PTP header, and an FCS that is good exactly when it came good (check ``tx_fcs``).
+- The latency bound of 9 core plus 5 transmit cycles now allows 4 transmit cycles more for a frame accepted before
+  the frame ahead of it ended in an abort.
+
+Not covered
+-----------
+
+- Coverage (run b29) does not reach the move of a frame that was already accepted when the abort came (only moves
+  at the first word occur), nor the retry of a new decision when the grid's slot is not valid at that moment.
+- ``abort_follow``: the word-gap case was never seen to lose a frame on the old RTL, in about 4,000 trial
+  configurations, so that part of the test has not been seen to fail. Its lengths and trigger points were chosen
+  where the old RTL lost frames. Layer 2 frames cut inside the header are 19 to 47 bytes long.
+- ``tx_reset_frame`` resets in the first words of a port B frame, since resets at word 8 or later never showed the
+  slow recovery.
+- ``comp_change``: ``ingress_comp_whole`` never fails on either RTL, and was seen to fail only against an
+  expectation set 5 ns off. The write latency it measures through SNAPSHOT may be off by one cycle, and its sweep
+  covers that. Mixes split below bit 18 stay under 2 ns and cannot be seen.
+- ``pdelay_disable`` restarts the sequenceId check after each disturbance, does not check PDELAY_REQ_TX (the
+  ``abort_follow`` test does), and does not judge an answer held while the port is disabled, which the mended RTL
+  drops. Its transmit-reset phases pass on the old RTL too. Requests while ``time_valid`` is 0 are not in it.
+- ``rx_early_end`` does not put /E/ into the preamble or SFD.
+- ``offset_sign`` makes one update per entry, so a saturated offset is not summed twice. The bench's general
+  statistics model adds the offset before saturation to the sum, which matters only for offsets beyond 32 bits.
+- ``long_residence`` goes up to 10 us under one second within a second and 1 us under across a boundary.

@@ -229,7 +229,7 @@ Known weaknesses:
 - For a 1.25 GHz release: the transmit latency limit lies below the fixed latency L (design review, F6), and the layout offsets and the netlist calibration do not yet accept its period, so its compensation table has no layout offsets (F8).
 - The bench's checks of the Pdelay interval and Sync expiry ticks compare the programmed count with the time it stands for. Its bounds of PDELAY_REQ_TX (8 to 20 against 10 or 11 counted) and LINK_DELAY_COUNT (1 to 4 against 3) are loose enough that they failed only with a count period of 2 ns. The reset values are not read after the bring-up reset of six tests, because the reads would move the calibration run's traffic. The watchdogs count core cycles while most test time is line time, so burst_ppm uses 74.8% of its watchdog at 0.8 ns.
 - The timing models carry no derates, have no arcs for `scan_mode`, which both modes hold constant, and were compared with the block at 27 points of their slew and load axes, not between them.
-- The reopening edges that the interface now gives after each reset were read from runs of the design, and the receive port's edge near a core_clk edge comes from a phase sweep, not a proof. A bench probe at 0.888889 ns with the reopening phases moved by 0.7 core cycles saw port I drop a frame whose /S/ came on the sixth receive edge, and the release test covers only its two phases (`runs/bench-grades.rst`).
+- The reopening edges that the interface gives after each reset were read from runs of the design, not proved. After a receive reset a frame whose /S/ is sampled on edge 7 or later is received and one on edge 5 or earlier is dropped, while one on edge 6 may be either, depending on the phase of the release against core_clk. The release test checks edge 5 and edge 6 at the two phases of its sweep, at which the design receives edge 6, which is more than the interface promises, and it does not check edge 7.
 - The layout offsets assume that the chip balances its trees to the block's mean clock arrival.
 - The SRAMs have only a typical timing model, so the worst setup path and the SRAM power are estimates.
 - The drop map's split by layer comes from reruns of the static solver in OpenROAD, because the router's own solver gave a different drop on the same layout (`runs/ir-grid.rst`). Current density is not judged.
