@@ -6,5 +6,27 @@ design = "design.json"
 build = "build/atoll_tc"
 func_sdc = "constraints/atoll_tc_func.sdc"
 
-# the committed hand-off views are those of release 1.2, whose layout is rebuilt from its own commit, so a
-# new layout of these sources has no committed views to equal
+# hand-off views kept in the repository, equal to a fresh build
+[[rebuilt]]
+committed = "views/atoll_tc.lef"
+built = "$build/views/atoll_tc.lef"
+
+[[rebuilt]]
+committed = "views/atoll_tc_func_ss.lib"
+built = "$build/views/atoll_tc_func_ss.lib"
+
+[[rebuilt]]
+committed = "views/atoll_tc_func_ff.lib"
+built = "$build/views/atoll_tc_func_ff.lib"
+
+[[rebuilt]]
+committed = "views/atoll_tc_shift_ss.lib"
+built = "$build/views/atoll_tc_shift_ss.lib"
+
+[[rebuilt]]
+committed = "views/atoll_tc_shift_ff.lib"
+built = "$build/views/atoll_tc_shift_ff.lib"
+
+[[rebuilt]]
+committed = "views/atoll_tc_compensation.csv"
+built = "$build/views/atoll_tc_compensation.csv"
