@@ -48,9 +48,7 @@
     "data": ["tests/cases/atoll_compensation.svh"],
     "seconds": 40,
     "timescale": "1ns/1fs",
-    "plusargs": ["+test=workload", "+test=calibration", "+test=burst_ppm", "+test=stall", "+test=backpressure", "+test=time", "+test=resets", "+test=errors", "+test=pdelay", "+test=sync", "+test=release",
-                 "+test=abort_follow", "+test=tx_reset_frame", "+test=short_header", "+test=load_egress", "+test=comp_change",
-                 "+test=long_residence", "+test=pdelay_disable", "+test=rx_early_end", "+test=offset_sign"]
+    "plusargs": ["+test=workload", "+test=calibration", "+test=burst_ppm", "+test=stall", "+test=backpressure", "+test=time", "+test=resets", "+test=errors", "+test=pdelay", "+test=sync", "+test=release", "+test=cases"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/atoll_model_pkg.sv",

@@ -114,7 +114,13 @@ First failure of each test before the mend, at 0.888889 ns::
     FAIL rx_early_error at 1712.544 ns: port a: frame with /E/ at byte 0 and /S/ in lane 0 was not delivered with _error
     FAIL offset_saturation at 11536.545 ns: port a master 001b19fffe00003c0001 offset 1.407375e+23 ns: sum -2147483648, expected 2147483647.0
 
-On the mended sources, sign-off's bench passed 28 of 28 items at each grade and its coverage gave 95.445% of lines
+Sign-off takes twelve bench runs at most, so the design descriptions list one run, ``+test=cases``, which runs
+the nine tests one after another, each from the bench's settings at the start of a run. On the mended RTL it
+passes at both grades (247.0 and 241.0 us simulated). On the RTL before the mend it fails in its first case,
+``abort_follow``, with the same checks as that test alone, and stops there, because the next bring-up ends a run
+that already has failures. Each test also runs alone under its own name, as in the table above.
+
+On the mended sources, with the nine tests as separate runs, sign-off's bench passed 28 of 28 items at each grade and its coverage gave 95.445% of lines
 and 93.478% of branches (run b29, ``signoff run signoff/atoll_tc.toml --only bench,coverage`` and
 ``signoff run signoff/atoll_tc_1g25.toml --only bench``, on the sources of b67bb07). The workload's figures are
 unchanged: 99.994% line rate, 0.946 ns worst and 0.042 ns mean timestamp error at 0.888889 ns, and 100%, 0.837 and

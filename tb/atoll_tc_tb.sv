@@ -4000,7 +4000,7 @@ module atoll_tc_tb;
     started = 1;
     if (!(test_name inside {"workload", "calibration", "burst_ppm", "stall", "backpressure", "time", "resets", "errors", "pdelay", "sync", "release",
                          "abort_follow", "tx_reset_frame", "short_header", "load_egress", "comp_change", "long_residence",
-                         "pdelay_disable", "rx_early_end", "offset_sign"})) begin
+                         "pdelay_disable", "rx_early_end", "offset_sign", "cases"})) begin
       start_watchdog(1_125);
       fail("test", $sformatf("unknown test %s", test_name));
       finish_run();
@@ -4012,6 +4012,59 @@ module atoll_tc_tb;
   `include "atoll_tc_tb_transmit.svh"
   `include "atoll_tc_tb_time.svh"
   `include "atoll_tc_tb_ports.svh"
+
+  // the nine single cases one after another in one run, each from the bench's settings at the start of a run.
+  // sign-off takes twelve runs at most, so this run stands for the nine there.
+  task automatic case_defaults();
+    end_lenient_windows();
+    drain(20000.0, "end of a case");
+    check_bounds = 1;
+    check_word_latency = 0;
+    time_valid_expected = 0;
+    sync_enable = 1;
+    sync_expiry_ns = 1.0e9;
+    port_enabled = 3'b111;
+    pdelay_enabled = 3'b000;
+    domain_number = 8'd0;
+    load_sec = 48'd1_700_000_000;
+    load_ns = 30'd999_990_000;
+    for (int p = 0; p < PORTS; p++) begin
+      rx_ppm[p] = 0.0;
+      rx_ready_percent[p] = 100;
+      rx_ready_hold[p] = 0;
+      tx_bubble_percent[p] = 0;
+      tx_offer[p] = 1;
+      link_delay_expected[p] = '0;
+      link_delay_exact[p] = 1;
+    end
+    tx_ppm = 0.0;
+    clear_statistics();
+  endtask
+
+  initial begin : run_cases
+    wait (started);
+    if (test_name == "cases") begin
+      start_watchdog(720_000);
+      test_abort_follow();
+      case_defaults();
+      test_tx_reset_frame();
+      case_defaults();
+      test_short_header();
+      case_defaults();
+      test_load_egress();
+      case_defaults();
+      test_comp_change();
+      case_defaults();
+      test_long_residence();
+      case_defaults();
+      test_pdelay_disable();
+      case_defaults();
+      test_rx_early_end();
+      case_defaults();
+      test_offset_sign();
+      finish_run();
+    end
+  end
 
   // one process per test keeps each coroutine small
   initial begin : run_workload

@@ -45,7 +45,7 @@
       state = 0;
       preamble = 0;
       wait (started);
-      if (test_name inside {"load_egress", "comp_change", "long_residence"}) begin
+      if (test_name inside {"load_egress", "comp_change", "long_residence", "cases"}) begin
         forever begin
           @(posedge tx_clk);
           launch_time = $realtime;
