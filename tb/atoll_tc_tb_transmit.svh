@@ -24,11 +24,11 @@
   endtask
 
   // a plain frame, the frame to be aborted and a good frame, back to back in a burst of their own
-  task automatic follow_case(frame aborted, int behind_length, string what);
+  task automatic follow_case(frame aborted, int behind_length, string what, frame event_behind = null);
     frame first;
     frame behind;
     first = tx_plain(PORT_I, 64);
-    behind = tx_plain(PORT_I, behind_length);
+    behind = (event_behind != null) ? event_behind : tx_plain(PORT_I, behind_length);
     tx_plan[PORT_I].push(first);
     tx_plan[PORT_I].push(aborted);
     tx_plan[PORT_I].push(behind);
@@ -211,6 +211,21 @@
       follow_case(f, 100, $sformatf("errored frame of %0d bytes", length));
     end
     check_follow("errored last words", frames_before, aborts_before, 0);
+
+    // the same with a timed event frame behind, whose egress time must follow a move to a new burst
+    read_register(port_register(PORT_I, PORT_TX_FRAMES), frames_before);
+    read_register(port_register(PORT_I, PORT_TX_ABORTS), aborts_before);
+    for (int length = 64; length <= 100; length++) begin
+      f = tx_plain(PORT_I, length);
+      f.fabric_error = 1;
+      f.expect_abort = 1;
+      message = new(length % 2 ? MSG_SYNC : MSG_DELAY_REQ);
+      message.source_port = master_identity(PORT_I, 61);
+      message.sequence_id = 16'(length);
+      follow_case(f, 0, $sformatf("event frame behind an errored frame of %0d bytes", length),
+                  tx_ptp(PORT_I, message, new(0, 0, length % 3 == 0, 0), 100.0, 32'd0));
+    end
+    check_follow("event frames behind errored last words", frames_before, aborts_before, 0);
 
     // word gap before the last word, across the deadline
     read_register(port_register(PORT_I, PORT_TX_FRAMES), frames_before);
