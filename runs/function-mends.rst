@@ -127,6 +127,13 @@ unchanged: 99.994% line rate, 0.946 ns worst and 0.042 ns mean timestamp error a
 0.022 ns at 0.8 ns. The unit benches passed 21 of 21, the reset check passed, and the bad-input script caught 14 of
 14.
 
+In the landing check of 5dffd06 the control mutant 96, which keeps a moved frame from ever taking its new
+decision, survived: only plain frames and engine requests followed the aborts of ``abort_follow``. The test now
+also sends a timed event frame behind each errored frame of 64 to 100 bytes (commit after 5dffd06). It passes on
+the mended RTL at both grades, with every egress time within 2 ns, and a copy of the RTL with mutant 96 fails it
+(``tx_abort``, ``abort_follow_lost`` and ``abort_follow_count``: the moved Sync stalls without its correction and
+is aborted).
+
 Changes to the bench's own checks
 ---------------------------------
 

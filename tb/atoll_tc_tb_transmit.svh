@@ -222,8 +222,9 @@
       message = new(length % 2 ? MSG_SYNC : MSG_DELAY_REQ);
       message.source_port = master_identity(PORT_I, 61);
       message.sequence_id = 16'(length);
+      shape = new(0, 0, length % 3 == 0, 0);
       follow_case(f, 0, $sformatf("event frame behind an errored frame of %0d bytes", length),
-                  tx_ptp(PORT_I, message, new(0, 0, length % 3 == 0, 0), 100.0, 32'd0));
+                  tx_ptp(PORT_I, message, shape, 100.0, 32'd0));
     end
     check_follow("event frames behind errored last words", frames_before, aborts_before, 0);
 
