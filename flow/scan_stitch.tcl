@@ -49,8 +49,9 @@ proc clock_port {net} {
   return ""
 }
 
+# the database keeps the backslash of an escaped bracket in the name
 proc is_synchronizer {inst} {
-  string match {*.stage\[*} [$inst getName]
+  regexp {\.stage\\?\[} [$inst getName]
 }
 
 # serpentine order through bands of rows, so that each link is short
