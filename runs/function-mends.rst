@@ -127,12 +127,14 @@ unchanged: 99.994% line rate, 0.946 ns worst and 0.042 ns mean timestamp error a
 0.022 ns at 0.8 ns. The unit benches passed 21 of 21, the reset check passed, and the bad-input script caught 14 of
 14.
 
-In the landing check of 5dffd06 the control mutant 96, which keeps a moved frame from ever taking its new
-decision, survived: only plain frames and engine requests followed the aborts of ``abort_follow``. The test now
-also sends a timed event frame behind each errored frame of 64 to 100 bytes (commit after 5dffd06). It passes on
-the mended RTL at both grades, with every egress time within 2 ns, and a copy of the RTL with mutant 96 fails it
-(``tx_abort``, ``abort_follow_lost`` and ``abort_follow_count``: the moved Sync stalls without its correction and
-is aborted).
+In the landing check of 5dffd06 the control mutant 96 survived. It inverts the reset condition of the re-decision
+block as it reaches ``redecide_bit`` alone. A probe with that condition inverted for every register of the block
+showed that no test moved a timed frame: only plain frames and engine requests followed the aborts of
+``abort_follow``. The test now also sends a timed event frame behind each errored frame of 64 to 100 bytes (commit
+981a425). It passes on the mended RTL at both grades, with every egress time within 2 ns, and fails on the probe's
+RTL (``tx_abort``, ``abort_follow_lost`` and ``abort_follow_count``: the moved Sync stalls without its correction and
+is aborted). Mutant 96 itself still survives in the landing check of 981a425, because ``redecide_bit`` is read only
+by the retry of a new decision when the grid's slot is not valid, which no test reaches.
 
 Changes to the bench's own checks
 ---------------------------------
