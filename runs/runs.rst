@@ -101,9 +101,19 @@ g08_gatesim     gate level at 0.8     n/a       n/a        n/a        n/a       
 m10_mut08       mutants at 0.8 ns     n/a       n/a        n/a        n/a       n/a    n/a                n/a           ``bench-grades.rst``
                 after the frame
                 count, 23 of 30
+mends-b67bb07   bench, nine tests     n/a       n/a        n/a        n/a       n/a    n/a                n/a           ``function-mends.rst``
+                before and after the
+                mends, both grades
+head-5dffd06    GDS, views, sign-off  +0.020    0.0        +0.009     n/a       n/a    20,736 (b)         4,098         ``head-5dffd06.rst``
+                stopped by the
+                machine, crossings
+                failed
+scanfix         HEAD's layout         +0.0245   0.0        +0.0093    n/a       n/a    not taken          4,098         ``head-5dffd06.rst``
+                (8ef5cd3), sign-off
+                in three parts
 ==============  ====================  ========  =========  =========  ========  =====  =================  ============  ======================
 
-Cell area is the area of the standard cells, for head-80ec195 that of the synthesized netlist. Macro area is the area of the SRAMs placed in that run. Where it is marked (a), the flow reported the area of every fixed instance, which includes the macros, and the macros alone were not taken.
+Cell area is the area of the standard cells, for head-80ec195 that of the synthesized netlist. Macro area is the area of the SRAMs placed in that run. Where it is marked (b), it includes the 416 spare cells. Where it is marked (a), the flow reported the area of every fixed instance, which includes the macros, and the macros alone were not taken.
 
 The die sizes are derived in ``die_size.rst`` and the cells per unit are in
 ``cells.rst``.
