@@ -2,65 +2,41 @@
 
 Atoll-TC is the IEEE 1588 transparent clock of one HSR RedBox in a 25G substation switch: two ring ports (A and B) and an interlink (I), each 25GBASE-R, with a 64-bit valid/ready fabric stream and an 80-bit timestamp sideband per port and direction, and 32-bit AXI4-Lite configuration. It timestamps every frame at the PCS interface, adds residence time (and the ingress link delay for a peer-to-peer Sync) to the correction field of cut-through event messages, regenerates the FCS, runs one-step peer delay on every port, and pairs the two copies of each Sync from the two ring directions. It is one flat block, `atoll_tc`, in ASAP7 at a 1.125 GHz core clock with six clock domains and seven SRAM macros, judged in modes `func` and `shift` at SS and FF. The block is flat, so sign-off's timing is its flat timing.
 
-![Floorplan of the final layout of run head-433ffa5](runs/head-433ffa5.png)
+![Final layout of HEAD's sources, commit 8ef5cd3](runs/head-8ef5cd3.png)
 
-*Final layout of the release run head-433ffa5 of release 1.2 (`make final-picture`): 263.25 x 175.5 um, 134,116 cells, the seven SRAMs, the M7 straps, the 48 free spare-cell groups (yellow), the four groups that the metal change uses (red) and the pins on the north, south and west edges. Registers are coloured by their unit in the RTL hierarchy and every other cell by the unit of the cells it shares nets with, so about four fifths of the colouring is inferred from connections. The port slices are less strict than the floorplan intends: port A's logic lies in two groups, north-west and south-west of the pending tables, and the peer delay engine spreads over the middle band.*
+*Final layout of HEAD's sources (`make final-picture` on commit 8ef5cd3): 263.25 x 175.5 um, 136,821 cells, the seven SRAMs, the M7 straps, the 52 spare-cell groups and the pins on the north, south and west edges. Registers are coloured by their unit in the RTL hierarchy and every other cell by the unit of the cells it shares nets with, so about four fifths of the colouring is inferred from connections.*
 
-The specification, the interface document, the design review and the integration notes are in `doc/`. Run records and their table are in `runs/`, and the hand-off views kept in the repository are in `views/`.
+The specification, the interface document, the design review and the integration notes are in `doc/`. Run records and their table are in `runs/`, and the hand-off views kept in the repository are in `views/`. The tools that the build names are listed in `tools/README.rst`, and the project's sign-off is the machine's `signoff` command, of which only SIGNOFF PASS signs a layout off.
 
-## Sources at HEAD
+## Release 1.3
 
-HEAD holds release 1.2's function in its sources. The patches that release 1.2 kept in `eco/` are folded into `rtl/`, `tb/` and the unit benches, and IRQ_STATUS[4] and IRQ_ENABLE[4] are ordinary register bits with the synchronous core reset of bits 3 to 0 (specification, Metal change of release 1.2). The synthesis of these sources was proved equivalent to release 1.2's patched RTL (`make equiv-fold`, run head-7e3e342: EQUIVALENT, `tools/logs/head-7e3e342.txt`). The same proof against release 1.1's RTL, which lacks bit 4, ended undecided at its budget, so the target failed as it should. Make, CI and `signoff/atoll_tc.toml` build and judge these sources, and the metal-change stage (`make metal-eco`) stays for the next metal-only change, run with its change table given as `ECO_CHANGES`.
+Release 1.3 mends nine defects of release 1.2's function in one RTL change (commit b4aaa11; design review, F10 to F18; `runs/function-mends.rst`): a good frame behind an aborted one was lost or aborted, event frames up to about 250 ns after a time load or adjustment carried egress times in the old time base, a port's peer delay engine stopped for good after its frames were dropped while port_enable was 0, a write of EGRESS_COMP could give a frame a mix of the old and new value, a transmit reset during a frame's acceptance kept the ports closed for up to 50 us, residences above about 0.46 s lost a second, a UDP frame cut inside its PTP header left with a bad FCS, a lane-0 start followed by /E/ was lost without a count, and statistics offsets of 2^47 s or more took the wrong sign. The interface's change history gives what integrators see. Each defect has a test in the bench that fails on the RTL before the mend (commit 89d5408) and passes after it at both core clock grades, and sign-off runs the nine as one bench run, `+test=cases`, since it takes twelve runs at most. Two behaviours are new and documented: a frame moved behind an abort starts up to 8 slots (10.24 ns) later than its slot, and after a time load or adjustment frame starts pause for at most 200 slots (256 ns) until the transmit grid's slot times are in the new time base.
 
-The core clock grade is a build setting (specification, Core clock grades). `design.json` builds the 1.125 GHz grade and `design_1g25.json` the 1.25 GHz grade, and each names its own grade package (`rtl/atoll_grade_1125.sv`, `rtl/atoll_grade_1250.sv`) with the reset values of the increment, PDELAY_INTERVAL and SYNC_EXPIRY. `make GRADE=1250 ...` builds the 1.25 GHz grade in `build/atoll_tc_1g25` with the same outline, floorplan and settings, judged by `signoff/atoll_tc_1g25.toml`. Both sign-off configurations include `signoff/atoll_tc.common.toml`, which holds what they share. After the grade package the 1.125 GHz synthesis is byte-identical to that of run head-47eee6f, and it was proved equivalent to release 1.2's patched RTL again (`make equiv-fold` from a clean checkout of c769a7d, run head-c769a7d: EQUIVALENT in 1 min 40 s, `tools/logs/head-c769a7d.txt`).
+**Release 1.3 is not signed off.** Its first layout was judged by one `make signoff SIGNOFF_RECORD=1 THREADS=8 SIGNOFF_JOBS=5` from a clean checkout of commit 5dffd06 beside the locked limits (run head-5dffd06, `runs/head-5dffd06.rst`). After 1 h 50 min of sign-off the machine ran out of memory and killed sign-off's process, while partial runs of the next layout ran beside it, so the run gave no verdict, report or record. Up to then 17 checks had passed (lock, rebuilt, size, structure, design, equiv, placement, bench, lvs, coverage, electrical, parasitics, slack, corners, rtl, grid and power) and one had failed, crossings, and the own checks passed 9 of 10, with utilization at 55.2% against 54% +/- 1. The crossings check found scan chain 4 ending on the first stage of port A's receive-buffer read-pointer synchronizer. The scan stitch already had a rule against that, but its name pattern never matched the database's escaped names, and commit 8ef5cd3 mends the pattern. The stitch runs after the first global placement, so HEAD's layout is new from there (final DEF sha256 f4916e86...). On it sign-off's crossings, slack and electrical checks pass (run scanfix: setup +24.5 ps at SS, hold +9.3 ps at FF), size, structure, placement, grid, equiv, lvs, macros, rtl, routing and DRC pass as well (run scanfix2), lock and rebuilt pass (run scanfix3), and all 10 own checks pass. The runs' clocks, power, IR drop, parasitics, corners, gate-level, goals, sdc, constrained and exceptions checks had not finished when these records were written, and no result of them is used. Its views were rebuilt and committed (commit 443c68a). A whole sign-off run of HEAD's layout has not been made. It is the next step, with the same command on a clean checkout of HEAD.
 
-**No layout of HEAD's sources is signed off.** Each release is rebuilt from its own commit with `make signoff`: release 1.2 from 433ffa5, release 1.1 from 6e72215 and release 1.0 from 145bb84. Each release's figures below come from its own run, and the views in `views/` are release 1.2's. One development run of `make signoff THREADS=8 SIGNOFF_JOBS=4` on a clean checkout of commit 47eee6f (run head-47eee6f, `runs/head-47eee6f.rst`, 198 minutes) built a new layout of these sources and ended SIGNOFF FAIL: 27 checks pass, among them slack (+24.7 ps setup at SS, +7.3 ps hold at FF), `equiv`, `gatesim`, LVS and DRC, `mutants` is open at 23 of 30, and `record` fails because the 19 exceptions reach 21 more endpoints than release 1.1's recorded row. All 10 own checks pass. Its views were not committed, and it wrote no record. HEAD's 1.125 GHz layout is that run's layout, byte for byte (final DEF of a clean checkout of 0614334), because the grade package left the synthesis unchanged.
+The metal-change stage of release 1.2 (`make metal-eco`, `flow/metal_eco*.tcl` and its change table `flow/metal_eco_changes.tcl`) is not used by release 1.3's layout and runs in no build or check. It runs as in release 1.2 at commit 433ffa5, with `signoff/atoll_tc_eco.toml` of that commit.
 
-The testbench is the same for every core clock grade. It takes each figure that depends on the core period from `+period_ns`, checks local time against simulated time, reads the compensation table of its grade, and after every core reset of the block alone expects the reset values of the increment, PDELAY_INTERVAL and SYNC_EXPIRY that follow from the period (`runs/bench-grades.rst`). Fourteen inputs that do not suit the grade each fail their named check alone (`scripts/bench_bad_inputs.sh`, 14 of 14), among them the bench at 0.8 ns on the 1.125 GHz RTL. The register block's unit bench checks each grade's reset values, and each grade's expectation fails on the other grade's RTL.
+The core clock grade is a build setting (specification, Core clock grades). `design.json` builds the 1.125 GHz grade and `design_1g25.json` the 1.25 GHz grade, and each names its own grade package (`rtl/atoll_grade_1125.sv`, `rtl/atoll_grade_1250.sv`) with the reset values of the increment, PDELAY_INTERVAL and SYNC_EXPIRY. `make GRADE=1250 ...` builds the 1.25 GHz grade in `build/atoll_tc_1g25` with the same outline, floorplan and settings, judged by `signoff/atoll_tc_1g25.toml`. Both sign-off configurations include `signoff/atoll_tc.common.toml`, which holds what they share.
+
+The testbench is the same for every core clock grade. It takes each figure that depends on the core period from `+period_ns`, checks local time against simulated time, reads the compensation table of its grade, and after every core reset of the block alone expects the reset values of the increment, PDELAY_INTERVAL and SYNC_EXPIRY that follow from the period (`runs/bench-grades.rst`). Fourteen inputs that do not suit the grade each fail their named check alone (`scripts/bench_bad_inputs.sh`, 14 of 14).
 
 | Bench | 1.125 GHz, 0.888889 ns | 1.25 GHz, 0.8 ns |
 |---|---|---|
 | Configuration | `signoff/atoll_tc.toml` | `signoff/atoll_tc_1g25.toml` |
 | RTL | `design.json`, grade package 1125 | `design_1g25.json`, grade package 1250 |
-| Sign-off's bench | 19 of 19 (runs b22_0889, m10_0889) | 19 of 19 (runs b22_08, m10_08) |
+| Sign-off's bench, 12 runs | 20 of 20 (landing checks of 5dffd06 and 981a425) | 20 of 20 (same) |
 | Line rate, timestamp error, mean error | 99.994%, 0.946 ns, 0.042 ns | 100%, 0.837 ns, 0.022 ns |
-| Coverage, lines and branches | 94.97%, 92.39% (run m10_cov) | 95.11%, 92.39% (run g08_func, before the back-pressure count) |
-| Mutants | 23 of 30 (landing checks) | 23 of 30 (run m10_mut08), the same seven survivors |
-| Gate level, synthesis and final netlists | 22 of 22 in run head-47eee6f | 22 of 22 on the baseline layout (run g08_gatesim) |
+| Coverage, lines and branches | 95.45%, 93.48% (landing check of 981a425) | not run |
+| The nine tests of release 1.3, each alone | fail before the mend, pass after (run mends-b67bb07) | the same |
+| Mutants | 23 of 30 (981a425), 24 of 30 (5dffd06), open | 23 of 30 before the mends (run m10_mut08), not run since |
 
-At 0.8 ns one more mutant survived at first (run g08_func), a frame start that the receive front takes without room, because the back-pressure test only asked that some frame be dropped. The test now counts every frame sent to port A as delivered or dropped, which catches that mutant at both grades (runs m10_mut08 and m10_mut0889). Before the grade package the time test failed at 0.8 ns, because a block whose core alone was reset restarted with the 1.125 GHz increment and ran 111,111 ppm fast (design review, F3, now closed). One limit does not yet suit 1.25 GHz. The transmit latency bound of 9 core and 5 transmit cycles is 20.00 ns there, below the fixed latency of 20.48 ns, and a bench run with a longer burst than sign-off's exceeded it by 0.125 ns (design review, F6).
-
-### 1.25 GHz trial
-
-![Placed cells of the 1.25 GHz trial, run trial-b979c2b](runs/trial-b979c2b.png)
-
-*Detailed placement of the 1.25 GHz trial (`make trial-1g25`, run trial-b979c2b): release 1.2's outline, pins and floorplan, 130,543 cells, coloured by unit.*
-
-`make trial-1g25` synthesizes and places HEAD's sources with core_clk at 800 ps and cfg_clk at 1,600 ps under `constraints/atoll_tc_func_1g25.sdc`, in `build/trial_1g25`, and stops after detailed placement. No RTL was changed for speed. At SS with placement parasitics it misses setup by 85.7 ps with a total of -28.5 ns over 1,212 endpoints, all captured by core_clk, where the 1.125 GHz placement of the same sources misses by 2.8 ps at 3 endpoints. The failing endpoints fall in three classes, each with its cause and cure in `runs/trial-1g25.rst`.
-
-| Class | Endpoints | Worst | Cure |
-|---|---|---|---|
-| Core register to register | 582 | -85.7 ps | SLVT for the LVT cells of the carry chains (9.7% to about 11% SLVT, limit 35%), the correction add's upper half split within the three cycles the first word already waits, a copy of the grid's `slot_ref` per rewriter |
-| SRAM (Sync tracker's pending tables) | 503 | -81.2 ps | a pipeline stage between the read and the write queue and counters, with the verdict in its cycle; the path is already SLVT |
-| Fabric in and out | 127 | -83.1 ps | the rewriter's decisions prepared a cycle ahead for both values of `valid` and `last`, which only select the result; a register at the boundary would add 0.8 ns to a transmit latency of 19.71 ns against 20.00 ns |
-| AXI and cfg_clk, core and cfg, receive and transmit | 0 | +308.9, +201.9 and +25.6 ps | none |
-
-### 1.25 GHz baseline layout
+### 1.25 GHz grade
 
 ![Final layout of the 1.25 GHz grade, run grade-c769a7d](runs/grade-c769a7d.png)
 
-*Final layout of the 1.25 GHz grade (`make gds-1g25`, run grade-c769a7d): the 1.125 GHz outline, floorplan, spare groups, scan chains and grid, 137,675 cells, coloured by unit.*
+*Final layout of the 1.25 GHz grade of the sources before the mends (`make gds-1g25`, run grade-c769a7d), 137,675 cells, coloured by unit.*
 
-`make gds-1g25` builds the 1.25 GHz grade of HEAD's sources to GDS in `build/atoll_tc_1g25`, with no change for speed, `make report-1g25` gives the trial's endpoint classes after placement, after the clock trees and after routing with the trees, flavours, utilization and picture, and `make timing-1g25` runs sign-off's timing group on it. Both grades build from a clean checkout: on commit 0614334 with 8 threads, `make gds-1g25` took 11 min 44 s and `make gds` 7 min 55 s, and each final DEF was byte-identical to that of its run (grade-c769a7d, head-47eee6f). The baseline is not closed and not a release (`runs/grade-c769a7d.rst`).
-
-| Setup at SS, hold at FF | Placement | Clock trees | Routed |
-|---|---|---|---|
-| Worst setup | -101.7 ps | -23.8 ps | -19.0 ps (sign-off: -15.8 ps) |
-| TNS, failing endpoints | -45,065.9 ps, 1,308 | -2,052.1 ps, 281 | -246.0 ps, 88 (sign-off: -73.3 ps, 23) |
-| Core register, SRAM, fabric endpoints | 482, 589, 237 | 2, 171, 108 | 1, 87, 0 |
-| Worst hold | not timed | +9.2 ps | +9.4 ps, no failing endpoint |
-
-Sign-off's timing (`make timing-1g25`, 142 minutes) ended SIGNOFF PARTIAL with 7 checks passing and `slack` open on its one failing item, setup in `func` at SS (listed in `signoff/pending`). Hold is met with +9.3 ps at FF, `shift` meets setup, and `electrical`, `parasitics`, `corners`, `exceptions`, `clocks`, `constrained` and `sdc` pass. The same layout's netlists pass sign-off's gate-level runs at 0.8 ns (22 of 22, run g08_gatesim). The remaining misses all lie behind the read of the Sync tracker's pending table B (design review, F7). core_clk has 267.7 ps of insertion and 33.4 ps of skew at SS (1.125 GHz: 255.0 and 34.3), hold repair added 3,329 buffers (2,494), routing has no overflow, SLVT is 10.9% of the cells (9.3%), and utilization is 54.5% (53.9%).
+`make trial-1g25` places the sources with core_clk at 800 ps in `build/trial_1g25` and stops after detailed placement (`runs/trial-1g25.rst`). `make gds-1g25` builds the 1.25 GHz grade to GDS in `build/atoll_tc_1g25`, `make report-1g25` reports the endpoint classes after placement, after the clock trees and after routing, and `make timing-1g25` runs sign-off's timing group on it. The baseline of run grade-c769a7d, built from the sources before the mends with no change for speed, misses setup in `func` at SS by 15.8 ps on 23 endpoints, all behind the read of the Sync tracker's pending table B (design review, F7), with hold met at +9.3 ps and `shift` met (`runs/grade-c769a7d.rst`). The mended sources were not laid out at 1.25 GHz. The bench passes whole at 0.8 ns on them. The transmit latency limit lies below the fixed latency at 1.25 GHz (F6), and the layout offsets and the netlist calibration accept only the 1.125 GHz period (F8).
 
 ## Release 1.2
 
@@ -74,7 +50,7 @@ Release 1.2 is commit 433ffa5. It adds an interrupt for a break in the ring as a
 - The two new flip-flops stay off the scan chains, which are unchanged. This costs about 620 of 1.12 million stuck-at faults (integration notes, Scan).
 - The abstract and the four models were rebuilt and committed. They have the same pins and arcs as release 1.1's, and up to 3.14 ps of change in some arcs (integration notes, Hand-off views). The compensation table is unchanged. `make netlist-calibration` and the drop map by layer were run on the 1.2 layout (`runs/metal-eco.rst`, `runs/ir-grid.rst`).
 
-One `make signoff SIGNOFF_RECORD=1 THREADS=8 SIGNOFF_JOBS=5` from a clean checkout of 433ffa5 beside the locked limits (run `head-433ffa5`, `runs/head-433ffa5.rst`, its rows in `runs/signoff.csv` under `atoll_tc_eco`) rebuilt release 1.1's layout, made the metal change, the GDS and the hand-off views, ran the whole sign-off of `signoff/atoll_tc_eco.toml` in both modes at SS, TT and FF (with `frozen`, and `equiv`, `rtl` and `gatesim` on the ECO netlist), and then the own checks. It ended SIGNOFF OPEN: 29 checks pass, the lock, `frozen`, the rebuilt views and `equiv`, `rtl` and `gatesim` on the ECO netlist among them, `mutants` alone is open at 24 of 30, and all 10 own checks pass. The command took 204 minutes. The views in `views/` and every figure in the targets table come from that run. The commits after 433ffa5 up to b6650bc changed only this README, the documents and the records, and the sources were folded after it.
+One `make signoff SIGNOFF_RECORD=1 THREADS=8 SIGNOFF_JOBS=5` from a clean checkout of 433ffa5 beside the locked limits (run `head-433ffa5`, `runs/head-433ffa5.rst`, its rows in `runs/signoff.csv` under `atoll_tc_eco`) rebuilt release 1.1's layout, made the metal change, the GDS and the hand-off views, ran the whole sign-off of `signoff/atoll_tc_eco.toml` in both modes at SS, TT and FF (with `frozen`, and `equiv`, `rtl` and `gatesim` on the ECO netlist), and then the own checks. It ended SIGNOFF OPEN: 29 checks pass, the lock, `frozen`, the rebuilt views and `equiv`, `rtl` and `gatesim` on the ECO netlist among them, `mutants` alone is open at 24 of 30, and all 10 own checks pass. The command took 204 minutes. Release 1.2's views are kept at commit 433ffa5, and the figures of its own table below come from that run. The commits after 433ffa5 up to b6650bc changed only this README, the documents and the records, and the sources were folded after it.
 
 | Figure | Release 1.1 (head-6e72215) | Release 1.2 (head-433ffa5) |
 |---|---|---|
@@ -128,7 +104,31 @@ Release 1.0 is commit 145bb84, and it stays buildable from that commit. One `mak
 
 ## Targets and results
 
-These are release 1.2's figures, for its RTL (frozen at commit 715d2ba, with the patches of `eco/` at commit 433ffa5) and its die of 263.25 x 175.5 um (specification, Size). Every figure comes from the release run head-433ffa5 unless the row says otherwise. HEAD's sources hold the same function, and no layout of them is signed off.
+Release 1.3's figures on HEAD's layout (commit 8ef5cd3, the sources of b4aaa11 with the scan stitch fix) come from the partial sign-off runs scanfix, scanfix2 and scanfix3 and the own checks on that layout, and those of the function from the landing check of 981a425. Checks that no run has judged on HEAD's layout say so, and the figures of release 1.2 below still describe the rest.
+
+| Target | Limit | HEAD's layout | Source |
+|---|---|---|---|
+| Line rate, lowest port direction | at least 99.5% | 99.994% (100% at 0.8 ns) | bench `+test=workload`, landing checks |
+| Largest timestamp error, mean | 2.0 ns, 0.5 ns | 0.946 ns, 0.042 ns | same, own timestamp check |
+| Setup and hold, every mode and corner | no negative slack | +24.5 ps setup (func, SS), +76.5 ps (shift, SS), +9.3 ps hold (FF) | sign-off `slack`, run scanfix |
+| Clock-domain crossings | every crossing listed | 12 of 12 | sign-off, run scanfix |
+| Electrical, parasitics, corners | none over | electrical passes; parasitics and corners not finished | sign-off, runs scanfix and scanfix3 |
+| LVS, routing, placement, grid, macros | none | pass | sign-off, run scanfix2 |
+| DRC | none | pass | sign-off, run scanfix2 |
+| Equivalence of the netlist, RTL against netlist | proved | pass (344 of 77,658 points on 20,000 random cycles in `rtl`) | sign-off, run scanfix2 |
+| Static IR drop, power, gate level | 2% per rail | not finished on HEAD's layout; power passed on the layout of 5dffd06 (run head-5dffd06) | sign-off, run scanfix3 |
+| Insertion delay, skew | 350 ps, 80 ps | core_clk 263.0 ps and 36.4 ps at SS | own clock-tree check |
+| Gray buses, skew and delay | 400 ps and 800 ps | 31.9 ps and 141.4 ps worst | own Gray-bus check |
+| SLVT share, utilization | 35%, 54% +/- 1 | 12.5%, 55.0% | own checks |
+| Coverage | 90% of lines and branches | 95.45% and 93.48% | sign-off, landing check of 981a425 |
+| Mutants | 26 of 30, and 14 of 20 in control | 23 of 30 (open), control passing | same |
+| Hand-off views | committed views equal the rebuilt ones | rebuilt and committed in 443c68a; sign-off's `rebuilt` passes on HEAD's layout (run scanfix3) | `make views`, sign-off `rebuilt` |
+| Timing models against the block | at most 1 ps optimistic, 10 ps pessimistic | 27 points each, within the limits | `make views` |
+| Layout offsets of the timestamps | measured for the compensation table | +87.3 to +101.5 ps at SS, +41.8 to +47.8 ps at FF | `make layout-offsets` |
+
+### Release 1.2
+
+These are release 1.2's figures, for its RTL (frozen at commit 715d2ba, with the patches of `eco/` at commit 433ffa5) and its die of 263.25 x 175.5 um (specification, Size). Every figure comes from the release run head-433ffa5 unless the row says otherwise.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -161,7 +161,7 @@ These are release 1.2's figures, for its RTL (frozen at commit 715d2ba, with the
 
 ### Timestamp error per port
 
-The own timestamp check of run head-6e72215 reads the workload run of the bench (400 ingress frames per port, random clock phases, ±100 ppm) against 2 ns for every timestamp and 0.5 ns for the mean.
+The own timestamp check reads the workload run of the bench, and on the mended sources (run head-5dffd06, and HEAD's own checks on sign-off's bench run b29) it gave the same figures as in run head-6e72215. The run has 400 ingress frames per port, random clock phases and ±100 ppm, and the check holds every timestamp to 2 ns for every timestamp and 0.5 ns for the mean.
 
 | Port | Direction | Frames | Largest error (ns) | Mean (ns) |
 |---|---|---|---|---|
@@ -176,68 +176,50 @@ The ingress errors are those of rounding the ingress time to the nanosecond. The
 
 ### Gray buses
 
-The own Gray-bus check of run head-6e72215 times every bus that crosses clocks in Gray code on the extracted parasitics at SS, against 800 ps of delay and 400 ps of skew.
+The own Gray-bus check on HEAD's layout (commit 8ef5cd3) times every bus that crosses clocks in Gray code on the extracted parasitics at SS, against 800 ps of delay and 400 ps of skew.
 
 | Bus | Bits | Largest delay (ps) | Skew (ps) |
 |---|---|---|---|
-| `g_port[0].u_rx_buffer.wr_gray` | 4 | 106.1 | 6.4 |
-| `g_port[0].u_tx_buffer.wr_gray` | 4 | 99.9 | 1.3 |
-| `g_port[1].u_rx_buffer.wr_gray` | 4 | 120.9 | 8.9 |
-| `g_port[1].u_tx_buffer.wr_gray` | 4 | 103.5 | 4.1 |
-| `g_port[2].u_rx_buffer.wr_gray` | 4 | 112.6 | 12.6 |
-| `g_port[2].u_tx_buffer.wr_gray` | 4 | 103.0 | 2.5 |
-| `g_port[0].u_rx_buffer.rd_gray` | 4 | 100.8 | 10.1 |
-| `g_port[0].u_tx_buffer.rd_gray` | 4 | 130.6 | 20.7 |
-| `g_port[1].u_rx_buffer.rd_gray` | 4 | 94.4 | 4.9 |
-| `g_port[1].u_tx_buffer.rd_gray` | 4 | 155.5 | 53.4 |
-| `g_port[2].u_rx_buffer.rd_gray` | 4 | 94.7 | 4.7 |
-| `g_port[2].u_tx_buffer.rd_gray` | 4 | 115.0 | 5.7 |
-| `g_rx_copy[0].u_time_copy.local_gray` | 16 | 99.5 | 9.9 |
-| `g_rx_copy[1].u_time_copy.local_gray` | 16 | 101.8 | 11.8 |
-| `g_rx_copy[2].u_time_copy.local_gray` | 16 | 98.4 | 8.6 |
-| `u_tx_time_copy.local_gray` | 16 | 113.4 | 14.2 |
+| `g_port[0].u_rx_buffer.wr_gray` | 4 | 112.4 | 11.7 |
+| `g_port[0].u_tx_buffer.wr_gray` | 4 | 112.8 | 11.9 |
+| `g_port[1].u_rx_buffer.wr_gray` | 4 | 109.4 | 2.7 |
+| `g_port[1].u_tx_buffer.wr_gray` | 4 | 104.0 | 5.1 |
+| `g_port[2].u_rx_buffer.wr_gray` | 4 | 104.2 | 1.9 |
+| `g_port[2].u_tx_buffer.wr_gray` | 4 | 107.4 | 6.9 |
+| `g_port[0].u_rx_buffer.rd_gray` | 4 | 98.5 | 4.6 |
+| `g_port[0].u_tx_buffer.rd_gray` | 4 | 141.4 | 31.9 |
+| `g_port[1].u_rx_buffer.rd_gray` | 4 | 95.7 | 6.5 |
+| `g_port[1].u_tx_buffer.rd_gray` | 4 | 111.9 | 10.3 |
+| `g_port[2].u_rx_buffer.rd_gray` | 4 | 96.7 | 1.8 |
+| `g_port[2].u_tx_buffer.rd_gray` | 4 | 103.5 | 3.8 |
+| `g_rx_copy[0].u_time_copy.local_gray` | 16 | 95.5 | 5.9 |
+| `g_rx_copy[1].u_time_copy.local_gray` | 16 | 95.7 | 6.4 |
+| `g_rx_copy[2].u_time_copy.local_gray` | 16 | 95.9 | 6.5 |
+| `u_tx_time_copy.local_gray` | 16 | 124.4 | 24.8 |
 
 ## Status
 
 Closed:
-- Release 1.2's function folded into the sources, with the synthesis of HEAD's sources proved equivalent to release 1.2's patched RTL (run head-7e3e342), and make, CI and `signoff/atoll_tc.toml` on those sources (design review, F1).
-- The testbench for any core clock grade, passing whole at 0.888889 ns, with each new period-dependent check seen to fail on an input that does not suit the grade (design review, F2; `runs/bench-grades.rst`).
-- The core clock grade as a build setting: grade packages with each grade's reset values, the bench passing whole at 0.888889 ns on the 1.125 GHz RTL and at 0.8 ns on the 1.25 GHz RTL (runs b22_0889 and b22_08), 14 of 14 bad inputs caught, the unit bench at both grades, and the 1.125 GHz synthesis equivalent to release 1.2's RTL (run head-c769a7d) (design review, F3 to F5).
-- The placed trial at 1.25 GHz, measured and recorded with the cause and cure of each class of failing endpoint (`runs/trial-1g25.rst`).
-- The 1.25 GHz baseline through clock trees, routing and GDS with sign-off's timing, recorded by the trial's classes (run grade-c769a7d, `runs/grade-c769a7d.rst`). It is not closed.
-- RTL of every unit at full function, frozen at commit 715d2ba, with release 1.2's change folded in after 433ffa5. Later RTL changes need a reason from a report, a review or a failing test, and after a tape-out they are patches in `eco/` made in metal.
-- Release 1.2's interrupt for expired Sync copies as a metal-only change in 16 spare cells: sign-off's `frozen`, `equiv` and `rtl` on the ECO netlist, the bench's new checks (set, W1C with and without byte strobe 0, masking, read-back, unused bits, reset) and the unit bench's exact same-cycle case, each seen to fail on a faulty copy of the RTL, the design review's rows E1 to E5, and the integration notes' cost in test coverage.
-- Unit benches (18 cases) and the top-level testbench with its reference model (11 runs, the `release` run among them), all passing at 1.125 GHz, with coverage above 90%.
-- The flow from synthesis to a merged GDS, with setup repair after detailed placement that took the worst endpoint from -51.5 ps to +10.7 ps at SS.
-- The hand-off views (`make views`): the abstract, timing models of `func` and `shift` at SS and FF, each compared with the block's own port timing at 27 points of its slew and load axes, an empty-top trial of the abstract and the functional SS model, and the compensation table. The abstract, the models and the table are kept in `views/`, and sign-off's `rebuilt` check found them equal to the release run's. The GDS, netlist, SPEF and SDCs are built, not kept.
-- `scan_en` timed in `shift` against every chain's clock, with the functional paths as capture paths, and built as a planned four-level tree that the own check `scan-enable` holds to its reach, fan-out, depth and slack at SS and FF.
-- The block's static IR drop at 0.74% (VDD) and 0.68% (VSS), under the 1.0% share that leaves the top at least 1.0%, with a drop map by region, SRAM and layer (`runs/ir-grid.rst`).
-- 52 spare-cell groups for metal-only changes, placed at the floorplan, kept by every repair, off the chains, and accepted by equivalence, LVS and the own checks.
-- The compensation table: the calibration run's values plus the layout offsets at SS and FF, unchanged from release 1.1 to 1.2. A calibration run on the final netlist with the layout's delays (`make netlist-calibration`) agreed with the egress offsets within 0.8 ps on release 1.0's layout and within 0.7 ps on release 1.2's, and with the ingress offsets within the simulation's own spread. It was not run on release 1.1's layout.
-- The integration notes (`doc/integration.rst`): pins, insertion delays, resets, obligations of the fabric and the AXI master, budgets, latency, power and the IR-drop split, compensation, scan with `scan_en`'s arrival window, spare cells and the views.
-- Size: the requirements' estimate of 50,000 cells is corrected to the 120,564 cells of the frozen synthesis, with the elastic buffers at the accepted minimum of 6 entries. The specification's Size section gives the count per unit and what the three largest units hold. The locked plan of 100,000 cells puts sign-off's size ceiling at 150,000, and the check passes with 119,940 cells, buffers and ties aside, in run head-433ffa5.
-- The locked limits, with the frozen outline as a goal on die area, are compared by sign-off's `lock` check, which passes.
+- The nine defects of release 1.2's function, mended in the RTL with a test each that fails before the mend and passes after at both grades (design review, F10 to F18; `runs/function-mends.rst`), the whole bench, unit benches (21 of 21), reset check and bad inputs (14 of 14) passing at both grades, and coverage of 95.45% of lines and 93.48% of branches.
+- The interface, specification and integration notes corrected in three statements and settled in nineteen open rules (reopening edges after a receive reset, engine counters, aborts before /S/, configuration sampling, time capture and load, statistics saturation and more), and stating the mended function.
+- The scan stitch's rule that keeps synchronizer stages off chain ends, which had never matched (commit 8ef5cd3), with sign-off's crossings passing on the new layout (run scanfix).
+- The hand-off views of HEAD's layout, rebuilt, compared at 27 points each and committed (commit 443c68a).
+- From earlier releases: the flow to a merged GDS, the power grid and IR drop, the spare cells, scan with its `scan_en` tree, the clock trees, the compensation table and layout offsets, the integration notes and the locked limits (see Release 1.2 and 1.1 below).
 
-Open, with its row in `signoff/pending`:
-- The record of HEAD's sources (`atoll_tc:record:excepted_endpoints`): in run head-47eee6f the exceptions reach 220,041 endpoints against the 220,020 of release 1.1's row in `runs/signoff.csv`. The cause of the 21 was not traced, and a release run records its own figures.
-- Mutants of the 1.25 GHz grade (`atoll_tc_1g25:mutants:all`, a `tool:` row): 23 of 30 at 0.8 ns in run m10_mut08, with the seven survivors of the 1.125 GHz grade below.
-- Setup of the 1.25 GHz baseline (`atoll_tc_1g25:slack:setup/func/SS`): -15.8 ps on 23 endpoints behind the read of the Sync tracker's pending table B in run grade-c769a7d, for the RTL of the 1.25 GHz release (design review, F7).
-- Mutants (`atoll_tc:mutants:all`, a row that starts with `tool:`): on HEAD's sources 23 of 30 were caught against 26 in the landing checks of commits 49e31f9, c2965e2, 9449b61 and ec9c7e8, with the proofs of all seven survivors (3, 4, 6, 13, 26, 30 and 31) undecided. Release 1.2's run head-433ffa5 caught 24 of 30, with mutant 4 proved equivalent, and run mutants12 23 of 30, all at patience 30. Patience does not lengthen the proofs' 20 s CPU limit, so survivors 26 and 31 stay undecided, though they are equivalent. For survivors 3, 6, 13 and 30 the bench gained a `release` run (each reset alone at fixed phases, the reopening edge of every port to the cycle, the first frames after resets in flight) and tagged Pdelay requests, and a probe compared every output in every cycle with and without each mutant. No attempt changed any output, and the reasons are in `runs/mutant_tests.rst`.
+Open:
+- A whole sign-off run of HEAD's layout (commit 8ef5cd3 and later). Run head-5dffd06 judged the layout before the scan fix, and the runs scanfix and scanfix2 judged HEAD's layout in part (see Release 1.3).
+- Mutants (`atoll_tc:mutants:all`, a `tool:` row in `signoff/pending`): 23 of 30 in the landing check of 981a425 and 24 of 30 in that of 5dffd06, against 26. The proofs of the survivors end undecided under sign-off's fixed 20 s CPU limit, and the reasons known for each are in the row.
+- The 1.25 GHz grade (`atoll_tc_1g25:slack:setup/func/SS` and `atoll_tc_1g25:mutants:all`): the baseline of the sources before the mends misses setup by 15.8 ps, and its mutants were last run before the mends (design review, F6 to F8).
 
 Known weaknesses:
-- No layout of HEAD's sources is signed off. The 1.25 GHz layout is a baseline that misses setup, and sign-off's timing is the only part of sign-off run on it.
-- For a 1.25 GHz release: the transmit latency limit lies below the fixed latency L (design review, F6), and the layout offsets and the netlist calibration do not yet accept its period, so its compensation table has no layout offsets (F8).
-- The bench's checks of the Pdelay interval and Sync expiry ticks compare the programmed count with the time it stands for. Its bounds of PDELAY_REQ_TX (8 to 20 against 10 or 11 counted) and LINK_DELAY_COUNT (1 to 4 against 3) are loose enough that they failed only with a count period of 2 ns. The reset values are not read after the bring-up reset of six tests, because the reads would move the calibration run's traffic. The watchdogs count core cycles while most test time is line time, so burst_ppm uses 74.8% of its watchdog at 0.8 ns.
-- The timing models carry no derates, have no arcs for `scan_mode`, which both modes hold constant, and were compared with the block at 27 points of their slew and load axes, not between them.
+- The move of a frame behind an abort is reached by the bench only where the abort comes in the cycle of the frame's first word. A move of a frame accepted earlier, and the retry of its new decision when the grid's slot is not valid, are not reached (`runs/function-mends.rst`, with the other gaps of the nine tests).
+- After a time load or adjustment, frame starts pause for up to 200 slots. This follows from taking local time only at the grid's anchors and is documented in the interface (Time), but it costs about 270 ns of transmit time after each step.
+- `make equiv-fold` proved HEAD's synthesis equal to release 1.2's patched RTL before the mends (run head-c769a7d). The mended sources differ from it by design, so the target now fails.
 - The reopening edges that the interface gives after each reset were read from runs of the design, not proved. After a receive reset a frame whose /S/ is sampled on edge 7 or later is received and one on edge 5 or earlier is dropped, while one on edge 6 may be either, depending on the phase of the release against core_clk. The release test checks edge 5 and edge 6 at the two phases of its sweep, at which the design receives edge 6, which is more than the interface promises, and it does not check edge 7.
-- The layout offsets assume that the chip balances its trees to the block's mean clock arrival.
-- The SRAMs have only a typical timing model, so the worst setup path and the SRAM power are estimates.
-- The drop map's split by layer comes from reruns of the static solver in OpenROAD, because the router's own solver gave a different drop on the same layout (`runs/ir-grid.rst`). Current density is not judged.
-- The spare flip-flops are clocked by `core_clk` only, so a change in another domain must take its flip-flop from that domain's logic or move a clock connection.
-- The two flip-flops of release 1.2's change are off the scan chains. The cost in stuck-at faults is counted from the netlist, not from pattern generation, which the project does not run.
-- At the top level, an expiry and a W1C clear of bit 4 in the same core cycle is not hit. The unit bench tests that case exactly, with an internal signal of the register block to time it.
-- The equivalence tool's own run on the ECO netlist ended undecided at its budget, so sign-off's `equiv` is the only proof of the change (`tools/README.rst`).
-- ID is unchanged in release 1.2. Software tells the release by writing IRQ_ENABLE[4] and reading it back.
+- The bench's checks of the Pdelay interval and Sync expiry ticks compare the programmed count with the time it stands for, and its bounds of PDELAY_REQ_TX and LINK_DELAY_COUNT are loose. The watchdogs count core cycles while most test time is line time.
+- The timing models carry no derates, have no arcs for `scan_mode`, which both modes hold constant, and were compared with the block at 27 points of their slew and load axes, not between them.
+- The layout offsets assume that the chip balances its trees to the block's mean clock arrival. The SRAMs have only a typical timing model, so the worst setup path and the SRAM power are estimates.
+- The spare flip-flops are clocked by `core_clk` only. Current density is not judged.
 
 ## Building and testing
 
@@ -245,9 +227,9 @@ The test command is
 
     make ci
 
-which runs, side by side, sign-off's function checks of HEAD's sources (`signoff run signoff/atoll_tc.toml --only lock,design,bench,coverage,mutants`), sign-off's bench at core_clk 0.8 ns on the 1.25 GHz RTL (`signoff run signoff/atoll_tc_1g25.toml --only bench`), the flow from synthesis through global placement with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supply connections, the floorplan, scan and scan-enable tree check, the Gray-bus report, equivalence of the placed netlist against the RTL, and sign-off's early checks on the placed DEF), and the unit benches, with the register block's bench at both grades and its two bad inputs, and the four-state reset check. It took 19 min 59 s on commit ec9c7e8, whose code and checks are those of the landing commit, from a clean clone with an empty HOME and nothing else running (4 of 4 groups passing, mutants at 23 of 30 open as listed), and 18 min 13 s on commit 9449b61 before the back-pressure count. The longest part is sign-off's early timing of the placed DEF on one thread. `.ci/run` calls it.
+which runs, side by side, sign-off's function checks of HEAD's sources (`signoff run signoff/atoll_tc.toml --only lock,design,bench,coverage,mutants`), sign-off's bench at core_clk 0.8 ns on the 1.25 GHz RTL (`signoff run signoff/atoll_tc_1g25.toml --only bench`), the flow from synthesis through global placement with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supply connections, the floorplan, scan and scan-enable tree check, the Gray-bus report, equivalence of the placed netlist against the RTL, and sign-off's early checks on the placed DEF), and the unit benches, with the register block's bench at both grades and its two bad inputs, and the four-state reset check. From a clean clone with an empty HOME it passed 4 of 4 groups on commit 443c68a in 25 min 12 s, with mutants at 23 of 30 open as listed, while partial sign-off runs went on beside it, and on 5dffd06 in 20 min 41 s beside the release run. The longest parts are sign-off's mutants and its early timing of the placed DEF on one thread. `.ci/run` calls it.
 
-Other targets: `make place` (through detailed placement), `make final` (the final layout of HEAD's sources), `make gds`, `make views` (the hand-off views and their checks), `make views-trial` (the abstract and the functional SS model under an empty top), `make views-commit` (copies the built views to `views/`), `make compensation` (the compensation table), `make layout-offsets`, `make netlist-calibration` (the calibration test on the final netlist with the layout's delays), `make final-picture`, `make own-checks`, `make scan-enable-report`, `make spare-check`, `make unit`, `make check-reset-x`, `make equiv-fold` (release 1.2's patched RTL against the synthesis of HEAD's sources), `make trial-1g25` (the 1.25 GHz trial through detailed placement, with its report and picture), `make gds-1g25`, `make report-1g25` and `make timing-1g25` (the 1.25 GHz grade to GDS in `build/atoll_tc_1g25`, its endpoint classes, trees, flavours, utilization and picture, and sign-off's timing group on it; any target takes `GRADE=1250` for that grade), `make metal-eco ECO_CHANGES=FILE` (a metal-only change on the final layout, written to `build/atoll_tc/metal_eco/`, which needs a sign-off configuration of its own with a `[frozen]` table, as release 1.2's `signoff/atoll_tc_eco.toml` at 433ffa5), `scripts/bench_bad_inputs.sh` (the bench on inputs that do not suit the grade), and `make signoff` (everything from the sources to the GDS and the views, then the whole sign-off run and the own checks, 204 minutes for the release run of 1.2 on a machine that ran a landing check beside it, 164 minutes for that of 1.1 and 107 minutes for that of 1.0 with `THREADS=8 SIGNOFF_JOBS=5`; `SIGNOFF_RECORD=1` records its figures and `SIGNOFF_RELEASE=1` applies the release bars). A release is rebuilt by the same command on a checkout of its own commit. Every stage keeps its database under `build/atoll_tc/` (`build/atoll_tc_1g25/` for the 1.25 GHz grade) and reruns only when the content of its inputs changes.
+Other targets: `make place` (through detailed placement), `make final` (the final layout of HEAD's sources), `make gds`, `make views` (the hand-off views and their checks), `make views-trial` (the abstract and the functional SS model under an empty top), `make views-commit` (copies the built views to `views/`), `make compensation` (the compensation table), `make layout-offsets`, `make netlist-calibration` (the calibration test on the final netlist with the layout's delays), `make final-picture`, `make own-checks`, `make scan-enable-report`, `make spare-check`, `make unit`, `make check-reset-x`, `make equiv-fold` (release 1.2's patched RTL against the synthesis of the sources, which fails on the mended sources by design), `make trial-1g25` (the 1.25 GHz trial through detailed placement, with its report and picture), `make gds-1g25`, `make report-1g25` and `make timing-1g25` (the 1.25 GHz grade to GDS in `build/atoll_tc_1g25`, its endpoint classes, trees, flavours, utilization and picture, and sign-off's timing group on it; any target takes `GRADE=1250` for that grade), `make metal-eco ECO_CHANGES=FILE` (a metal-only change on the final layout, written to `build/atoll_tc/metal_eco/`, which needs a sign-off configuration of its own with a `[frozen]` table, as release 1.2's `signoff/atoll_tc_eco.toml` at 433ffa5), `scripts/bench_bad_inputs.sh` (the bench on inputs that do not suit the grade), and `make signoff` (everything from the sources to the GDS and the views, then the whole sign-off run and the own checks, 204 minutes for the release run of 1.2 on a machine that ran a landing check beside it, 164 minutes for that of 1.1 and 107 minutes for that of 1.0 with `THREADS=8 SIGNOFF_JOBS=5`; sign-off alone needs up to about 16 GB, so nothing heavy may run beside it; `SIGNOFF_RECORD=1` records its figures and `SIGNOFF_RELEASE=1` applies the release bars). A release is rebuilt by the same command on a checkout of its own commit. Every stage keeps its database under `build/atoll_tc/` (`build/atoll_tc_1g25/` for the 1.25 GHz grade) and reruns only when the content of its inputs changes.
 
 ## Tools
 
