@@ -187,6 +187,28 @@ limit, as in run mutants12. Mutant 2 inverts the reset condition of the interrup
 and it is caught. The bench used the
 period-dependent figures of ``runs/bench-grades.rst``, whose changes catch none of the survivors.
 
+Release 1.3's draw
+------------------
+
+The mends of release 1.3 changed the text of the rewriter, so the draw changed there and its numbers no longer match
+those above. The landing check of 443c68a (``.ci/run`` from a clean clone) caught 23 of 30, with survivors 3, 4, 6, 13,
+25, 29 and 30, all with proofs that ran out of their 20 s CPU limit. Survivors 3, 4, 6 and 13 are the mutants of the
+same names above. Survivor 29 (bit 0 of ``3'd3 - append_size[1:0]`` inverted) lies in the append word that no engine
+frame writes, and survivor 30 (bit 14 of ``now_slot - target`` stuck at 0) in a bit of the late check's difference that
+its sign test does not read, as the pending row says.
+
+Survivor 25 is ``bit 2 of 'int'(queue_size[out_index]) + 1' stuck at 0`` in port A's rewriter (rewriter, line 1163, the
+placing of the FCS in an engine frame's last word). The mutated netlist of that check
+(``build/ci/function/mutants/mutated.v``) unrolls the loop over byte ``k`` and FCS byte ``f`` into one adder and one
+comparison a pair, and the mutant sits in the adder of the pair ``k = 1``, ``f = 2`` only, whose comparison is
+``1 == (queue_size + 1) + 2`` in five bits. For the eight values of the three-bit ``queue_size`` the sum is 3 to 10
+unmutated and 2 to 5 or 10 with bit 2 of ``queue_size + 1`` forced to 0, so the comparison is false in both versions
+and the mutant changes no signal after it. It is equivalent, and the proof ran out of time on the whole design rather
+than failing. A probe run confirmed it: a copy of the bench that prints every engine frame's bytes, built on that
+check's mutated netlist, ran ``+test=pdelay`` with mutant 25 and with no mutant, and the 39 engine frames of both runs
+(13 on each port) were equal byte for byte (run ``probe-m25``). No test can catch it, and the design and the draw are
+left as they are.
+
 Not checked, and weaknesses
 ---------------------------
 
