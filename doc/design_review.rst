@@ -358,3 +358,22 @@ Findings F10 to F18 come from tests of single transmit, time and port cases on t
      - The seconds difference is formed in 49 bits.
      - test offset_sign
      - yes: run mends-b67bb07
+
+Finding F19 comes from a probe of the retry of a moved frame's new decision, which only a time step reaches (runs/function-mends.rst, The retry of a new decision).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 24 21 16
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Passes now
+   * - F19
+     - An event frame accepted on fab_tx before an armed time load and started after it was aborted when it had been moved behind an abort, and otherwise could leave with an egress time 7.2 us to 0.1 s off, since its decision was taken near the step. The integration notes load time only while no event message is in flight (Time load and adjust), so no allowed input reaches it, and the interface now states it (Time).
+     - low
+     - None. A frame decided before the step would need its decision taken again or an abort.
+     - probe run probe-pause (``tests/cases/probe_pause_follow.patch``), not part of the bench
+     - no: open

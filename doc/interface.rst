@@ -507,7 +507,7 @@ For every Sync copy received without error, the statistics table of its port (ST
 Time
 ----
 
-``fab_time_load`` is registered at the boundary. If it is high at core edge n, then on edge n+1 the block copies local time as it was after edge n into CAPTURE_*, and when CONTROL.load_arm is set it also loads {LOAD_SEC, LOAD_NS, fraction 0} and the staged increment and sets ``time_valid``. Local time after edge n+1 then equals the loaded value, and it advances by the increment from edge n+2 on. Without load_arm a pulse only captures. A frame whose /S/ is sampled less than 3 receive plus 6 core cycles before a load may get its ingress time in either time base. After a load or an adjustment, ``fab_tx_X_ready`` stays low at every frame's start until the transmit grid publishes slot times in the new time base, at most 200 slots (256 ns) later, so every egress time T is in that base.
+``fab_time_load`` is registered at the boundary. If it is high at core edge n, then on edge n+1 the block copies local time as it was after edge n into CAPTURE_*, and when CONTROL.load_arm is set it also loads {LOAD_SEC, LOAD_NS, fraction 0} and the staged increment and sets ``time_valid``. Local time after edge n+1 then equals the loaded value, and it advances by the increment from edge n+2 on. Without load_arm a pulse only captures. A frame whose /S/ is sampled less than 3 receive plus 6 core cycles before a load may get its ingress time in either time base. After a load or an adjustment, ``fab_tx_X_ready`` stays low at every frame's start until the transmit grid publishes slot times in the new time base, at most 200 slots (256 ns) later, so the egress time T of every frame accepted after the step is in that base. An event frame accepted before the step and started after it may be aborted, or leave with an egress time in neither base (design review, F19), so time is loaded only while no event message is in flight (integration notes, Time load and adjust).
 
 The reset values of the increment, PDELAY_INTERVAL and SYNC_EXPIRY follow the block's core clock grade, so after a core reset the staged and active increment are the grade's nominal increment and both intervals stand for 1 s and 10 ms. Software that keeps these defaults writes none of them after a core reset. It writes the increment, as the period in ns times 2^32, only to trim the rate, and it loads or adjusts time as below. A block that is reset alone keeps nominal rate from the release, so capture and adjust restore its time in either grade.
 

@@ -150,11 +150,47 @@ Three existing checks asked more than the interface and failed on correct behavi
 - The latency bound of 9 core plus 5 transmit cycles now allows 4 transmit cycles more for a frame accepted before
   the frame ahead of it ended in an abort.
 
+The retry of a new decision
+---------------------------
+
+The control mutant 96 changes only ``redecide_bit``, which selects the record whose slot the rewriter moves when a
+moved frame's new decision finds the grid's slot not valid (``redecide_missed``). The grid publishes slots as not
+valid only after a time load or adjustment, until the anchors in the new base are in use, and at a restart of the
+grid, which flushes the rewriter. The retry is therefore reached only by a frame moved behind an abort whose new
+decision, about 7 slots after its first word, falls after a time step.
+
+A probe (``tests/cases/probe_pause_follow.patch`` on the bench of 5dd67d6, not part of the bench) adds to
+``abort_follow`` twenty trials on port I: a plain frame, an errored frame of 67 to 99 bytes whose last word holds three
+bytes, and a frame behind it, with an armed time load 0 to 3 core cycles after the frame behind has its first word
+accepted, and a monitor of the rewriter's ``reslot``, ``redecide`` and ``redecide_missed``. It was run in the simulator
+at 0.888889 ns on the mended RTL and on a copy with mutant 96's change (``redecide_bit`` never updated outside a
+reset), with the bench's latency bound widened by the grid's pause of 200 slots for frames accepted before a load and
+started after it.
+
+- With plain frames behind (an earlier version of the probe, not kept), 6 of 20 trials moved the frame and reached
+  the retry, 1,156 missed slots in all, with both values of the record bit. Every frame left whole, at its moved
+  slot, with no difference between the mended RTL and the mutant. The retry does not hold the start of a frame that
+  carries no egress time.
+- With timed event frames behind, created before the load so that their ``_ts`` is in the old time base (run
+  ``probe-pause``, old and new base both near 1.7 x 10^9 s), trials 0 to 11 failed on the mended RTL. The 6 event
+  frames that were moved (trials 1 to 4, 9 and 11, 1,151 missed slots) reached the retry and were then aborted
+  (``tx_abort``, ``abort_follow_lost``, ``abort_follow_count``). Of those not moved, one left with its egress time
+  0.0999655 s early (trial 0) and 5 left 7.235 to 7.250 us early (trials 5 to 8 and 10): their decision was taken
+  near the step. Trials 12 to 19 raised no failure. The mutant failed in the same 21 checks, word for word.
+
+So mutant 96 is caught by no input that the interface and the integration notes allow: the integration notes load
+time only while no event message is in flight (Time load and adjust), and without an event frame the retry changes
+no output. The probe also shows that an event frame accepted before a step and started after it may be aborted or
+leave with a wrong egress time, which the interface now states (Time) and the design review lists as F19, open. The
+bench was not changed, since a test of that case would fail on behaviour that the interface leaves to the
+integration rule.
+
 Not covered
 -----------
 
 - Coverage (run b29) does not reach the move of a frame that was already accepted when the abort came (only moves
-  at the first word occur), nor the retry of a new decision when the grid's slot is not valid at that moment.
+  at the first word occur), nor the retry of a new decision when the grid's slot is not valid at that moment, which
+  only a time step with a moved frame in flight reaches (The retry of a new decision).
 - ``abort_follow``: the word-gap case was never seen to lose a frame on the old RTL, in about 4,000 trial
   configurations, so that part of the test has not been seen to fail. Its lengths and trigger points were chosen
   where the old RTL lost frames. Layer 2 frames cut inside the header are 19 to 47 bytes long.
