@@ -254,7 +254,7 @@ dropped for lack of room while the core keeps reading (Elastic buffer depth). At
 three entries in use while a frame streams, the calibration run catches the mutant with frames never delivered. At
 0.8 ns the bench has no run that would fail on that refusal alone.
 
-On the mended RTL of release 1.3, run mut1g25-5f446c6 (``signoff run signoff/atoll_tc_1g25.toml --only mutants -j 3``
+On the mended RTL of release 1.3, run m1g25-5f446c6 (``signoff run signoff/atoll_tc_1g25.toml --only mutants -j 3``
 from a clean clone of commit 5f446c6, 29 min 6 s beside a whole sign-off run) drew the same 30 mutants as the
 1.125 GHz grade's landing checks and caught 24 of 30 at 0.8 ns, with mutant 4 proved equivalent, 17 and 19 set aside,
 and survivors 3, 6, 13, 25, 29 and 30. The control draw passed, with survivor 96 (runs/function-mends.rst, The retry

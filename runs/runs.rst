@@ -111,6 +111,15 @@ head-5dffd06    GDS, views, sign-off  +0.020    0.0        +0.009     n/a       
 scanfix         HEAD's layout         +0.0245   0.0        +0.0093    n/a       n/a    not taken          4,098         ``head-5dffd06.rst``
                 (8ef5cd3), sign-off
                 in three parts
+probe-pause     bench probe of the    n/a       n/a        n/a        n/a       n/a    n/a                n/a           ``function-mends.rst``
+                retry after a time
+                load, F19
+m1g25-5f446c6   mutants at 0.8 ns     n/a       n/a        n/a        n/a       n/a    n/a                n/a           ``bench-grades.rst``
+                on the mended RTL,
+                24 of 30
+head-5dd67d6    GDS, views, whole     +0.0245   0.0        +0.0093    n/a       0      20,648 (b)         4,098         ``head-5dd67d6.rst``
+                sign-off, OPEN
+                (mutants)
 ==============  ====================  ========  =========  =========  ========  =====  =================  ============  ======================
 
 Cell area is the area of the standard cells, for head-80ec195 that of the synthesized netlist. Macro area is the area of the SRAMs placed in that run. Where it is marked (b), it includes the 416 spare cells. Where it is marked (a), the flow reported the area of every fixed instance, which includes the macros, and the macros alone were not taken.
