@@ -15,7 +15,7 @@ one corner in each session, and all three kinds are kept in ``views/``. The
 GDS, the netlist, the SPEF and both SDC files are written beside them by
 ``make views`` into the build folder, and are not kept in the repository.
 
-The views in ``views/`` are those of HEAD's layout (commit 8ef5cd3, release 1.3's sources), made by ``make views`` on that layout, and sign-off's rebuilt check found them equal to a fresh build (run scanfix3, ``runs/head-5dffd06.rst``). That layout keeps release 1.1's outline, pins, floorplan, grid and chain lengths, and its timing, clock arrivals and offsets are its own. The views of release 1.2 are kept at commit 433ffa5. They are those of run head-433ffa5, made by ``make signoff`` from a clean checkout of commit 433ffa5, in which sign-off's rebuilt check found the committed abstract, the four models and the compensation table equal to the ones that run built. Against release 1.1's views the abstract has the same pins and obstructions, the models have the same pins and arcs, and 888 to 1,088 arcs of each model moved by the coupling of the metal change's wires or by rounding, at most 3.14 ps at SS (setup of ``scan_in[2]`` against ``core_clk``) and 1.04 ps elsewhere. The compensation table is unchanged. The views of release 1.1 are kept at commit 6e72215 and those of release 1.0 at commit 145bb84.
+The views in ``views/`` are those of HEAD's layout (commit 8ef5cd3, release 1.3's sources), made by ``make views`` on that layout, and sign-off's rebuilt check found them equal to a fresh build in the whole sign-off of release 1.3 from a clean checkout (run head-5dd67d6, ``runs/head-5dd67d6.rst``). That layout keeps release 1.1's outline, pins, floorplan, grid and chain lengths, and its timing, clock arrivals and offsets are its own. The views of release 1.2 are kept at commit 433ffa5. They are those of run head-433ffa5, made by ``make signoff`` from a clean checkout of commit 433ffa5, in which sign-off's rebuilt check found the committed abstract, the four models and the compensation table equal to the ones that run built. Against release 1.1's views the abstract has the same pins and obstructions, the models have the same pins and arcs, and 888 to 1,088 arcs of each model moved by the coupling of the metal change's wires or by rounding, at most 3.14 ps at SS (setup of ``scan_in[2]`` against ``core_clk``) and 1.04 ps elsewhere. The compensation table is unchanged. The views of release 1.1 are kept at commit 6e72215 and those of release 1.0 at commit 145bb84.
 
 Release 1.2 changes no cell, pin or clock tree of release 1.1 (sign-off's frozen check, run head-433ffa5), so the pin positions, the layout offsets and the chain lengths below, which name release 1.1's run head-6e72215, hold for it. The release run head-433ffa5 gave the same clock arrivals, power, IR drop, chain lengths and scan shift result as head-6e72215, and the scan-enable figures below are its own.
 

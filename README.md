@@ -12,7 +12,7 @@ The specification, the interface document, the design review and the integration
 
 Release 1.3 mends nine defects of release 1.2's function in one RTL change (commit b4aaa11; design review, F10 to F18; `runs/function-mends.rst`): a good frame behind an aborted one was lost or aborted, event frames up to about 250 ns after a time load or adjustment carried egress times in the old time base, a port's peer delay engine stopped for good after its frames were dropped while port_enable was 0, a write of EGRESS_COMP could give a frame a mix of the old and new value, a transmit reset during a frame's acceptance kept the ports closed for up to 50 us, residences above about 0.46 s lost a second, a UDP frame cut inside its PTP header left with a bad FCS, a lane-0 start followed by /E/ was lost without a count, and statistics offsets of 2^47 s or more took the wrong sign. The interface's change history gives what integrators see. Each defect has a test in the bench that fails on the RTL before the mend (commit 89d5408) and passes after it at both core clock grades, and sign-off runs the nine as one bench run, `+test=cases`, since it takes twelve runs at most. Two behaviours are new and documented: a frame moved behind an abort starts up to 8 slots (10.24 ns) later than its slot, and after a time load or adjustment frame starts pause for at most 200 slots (256 ns) until the transmit grid's slot times are in the new time base.
 
-**Release 1.3 is not signed off.** Its first layout was judged by one `make signoff SIGNOFF_RECORD=1 THREADS=8 SIGNOFF_JOBS=5` from a clean checkout of commit 5dffd06 beside the locked limits (run head-5dffd06, `runs/head-5dffd06.rst`). After 1 h 50 min of sign-off the machine ran out of memory and killed sign-off's process, while partial runs of the next layout ran beside it, so the run gave no verdict, report or record. Up to then 17 checks had passed (lock, rebuilt, size, structure, design, equiv, placement, bench, lvs, coverage, electrical, parasitics, slack, corners, rtl, grid and power) and one had failed, crossings, and the own checks passed 9 of 10, with utilization at 55.2% against 54% +/- 1. The crossings check found scan chain 4 ending on the first stage of port A's receive-buffer read-pointer synchronizer. The scan stitch already had a rule against that, but its name pattern never matched the database's escaped names, and commit 8ef5cd3 mends the pattern. The stitch runs after the first global placement, so HEAD's layout is new from there (final DEF sha256 f4916e86...). On it sign-off's crossings, slack and electrical checks pass (run scanfix: setup +24.5 ps at SS, hold +9.3 ps at FF), size, structure, placement, grid, equiv, lvs, macros, rtl, routing and DRC pass as well (run scanfix2), lock and rebuilt pass (run scanfix3), and all 10 own checks pass. The runs' clocks, power, IR drop, parasitics, corners, gate-level, goals, sdc, constrained and exceptions checks had not finished when these records were written, and no result of them is used. Its views were rebuilt and committed (commit 443c68a). A whole sign-off run of HEAD's layout has not been made. It is the next step, with the same command on a clean checkout of HEAD.
+**Release 1.3 is not signed off: its whole sign-off ends SIGNOFF OPEN with mutants open.** One `make signoff SIGNOFF_RECORD=1 THREADS=8 SIGNOFF_JOBS=5` from a clean checkout beside the locked limits (run head-5dd67d6, `runs/head-5dd67d6.rst`; the flow was built from commit 0821076 and sign-off ran on commit 5dd67d6, which changes no source, constraint or flow file) rebuilt HEAD's layout byte for byte (final DEF sha256 f4916e86...), found the committed views equal, ran the whole sign-off in both modes at SS, TT and FF in 146 minutes and then the own checks. 28 checks pass, among them lock, rebuilt, equiv, rtl, gatesim, crossings, slack (setup +24.5 ps in func and +76.5 ps in shift at SS, hold +9.3 ps at FF), electrical, clocks, IR drop (0.73% VDD, 0.68% VSS), power (81.3 mW at TT), DRC, LVS and routing. `mutants` is open at 24 of 30 against 26, with control at 19 of 20, under its `tool:` row in `signoff/pending`, and all 10 own checks pass, utilization at 55.0%, the edge of its limit. The run recorded its figures in `runs/signoff.csv`. The layout differs from the first layout of release 1.3 (run head-5dffd06, `runs/head-5dffd06.rst`, stopped by the machine with crossings failing on a scan chain that ended on a synchronizer's first stage) by the scan stitch fix of commit 8ef5cd3, which makes it new from the first global placement on.
 
 The metal-change stage of release 1.2 (`make metal-eco`, `flow/metal_eco*.tcl` and its change table `flow/metal_eco_changes.tcl`) is not used by release 1.3's layout and runs in no build or check. It runs as in release 1.2 at commit 433ffa5, with `signoff/atoll_tc_eco.toml` of that commit.
 
@@ -24,11 +24,11 @@ The testbench is the same for every core clock grade. It takes each figure that 
 |---|---|---|
 | Configuration | `signoff/atoll_tc.toml` | `signoff/atoll_tc_1g25.toml` |
 | RTL | `design.json`, grade package 1125 | `design_1g25.json`, grade package 1250 |
-| Sign-off's bench, 12 runs | 20 of 20 (landing checks of 5dffd06 and 981a425) | 20 of 20 (same) |
+| Sign-off's bench, 12 runs | 20 of 20 (run head-5dd67d6, and the landing checks) | 20 of 20 (same) |
 | Line rate, timestamp error, mean error | 99.994%, 0.946 ns, 0.042 ns | 100%, 0.837 ns, 0.022 ns |
-| Coverage, lines and branches | 95.45%, 93.48% (landing check of 981a425) | not run |
+| Coverage, lines and branches | 95.52%, 93.63% (run head-5dd67d6) | not run |
 | The nine tests of release 1.3, each alone | fail before the mend, pass after (run mends-b67bb07) | the same |
-| Mutants | 23 of 30 (981a425), 24 of 30 (5dffd06), open | 23 of 30 before the mends (run m10_mut08), not run since |
+| Mutants | 24 of 30 (run head-5dd67d6), 23 of 30 (landing check of 443c68a), open | 24 of 30 on the mended RTL (run m1g25-5f446c6), open |
 
 ### 1.25 GHz grade
 
@@ -104,27 +104,29 @@ Release 1.0 is commit 145bb84, and it stays buildable from that commit. One `mak
 
 ## Targets and results
 
-Release 1.3's figures on HEAD's layout (commit 8ef5cd3, the sources of b4aaa11 with the scan stitch fix) come from the partial sign-off runs scanfix, scanfix2 and scanfix3 and the own checks on that layout, and those of the function from the landing check of 981a425. Checks that no run has judged on HEAD's layout say so, and the figures of release 1.2 below still describe the rest.
+Release 1.3's figures on HEAD's layout (commit 8ef5cd3 and later, the sources of b4aaa11 with the scan stitch fix) come from the whole sign-off run head-5dd67d6 and the own checks of that run, except where the source says otherwise.
 
 | Target | Limit | HEAD's layout | Source |
 |---|---|---|---|
-| Line rate, lowest port direction | at least 99.5% | 99.994% (100% at 0.8 ns) | bench `+test=workload`, landing checks |
+| Verdict | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, mutants open | sign-off, run head-5dd67d6 |
+| Line rate, lowest port direction | at least 99.5% | 99.994% (100% at 0.8 ns) | bench `+test=workload` |
 | Largest timestamp error, mean | 2.0 ns, 0.5 ns | 0.946 ns, 0.042 ns | same, own timestamp check |
-| Setup and hold, every mode and corner | no negative slack | +24.5 ps setup (func, SS), +76.5 ps (shift, SS), +9.3 ps hold (FF) | sign-off `slack`, run scanfix |
-| Clock-domain crossings | every crossing listed | 12 of 12 | sign-off, run scanfix |
-| Electrical, parasitics, corners | none over | electrical passes; parasitics and corners not finished | sign-off, runs scanfix and scanfix3 |
-| LVS, routing, placement, grid, macros | none | pass | sign-off, run scanfix2 |
-| DRC | none | pass | sign-off, run scanfix2 |
-| Equivalence of the netlist, RTL against netlist | proved | pass (344 of 77,658 points on 20,000 random cycles in `rtl`) | sign-off, run scanfix2 |
-| Static IR drop, power, gate level | 2% per rail | not finished on HEAD's layout; power passed on the layout of 5dffd06 (run head-5dffd06) | sign-off, run scanfix3 |
-| Insertion delay, skew | 350 ps, 80 ps | core_clk 263.0 ps and 36.4 ps at SS | own clock-tree check |
+| Setup and hold, every mode and corner | no negative slack | +24.5 ps setup (func, SS), +76.5 ps (shift, SS), +9.3 ps hold (FF) | sign-off `slack` |
+| Clock-domain crossings | every crossing listed | 12 of 12 in both modes | sign-off `crossings` |
+| Slew and capacitance | none over | 0 pins over, worst slew 262.6 ps at SS (320 ps) | sign-off `electrical` |
+| Clocks | tree, port skew, clock slew | 40 of 40; core_clk port skew 18.1 ps (44.4 ps), clock slew 59.3 ps | sign-off `clocks` |
+| LVS, routing, placement, grid, macros, DRC | none | pass, router DRC 0 | sign-off |
+| Equivalence of the netlist, RTL against netlist, gate level | proved, simulated | equiv 6 of 6; rtl 7 of 7 (25,001 of 25,345 registers' next states proved, the rest on random cycles); gatesim 24 of 24 | sign-off |
+| Static IR drop per rail | 2%, the block's share at most 1.0% | 0.73% VDD (5.14 mV), 0.68% VSS (4.76 mV) | sign-off `ir` |
+| Power, sustained workload | none | 81.3 mW at TT (SRAMs 32.6 mW, clock 14.5 mW, leakage 1.2 mW) | sign-off `power` |
+| Insertion delay, skew | 350 ps, 80 ps | core_clk 263.0 ps and 36.4 ps at SS, 175.4 ps and 26.1 ps at FF | own clock-tree check |
 | Gray buses, skew and delay | 400 ps and 800 ps | 31.9 ps and 141.4 ps worst | own Gray-bus check |
-| SLVT share, utilization | 35%, 54% +/- 1 | 12.5%, 55.0% | own checks |
-| Coverage | 90% of lines and branches | 95.45% and 93.48% | sign-off, landing check of 981a425 |
-| Mutants | 26 of 30, and 14 of 20 in control | 23 of 30 (open), control passing | same |
-| Hand-off views | committed views equal the rebuilt ones | rebuilt and committed in 443c68a; sign-off's `rebuilt` passes on HEAD's layout (run scanfix3) | `make views`, sign-off `rebuilt` |
-| Timing models against the block | at most 1 ps optimistic, 10 ps pessimistic | 27 points each, within the limits | `make views` |
-| Layout offsets of the timestamps | measured for the compensation table | +87.3 to +101.5 ps at SS, +41.8 to +47.8 ps at FF | `make layout-offsets` |
+| SLVT share, utilization | 35%, 54% +/- 1 | 12.5%, 55.0% (sign-off's figure 55.3%) | own checks |
+| Coverage | 90% of lines and branches | 95.52% and 93.63% | sign-off `coverage` |
+| Mutants | 26 of 30, and 14 of 20 in control | 24 of 30 (open), 19 of 20 in control | sign-off `mutants` |
+| Hand-off views | committed views equal the rebuilt ones | equal (views of commit 443c68a) | sign-off `rebuilt` |
+| Timing models against the block | at most 1 ps optimistic, 10 ps pessimistic | 27 points each, within the limits | `make views` in the same run |
+| Layout offsets of the timestamps | measured for the compensation table | +87.3 to +101.5 ps at SS, +41.8 to +47.8 ps at FF | `make layout-offsets` on the development build of 8ef5cd3 |
 
 ### Release 1.2
 
@@ -200,25 +202,28 @@ The own Gray-bus check on HEAD's layout (commit 8ef5cd3) times every bus that cr
 ## Status
 
 Closed:
-- The nine defects of release 1.2's function, mended in the RTL with a test each that fails before the mend and passes after at both grades (design review, F10 to F18; `runs/function-mends.rst`), the whole bench, unit benches (21 of 21), reset check and bad inputs (14 of 14) passing at both grades, and coverage of 95.45% of lines and 93.48% of branches.
+- The nine defects of release 1.2's function, mended in the RTL with a test each that fails before the mend and passes after at both grades (design review, F10 to F18; `runs/function-mends.rst`), the whole bench, unit benches (21 of 21), reset check and bad inputs (14 of 14) passing at both grades, and coverage of 95.52% of lines and 93.63% of branches (run head-5dd67d6).
 - The interface, specification and integration notes corrected in three statements and settled in nineteen open rules (reopening edges after a receive reset, engine counters, aborts before /S/, configuration sampling, time capture and load, statistics saturation and more), and stating the mended function.
-- The scan stitch's rule that keeps synchronizer stages off chain ends, which had never matched (commit 8ef5cd3), with sign-off's crossings passing on the new layout (run scanfix).
-- The hand-off views of HEAD's layout, rebuilt, compared at 27 points each and committed (commit 443c68a).
+- The scan stitch's rule that keeps synchronizer stages off chain ends, which had never matched (commit 8ef5cd3), with sign-off's crossings passing on the new layout.
+- The hand-off views of HEAD's layout, rebuilt, compared at 27 points each and committed (commit 443c68a), and found equal by sign-off's `rebuilt` check.
+- A whole sign-off of HEAD's layout from a clean checkout (run head-5dd67d6): SIGNOFF OPEN, 28 checks passing and only mutants open, own checks 10 of 10, and its figures recorded in `runs/signoff.csv`.
+- Survivor 25 of release 1.3's draw, shown equivalent (`runs/mutant_tests.rst`, Release 1.3's draw).
 - From earlier releases: the flow to a merged GDS, the power grid and IR drop, the spare cells, scan with its `scan_en` tree, the clock trees, the compensation table and layout offsets, the integration notes and the locked limits (see Release 1.2 and 1.1 below).
 
 Open:
-- A whole sign-off run of HEAD's layout (commit 8ef5cd3 and later). Run head-5dffd06 judged the layout before the scan fix, and the runs scanfix and scanfix2 judged HEAD's layout in part (see Release 1.3).
-- Mutants (`atoll_tc:mutants:all`, a `tool:` row in `signoff/pending`): 23 of 30 in the landing check of 981a425 and 24 of 30 in that of 5dffd06, against 26. The proofs of the survivors end undecided under sign-off's fixed 20 s CPU limit, and the reasons known for each are in the row.
-- The 1.25 GHz grade (`atoll_tc_1g25:slack:setup/func/SS` and `atoll_tc_1g25:mutants:all`): the baseline of the sources before the mends misses setup by 15.8 ps, and its mutants were last run before the mends (design review, F6 to F8).
+- Mutants (`atoll_tc:mutants:all`, a `tool:` row in `signoff/pending`): 24 of 30 in run head-5dd67d6 and 23 of 30 in the landing check of 443c68a, against 26, with control at 19 of 20. The proofs of the six survivors end undecided under sign-off's fixed 20 s CPU limit, mutant 4's proof ends near it, and the reasons known for each survivor are in the row: each is equivalent, or unreachable from the ports as the interface and integration notes allow them to be driven.
+- The 1.25 GHz grade (`atoll_tc_1g25:slack:setup/func/SS` and `atoll_tc_1g25:mutants:all`): the baseline of the sources before the mends misses setup by 15.8 ps, and the mended sources were not laid out at 1.25 GHz. Their mutants give 24 of 30 at 0.8 ns (run m1g25-5f446c6), with the survivors of the 1.125 GHz grade (design review, F6 to F8).
+- Design review F19: an event frame accepted before an armed time load and started after it may be aborted or leave with a wrong egress time (probe run probe-pause, `runs/function-mends.rst`). The integration notes load time only while no event message is in flight, so no allowed input reaches it, and the interface states it.
 
 Known weaknesses:
-- The move of a frame behind an abort is reached by the bench only where the abort comes in the cycle of the frame's first word. A move of a frame accepted earlier, and the retry of its new decision when the grid's slot is not valid, are not reached (`runs/function-mends.rst`, with the other gaps of the nine tests).
+- The move of a frame behind an abort is reached by the bench only where the abort comes in the cycle of the frame's first word. A move of a frame accepted earlier is not reached, and the retry of its new decision is reached only by a time step with the frame in flight, which a probe ran and the bench does not (`runs/function-mends.rst`, The retry of a new decision). Control mutant 96 survives there.
 - After a time load or adjustment, frame starts pause for up to 200 slots. This follows from taking local time only at the grid's anchors and is documented in the interface (Time), but it costs about 270 ns of transmit time after each step.
 - `make equiv-fold` proved HEAD's synthesis equal to release 1.2's patched RTL before the mends (run head-c769a7d). The mended sources differ from it by design, so the target now fails.
 - The reopening edges that the interface gives after each reset were read from runs of the design, not proved. After a receive reset a frame whose /S/ is sampled on edge 7 or later is received and one on edge 5 or earlier is dropped, while one on edge 6 may be either, depending on the phase of the release against core_clk. The release test checks edge 5 and edge 6 at the two phases of its sweep, at which the design receives edge 6, which is more than the interface promises, and it does not check edge 7.
 - The bench's checks of the Pdelay interval and Sync expiry ticks compare the programmed count with the time it stands for, and its bounds of PDELAY_REQ_TX and LINK_DELAY_COUNT are loose. The watchdogs count core cycles while most test time is line time.
 - The timing models carry no derates, have no arcs for `scan_mode`, which both modes hold constant, and were compared with the block at 27 points of their slew and load axes, not between them.
 - The layout offsets assume that the chip balances its trees to the block's mean clock arrival. The SRAMs have only a typical timing model, so the worst setup path and the SRAM power are estimates.
+- Utilization is 55.0% in the own check, at the upper edge of its limit of 54% +/- 1 (run head-5dd67d6).
 - The spare flip-flops are clocked by `core_clk` only. Current density is not judged.
 
 ## Building and testing
@@ -229,7 +234,7 @@ The test command is
 
 which runs, side by side, sign-off's function checks of HEAD's sources (`signoff run signoff/atoll_tc.toml --only lock,design,bench,coverage,mutants`), sign-off's bench at core_clk 0.8 ns on the 1.25 GHz RTL (`signoff run signoff/atoll_tc_1g25.toml --only bench`), the flow from synthesis through global placement with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supply connections, the floorplan, scan and scan-enable tree check, the Gray-bus report, equivalence of the placed netlist against the RTL, and sign-off's early checks on the placed DEF), and the unit benches, with the register block's bench at both grades and its two bad inputs, and the four-state reset check. From a clean clone with an empty HOME it passed 4 of 4 groups on commit 443c68a in 25 min 12 s, with mutants at 23 of 30 open as listed, while partial sign-off runs went on beside it, and on 5dffd06 in 20 min 41 s beside the release run. The longest parts are sign-off's mutants and its early timing of the placed DEF on one thread. `.ci/run` calls it.
 
-Other targets: `make place` (through detailed placement), `make final` (the final layout of HEAD's sources), `make gds`, `make views` (the hand-off views and their checks), `make views-trial` (the abstract and the functional SS model under an empty top), `make views-commit` (copies the built views to `views/`), `make compensation` (the compensation table), `make layout-offsets`, `make netlist-calibration` (the calibration test on the final netlist with the layout's delays), `make final-picture`, `make own-checks`, `make scan-enable-report`, `make spare-check`, `make unit`, `make check-reset-x`, `make equiv-fold` (release 1.2's patched RTL against the synthesis of the sources, which fails on the mended sources by design), `make trial-1g25` (the 1.25 GHz trial through detailed placement, with its report and picture), `make gds-1g25`, `make report-1g25` and `make timing-1g25` (the 1.25 GHz grade to GDS in `build/atoll_tc_1g25`, its endpoint classes, trees, flavours, utilization and picture, and sign-off's timing group on it; any target takes `GRADE=1250` for that grade), `make metal-eco ECO_CHANGES=FILE` (a metal-only change on the final layout, written to `build/atoll_tc/metal_eco/`, which needs a sign-off configuration of its own with a `[frozen]` table, as release 1.2's `signoff/atoll_tc_eco.toml` at 433ffa5), `scripts/bench_bad_inputs.sh` (the bench on inputs that do not suit the grade), and `make signoff` (everything from the sources to the GDS and the views, then the whole sign-off run and the own checks, 204 minutes for the release run of 1.2 on a machine that ran a landing check beside it, 164 minutes for that of 1.1 and 107 minutes for that of 1.0 with `THREADS=8 SIGNOFF_JOBS=5`; sign-off alone needs up to about 16 GB, so nothing heavy may run beside it; `SIGNOFF_RECORD=1` records its figures and `SIGNOFF_RELEASE=1` applies the release bars). A release is rebuilt by the same command on a checkout of its own commit. Every stage keeps its database under `build/atoll_tc/` (`build/atoll_tc_1g25/` for the 1.25 GHz grade) and reruns only when the content of its inputs changes.
+Other targets: `make place` (through detailed placement), `make final` (the final layout of HEAD's sources), `make gds`, `make views` (the hand-off views and their checks), `make views-trial` (the abstract and the functional SS model under an empty top), `make views-commit` (copies the built views to `views/`), `make compensation` (the compensation table), `make layout-offsets`, `make netlist-calibration` (the calibration test on the final netlist with the layout's delays), `make final-picture`, `make own-checks`, `make scan-enable-report`, `make spare-check`, `make unit`, `make check-reset-x`, `make equiv-fold` (release 1.2's patched RTL against the synthesis of the sources, which fails on the mended sources by design), `make trial-1g25` (the 1.25 GHz trial through detailed placement, with its report and picture), `make gds-1g25`, `make report-1g25` and `make timing-1g25` (the 1.25 GHz grade to GDS in `build/atoll_tc_1g25`, its endpoint classes, trees, flavours, utilization and picture, and sign-off's timing group on it; any target takes `GRADE=1250` for that grade), `make metal-eco ECO_CHANGES=FILE` (a metal-only change on the final layout, written to `build/atoll_tc/metal_eco/`, which needs a sign-off configuration of its own with a `[frozen]` table, as release 1.2's `signoff/atoll_tc_eco.toml` at 433ffa5), `scripts/bench_bad_inputs.sh` (the bench on inputs that do not suit the grade), and `make signoff` (everything from the sources to the GDS and the views, then the whole sign-off run and the own checks; sign-off alone took 146 minutes in the release run of 1.3, and the whole command 204 minutes for the release run of 1.2 on a machine that ran a landing check beside it, 164 minutes for that of 1.1 and 107 minutes for that of 1.0 with `THREADS=8 SIGNOFF_JOBS=5`; sign-off alone needs up to about 16 GB, so nothing heavy may run beside it; `SIGNOFF_RECORD=1` records its figures and `SIGNOFF_RELEASE=1` applies the release bars). A release is rebuilt by the same command on a checkout of its own commit. Every stage keeps its database under `build/atoll_tc/` (`build/atoll_tc_1g25/` for the 1.25 GHz grade) and reruns only when the content of its inputs changes.
 
 ## Tools
 
