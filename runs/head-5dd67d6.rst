@@ -6,7 +6,7 @@ A clean clone of commit 0821076 was placed beside the locked limits, with an emp
     make signoff SIGNOFF_RECORD=1 THREADS=8 SIGNOFF_JOBS=5
 
 from 06:43 UTC. It built the flow from the sources to the GDS and the hand-off views with their checks, and was
-stopped at 07:05 as sign-off began, because ``signoff/pending`` still held the row of the record check, under which a
+stopped at 07:05, about ten minutes into sign-off (its first checks had passed, and none of its results are used), because ``signoff/pending`` still held the row of the record check, under which a
 recording run fails nothing and which must then be removed. The row was removed in commit e120c65, the clone was
 brought to commit 5dd67d6 (the pending list and a run record changed, no source, constraint or flow file), and the
 same command was run again in the same folder at 07:06. It reused every stage of the flow, whose inputs had not
