@@ -28,7 +28,7 @@ The testbench is the same for every core clock grade. It takes each figure that 
 | Line rate, timestamp error, mean error | 99.994%, 0.946 ns, 0.042 ns | 100%, 0.837 ns, 0.022 ns |
 | Coverage, lines and branches | 95.52%, 93.63% (run head-5dd67d6) | not run |
 | The nine tests of release 1.3, each alone | fail before the mend, pass after (run mends-b67bb07) | the same |
-| Mutants | 24 of 30 (run head-5dd67d6), 23 of 30 (landing check of 443c68a), open | 24 of 30 on the mended RTL (run m1g25-5f446c6), open |
+| Mutants | 24 of 30 (run head-5dd67d6 and landing check of 43d2678), 23 of 30 (landing check of 443c68a), open | 24 of 30 on the mended RTL (run m1g25-5f446c6), open |
 
 ### 1.25 GHz grade
 
@@ -211,7 +211,7 @@ Closed:
 - From earlier releases: the flow to a merged GDS, the power grid and IR drop, the spare cells, scan with its `scan_en` tree, the clock trees, the compensation table and layout offsets, the integration notes and the locked limits (see Release 1.2 and 1.1 below).
 
 Open:
-- Mutants (`atoll_tc:mutants:all`, a `tool:` row in `signoff/pending`): 24 of 30 in run head-5dd67d6 and 23 of 30 in the landing check of 443c68a, against 26, with control at 19 of 20. The proofs of the six survivors end undecided under sign-off's fixed 20 s CPU limit, mutant 4's proof ends near it, and the reasons known for each survivor are in the row: each is equivalent, or unreachable from the ports as the interface and integration notes allow them to be driven.
+- Mutants (`atoll_tc:mutants:all`, a `tool:` row in `signoff/pending`): 24 of 30 in run head-5dd67d6 and in the landing check of 43d2678, 23 of 30 in that of 443c68a, against 26, with control at 19 of 20. The proofs of the six survivors end undecided under sign-off's fixed 20 s CPU limit, mutant 4's proof ends near it, and the reasons known for each survivor are in the row: each is equivalent, or unreachable from the ports as the interface and integration notes allow them to be driven.
 - The 1.25 GHz grade (`atoll_tc_1g25:slack:setup/func/SS` and `atoll_tc_1g25:mutants:all`): the baseline of the sources before the mends misses setup by 15.8 ps, and the mended sources were not laid out at 1.25 GHz. Their mutants give 24 of 30 at 0.8 ns (run m1g25-5f446c6), with the survivors of the 1.125 GHz grade (design review, F6 to F8).
 - Design review F19: an event frame accepted before an armed time load and started after it may be aborted or leave with a wrong egress time (probe run probe-pause, `runs/function-mends.rst`). The integration notes load time only while no event message is in flight, so no allowed input reaches it, and the interface states it.
 
@@ -232,7 +232,7 @@ The test command is
 
     make ci
 
-which runs, side by side, sign-off's function checks of HEAD's sources (`signoff run signoff/atoll_tc.toml --only lock,design,bench,coverage,mutants`), sign-off's bench at core_clk 0.8 ns on the 1.25 GHz RTL (`signoff run signoff/atoll_tc_1g25.toml --only bench`), the flow from synthesis through global placement with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supply connections, the floorplan, scan and scan-enable tree check, the Gray-bus report, equivalence of the placed netlist against the RTL, and sign-off's early checks on the placed DEF), and the unit benches, with the register block's bench at both grades and its two bad inputs, and the four-state reset check. From a clean clone with an empty HOME it passed 4 of 4 groups on commit 443c68a in 25 min 12 s, with mutants at 23 of 30 open as listed, while partial sign-off runs went on beside it, and on 5dffd06 in 20 min 41 s beside the release run. The longest parts are sign-off's mutants and its early timing of the placed DEF on one thread. `.ci/run` calls it.
+which runs, side by side, sign-off's function checks of HEAD's sources (`signoff run signoff/atoll_tc.toml --only lock,design,bench,coverage,mutants`), sign-off's bench at core_clk 0.8 ns on the 1.25 GHz RTL (`signoff run signoff/atoll_tc_1g25.toml --only bench`), the flow from synthesis through global placement with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supply connections, the floorplan, scan and scan-enable tree check, the Gray-bus report, equivalence of the placed netlist against the RTL, and sign-off's early checks on the placed DEF), and the unit benches, with the register block's bench at both grades and its two bad inputs, and the four-state reset check. From a clean clone with an empty HOME it passed 4 of 4 groups on commit 43d2678 in 19 min 29 s, with mutants at 24 of 30 open as listed and little else running, on 443c68a in 25 min 12 s beside partial sign-off runs, and on 5dffd06 in 20 min 41 s beside a release run. The longest parts are sign-off's mutants and its early timing of the placed DEF on one thread. `.ci/run` calls it.
 
 Other targets: `make place` (through detailed placement), `make final` (the final layout of HEAD's sources), `make gds`, `make views` (the hand-off views and their checks), `make views-trial` (the abstract and the functional SS model under an empty top), `make views-commit` (copies the built views to `views/`), `make compensation` (the compensation table), `make layout-offsets`, `make netlist-calibration` (the calibration test on the final netlist with the layout's delays), `make final-picture`, `make own-checks`, `make scan-enable-report`, `make spare-check`, `make unit`, `make check-reset-x`, `make equiv-fold` (release 1.2's patched RTL against the synthesis of the sources, which fails on the mended sources by design), `make trial-1g25` (the 1.25 GHz trial through detailed placement, with its report and picture), `make gds-1g25`, `make report-1g25` and `make timing-1g25` (the 1.25 GHz grade to GDS in `build/atoll_tc_1g25`, its endpoint classes, trees, flavours, utilization and picture, and sign-off's timing group on it; any target takes `GRADE=1250` for that grade), `make metal-eco ECO_CHANGES=FILE` (a metal-only change on the final layout, written to `build/atoll_tc/metal_eco/`, which needs a sign-off configuration of its own with a `[frozen]` table, as release 1.2's `signoff/atoll_tc_eco.toml` at 433ffa5), `scripts/bench_bad_inputs.sh` (the bench on inputs that do not suit the grade), and `make signoff` (everything from the sources to the GDS and the views, then the whole sign-off run and the own checks; sign-off alone took 146 minutes in the release run of 1.3, and the whole command 204 minutes for the release run of 1.2 on a machine that ran a landing check beside it, 164 minutes for that of 1.1 and 107 minutes for that of 1.0 with `THREADS=8 SIGNOFF_JOBS=5`; sign-off alone needs up to about 16 GB, so nothing heavy may run beside it; `SIGNOFF_RECORD=1` records its figures and `SIGNOFF_RELEASE=1` applies the release bars). A release is rebuilt by the same command on a checkout of its own commit. Every stage keeps its database under `build/atoll_tc/` (`build/atoll_tc_1g25/` for the 1.25 GHz grade) and reruns only when the content of its inputs changes.
 
