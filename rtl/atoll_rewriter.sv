@@ -46,7 +46,6 @@ module atoll_rewriter
   // one cycle for the phase of the write, two for the pointer synchronizer. a metastable
   // extra cycle is not covered, and then the formatter ends the frame with /E/ itself.
   localparam logic [15:0] START_MARGIN = 16'd6;
-  localparam logic [15:0] ABORT_SPAN = 16'd16;
 
   localparam logic [31:0] CRC_POLY = 32'hEDB8_8320;
   localparam logic [31:0] CRC_INIT = 32'hFFFF_FFFF;
@@ -278,20 +277,6 @@ module atoll_rewriter
   logic burst_break;
   logic [15:0] break_limit;
 
-  // a frame whose slot an abort of the frame ahead reaches
-  logic behind_abort;
-  logic ahead_abort;
-  logic reslot;
-  logic [15:0] abort_end;
-  logic [15:0] earliest_slot;
-  logic [15:0] reslot_slot;
-  logic redecide_pending;
-  logic redecide_bit;
-  logic [15:0] redecide_slot;
-  logic redecide;
-  logic redecide_missed;
-  logic redecided;
-
   logic [15:0] ref_slot;
 
   assign ref_slot = slot_ref.slot[15:0];
@@ -344,7 +329,9 @@ module atoll_rewriter
   assign silent_open = !port_enable && core_ready && !close && !flush;
   assign schedule_go = schedule_ok && candidate_valid && room_held && slot_reached(ref_slot, acceptance_slot) &&
                        !slot_reached(last_ref_slot, acceptance_slot) && !(burst_break && candidate_continues);
-  assign idle_start = schedule_go || (silent_open && offered);
+  // a scheduled start opens the input only while the port is enabled, since a disabled port takes a frame only
+  // when one is offered
+  assign idle_start = (schedule_go && port_enable) || (silent_open && offered);
 
   always_comb begin
     fab_ready_next = 1'b0;
@@ -397,36 +384,6 @@ module atoll_rewriter
   end
 
   assign input_drained = process_pointer == tail && !in_keep;
-
-  // a frame accepted for a slot that an abort of the frame ahead reaches starts a new burst after that abort, at the
-  // first slot that is also L ahead. its egress time is taken again when the grid publishes that slot less L.
-  assign abort_end = (burst_break && (!abort_limit_valid || slot_reached(break_limit, abort_limit))) ?
-                     break_limit : abort_limit;
-  assign earliest_slot = ref_slot + LATENCY_SLOTS + 16'd1;
-  assign reslot_slot = slot_reached(abort_end, earliest_slot) ? abort_end : earliest_slot;
-  assign behind_abort = first_fire && ((abort_limit_valid && !slot_reached(candidate_slot, abort_limit)) ||
-                                       (burst_break && !slot_reached(candidate_slot, break_limit)));
-  assign reslot = behind_abort || ahead_abort;
-  assign redecide = redecide_pending && slot_ref.valid && ref_slot == redecide_slot;
-  assign redecide_missed = redecide_pending && !redecide && slot_reached(ref_slot, redecide_slot);
-
-  always_ff @(posedge clk) begin
-    if (rst || flush) begin
-      redecide_pending <= 1'b0;
-      redecided <= 1'b0;
-    end else begin
-      redecided <= redecide;
-      if (reslot) begin
-        redecide_pending <= 1'b1;
-        redecide_bit <= behind_abort ? !frame_bit : !out_bit;
-        redecide_slot <= reslot_slot - LATENCY_SLOTS;
-      end else if (redecide) begin
-        redecide_pending <= 1'b0;
-      end else if (redecide_missed) begin
-        redecide_slot <= ref_slot + 16'd1;
-      end
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -546,7 +503,7 @@ module atoll_rewriter
         IN_FINISH: begin
           if (flush) begin
             input_state <= IN_IDLE;
-          end else if (input_drained && !cf_busy && !record_valid[!frame_bit] && !redecide_pending) begin
+          end else if (input_drained && !cf_busy && !record_valid[!frame_bit]) begin
             input_state <= IN_IDLE;
             previous_end <= next_slot;
             previous_end_valid <= 1'b1;
@@ -569,13 +526,6 @@ module atoll_rewriter
           input_state <= IN_IDLE;
         end
       endcase
-
-      if (reslot) begin
-        frame_slot <= reslot_slot;
-        deficit <= '0;
-      end else if (redecide_missed) begin
-        frame_slot <= ref_slot + LATENCY_SLOTS + 16'd1;
-      end
 
       // the grid counts slots from 0 again after a flush, so no slot of the old count is kept
       if (flush) begin
@@ -744,7 +694,7 @@ module atoll_rewriter
   assign egress_report.egress_comp = frame_egress_comp;
 
   always_ff @(posedge clk) begin
-    if (decision || redecide) begin
+    if (decision) begin
       {time_carry, time_frac} <= {1'b0, slot_ref.slot_time.frac} + {1'b0, slot_ref.slot_period[27:0], 4'd0};
       decision_ns <= slot_ref.slot_time.ns;
       decision_sec <= slot_ref.slot_time.sec;
@@ -759,27 +709,17 @@ module atoll_rewriter
     end
   end
 
-  // an engine frame's report waits until the frame ahead has left, since an abort there may still move it
-  logic report_due;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       residence_stage <= '0;
       residence_ready <= 1'b0;
-      report_due <= 1'b0;
       report_valid <= 1'b0;
     end else begin
-      residence_stage <= reslot ? '0 : {residence_stage[5:0], first_fire || redecided};
-      report_valid <= (report_due && !reslot && !record_valid[!frame_bit]) ||
+      residence_stage <= {residence_stage[5:0], first_fire};
+      report_valid <= (residence_stage[2] && frame_engine) ||
                       (input_state == IN_SILENT && engine_fire && fire_word.last);
 
-      if (reslot || (report_due && !record_valid[!frame_bit])) begin
-        report_due <= 1'b0;
-      end else if (residence_stage[2] && frame_engine) begin
-        report_due <= 1'b1;
-      end
-
-      if (first_fire || reslot) begin
+      if (first_fire) begin
         residence_ready <= 1'b0;
       end
 
@@ -874,7 +814,7 @@ module atoll_rewriter
     end
   end
   assign cf_start = process_present && process_parsed && frame_modify && has_cf && process_index == cf_word &&
-                    !cf_done && !cf_busy && residence_ready && !record_valid[!process_frame] &&
+                    !cf_done && !cf_busy && residence_ready &&
                     (!cf_span || next_present || queue_last[process_pointer[QUEUE_INDEX-1:0]]) &&
                     !record_abort[process_frame];
 
@@ -1204,8 +1144,17 @@ module atoll_rewriter
     end
   end
 
+  // an abort takes the place of the word at the output and keeps its bytes, /E/ in each and /T/ after them, so it
+  // ends where that word would have ended and never past the frame's own end. the last word of the frame keeps its
+  // size, and any other word gives eight /E/ and then a word with /T/.
+  logic [2:0] abort_size;
+
+  assign abort_size = (out_present && out_last) ? out_size : 3'd7;
   assign burst_break = write_abort;
-  assign break_limit = out_late_mark + 16'd2 + ABORT_SPAN;
+
+  // the first slot after the abort's /T/ and a gap of 12 bytes, taken as if the word held eight bytes: that word
+  // starts 8 slots after the late mark, 9 in a frame that starts in lane 4
+  assign break_limit = out_late_mark + 16'd13 + {15'd0, record_slot[out_bit][0]};
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
@@ -1266,7 +1215,7 @@ module atoll_rewriter
 
       if (write_abort) begin
         wr_data[63:0] <= '0;
-        wr_data[SIZE_LSB +: 3] <= 3'd7;
+        wr_data[SIZE_LSB +: 3] <= abort_size;
         wr_data[LAST_BIT] <= 1'b1;
         wr_data[ABORT_BIT] <= 1'b1;
         wr_data[START_BIT] <= 1'b0;
@@ -1286,8 +1235,6 @@ module atoll_rewriter
   // frame records
   logic new_bit;
 
-  assign ahead_abort = write_abort && record_valid[!out_bit] && !slot_reached(record_slot[!out_bit], break_limit);
-
   assign new_bit = !frame_bit;
 
   always_ff @(posedge clk) begin
@@ -1300,7 +1247,7 @@ module atoll_rewriter
     end else begin
       if (first_fire) begin
         record_valid[new_bit] <= 1'b1;
-        record_slot[new_bit] <= behind_abort ? reslot_slot : candidate_slot;
+        record_slot[new_bit] <= candidate_slot;
         record_engine[new_bit] <= engine_fire;
         record_fcs_mode[new_bit] <= engine_fire;
         record_fcs_ready[new_bit] <= 1'b0;
@@ -1322,14 +1269,6 @@ module atoll_rewriter
 
       if (write_abort) begin
         record_abort[out_bit] <= 1'b1;
-      end
-
-      if (ahead_abort) begin
-        record_slot[!out_bit] <= reslot_slot;
-      end
-
-      if (redecide_missed) begin
-        record_slot[redecide_bit] <= ref_slot + LATENCY_SLOTS + 16'd1;
       end
 
       if (out_finish) begin

@@ -82,6 +82,21 @@ module atoll_tx_format
     end
   end
 
+  // an abort: /E/ in each byte of the word it replaces, then /T/ and idles, so it ends where that word would have
+  logic [63:0] abort_data;
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      if (k <= int'(head_size)) begin
+        abort_data[8*k +: 8] = PCS_ERROR;
+      end else if (k == int'(head_size) + 1) begin
+        abort_data[8*k +: 8] = PCS_TERMINATE;
+      end else begin
+        abort_data[8*k +: 8] = PCS_IDLE;
+      end
+    end
+  end
+
   // word in frame alignment
   logic [63:0] stage_data;
   logic [7:0] stage_ctrl;
@@ -124,9 +139,9 @@ module atoll_tx_format
         end else if (rd_valid) begin
           rd_ready = 1'b1;
           if (head_abort) begin
-            stage_data = ERROR_WORD;
+            stage_data = abort_data;
             stage_ctrl = 8'hFF;
-            state_next = TERMINATE;
+            state_next = (head_size == 3'd7) ? TERMINATE : IDLE;
           end else if (head_last) begin
             stage_data = tail_data;
             stage_ctrl = tail_ctrl;
