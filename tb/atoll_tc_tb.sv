@@ -340,7 +340,9 @@ module atoll_tc_tb;
   error_stats ingress_error [PORTS];
   error_stats egress_error [PORTS];
   error_stats transmit_latency [PORTS];
-  real tx_abort_end [PORTS];
+  // worst and count of the checked transmit latency, acceptance to the launch of /S/, over the whole run
+  real tx_latency_worst;
+  int tx_latency_count;
   error_stats receive_latency [PORTS];
   bit check_bounds;
   bit check_word_latency;
@@ -694,9 +696,6 @@ module atoll_tc_tb;
     seen.sample_time = launch_time;
     seen.port = p;
     seen.expect_abort = aborted;
-    if (aborted) begin
-      tx_abort_end[p] = $realtime;
-    end
 
     serial = mac_serial(bytes, TAG_TRANSMIT, tag_port);
     if (bytes.size() >= 12 && {bytes[6], bytes[7], bytes[8], bytes[9], bytes[10], bytes[11]} == ENGINE_MAC) begin
@@ -803,9 +802,11 @@ module atoll_tc_tb;
     if (offered.accept_time > 0.0) begin
       latency = launch_time - offered.accept_time;
       transmit_latency[p].add(start_time - offered.accept_time);
-      // a frame accepted before the frame ahead of it ended in an abort starts up to 8 slots later
-      if (latency > 9.0 * core_period + 5.0 * tx_period() + (offered.accept_time < tx_abort_end[p] ? 4.0 * tx_period() : 0.0) +
-          0.001) begin
+      tx_latency_count++;
+      if (latency > tx_latency_worst) begin
+        tx_latency_worst = latency;
+      end
+      if (latency > 9.0 * core_period + 5.0 * tx_period() + 0.001) begin
         fail("tx_latency", $sformatf("port %0d frame %0d /S/ %0.3f ns after acceptance", p, serial, latency));
       end
     end
@@ -3860,6 +3861,8 @@ module atoll_tc_tb;
     end
     finished = 1;
     note($sformatf("test %s ends, %0.1f%% of its watchdog", test_name, watchdog_ns > 0.0 ? 100.0 * $realtime / watchdog_ns : 0.0));
+    note($sformatf("transmit latency, acceptance to the launch of /S/: %0d frames, worst %0.3f ns, bound %0.3f ns at the nominal transmit clock", tx_latency_count,
+                   tx_latency_worst, 9.0 * core_period + 5.0 * RX_NOMINAL_PERIOD));
     log.summary();
     if (log.failures == 0) begin
       $display("BENCH PASS");
@@ -4000,7 +4003,7 @@ module atoll_tc_tb;
     started = 1;
     if (!(test_name inside {"workload", "calibration", "burst_ppm", "stall", "backpressure", "time", "resets", "errors", "pdelay", "sync", "release",
                          "abort_follow", "tx_reset_frame", "short_header", "load_egress", "comp_change", "long_residence",
-                         "pdelay_disable", "rx_early_end", "offset_sign", "cases"})) begin
+                         "pdelay_disable", "rx_early_end", "offset_sign", "abort_latency", "enable_slot", "cases"})) begin
       start_watchdog(1_125);
       fail("test", $sformatf("unknown test %s", test_name));
       finish_run();
@@ -4013,8 +4016,8 @@ module atoll_tc_tb;
   `include "atoll_tc_tb_time.svh"
   `include "atoll_tc_tb_ports.svh"
 
-  // the nine single cases one after another in one run, each from the bench's settings at the start of a run.
-  // sign-off takes twelve runs at most, so this run stands for the nine there.
+  // the eleven single cases one after another in one run, each from the bench's settings at the start of a run.
+  // sign-off takes twelve runs at most, so this run stands for the eleven there.
   task automatic case_defaults();
     end_lenient_windows();
     drain(20000.0, "end of a case");
@@ -4062,6 +4065,10 @@ module atoll_tc_tb;
       test_rx_early_end();
       case_defaults();
       test_offset_sign();
+      case_defaults();
+      test_abort_latency();
+      case_defaults();
+      test_enable_slot();
       finish_run();
     end
   end

@@ -509,6 +509,135 @@
     check_offset_entries();
   endtask
 
+  // port_enable cleared after a frame's last word and before the acceptance time of the slot that would continue its
+  // burst, with nothing offered: port_enable takes effect at the next frame start (interface, Where requests meet),
+  // so the frame offered after the port is enabled again is sent and counted, and the peer delay engine keeps
+  // sending a request every interval, dropped while the port is disabled, and answers the partner (interface,
+  // fab_tx and Peer delay)
+  task automatic test_enable_slot();
+    frame f;
+    frame next;
+    real interval;
+    real from;
+    real due;
+    real deadline;
+    real asserted;
+    int seen;
+    logic [31:0] aborts_before;
+    logic [31:0] aborts_after;
+    pdelay_enabled = 3'b111;
+    pdelay_interval_units = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      link_delay_exact[p] = 0;
+      request_starts[p] = new();
+    end
+    bring_up(1);
+    interval = request_interval();
+    partner_running = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      automatic int port = p;
+      fork
+        partner_loop(port);
+      join_none
+    end
+    deadline = $realtime + 15000.0;
+    while ((request_starts[PORT_A].size() == 0 || request_starts[PORT_B].size() == 0) && $realtime < deadline) begin
+      wait_core_cycles(16);
+    end
+    if (request_starts[PORT_A].size() == 0 || request_starts[PORT_B].size() == 0) begin
+      fail("enable_slot", "ports a and b sent no Pdelay_Req after the grid measured");
+      return;
+    end
+
+    // a fabric frame of 111 bytes on port b with nothing behind it, port b disabled 0 to 24 ns after its last word
+    // was accepted, enabled again 1.5 us later, and a frame of 100 bytes offered 100 ns after that
+    for (int step = 0; step <= 8; step++) begin
+      read_register(port_register(PORT_B, PORT_TX_ABORTS), aborts_before);
+      f = tx_plain(PORT_B, 111);
+      tx_plan[PORT_B].push(f);
+      deadline = $realtime + 5000.0;
+      while (f.last_accept_time == 0.0 && $realtime < deadline) begin
+        wait_core_cycles(1);
+      end
+      if (f.last_accept_time == 0.0) begin
+        fail("enable_slot", $sformatf("step %0d: port b did not take the frame of 111 bytes", step));
+        break;
+      end
+      wait_until(f.last_accept_time + 3.0 * real'(step));
+      asserted = $realtime;
+      port_enabled = 3'b101;
+      write_control(0);
+      wait_ns(1500.0);
+      port_enabled = 3'b111;
+      write_control(0);
+      forget_sequences(3'b010);
+      // the partner's answers that arrive while the port is disabled are dropped on receive
+      lenient_window(1, 0, 3'b010, asserted - 300.0, $realtime + 300.0);
+      wait_ns(100.0);
+      next = tx_plain(PORT_B, 100);
+      tx_plan[PORT_B].push(next);
+      deadline = $realtime + 2000.0;
+      while (!sent_whole(PORT_B, next) && $realtime < deadline) begin
+        wait_core_cycles(4);
+      end
+      if (!sent_whole(PORT_B, f) || !sent_whole(PORT_B, next)) begin
+        fail("enable_slot_lost", $sformatf("step %0d: port b sent the frame of 111 bytes %0d and the frame of 100 bytes offered after it was enabled again %0d (accepted at %0.3f ns)",
+                                           step, sent_whole(PORT_B, f), sent_whole(PORT_B, next), next.accept_time));
+      end
+      read_register(port_register(PORT_B, PORT_TX_ABORTS), aborts_after);
+      if (aborts_after != aborts_before) begin
+        fail("enable_slot_count", $sformatf("step %0d: TX_ABORTS of port b grew by %0d", step, aborts_after - aborts_before));
+      end
+    end
+    from = $realtime;
+    expect_requests(3'b010, from, from + interval + REQUEST_SLACK, "port b after the disabled continuing slots");
+    expect_answers(3'b010, 600, "port b after the disabled continuing slots");
+
+    // the engine alone on port a: port a disabled from 60 to 18 ns before the start of a request, so that the write
+    // takes effect around the acceptance of the request's last word, enabled again 2.1 us later, and a request from
+    // the partner 2.8 us after that
+    for (int step = 0; step < 8; step++) begin
+      seen = request_starts[PORT_A].size();
+      deadline = $realtime + 3.0 * interval;
+      while (request_starts[PORT_A].size() == seen && $realtime < deadline) begin
+        wait_core_cycles(1);
+      end
+      if (request_starts[PORT_A].size() == seen) begin
+        fail("enable_slot", $sformatf("step %0d: port a sent no Pdelay_Req to time the write by", step));
+        break;
+      end
+      due = request_starts[PORT_A].at(request_starts[PORT_A].size() - 1) + interval;
+      wait_until(due - 60.0 + 6.0 * real'(step));
+      asserted = $realtime;
+      port_enabled = 3'b110;
+      write_control(0);
+      wait_ns(2100.0);
+      port_enabled = 3'b111;
+      write_control(0);
+      forget_sequences(3'b001);
+      lenient_window(1, 0, 3'b001, asserted - 300.0, $realtime + 300.0);
+      from = $realtime;
+      wait_ns(2800.0);
+      expect_answers(3'b001, 700 + step, $sformatf("port a enabled again, step %0d", step));
+      expect_requests(3'b001, from, from + interval + REQUEST_SLACK, $sformatf("port a enabled again, step %0d", step));
+    end
+
+    partner_running = 0;
+    pdelay_enabled = 3'b000;
+    write_control(0);
+    wait_ns(2000.0);
+    drain(5000.0, "peer delay after disabled continuing slots");
+  endtask
+
+  initial begin : run_enable_slot
+    wait (started);
+    if (test_name == "enable_slot") begin
+      start_watchdog(180_000);
+      test_enable_slot();
+      finish_run();
+    end
+  end
+
   initial begin : run_pdelay_disable
     wait (started);
     if (test_name == "pdelay_disable") begin

@@ -244,6 +244,61 @@
     engine_follow(20);
   endtask
 
+  // a good frame accepted for the slot that continues the burst of a frame that is then aborted keeps that slot. It
+  // starts within 9 core plus 5 transmit cycles of its acceptance, and the latencies of all frames of the run, the
+  // frames behind aborts among them, lie within one core plus one transmit cycle (requirements, Latency; interface,
+  // fab_tx). The frame behind is accepted in the core cycle in which the abort is written, or before it.
+  task automatic test_abort_latency();
+    frame f;
+    real capture_instant;
+    real spread;
+    logic [31:0] frames_before;
+    logic [31:0] aborts_before;
+    follow_good = new();
+    follow_aborted = new();
+    follow_maybe = new();
+    model_reset();
+    reset_all();
+    wait_core_ready();
+    if (log.failures > 0) begin
+      finish_run();
+    end
+    program_block(1, 0);
+    write_control(1);
+    pulse_time_load(1, capture_instant);
+    wait_ns(500.0);
+    clear_statistics();
+    read_register(port_register(PORT_I, PORT_TX_FRAMES), frames_before);
+    read_register(port_register(PORT_I, PORT_TX_ABORTS), aborts_before);
+
+    // 64 bytes, then an errored frame of 64 to 100 bytes, then 100 bytes, back to back with valid held high
+    for (int length = 64; length <= 100; length++) begin
+      f = tx_plain(PORT_I, length);
+      f.fabric_error = 1;
+      f.expect_abort = 1;
+      follow_case(f, 100, $sformatf("latency behind an errored frame of %0d bytes", length));
+    end
+    drain(5000.0, "latency behind errored frames");
+    spread = transmit_latency[PORT_I].high - transmit_latency[PORT_I].low;
+    note($sformatf("latency behind errored frames: %0d frames on port i, acceptance to start of frame %0.3f to %0.3f ns",
+                   transmit_latency[PORT_I].count, transmit_latency[PORT_I].low, transmit_latency[PORT_I].high));
+    if (transmit_latency[PORT_I].count != 2 * 37) begin
+      fail("abort_latency", $sformatf("%0d frames of port i were timed, expected %0d", transmit_latency[PORT_I].count, 2 * 37));
+    end else if (spread > core_period + tx_period() + 0.001) begin
+      fail("tx_latency_spread", $sformatf("port i acceptance to start of frame varies by %0.3f ns behind errored frames", spread));
+    end
+    check_follow("latency behind errored frames", frames_before, aborts_before, 0);
+  endtask
+
+  initial begin : run_abort_latency
+    wait (started);
+    if (test_name == "abort_latency") begin
+      start_watchdog(45_000);
+      test_abort_latency();
+      finish_run();
+    end
+  end
+
   initial begin : run_abort_follow
     wait (started);
     if (test_name == "abort_follow") begin
