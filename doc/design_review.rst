@@ -307,9 +307,9 @@ Findings F10 to F18 come from tests of single transmit, time and port cases on t
    * - F10
      - A good fab_tx frame accepted in the core cycle in which the frame ahead was aborted, or for a slot that the abort reached, was dropped unseen or aborted, and an engine request behind an aborted frame was counted but never sent.
      - high
-     - The frame moves to a new burst at the abort's end, and its egress time is taken again for the new slot. A fresh burst waits for the abort's end, and a frame is scheduled only with room for its first word.
+     - The frame keeps its slot, since no abort ends later than its own frame would have (F20). A fresh burst waits for the abort's end, and a frame is scheduled only with room for its first word.
      - test abort_follow
-     - yes: run mends-b67bb07
+     - yes: run mends-6687fde
    * - F11
      - Event frames that started up to about 250 ns after a time load or adjustment got their egress time in the old time base.
      - high
@@ -359,7 +359,7 @@ Findings F10 to F18 come from tests of single transmit, time and port cases on t
      - test offset_sign
      - yes: run mends-b67bb07
 
-Finding F19 comes from a probe of the retry of a moved frame's new decision, which only a time step reaches (runs/function-mends.rst, The retry of a new decision).
+Finding F19 comes from a probe of the retry of a moved frame's new decision, which only a time step reached, on the RTL of commit 5f446c6 (runs/function-mends.rst, The retry of a new decision). Frames are no longer moved (F20), and the probe was not run again.
 
 .. list-table::
    :header-rows: 1
@@ -372,8 +372,33 @@ Finding F19 comes from a probe of the retry of a moved frame's new decision, whi
      - Covered by
      - Passes now
    * - F19
-     - An event frame accepted on fab_tx before an armed time load and started after it was aborted when it had been moved behind an abort, and otherwise could leave with an egress time 7.2 us to 0.1 s off, since its decision was taken near the step. The integration notes load time only while no event message is in flight (Time load and adjust), so no allowed input reaches it, and the interface now states it (Time).
+     - An event frame accepted on fab_tx before an armed time load and started after it could leave with an egress time 7.2 us to 0.1 s off, since its decision was taken near the step. On the RTL of commit 5f446c6 such a frame was aborted instead when it had been moved behind an abort. The integration notes load time only while no event message is in flight (Time load and adjust), so no allowed input reaches it, and the interface now states it (Time).
      - low
      - None. A frame decided before the step would need its decision taken again or an abort.
-     - probe run probe-pause (``tests/cases/probe_pause_follow.patch``), not part of the bench
+     - probe run probe-pause (``tests/cases/probe_pause_follow.patch``, which applies at commit 5f446c6), not part of the bench
      - no: open
+
+Findings F20 and F21 come from tests of the transmit path of release 1.3. Each was mended in the RTL of release 1.4, and each has a test of its own that fails on the RTL of release 1.3 (commit 9ab536e) and passes after the mend at both core clock grades (runs/function-mends.rst, Release 1.4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 24 21 16
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Passes now
+   * - F20
+     - A good fab_tx frame accepted for the slot that continues the burst of a frame that was then aborted started up to 8 slots late, 28.3 ns after its acceptance against the 20.80 ns of 9 core plus 5 transmit cycles. An abort's /E/ word and /T/ word reached past the slot of a frame behind a short last word, and such a frame was moved to a new burst after them.
+     - high
+     - An abort takes the place of one word with /E/ in each of that word's bytes and /T/ after them, so it never ends later than its frame would have. A frame behind it keeps its slot, and frames are no longer moved.
+     - test abort_latency, and the latency bound of 9 core plus 5 transmit cycles for every frame in every bench run
+     - yes: run mends-6687fde
+   * - F21
+     - A port whose port_enable was cleared after a frame and before the acceptance time of the slot that would continue its burst opened its input with nothing offered, and waited there for a fabric frame. Its peer delay engine stopped until then, and the next fabric frame was dropped, also when port_enable had been set again.
+     - high
+     - A scheduled start opens the input only while the port is enabled. A disabled port still takes and drops every frame offered.
+     - test enable_slot
+     - yes: run mends-6687fde

@@ -305,7 +305,7 @@ The four blocks keep equal local time only by loading it together. To load time 
 3. Clear CONTROL.load_arm in every block, so that later pulses only capture.
 4. Check STATUS.time_valid in every block.
 
-A new increment takes effect only through such a load, which steps local time, so it is loaded while no event message is in flight between the blocks. An event frame still in a block's transmit path at the step may be aborted or leave with a wrong egress time (interface specification, Time).
+A new increment takes effect only through such a load, which steps local time, so it is loaded while no event message is in flight between the blocks. An event frame still in a block's transmit path at the step may leave with a wrong egress time (interface specification, Time).
 
 When the core of one block alone was reset, its local time restarts from zero and ``time_valid`` is 0. The block marks received event frames with ``_error`` and aborts transmitted ones until it is repaired as follows, without touching the other blocks:
 

@@ -433,11 +433,11 @@ fab_rx
 fab_tx
 ~~~~~~
 
-``fab_tx_X_ts`` and ``fab_tx_X_link_delay`` are the values that the fabric carried with the frame from its ingress port, in any of the four blocks. Only the nanoseconds of ``fab_tx_X_ts`` are read: the residence time is the egress time minus the ingress time modulo one second, so a frame must leave within one second of its ingress. For a frame that starts at slot S, ``fab_tx_X_ready`` rises for the first word in the core cycle after the transmit grid has published slot S - 16, which is L = 16 slots (20.48 ns) before the frame, and it is low at a frame's start until then. The grid publishes a slot up to one core cycle before the slot starts. Later words are accepted as the buffer has room. The latency from acceptance to /S/ is therefore the same for every frame within one core cycle plus one transmit cycle, and at most 9 core plus 5 transmit cycles, except for a frame moved behind an abort as below.
+``fab_tx_X_ts`` and ``fab_tx_X_link_delay`` are the values that the fabric carried with the frame from its ingress port, in any of the four blocks. Only the nanoseconds of ``fab_tx_X_ts`` are read: the residence time is the egress time minus the ingress time modulo one second, so a frame must leave within one second of its ingress. For a frame that starts at slot S, ``fab_tx_X_ready`` rises for the first word in the core cycle after the transmit grid has published slot S - 16, which is L = 16 slots (20.48 ns) before the frame, and it is low at a frame's start until then. The grid publishes a slot up to one core cycle before the slot starts. Later words are accepted as the buffer has room. The latency from acceptance to /S/ is therefore the same for every frame within one core cycle plus one transmit cycle, and at most 9 core plus 5 transmit cycles.
 
-A frame starts a new burst when nothing is being sent or when its first word is not offered (valid) by the acceptance time of the continuing slot. It may also start a new burst when the previous frame's last word was accepted less than 8 core cycles before that acceptance time. A new burst starts at the first slot that is at least L after the current local time and at or after the end of the previous frame, including an abort's /E/ and /T/, plus the minimum gap.
+A frame starts a new burst when nothing is being sent or when its first word is not offered (valid) by the acceptance time of the continuing slot. It may also start a new burst when the previous frame's last word was accepted less than 8 core cycles before that acceptance time. A new burst starts at the first slot that is at least L after the current local time and at or after the end of the previous frame plus the minimum gap. After an abort that end is taken as if the word that the abort replaced held eight bytes.
 
-Each later word has a deadline, the last core cycle at which it can still reach the formatter in time. When a word misses it, the rewriter aborts the frame. The formatter ends it with /E/ and /T/, the rest of the frame is accepted and dropped, TX_ABORTS counts it, and the burst ends. A frame aborted before its /S/ leaves nothing on pcs_tx and is still counted in TX_ABORTS. A frame whose first word was accepted before the frame ahead of it was aborted, for a slot that the abort reaches, starts a new burst after that abort's /E/ and /T/ and the minimum gap instead, at most 8 slots (10.24 ns) later, and its latency grows by as much. A frame whose last word carries ``fab_tx_X_error`` is also ended with /E/ and /T/ and counted in TX_ABORTS. While CONTROL.port_enable of the port is 0, frames are accepted, also before the transmit grid has measured, at least as fast as the port's line rate (the frame length plus 20 bytes per frame) and dropped without being sent or counted. While ``time_valid`` is 0, every PTP event frame is aborted.
+Each later word has a deadline, the last core cycle at which it can still reach the formatter in time. When a word misses it, the rewriter aborts the frame. The formatter ends it with /E/ and /T/, the rest of the frame is accepted and dropped, TX_ABORTS counts it, and the burst ends. An abort takes the place of one word of the frame: /E/ in each of that word's bytes and /T/ after them, so a frame's abort never ends later than the frame would have, and a frame whose first word was accepted before the frame ahead of it was aborted keeps its slot. A frame aborted before its /S/ leaves nothing on pcs_tx and is still counted in TX_ABORTS. A frame whose last word carries ``fab_tx_X_error`` is also ended with /E/ and /T/ and counted in TX_ABORTS. While CONTROL.port_enable of the port is 0, frames are accepted, also before the transmit grid has measured, at least as fast as the port's line rate (the frame length plus 20 bytes per frame) and dropped without being sent or counted. While ``time_valid`` is 0, every PTP event frame is aborted.
 
 For every PTP event message the rewriter adds T + EGRESS_COMP - ``_ts`` to the correction field, and for a Sync also ``_link_delay``, which is the one-step peer-to-peer correction (slides 39 and 46). It sets the UDP checksum of UDP over IPv4 to zero. It checks the incoming FCS and writes a regenerated one, CRC(modified) xor CRC(original) xor incoming FCS, which is bad exactly when the incoming FCS was bad. TX_BAD_FCS counts the frames whose incoming FCS was bad. All other frames pass unchanged.
 
@@ -507,7 +507,7 @@ For every Sync copy received without error, the statistics table of its port (ST
 Time
 ----
 
-``fab_time_load`` is registered at the boundary. If it is high at core edge n, then on edge n+1 the block copies local time as it was after edge n into CAPTURE_*, and when CONTROL.load_arm is set it also loads {LOAD_SEC, LOAD_NS, fraction 0} and the staged increment and sets ``time_valid``. Local time after edge n+1 then equals the loaded value, and it advances by the increment from edge n+2 on. Without load_arm a pulse only captures. A frame whose /S/ is sampled less than 3 receive plus 6 core cycles before a load may get its ingress time in either time base. After a load or an adjustment, ``fab_tx_X_ready`` stays low at every frame's start until the transmit grid publishes slot times in the new time base, at most 200 slots (256 ns) later, so the egress time T of every frame accepted after the step is in that base. An event frame accepted before the step and started after it may be aborted, or leave with an egress time in neither base (design review, F19), so time is loaded only while no event message is in flight (integration notes, Time load and adjust).
+``fab_time_load`` is registered at the boundary. If it is high at core edge n, then on edge n+1 the block copies local time as it was after edge n into CAPTURE_*, and when CONTROL.load_arm is set it also loads {LOAD_SEC, LOAD_NS, fraction 0} and the staged increment and sets ``time_valid``. Local time after edge n+1 then equals the loaded value, and it advances by the increment from edge n+2 on. Without load_arm a pulse only captures. A frame whose /S/ is sampled less than 3 receive plus 6 core cycles before a load may get its ingress time in either time base. After a load or an adjustment, ``fab_tx_X_ready`` stays low at every frame's start until the transmit grid publishes slot times in the new time base, at most 200 slots (256 ns) later, so the egress time T of every frame accepted after the step is in that base. An event frame accepted before the step and started after it may leave with an egress time in neither base (design review, F19), so time is loaded only while no event message is in flight (integration notes, Time load and adjust).
 
 The reset values of the increment, PDELAY_INTERVAL and SYNC_EXPIRY follow the block's core clock grade, so after a core reset the staged and active increment are the grade's nominal increment and both intervals stand for 1 s and 10 ms. Software that keeps these defaults writes none of them after a core reset. It writes the increment, as the period in ns times 2^32, only to trim the rate, and it loads or adjusts time as below. A block that is reset alone keeps nominal rate from the release, so capture and adjust restore its time in either grade.
 
@@ -1027,3 +1027,5 @@ Change history
      - IRQ_STATUS[4] (pending Sync copy expired) and IRQ_ENABLE[4] added, and ``axi_irq`` takes the OR of five enabled bits. ID is unchanged, so software tells release 1.2 from earlier ones by writing 1 to IRQ_ENABLE[4] and reading it back.
    * - 1.3
      - No register changes. A good frame behind an aborted one is sent, moved to a new burst where needed. Frame starts pause after a time load or adjustment, so egress times are never in the old time base. EGRESS_COMP is taken at a frame's start. The peer delay engine keeps running after its frames were dropped while port_enable was 0. Residences are taken modulo one second. A frame cut inside its PTP header keeps a good FCS. A lane-0 start followed by /E/ gives a frame ended with ``_error``. Offsets of 2^47 s or more saturate with the right sign. A transmit reset during a frame's acceptance no longer delays the ports' reopening.
+   * - 1.4
+     - No register changes. An abort keeps the bytes of the word it replaces, so a frame accepted behind a frame that is then aborted keeps its slot and its latency. A port whose port_enable is cleared as the slot that would continue its burst comes due takes the next frame offered after port_enable is set again, and its peer delay engine keeps running.

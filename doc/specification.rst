@@ -371,9 +371,9 @@ The verdict wait is the hazard in this budget. In a VLAN-tagged Sync that starts
    * - Receive path unit bench ``atoll_rx_path_tb +seed=2 +ppm=100``, working tree of 08:50 UTC, with Syncs given the slowest verdict
      - largest 12.33 ns (66-byte lane-4 Sync), 11.34 ns outside Sync frames
 
-The transmit path must start every frame at most 9 core plus 5 transmit cycles (20.80 ns) after the core cycle that accepts its first word. The fixed latency L is 16 slots (20.48 ns). For a frame that starts at slot S, the rewriter takes its decision in the first core cycle in which the grid publishes slot S - 16, and ``fab_tx_X_ready`` rises for the first word in the next cycle. The grid publishes a slot up to one core cycle before the slot starts, and every measured latency is below L. A frame accepted before the frame ahead of it is aborted, for a slot that the abort's /E/ and /T/ reach, moves to a new burst after them, at most 8 slots later, and the rewriter takes its egress time again when the grid publishes the new slot less 16. Its correction and, for an engine frame, its egress report wait until the frame ahead has left the rewriter's output.
+The transmit path must start every frame at most 9 core plus 5 transmit cycles (20.80 ns) after the core cycle that accepts its first word. The fixed latency L is 16 slots (20.48 ns). For a frame that starts at slot S, the rewriter takes its decision in the first core cycle in which the grid publishes slot S - 16, and ``fab_tx_X_ready`` rises for the first word in the next cycle. The grid publishes a slot up to one core cycle before the slot starts, and every measured latency is below L. This holds for every frame, a frame accepted before the frame ahead of it is aborted included: an abort takes the place of one word of the frame, with /E/ in each of that word's bytes and /T/ after them, so it never ends later than the frame would have and reaches no slot given to a frame behind it.
 
-Behind the acceptance the rewriter holds a word in its boundary register, a queue of four words and the parser's two-cycle lag, updates the correction field in place over three cycles while the first word waits, and writes the transmit buffer from its output register. A word must be in the buffer 6 slots (3 transmit cycles) before the formatter reads it: one cycle for the phase of the write and two for the pointer synchronizer. A synchronizer that resolves a cycle late is not covered by this margin, and the formatter then ends the frame with /E/ itself. The formatter compares the slot number of the word at the buffer's head with the slot that its next output word carries, and its output register launches the word holding /S/.
+Behind the acceptance the rewriter holds a word in its boundary register, a queue of four words and the parser's two-cycle lag, updates the correction field in place over three cycles while the first word waits, and writes the transmit buffer from its output register. A word must be in the buffer 6 slots (3 transmit cycles) before the formatter reads it: one cycle for the phase of the write and two for the pointer synchronizer. A synchronizer that resolves a cycle late is not covered by this margin, and the formatter then ends the frame with /E/ itself: eight /E/ and a word with /T/, which, where the missing word was a short last word, leaves a frame behind it up to 7 bytes less than the minimum gap. The formatter compares the slot number of the word at the buffer's head with the slot that its next output word carries, and its output register launches the word holding /S/.
 
 .. list-table::
    :header-rows: 1

@@ -206,3 +206,78 @@ Not covered
 - ``offset_sign`` makes one update per entry, so a saturated offset is not summed twice. The bench's general
   statistics model adds the offset before saturation to the sum, which matters only for offsets beyond 32 bits.
 - ``long_residence`` goes up to 10 us under one second within a second and 1 us under across a boundary.
+
+Release 1.4
+-----------
+
+Two defects of the transmit path of release 1.3 were mended in one RTL change (commit 2833e16), each with a test
+in the top-level bench (commit 6687fde): design review F20 and F21. Every test below was run on the RTL of release
+1.3 (``rtl/`` of commit 9ab536e) and on the mended RTL, with the bench of 6687fde, at 0.888889 ns on the 1.125 GHz
+files and at 0.8 ns on the 1.25 GHz files (run mends-6687fde). The runs were made in Verilator, built from each
+design description's bench files, include folders and RTL files, with ``+test=NAME +period_ns=P``.
+
+Frame behind an abort (F20, ``abort_latency``). Release 1.3 wrote an abort as one entry that the formatter sent as
+eight /E/ and then a word with /T/, in place of the word at the output. In place of a last word of up to four bytes
+that reached up to 5 slots past the slot of the frame that continues the burst. A frame accepted for that slot was
+therefore moved to a new burst after the abort, and it started up to 8 slots late. The abort entry now keeps the
+size of the word it replaces, and the formatter sends /E/ in each of that word's bytes and /T/ right after them, so
+no abort ends later than its frame would have, whatever its cause. The frame behind keeps its slot, and the move,
+the new decision and its retry are gone. The reach of an abort, which only a fresh burst now reads, is the first
+slot after its /T/ and a gap of 12 bytes, taken as if the replaced word held eight bytes.
+
+Port enable at a continuing slot (F21, ``enable_slot``). When the acceptance time of the slot that would continue a
+burst came with port_enable at 0, the scheduled start still opened the input, in the state that takes a disabled
+port's frames, with nothing offered. That state ends only on a frame's last word, and the engine is not offered
+there, so the engine stopped and the next fabric frame was taken and dropped, also after port_enable had been set
+again. A scheduled start now opens the input only while port_enable is 1. A disabled port still opens it for any
+frame offered.
+
+The bench's latency check (``tx_latency``) again bounds every frame by 9 core plus 5 transmit cycles. Release 1.3's
+bench allowed 4 transmit cycles more for a frame accepted before the frame ahead ended in an abort, and that
+allowance is gone. Each run now ends with a note of the worst checked latency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 38 23 23
+
+   * - Test
+     - RTL of release 1.3, 0.888889 ns: failing checks and count
+     - RTL of release 1.3, 0.8 ns
+     - Mended RTL, both grades
+   * - abort_latency
+     - tx_latency 2, tx_latency_spread 1; latency 18.714 to 28.350 ns
+     - tx_latency 4, tx_latency_spread 1; 18.955 to 28.555 ns
+     - pass (17 us simulated); 18.713 to 19.532 ns and 18.955 to 19.595 ns
+   * - enable_slot
+     - enable_slot_lost 6, tx_missing 6, enable_slot 1, pdelay_resume 1, pdelay_resume_answer 1
+     - the same
+     - pass (88 us)
+   * - abort_follow, with the bound restored
+     - tx_latency 4
+     - tx_latency 6
+     - pass (56 and 54 us)
+   * - cases (the eleven in one run)
+     - tx_latency 4, in its first case, where the run stops
+     - tx_latency 6, the same
+     - pass (361 and 356 us)
+
+First failure of each new test on the RTL of release 1.3, at 0.888889 ns::
+
+    FAIL tx_latency at 10693.747 ns: port 2 frame 36 /S/ 28.350 ns after acceptance
+    FAIL enable_slot_lost at 11597.060 ns: step 0: port b sent the frame of 111 bytes 1 and the frame of 100 bytes offered after it was enabled again 0 (accepted at 9596.171 ns)
+
+In ``enable_slot`` the 100-byte frame was lost in steps 0 to 5 of the nine steps of 3 ns on that RTL, and port A
+sent no request after step 6. The mended RTL passes all steps.
+
+Sign-off's twelve bench runs pass on the mended RTL at both grades in the same builds. The worst checked transmit
+latency, acceptance to the launch of /S/, is 19.597 ns at 0.888889 ns (``burst_ppm``, 33,651 frames) against
+20.800 ns, and 19.827 ns at 0.8 ns (``resets``) against 20.000 ns. The unit benches passed 21 of 21 and the
+four-state reset check passed on the mended RTL.
+
+Not covered: ``abort_latency`` sweeps errored last words on port I, at the lengths where the old RTL moved frames.
+Aborts on a missed deadline or of a stale event frame with a frame behind are reached by ``abort_follow`` under
+the same latency bound, and engine frames behind aborts by its engine part. ``enable_slot`` times the write of
+CONTROL from the bench's view of acceptance and start; on the old RTL six of its nine fabric steps and one of its
+eight engine steps hit the window, so its later steps do not reach the defect there. The formatter's own /E/ on an
+empty buffer inside a frame, which needs a pointer synchronizer to resolve a cycle late, still fills a whole word
+and can shorten the gap to a frame behind by up to 7 bytes (specification, Latency); no test reaches it.
