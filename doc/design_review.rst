@@ -268,11 +268,11 @@ Findings F1 to F3 come from folding release 1.2 into the sources and from runnin
      - ``make report-1g25``
      - yes: insertion and skew of every clock at SS and FF in run grade-c769a7d
    * - F6
-     - At 0.8 ns the bench's transmit latency bound, 9 core plus 5 transmit cycles, is 20.00 ns, which lies below the fixed latency L of 16 slots (20.48 ns) that the transmit grid aims at. A bench probe at 0.8 ns with ``+burst_ns=145000`` failed ``tx_latency`` 9 times at 20.125 ns, all in the phase with equal clocks and the trimmed increment. Sign-off's runs do not reach that phase.
+     - At 0.8 ns the bench's transmit latency bound, 9 core plus 5 transmit cycles, is 20.00 ns, which lies below the fixed latency L of 16 slots (20.48 ns) that the transmit grid aims at. A bench probe at 0.8 ns with ``+burst_ns=145000`` failed ``tx_latency`` 9 times at 20.125 ns, all in the phase with equal clocks and the trimmed increment, and on the RTL of release 1.4 it fails 7 times, worst 20.105 ns against 20.000 ns (run f6-6687fde; the same probe at 0.888889 ns passes, worst 19.966 ns against 20.800 ns). Sign-off's runs do not reach that phase.
      - serious for a 1.25 GHz release
      - None yet. The 1.25 GHz release needs either a transmit latency limit in ns that covers L, or a shorter L, and the bench's bound then follows that limit.
      - the bench's ``burst_ppm`` run with a longer burst at 0.8 ns
-     - no: open, listed in the bench record (``runs/bench-grades.rst``)
+     - no: open, a miss of the 1.25 GHz grade (README, targets table), listed in the bench record (``runs/bench-grades.rst``)
    * - F7
      - The 1.25 GHz layout with no change for speed misses setup at SS after routing. Sign-off's timing gives -15.8 ps on 23 endpoints, all behind the read of the Sync tracker's pending table B.
      - serious for a 1.25 GHz release

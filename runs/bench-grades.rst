@@ -271,7 +271,10 @@ Not done and weak points
   16 slots (20.48 ns) of the specification (Latency). The burst test passes at its 100 us phases. A probe in the
   batch simulator with ``+burst_ns=145000`` at 0.8 ns failed ``tx_latency`` 9 times (20.125 ns in the six it
   printed), all in the phase with equal clocks and the increment trimmed, before the watchdog ended it. At
-  0.888889 ns the bound is 20.8 ns, and the watchdog case with 160 us phases failed nothing else.
+  0.888889 ns the bound is 20.8 ns, and the watchdog case with 160 us phases failed nothing else. On the RTL of
+  release 1.4 (run f6-6687fde, Verilator, ``+test=burst_ppm +burst_ns=145000``) the probe fails ``tx_latency`` 7
+  times at 0.8 ns, worst 20.105 ns of 46,305 frames against 20.000 ns, and passes at 0.888889 ns, worst 19.966 ns
+  of 48,717 frames against 20.800 ns.
 * The bounds of PDELAY_REQ_TX (8 to 19 at 0.888889 ns, 8 to 20 at 0.8 ns, with 10 and 11 counted) and of
   LINK_DELAY_COUNT after a core reset (1 to 4, with 3 counted) are wide. Their cases needed a period of 2 ns, and
   by their arithmetic bounds that kept the period of the other grade would still pass.

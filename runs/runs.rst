@@ -120,6 +120,13 @@ m1g25-5f446c6   mutants at 0.8 ns     n/a       n/a        n/a        n/a       
 head-5dd67d6    GDS, views, whole     +0.0245   0.0        +0.0093    n/a       0      20,648 (b)         4,098         ``head-5dd67d6.rst``
                 sign-off, OPEN
                 (mutants)
+mends-6687fde   bench, two new tests  n/a       n/a        n/a        n/a       n/a    n/a                n/a           ``function-mends.rst``
+                and the eleven cases
+                on RTL 9ab536e and
+                2833e16, both grades
+f6-6687fde      bench probe, long     n/a       n/a        n/a        n/a       n/a    n/a                n/a           ``bench-grades.rst``
+                burst at 0.8 ns, 7
+                tx_latency misses
 ==============  ====================  ========  =========  =========  ========  =====  =================  ============  ======================
 
 Cell area is the area of the standard cells, for head-80ec195 that of the synthesized netlist. Macro area is the area of the SRAMs placed in that run. Where it is marked (b), it includes the 416 spare cells. Where it is marked (a), the flow reported the area of every fixed instance, which includes the macros, and the macros alone were not taken.
