@@ -15,7 +15,7 @@ one corner in each session, and all three kinds are kept in ``views/``. The
 GDS, the netlist, the SPEF and both SDC files are written beside them by
 ``make views`` into the build folder, and are not kept in the repository.
 
-The views in ``views/`` are those of HEAD's layout (commit 8ef5cd3, release 1.3's sources), made by ``make views`` on that layout, and sign-off's rebuilt check found them equal to a fresh build in the whole sign-off of release 1.3 from a clean checkout (run head-5dd67d6, ``runs/head-5dd67d6.rst``). That layout keeps release 1.1's outline, pins, floorplan, grid and chain lengths, and its timing, clock arrivals and offsets are its own. The views of release 1.2 are kept at commit 433ffa5. They are those of run head-433ffa5, made by ``make signoff`` from a clean checkout of commit 433ffa5, in which sign-off's rebuilt check found the committed abstract, the four models and the compensation table equal to the ones that run built. Against release 1.1's views the abstract has the same pins and obstructions, the models have the same pins and arcs, and 888 to 1,088 arcs of each model moved by the coupling of the metal change's wires or by rounding, at most 3.14 ps at SS (setup of ``scan_in[2]`` against ``core_clk``) and 1.04 ps elsewhere. The compensation table is unchanged. The views of release 1.1 are kept at commit 6e72215 and those of release 1.0 at commit 145bb84.
+The views in ``views/`` are those of HEAD's layout (release 1.4's sources, commit 2833e16; views committed in 13fd371), made by ``make views-commit`` on that layout, and sign-off's rebuilt check found them equal to a fresh build in the whole sign-off of release 1.4 from a clean checkout (run head-13fd371, ``runs/head-13fd371.rst``). The views of release 1.3 are kept at commit 443c68a. That layout keeps release 1.1's outline, pins, floorplan, grid and chain lengths, and its timing, clock arrivals and offsets are its own. The views of release 1.2 are kept at commit 433ffa5. They are those of run head-433ffa5, made by ``make signoff`` from a clean checkout of commit 433ffa5, in which sign-off's rebuilt check found the committed abstract, the four models and the compensation table equal to the ones that run built. Against release 1.1's views the abstract has the same pins and obstructions, the models have the same pins and arcs, and 888 to 1,088 arcs of each model moved by the coupling of the metal change's wires or by rounding, at most 3.14 ps at SS (setup of ``scan_in[2]`` against ``core_clk``) and 1.04 ps elsewhere. The compensation table is unchanged. The views of release 1.1 are kept at commit 6e72215 and those of release 1.0 at commit 145bb84.
 
 Release 1.2 changes no cell, pin or clock tree of release 1.1 (sign-off's frozen check, run head-433ffa5), so the pin positions, the layout offsets and the chain lengths below, which name release 1.1's run head-6e72215, hold for it. The release run head-433ffa5 gave the same clock arrivals, power, IR drop, chain lengths and scan shift result as head-6e72215, and the scan-enable figures below are its own.
 
@@ -325,11 +325,11 @@ Software programs INGRESS_COMP and EGRESS_COMP of each port from the compensatio
 
 The table has two parts. The calibration part is measured in simulation of the RTL, in which every register switches exactly at its clock edge. The calibration test of the bench runs traffic on the three ports without compensation and gives, per port and direction, the mean timestamp error negated and converted to ns x 2^16. These values are kept as the bench's compensation header (``tests/cases/atoll_compensation.svh``, written by ``tests/cases/make_compensation.tcl`` from the calibration output), which the bench programs in every other test. After every sign-off run the own check ``calibration-table`` confirms that the header equals the table that the run's own calibration test writes (seed 1). In the layout, a time copy's synchronizer sees a new count only after the Gray bus delay, so every timestamp reads a slightly older local time. With every clock referenced to the mean arrival at the block's registers, as for the port budgets above, the receive and transmit insertion delays cancel between the port register and the synchronizer, and the offset is the Gray bus delay plus the small difference between the time copy's core arrival and the mean core arrival. The layout part is this offset, which is added to the calibration value.
 
-``make layout-offsets`` measures the offsets on the final layout, one corner per session, and writes them to ``runs/layout_offsets.rst``. On the layout of commit 8ef5cd3, whose table ``views/`` holds, they are +87.3 to +94.0 ps for INGRESS_COMP and +100.5 to +101.5 ps for EGRESS_COMP at SS, and +41.8 to +45.9 ps and +47.4 to +47.8 ps at FF. They are added to the calibration values at the corner that the chip's timing is closed at. The residence correction, which is egress less ingress, moves by only 2 to 12 ps. If the chip does not balance its trees to the block's mean arrival, the difference between its receive and transmit clock edges and that arrival adds to each offset directly.
+``make layout-offsets`` measures the offsets on the final layout, one corner per session, and writes them to ``runs/layout_offsets.rst``. On HEAD's layout, whose table ``views/`` holds, they are +92.9 to +93.5 ps for INGRESS_COMP and +101.1 to +101.8 ps for EGRESS_COMP at SS, and +43.8 to +45.8 ps and +48.6 to +49.4 ps at FF (the table that ``make views-commit`` built on it, which run head-13fd371 rebuilt equal). They are added to the calibration values at the corner that the chip's timing is closed at. The residence correction, which is egress less ingress, moves by only 2 to 12 ps. If the chip does not balance its trees to the block's mean arrival, the difference between its receive and transmit clock edges and that arrival adds to each offset directly.
 
 ``make compensation`` writes the table below as a hand-off view, ``atoll_tc_compensation.csv``, from the bench's compensation header and the layout offsets of the final layout. The table holds no date or path, so the copy kept in ``views/`` can be compared with a rebuilt one. The calibration values and the register values are in ns x 2^16, the offsets in ps, and the columns marked ns give the same values in ns.
 
-.. csv-table:: Compensation table of HEAD's layout (commit 8ef5cd3)
+.. csv-table:: Compensation table of HEAD's layout (release 1.4)
    :file: ../views/atoll_tc_compensation.csv
    :header-rows: 2
 

@@ -209,6 +209,23 @@ check's mutated netlist, ran ``+test=pdelay`` with mutant 25 and with no mutant,
 (13 on each port) were equal byte for byte (run ``probe-m25``). No test can catch it, and the design and the draw are
 left as they are.
 
+Release 1.4's draw
+------------------
+
+Release 1.4 removed the rewriter's move of frames behind an abort, so the rewriter's text changed again and its line
+numbers moved, but the 30 drawn mutants and their survivors are those of release 1.3's draw: 3, 6, 13, 25, 29 and 30,
+each for the reason given above and in ``signoff/pending``. The mutants check of the 1.25 GHz grade on release 1.4's
+RTL (run m1g25-13fd371, ``signoff run signoff/atoll_tc_1g25.toml --only mutants -j 3`` from a clean clone of commit
+13fd371, 39 min) caught 24 of 30 with mutants 4, 24 and 28 proved equivalent and 17 and 19 set aside. The landing
+check of commit ece6b75 (``.ci/run`` from a clean clone, beside the release run) caught 24 of 30 with 24 and 28 proved
+equivalent and 4, 17 and 19 set aside by rule. The whole sign-off run head-13fd371 gave the same verdicts as that landing check, mutant for mutant.
+
+Control mutant 96 (``redecide_bit``) is gone with the logic it changed. The control draw caught 19 of 20 in all three runs
+(bar 14), with 103 equivalent and one survivor, 110: ``write_word`` stuck at 0 as the condition of the block that sets
+``out_append`` in port I's rewriter. ``out_append`` is set only for an engine frame whose last word holds more than
+four bytes before its FCS, and both engine frames are 68 bytes before the FCS, so their last word holds four bytes and
+the FCS fits in it. The mutant therefore changes no signal, for the reason of survivor 29.
+
 Not checked, and weaknesses
 ---------------------------
 

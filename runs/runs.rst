@@ -127,6 +127,12 @@ mends-6687fde   bench, two new tests  n/a       n/a        n/a        n/a       
 f6-6687fde      bench probe, long     n/a       n/a        n/a        n/a       n/a    n/a                n/a           ``bench-grades.rst``
                 burst at 0.8 ns, 7
                 tx_latency misses
+m1g25-13fd371   mutants at 0.8 ns     n/a       n/a        n/a        n/a       n/a    n/a                n/a           ``mutant_tests.rst``
+                on release 1.4's
+                RTL, 24 of 30
+head-13fd371    GDS, views, whole     +0.0320   0.0        +0.0078    n/a       0      20,520 (b)         4,098         ``head-13fd371.rst``
+                sign-off, OPEN
+                (mutants)
 ==============  ====================  ========  =========  =========  ========  =====  =================  ============  ======================
 
 Cell area is the area of the standard cells, for head-80ec195 that of the synthesized netlist. Macro area is the area of the SRAMs placed in that run. Where it is marked (b), it includes the 416 spare cells. Where it is marked (a), the flow reported the area of every fixed instance, which includes the macros, and the macros alone were not taken.

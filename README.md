@@ -2,19 +2,26 @@
 
 Atoll-TC is the IEEE 1588 transparent clock of one HSR RedBox in a 25G substation switch: two ring ports (A and B) and an interlink (I), each 25GBASE-R, with a 64-bit valid/ready fabric stream and an 80-bit timestamp sideband per port and direction, and 32-bit AXI4-Lite configuration. It timestamps every frame at the PCS interface, adds residence time (and the ingress link delay for a peer-to-peer Sync) to the correction field of cut-through event messages, regenerates the FCS, runs one-step peer delay on every port, and pairs the two copies of each Sync from the two ring directions. It is one flat block, `atoll_tc`, in ASAP7 at a 1.125 GHz core clock with six clock domains and seven SRAM macros, judged in modes `func` and `shift` at SS and FF. The block is flat, so sign-off's timing is its flat timing.
 
-![Final layout of HEAD's sources, commit 8ef5cd3](runs/head-8ef5cd3.png)
+![Final layout of HEAD's sources, run head-13fd371](runs/head-13fd371.png)
 
-*Final layout of HEAD's sources (`make final-picture` on commit 8ef5cd3): 263.25 x 175.5 um, 136,821 cells, the seven SRAMs, the M7 straps, the 52 spare-cell groups and the pins on the north, south and west edges. Registers are coloured by their unit in the RTL hierarchy and every other cell by the unit of the cells it shares nets with, so about four fifths of the colouring is inferred from connections.*
+*Final layout of HEAD's sources (`make final-picture` on the layout of commit 2833e16's sources, the same DEF as run head-13fd371): 263.25 x 175.5 um, 136,395 cells, the seven SRAMs, the M7 straps, the 52 spare-cell groups and the pins on the north, south and west edges. Registers are coloured by their unit in the RTL hierarchy and every other cell by the unit of the cells it shares nets with, so about four fifths of the colouring is inferred from connections.*
 
 The specification, the interface document, the design review and the integration notes are in `doc/`. Run records and their table are in `runs/`, and the hand-off views kept in the repository are in `views/`. The tools that the build names are listed in `tools/README.rst`, and the project's sign-off is the machine's `signoff` command, of which only SIGNOFF PASS signs a layout off.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 mends nine defects of release 1.2's function in one RTL change (commit b4aaa11; design review, F10 to F18; `runs/function-mends.rst`): a good frame behind an aborted one was lost or aborted, event frames up to about 250 ns after a time load or adjustment carried egress times in the old time base, a port's peer delay engine stopped for good after its frames were dropped while port_enable was 0, a write of EGRESS_COMP could give a frame a mix of the old and new value, a transmit reset during a frame's acceptance kept the ports closed for up to 50 us, residences above about 0.46 s lost a second, a UDP frame cut inside its PTP header left with a bad FCS, a lane-0 start followed by /E/ was lost without a count, and statistics offsets of 2^47 s or more took the wrong sign. The interface's change history gives what integrators see. Each defect has a test in the bench that fails on the RTL before the mend (commit 89d5408) and passes after it at both core clock grades, and sign-off runs the nine as one bench run, `+test=cases`, since it takes twelve runs at most. Two behaviours are new and documented: a frame moved behind an abort starts up to 8 slots (10.24 ns) later than its slot, and after a time load or adjustment frame starts pause for at most 200 slots (256 ns) until the transmit grid's slot times are in the new time base.
+Release 1.4 mends two defects of release 1.3's transmit path in one RTL change (commit 2833e16; design review, F20 and F21; `runs/function-mends.rst`, Release 1.4):
 
-**Release 1.3 is not signed off: its whole sign-off ends SIGNOFF OPEN with mutants open.** One `make signoff SIGNOFF_RECORD=1 THREADS=8 SIGNOFF_JOBS=5` from a clean checkout beside the locked limits (run head-5dd67d6, `runs/head-5dd67d6.rst`; the flow was built from commit 0821076 and sign-off ran on commit 5dd67d6, which changes no source, constraint or flow file) rebuilt HEAD's layout byte for byte (final DEF sha256 f4916e86...), found the committed views equal, ran the whole sign-off in both modes at SS, TT and FF in 146 minutes and then the own checks. 28 checks pass, among them lock, rebuilt, equiv, rtl, gatesim, crossings, slack (setup +24.5 ps in func and +76.5 ps in shift at SS, hold +9.3 ps at FF), electrical, clocks, IR drop (0.73% VDD, 0.68% VSS), power (81.3 mW at TT), DRC, LVS and routing. `mutants` is open at 24 of 30 against 26, with control at 19 of 20, under its `tool:` row in `signoff/pending`, and all 10 own checks pass, utilization at 55.0%, the edge of its limit. The run recorded its figures in `runs/signoff.csv`. The layout differs from the first layout of release 1.3 (run head-5dffd06, `runs/head-5dffd06.rst`, stopped by the machine with crossings failing on a scan chain that ended on a synchronizer's first stage) by the scan stitch fix of commit 8ef5cd3, which makes it new from the first global placement on.
+- A good frame accepted for the slot that continues the burst of a frame that was then aborted started up to 8 slots late, 28.35 ns after its acceptance against the 20.80 ns of 9 core plus 5 transmit cycles. An abort now takes the place of one word with /E/ in each of that word's bytes and /T/ after them, so it never ends later than its frame would have, and the frame behind keeps its slot. Frames are no longer moved.
+- A port whose port_enable was cleared after a frame and before the acceptance time of the slot that would continue its burst opened its input with nothing offered and waited there: its peer delay engine stopped, and the next fabric frame was dropped, also after port_enable had been set again. A scheduled start now opens the input only while port_enable is 1.
 
-The metal-change stage of release 1.2 (`make metal-eco`, `flow/metal_eco*.tcl` and its change table `flow/metal_eco_changes.tcl`) is not used by release 1.3's layout and runs in no build or check. It runs as in release 1.2 at commit 433ffa5, with `signoff/atoll_tc_eco.toml` of that commit.
+The bench's transmit latency check bounds every frame by 9 core plus 5 transmit cycles again, with no allowance behind an abort (commit 6687fde). Two new tests, `abort_latency` and `enable_slot`, fail on the RTL of release 1.3 (commit 9ab536e) and pass on the mended RTL at both core clock grades (run mends-6687fde), and sign-off runs them inside `+test=cases`. The interface's change history gives what integrators see.
+
+**Release 1.4 is not signed off: its whole sign-off ends SIGNOFF OPEN with mutants open.** One `make signoff SIGNOFF_RECORD=1 THREADS=8 SIGNOFF_JOBS=5` from a clean checkout of commit 13fd371 beside the locked limits (run head-13fd371, `runs/head-13fd371.rst`) built the flow from the sources to the GDS (final DEF sha256 38778c94..., that of the development build from which the committed views were made), found the committed views equal, ran the whole sign-off in both modes at SS, TT and FF in about 196 minutes beside other runs, and then the own checks. 28 checks pass, among them lock, rebuilt, equiv, rtl, gatesim, crossings, bench (with `abort_latency` and `enable_slot` in `+test=cases`), slack (setup +32.0 ps in func and +94.8 ps in shift at SS, hold +7.8 ps at FF), electrical, clocks, IR drop (0.73% VDD, 0.68% VSS), power (81.1 mW at TT), DRC, LVS and routing. `mutants` is open at 24 of 30 against 26, with the survivors of release 1.3's draw and control at 19 of 20, under its `tool:` row in `signoff/pending`. All 10 own checks pass, with utilization at 54.7%. The run recorded its figures in `runs/signoff.csv`. Commits after 13fd371 change only documents, records and the pending list.
+
+### Core clock grades and the bench
+
+The metal-change stage of release 1.2 (`make metal-eco`, `flow/metal_eco*.tcl` and its change table `flow/metal_eco_changes.tcl`) is not used by the layouts of releases 1.3 and 1.4 and runs in no build or check. It runs as in release 1.2 at commit 433ffa5, with `signoff/atoll_tc_eco.toml` of that commit. The probe patch `tests/cases/probe_pause_follow.patch` (run probe-pause, design review F19) applies to the bench and RTL of commit 5f446c6 and runs there, since the rewriter no longer moves frames.
 
 The core clock grade is a build setting (specification, Core clock grades). `design.json` builds the 1.125 GHz grade and `design_1g25.json` the 1.25 GHz grade, and each names its own grade package (`rtl/atoll_grade_1125.sv`, `rtl/atoll_grade_1250.sv`) with the reset values of the increment, PDELAY_INTERVAL and SYNC_EXPIRY. `make GRADE=1250 ...` builds the 1.25 GHz grade in `build/atoll_tc_1g25` with the same outline, floorplan and settings, judged by `signoff/atoll_tc_1g25.toml`. Both sign-off configurations include `signoff/atoll_tc.common.toml`, which holds what they share.
 
@@ -24,11 +31,13 @@ The testbench is the same for every core clock grade. It takes each figure that 
 |---|---|---|
 | Configuration | `signoff/atoll_tc.toml` | `signoff/atoll_tc_1g25.toml` |
 | RTL | `design.json`, grade package 1125 | `design_1g25.json`, grade package 1250 |
-| Sign-off's bench, 12 runs | 20 of 20 (run head-5dd67d6, and the landing checks) | 20 of 20 (same) |
+| Sign-off's bench, 12 runs | 20 of 20 (run head-13fd371, and the landing check of ece6b75) | 20 of 20 (landing check of ece6b75) |
 | Line rate, timestamp error, mean error | 99.994%, 0.946 ns, 0.042 ns | 100%, 0.837 ns, 0.022 ns |
-| Coverage, lines and branches | 95.52%, 93.63% (run head-5dd67d6) | not run |
+| Coverage, lines and branches | 95.81%, 93.85% (run head-13fd371) | not run |
 | The nine tests of release 1.3, each alone | fail before the mend, pass after (run mends-b67bb07) | the same |
-| Mutants | 24 of 30 (run head-5dd67d6 and landing check of 43d2678), 23 of 30 (landing check of 443c68a), open | 24 of 30 on the mended RTL (run m1g25-5f446c6), open |
+| The two tests of release 1.4, `abort_latency` and `enable_slot` | fail on the RTL of 9ab536e, pass on 2833e16 (run mends-6687fde) | the same |
+| Transmit latency, acceptance to the launch of /S/, every frame | at most 19.597 ns against 20.800 ns in sign-off's twelve runs; 19.966 ns in a burst of 145 us a phase (run f6-6687fde) | at most 19.827 ns against 20.000 ns in sign-off's twelve runs; **missed** in a burst of 145 us a phase: 7 frames over, worst 20.105 ns (run f6-6687fde, design review F6) |
+| Mutants | 24 of 30 (run head-13fd371 and landing check of ece6b75), control 19 of 20, open | 24 of 30 on release 1.4's RTL (run m1g25-13fd371), control 19 of 20, open |
 
 ### 1.25 GHz grade
 
@@ -36,7 +45,13 @@ The testbench is the same for every core clock grade. It takes each figure that 
 
 *Final layout of the 1.25 GHz grade of the sources before the mends (`make gds-1g25`, run grade-c769a7d), 137,675 cells, coloured by unit.*
 
-`make trial-1g25` places the sources with core_clk at 800 ps in `build/trial_1g25` and stops after detailed placement (`runs/trial-1g25.rst`). `make gds-1g25` builds the 1.25 GHz grade to GDS in `build/atoll_tc_1g25`, `make report-1g25` reports the endpoint classes after placement, after the clock trees and after routing, and `make timing-1g25` runs sign-off's timing group on it. The baseline of run grade-c769a7d, built from the sources before the mends with no change for speed, misses setup in `func` at SS by 15.8 ps on 23 endpoints, all behind the read of the Sync tracker's pending table B (design review, F7), with hold met at +9.3 ps and `shift` met (`runs/grade-c769a7d.rst`). The mended sources were not laid out at 1.25 GHz. The bench passes whole at 0.8 ns on them. The transmit latency limit lies below the fixed latency at 1.25 GHz (F6), and the layout offsets and the netlist calibration accept only the 1.125 GHz period (F8).
+`make trial-1g25` places the sources with core_clk at 800 ps in `build/trial_1g25` and stops after detailed placement (`runs/trial-1g25.rst`). `make gds-1g25` builds the 1.25 GHz grade to GDS in `build/atoll_tc_1g25`, `make report-1g25` reports the endpoint classes after placement, after the clock trees and after routing, and `make timing-1g25` runs sign-off's timing group on it. The baseline of run grade-c769a7d, built from the sources before the mends with no change for speed, misses setup in `func` at SS by 15.8 ps on 23 endpoints, all behind the read of the Sync tracker's pending table B (design review, F7), with hold met at +9.3 ps and `shift` met (`runs/grade-c769a7d.rst`). The sources of releases 1.3 and 1.4 were not laid out at 1.25 GHz. Sign-off's twelve bench runs pass at 0.8 ns on release 1.4's RTL. The transmit latency limit of 9 core plus 5 transmit cycles, 20.000 ns at this grade, lies below the fixed latency of 20.48 ns, and a burst longer than sign-off's misses it by up to 0.105 ns (F6, run f6-6687fde). The layout offsets and the netlist calibration accept only the 1.125 GHz period (F8).
+
+## Release 1.3
+
+Release 1.3 is commit 9ab536e, whose layout is that of commit 8ef5cd3 and whose views are those of commit 443c68a. It mends nine defects of release 1.2's function in one RTL change (commit b4aaa11; design review, F10 to F18; `runs/function-mends.rst`): a good frame behind an aborted one was lost or aborted, event frames up to about 250 ns after a time load or adjustment carried egress times in the old time base, a port's peer delay engine stopped for good after its frames were dropped while port_enable was 0, a write of EGRESS_COMP could give a frame a mix of the old and new value, a transmit reset during a frame's acceptance kept the ports closed for up to 50 us, residences above about 0.46 s lost a second, a UDP frame cut inside its PTP header left with a bad FCS, a lane-0 start followed by /E/ was lost without a count, and statistics offsets of 2^47 s or more took the wrong sign. The interface's change history gives what integrators see. Each defect has a test in the bench that fails on the RTL before the mend (commit 89d5408) and passes after it at both core clock grades, and sign-off runs the nine as one bench run, `+test=cases`, since it takes twelve runs at most. After a time load or adjustment frame starts pause for at most 200 slots (256 ns) until the transmit grid's slot times are in the new time base. Release 1.3 moved a good frame behind an abort to a new burst, which started it past the transmit latency limit, and release 1.4 mends that (F20).
+
+**Release 1.3 is not signed off: its whole sign-off ends SIGNOFF OPEN with mutants open.** One `make signoff SIGNOFF_RECORD=1 THREADS=8 SIGNOFF_JOBS=5` from a clean checkout beside the locked limits (run head-5dd67d6, `runs/head-5dd67d6.rst`; the flow was built from commit 0821076 and sign-off ran on commit 5dd67d6, which changes no source, constraint or flow file) rebuilt its layout byte for byte (final DEF sha256 f4916e86...), found the committed views equal, ran the whole sign-off in both modes at SS, TT and FF in 146 minutes and then the own checks. 28 checks pass, among them lock, rebuilt, equiv, rtl, gatesim, crossings, slack (setup +24.5 ps in func and +76.5 ps in shift at SS, hold +9.3 ps at FF), electrical, clocks, IR drop (0.73% VDD, 0.68% VSS), power (81.3 mW at TT), DRC, LVS and routing. `mutants` is open at 24 of 30 against 26, with control at 19 of 20, under its `tool:` row in `signoff/pending`, and all 10 own checks pass, utilization at 55.0%, the edge of its limit. The run recorded its figures in `runs/signoff.csv`, where they stand at commit 43d2678 and release 1.4's have taken their place. The layout differs from the first layout of release 1.3 (run head-5dffd06, `runs/head-5dffd06.rst`, stopped by the machine with crossings failing on a scan chain that ended on a synchronizer's first stage) by the scan stitch fix of commit 8ef5cd3, which makes it new from the first global placement on.
 
 ## Release 1.2
 
@@ -104,29 +119,30 @@ Release 1.0 is commit 145bb84, and it stays buildable from that commit. One `mak
 
 ## Targets and results
 
-Release 1.3's figures on HEAD's layout (commit 8ef5cd3 and later, the sources of b4aaa11 with the scan stitch fix) come from the whole sign-off run head-5dd67d6 and the own checks of that run, except where the source says otherwise.
+Release 1.4's figures on HEAD's layout (the sources of commit 2833e16) come from the whole sign-off run head-13fd371 and the own checks of that run, except where the source says otherwise.
 
 | Target | Limit | HEAD's layout | Source |
 |---|---|---|---|
-| Verdict | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, mutants open | sign-off, run head-5dd67d6 |
+| Verdict | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, mutants open | sign-off, run head-13fd371 |
 | Line rate, lowest port direction | at least 99.5% | 99.994% (100% at 0.8 ns) | bench `+test=workload` |
 | Largest timestamp error, mean | 2.0 ns, 0.5 ns | 0.946 ns, 0.042 ns | same, own timestamp check |
-| Setup and hold, every mode and corner | no negative slack | +24.5 ps setup (func, SS), +76.5 ps (shift, SS), +9.3 ps hold (FF) | sign-off `slack` |
+| Transmit latency, acceptance to the launch of /S/, every frame | 9 core plus 5 transmit cycles: 20.800 ns at 1.125 GHz (20.000 ns at 1.25 GHz) | 19.597 ns worst in sign-off's twelve runs, 19.966 ns in a longer burst; frames behind aborts 19.532 ns worst. At 1.25 GHz 19.827 ns in sign-off's runs, and **missed** in a longer burst: 20.105 ns (F6) | bench in the simulator, runs mends-6687fde and f6-6687fde |
+| Setup and hold, every mode and corner | no negative slack | +32.0 ps setup (func, SS), +94.8 ps (shift, SS), +7.8 ps hold (FF) | sign-off `slack` |
 | Clock-domain crossings | every crossing listed | 12 of 12 in both modes | sign-off `crossings` |
-| Slew and capacitance | none over | 0 pins over, worst slew 262.6 ps at SS (320 ps) | sign-off `electrical` |
-| Clocks | tree, port skew, clock slew | 40 of 40; core_clk port skew 18.1 ps (44.4 ps), clock slew 59.3 ps | sign-off `clocks` |
+| Slew and capacitance | none over | 0 pins over, worst slew 277.5 ps at SS (320 ps) | sign-off `electrical` |
+| Clocks | tree, port skew, clock slew | 40 of 40; core_clk port skew 19.5 ps (44.4 ps), clock slew 51.3 ps | sign-off `clocks` |
 | LVS, routing, placement, grid, macros, DRC | none | pass, router DRC 0 | sign-off |
-| Equivalence of the netlist, RTL against netlist, gate level | proved, simulated | equiv 6 of 6; rtl 7 of 7 (25,001 of 25,345 registers' next states proved, the rest on random cycles); gatesim 24 of 24 | sign-off |
-| Static IR drop per rail | 2%, the block's share at most 1.0% | 0.73% VDD (5.14 mV), 0.68% VSS (4.76 mV) | sign-off `ir` |
-| Power, sustained workload | none | 81.3 mW at TT (SRAMs 32.6 mW, clock 14.5 mW, leakage 1.2 mW) | sign-off `power` |
-| Insertion delay, skew | 350 ps, 80 ps | core_clk 263.0 ps and 36.4 ps at SS, 175.4 ps and 26.1 ps at FF | own clock-tree check |
-| Gray buses, skew and delay | 400 ps and 800 ps | 31.9 ps and 141.4 ps worst | own Gray-bus check |
-| SLVT share, utilization | 35%, 54% +/- 1 | 12.5%, 55.0% (sign-off's figure 55.3%) | own checks |
-| Coverage | 90% of lines and branches | 95.52% and 93.63% | sign-off `coverage` |
+| Equivalence of the netlist, RTL against netlist, gate level | proved, simulated | equiv 6 of 6; rtl 7 of 7 (24,909 of 25,285 registers' next states proved, the rest on random cycles); gatesim 24 of 24 | sign-off |
+| Static IR drop per rail | 2%, the block's share at most 1.0% | 0.73% VDD (5.14 mV), 0.68% VSS (4.77 mV) | sign-off `ir` |
+| Power, sustained workload | none | 81.1 mW at TT (SRAMs 32.6 mW, clock 14.5 mW, leakage 1.1 mW) | sign-off `power` |
+| Insertion delay, skew | 350 ps, 80 ps | core_clk 261.4 ps and 37.5 ps at SS, 177.7 ps and 29.0 ps at FF | own clock-tree check |
+| Gray buses, skew and delay | 400 ps and 800 ps | 26.5 ps and 126.8 ps worst | own Gray-bus check |
+| SLVT share, utilization | 35%, 54% +/- 1 | 9.9%, 54.7% (sign-off's figure 55.0%) | own checks |
+| Coverage | 90% of lines and branches | 95.81% and 93.85% | sign-off `coverage` |
 | Mutants | 26 of 30, and 14 of 20 in control | 24 of 30 (open), 19 of 20 in control | sign-off `mutants` |
-| Hand-off views | committed views equal the rebuilt ones | equal (views of commit 443c68a) | sign-off `rebuilt` |
-| Timing models against the block | at most 1 ps optimistic, 10 ps pessimistic | 27 points each, within the limits | `make views` in the same run |
-| Layout offsets of the timestamps | measured for the compensation table | +87.3 to +101.5 ps at SS, +41.8 to +47.8 ps at FF | `make layout-offsets` on the development build of 8ef5cd3 |
+| Hand-off views | committed views equal the rebuilt ones | equal (views of commit 13fd371) | sign-off `rebuilt` |
+| Timing models against the block | at most 1 ps optimistic, 10 ps pessimistic | 27 points each, within the limits: up to 5.20 ps pessimistic | `make views` in the same run |
+| Layout offsets of the timestamps | measured for the compensation table | +92.9 to +101.8 ps at SS, +43.8 to +49.4 ps at FF | the compensation table of `make views-commit` on this layout |
 
 ### Release 1.2
 
@@ -163,7 +179,7 @@ These are release 1.2's figures, for its RTL (frozen at commit 715d2ba, with the
 
 ### Timestamp error per port
 
-The own timestamp check reads the workload run of the bench, and on the mended sources (run head-5dffd06, and HEAD's own checks on sign-off's bench run b29) it gave the same figures as in run head-6e72215. The run has 400 ingress frames per port, random clock phases and ±100 ppm, and the check holds every timestamp to 2 ns for every timestamp and 0.5 ns for the mean.
+The own timestamp check reads the workload run of the bench, and in run head-13fd371 it gave the figures below, the same as in runs head-5dd67d6 and head-6e72215. The run has 400 ingress frames per port, random clock phases and ±100 ppm, and the check holds every timestamp to 2 ns for every timestamp and 0.5 ns for the mean.
 
 | Port | Direction | Frames | Largest error (ns) | Mean (ns) |
 |---|---|---|---|---|
@@ -178,52 +194,53 @@ The ingress errors are those of rounding the ingress time to the nanosecond. The
 
 ### Gray buses
 
-The own Gray-bus check on HEAD's layout (commit 8ef5cd3) times every bus that crosses clocks in Gray code on the extracted parasitics at SS, against 800 ps of delay and 400 ps of skew.
+The own Gray-bus check on HEAD's layout (run head-13fd371) times every bus that crosses clocks in Gray code on the extracted parasitics at SS, against 800 ps of delay and 400 ps of skew.
 
 | Bus | Bits | Largest delay (ps) | Skew (ps) |
 |---|---|---|---|
-| `g_port[0].u_rx_buffer.wr_gray` | 4 | 112.4 | 11.7 |
-| `g_port[0].u_tx_buffer.wr_gray` | 4 | 112.8 | 11.9 |
-| `g_port[1].u_rx_buffer.wr_gray` | 4 | 109.4 | 2.7 |
-| `g_port[1].u_tx_buffer.wr_gray` | 4 | 104.0 | 5.1 |
-| `g_port[2].u_rx_buffer.wr_gray` | 4 | 104.2 | 1.9 |
-| `g_port[2].u_tx_buffer.wr_gray` | 4 | 107.4 | 6.9 |
-| `g_port[0].u_rx_buffer.rd_gray` | 4 | 98.5 | 4.6 |
-| `g_port[0].u_tx_buffer.rd_gray` | 4 | 141.4 | 31.9 |
-| `g_port[1].u_rx_buffer.rd_gray` | 4 | 95.7 | 6.5 |
-| `g_port[1].u_tx_buffer.rd_gray` | 4 | 111.9 | 10.3 |
-| `g_port[2].u_rx_buffer.rd_gray` | 4 | 96.7 | 1.8 |
-| `g_port[2].u_tx_buffer.rd_gray` | 4 | 103.5 | 3.8 |
-| `g_rx_copy[0].u_time_copy.local_gray` | 16 | 95.5 | 5.9 |
-| `g_rx_copy[1].u_time_copy.local_gray` | 16 | 95.7 | 6.4 |
-| `g_rx_copy[2].u_time_copy.local_gray` | 16 | 95.9 | 6.5 |
-| `u_tx_time_copy.local_gray` | 16 | 124.4 | 24.8 |
+| `g_port[0].u_rx_buffer.wr_gray` | 4 | 126.5 | 26.5 |
+| `g_port[0].u_tx_buffer.wr_gray` | 4 | 123.0 | 22.3 |
+| `g_port[1].u_rx_buffer.wr_gray` | 4 | 105.9 | 5.9 |
+| `g_port[1].u_tx_buffer.wr_gray` | 4 | 101.2 | 1.5 |
+| `g_port[2].u_rx_buffer.wr_gray` | 4 | 106.3 | 5.4 |
+| `g_port[2].u_tx_buffer.wr_gray` | 4 | 100.4 | 1.7 |
+| `g_port[0].u_rx_buffer.rd_gray` | 4 | 97.3 | 7.6 |
+| `g_port[0].u_tx_buffer.rd_gray` | 4 | 126.8 | 8.0 |
+| `g_port[1].u_rx_buffer.rd_gray` | 4 | 94.3 | 4.3 |
+| `g_port[1].u_tx_buffer.rd_gray` | 4 | 110.3 | 11.4 |
+| `g_port[2].u_rx_buffer.rd_gray` | 4 | 94.0 | 7.1 |
+| `g_port[2].u_tx_buffer.rd_gray` | 4 | 107.9 | 3.6 |
+| `g_rx_copy[0].u_time_copy.local_gray` | 16 | 96.2 | 9.2 |
+| `g_rx_copy[1].u_time_copy.local_gray` | 16 | 95.4 | 5.5 |
+| `g_rx_copy[2].u_time_copy.local_gray` | 16 | 94.9 | 5.3 |
+| `u_tx_time_copy.local_gray` | 16 | 106.9 | 8.0 |
 
 ## Status
 
 Closed:
-- The nine defects of release 1.2's function, mended in the RTL with a test each that fails before the mend and passes after at both grades (design review, F10 to F18; `runs/function-mends.rst`), the whole bench, unit benches (21 of 21), reset check and bad inputs (14 of 14) passing at both grades, and coverage of 95.52% of lines and 93.63% of branches (run head-5dd67d6).
-- The interface, specification and integration notes corrected in three statements and settled in nineteen open rules (reopening edges after a receive reset, engine counters, aborts before /S/, configuration sampling, time capture and load, statistics saturation and more), and stating the mended function.
-- The scan stitch's rule that keeps synchronizer stages off chain ends, which had never matched (commit 8ef5cd3), with sign-off's crossings passing on the new layout.
-- The hand-off views of HEAD's layout, rebuilt, compared at 27 points each and committed (commit 443c68a), and found equal by sign-off's `rebuilt` check.
-- A whole sign-off of HEAD's layout from a clean checkout (run head-5dd67d6): SIGNOFF OPEN, 28 checks passing and only mutants open, own checks 10 of 10, and its figures recorded in `runs/signoff.csv`.
-- Survivor 25 of release 1.3's draw, shown equivalent (`runs/mutant_tests.rst`, Release 1.3's draw).
+- Release 1.4's two transmit defects (design review, F20 and F21): a frame behind an abort keeps its slot and starts within 9 core plus 5 transmit cycles, and a port whose port_enable is cleared as a continuing slot comes due keeps its engine running and sends the next frame. Each has a test that fails on the RTL of release 1.3 and passes after the mend at both grades (run mends-6687fde), and the bench bounds every frame's latency again with no exception.
+- The nine defects of release 1.2's function (F10 to F18), mended in release 1.3, with their tests passing on release 1.4's RTL in `+test=cases`.
+- The whole bench at both grades, the unit benches (21 of 21), the four-state reset check and the bad inputs (14 of 14) on release 1.4's RTL.
+- The hand-off views of HEAD's layout, rebuilt and committed (commit 13fd371), and found equal by sign-off's `rebuilt` check.
+- A whole sign-off of release 1.4's layout from a clean checkout (run head-13fd371): SIGNOFF OPEN, 28 checks passing and only mutants open, own checks 10 of 10, and its figures recorded in `runs/signoff.csv`.
 - From earlier releases: the flow to a merged GDS, the power grid and IR drop, the spare cells, scan with its `scan_en` tree, the clock trees, the compensation table and layout offsets, the integration notes and the locked limits (see Release 1.2 and 1.1 below).
 
 Open:
-- Mutants (`atoll_tc:mutants:all`, a `tool:` row in `signoff/pending`): 24 of 30 in run head-5dd67d6 and in the landing check of 43d2678, 23 of 30 in that of 443c68a, against 26, with control at 19 of 20. The proofs of the six survivors end undecided under sign-off's fixed 20 s CPU limit, mutant 4's proof ends near it, and the reasons known for each survivor are in the row: each is equivalent, or unreachable from the ports as the interface and integration notes allow them to be driven.
-- The 1.25 GHz grade (`atoll_tc_1g25:slack:setup/func/SS` and `atoll_tc_1g25:mutants:all`): the baseline of the sources before the mends misses setup by 15.8 ps, and the mended sources were not laid out at 1.25 GHz. Their mutants give 24 of 30 at 0.8 ns (run m1g25-5f446c6), with the survivors of the 1.125 GHz grade (design review, F6 to F8).
-- Design review F19: an event frame accepted before an armed time load and started after it may be aborted or leave with a wrong egress time (probe run probe-pause, `runs/function-mends.rst`). The integration notes load time only while no event message is in flight, so no allowed input reaches it, and the interface states it.
+- Mutants (`atoll_tc:mutants:all`, a `tool:` row in `signoff/pending`): 24 of 30 against 26 in run head-13fd371 and in the landing check of ece6b75, with control at 19 of 20. The proofs of the six survivors end undecided under sign-off's fixed 20 s CPU limit, and the reasons known for each survivor are in the row: each is equivalent, or unreachable from the ports as the interface and integration notes allow them to be driven.
+- The transmit latency of the 1.25 GHz grade: in a burst of 145 us a phase at 0.8 ns, longer than sign-off's, 7 frames start up to 20.105 ns after acceptance against the 20.000 ns of 9 core plus 5 transmit cycles (run f6-6687fde; design review, F6). Sign-off's runs at that grade pass, at 19.827 ns worst. The fixed latency of 16 slots (20.48 ns) lies above the limit at that grade, so the 1.25 GHz release needs a shorter L or a limit that covers it.
+- The 1.25 GHz grade's layout (`atoll_tc_1g25:slack:setup/func/SS`) and mutants (`atoll_tc_1g25:mutants:all`): the baseline of the sources before release 1.3's mends misses setup by 15.8 ps, and the sources of releases 1.3 and 1.4 were not laid out at 1.25 GHz. Release 1.4's mutants give 24 of 30 at 0.8 ns (run m1g25-13fd371), with the survivors of the 1.125 GHz grade (design review, F6 to F8).
+- Design review F19: an event frame accepted before an armed time load and started after it may leave with a wrong egress time (probe run probe-pause on the RTL of 5f446c6, `runs/function-mends.rst`). The integration notes load time only while no event message is in flight, so no allowed input reaches it, and the interface states it.
 
 Known weaknesses:
-- The move of a frame behind an abort is reached by the bench only where the abort comes in the cycle of the frame's first word. A move of a frame accepted earlier is not reached, and the retry of its new decision is reached only by a time step with the frame in flight, which a probe ran and the bench does not (`runs/function-mends.rst`, The retry of a new decision). Control mutant 96 survives there.
+- The formatter's own /E/ on an empty buffer inside a frame, which needs the pointer synchronizer to resolve a cycle late, fills a whole word and then a word with /T/, so it can leave a frame behind it up to 7 bytes short of the minimum gap (specification, Latency). No test reaches it.
+- `enable_slot` times its writes of CONTROL from the bench's view of acceptance and start. On the RTL of release 1.3 six of its nine fabric steps and one of its eight engine steps hit the defect's window, so its other steps do not reach it there.
 - After a time load or adjustment, frame starts pause for up to 200 slots. This follows from taking local time only at the grid's anchors and is documented in the interface (Time), but it costs about 270 ns of transmit time after each step.
 - `make equiv-fold` proved HEAD's synthesis equal to release 1.2's patched RTL before the mends (run head-c769a7d). The mended sources differ from it by design, so the target now fails.
 - The reopening edges that the interface gives after each reset were read from runs of the design, not proved. After a receive reset a frame whose /S/ is sampled on edge 7 or later is received and one on edge 5 or earlier is dropped, while one on edge 6 may be either, depending on the phase of the release against core_clk. The release test checks edge 5 and edge 6 at the two phases of its sweep, at which the design receives edge 6, which is more than the interface promises, and it does not check edge 7.
 - The bench's checks of the Pdelay interval and Sync expiry ticks compare the programmed count with the time it stands for, and its bounds of PDELAY_REQ_TX and LINK_DELAY_COUNT are loose. The watchdogs count core cycles while most test time is line time.
 - The timing models carry no derates, have no arcs for `scan_mode`, which both modes hold constant, and were compared with the block at 27 points of their slew and load axes, not between them.
 - The layout offsets assume that the chip balances its trees to the block's mean clock arrival. The SRAMs have only a typical timing model, so the worst setup path and the SRAM power are estimates.
-- Utilization is 55.0% in the own check, at the upper edge of its limit of 54% +/- 1 (run head-5dd67d6).
+- Utilization is 54.7% in the own check and 55.0% in sign-off's figure, within its limit of 54% +/- 1 but near its upper edge (run head-13fd371).
 - The spare flip-flops are clocked by `core_clk` only. Current density is not judged.
 
 ## Building and testing
@@ -232,9 +249,9 @@ The test command is
 
     make ci
 
-which runs, side by side, sign-off's function checks of HEAD's sources (`signoff run signoff/atoll_tc.toml --only lock,design,bench,coverage,mutants`), sign-off's bench at core_clk 0.8 ns on the 1.25 GHz RTL (`signoff run signoff/atoll_tc_1g25.toml --only bench`), the flow from synthesis through global placement with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supply connections, the floorplan, scan and scan-enable tree check, the Gray-bus report, equivalence of the placed netlist against the RTL, and sign-off's early checks on the placed DEF), and the unit benches, with the register block's bench at both grades and its two bad inputs, and the four-state reset check. From a clean clone with an empty HOME it passed 4 of 4 groups on commit 43d2678 in 19 min 29 s, with mutants at 24 of 30 open as listed and little else running, on 443c68a in 25 min 12 s beside partial sign-off runs, and on 5dffd06 in 20 min 41 s beside a release run. The longest parts are sign-off's mutants and its early timing of the placed DEF on one thread. `.ci/run` calls it.
+which runs, side by side, sign-off's function checks of HEAD's sources (`signoff run signoff/atoll_tc.toml --only lock,design,bench,coverage,mutants`), sign-off's bench at core_clk 0.8 ns on the 1.25 GHz RTL (`signoff run signoff/atoll_tc_1g25.toml --only bench`), the flow from synthesis through global placement with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supply connections, the floorplan, scan and scan-enable tree check, the Gray-bus report, equivalence of the placed netlist against the RTL, and sign-off's early checks on the placed DEF), and the unit benches, with the register block's bench at both grades and its two bad inputs, and the four-state reset check. From a clean clone with an empty HOME it passed 4 of 4 groups on commit ece6b75 in 34 min 19 s beside the release run of 1.4 and a mutants run, with mutants at 24 of 30 open as listed, and on 43d2678 in 19 min 29 s with little else running. The longest parts are sign-off's mutants and its early timing of the placed DEF on one thread. `.ci/run` calls it.
 
-Other targets: `make place` (through detailed placement), `make final` (the final layout of HEAD's sources), `make gds`, `make views` (the hand-off views and their checks), `make views-trial` (the abstract and the functional SS model under an empty top), `make views-commit` (copies the built views to `views/`), `make compensation` (the compensation table), `make layout-offsets`, `make netlist-calibration` (the calibration test on the final netlist with the layout's delays), `make final-picture`, `make own-checks`, `make scan-enable-report`, `make spare-check`, `make unit`, `make check-reset-x`, `make equiv-fold` (release 1.2's patched RTL against the synthesis of the sources, which fails on the mended sources by design), `make trial-1g25` (the 1.25 GHz trial through detailed placement, with its report and picture), `make gds-1g25`, `make report-1g25` and `make timing-1g25` (the 1.25 GHz grade to GDS in `build/atoll_tc_1g25`, its endpoint classes, trees, flavours, utilization and picture, and sign-off's timing group on it; any target takes `GRADE=1250` for that grade), `make metal-eco ECO_CHANGES=FILE` (a metal-only change on the final layout, written to `build/atoll_tc/metal_eco/`, which needs a sign-off configuration of its own with a `[frozen]` table, as release 1.2's `signoff/atoll_tc_eco.toml` at 433ffa5), `scripts/bench_bad_inputs.sh` (the bench on inputs that do not suit the grade), and `make signoff` (everything from the sources to the GDS and the views, then the whole sign-off run and the own checks; sign-off alone took 146 minutes in the release run of 1.3, and the whole command 204 minutes for the release run of 1.2 on a machine that ran a landing check beside it, 164 minutes for that of 1.1 and 107 minutes for that of 1.0 with `THREADS=8 SIGNOFF_JOBS=5`; sign-off alone needs up to about 16 GB, so nothing heavy may run beside it; `SIGNOFF_RECORD=1` records its figures and `SIGNOFF_RELEASE=1` applies the release bars). A release is rebuilt by the same command on a checkout of its own commit. Every stage keeps its database under `build/atoll_tc/` (`build/atoll_tc_1g25/` for the 1.25 GHz grade) and reruns only when the content of its inputs changes.
+Other targets: `make place` (through detailed placement), `make final` (the final layout of HEAD's sources), `make gds`, `make views` (the hand-off views and their checks), `make views-trial` (the abstract and the functional SS model under an empty top), `make views-commit` (copies the built views to `views/`), `make compensation` (the compensation table), `make layout-offsets`, `make netlist-calibration` (the calibration test on the final netlist with the layout's delays), `make final-picture`, `make own-checks`, `make scan-enable-report`, `make spare-check`, `make unit`, `make check-reset-x`, `make equiv-fold` (release 1.2's patched RTL against the synthesis of the sources, which fails on the mended sources by design), `make trial-1g25` (the 1.25 GHz trial through detailed placement, with its report and picture), `make gds-1g25`, `make report-1g25` and `make timing-1g25` (the 1.25 GHz grade to GDS in `build/atoll_tc_1g25`, its endpoint classes, trees, flavours, utilization and picture, and sign-off's timing group on it; any target takes `GRADE=1250` for that grade), `make metal-eco ECO_CHANGES=FILE` (a metal-only change on the final layout, written to `build/atoll_tc/metal_eco/`, which needs a sign-off configuration of its own with a `[frozen]` table, as release 1.2's `signoff/atoll_tc_eco.toml` at 433ffa5), `scripts/bench_bad_inputs.sh` (the bench on inputs that do not suit the grade), and `make signoff` (everything from the sources to the GDS and the views, then the whole sign-off run and the own checks; sign-off alone took about 196 minutes in the release run of 1.4 beside other runs and 146 minutes in that of 1.3 alone, and the whole command 204 minutes for the release run of 1.2 on a machine that ran a landing check beside it, 164 minutes for that of 1.1 and 107 minutes for that of 1.0 with `THREADS=8 SIGNOFF_JOBS=5`; sign-off alone needs up to about 16 GB, so nothing heavy may run beside it; `SIGNOFF_RECORD=1` records its figures and `SIGNOFF_RELEASE=1` applies the release bars). A release is rebuilt by the same command on a checkout of its own commit. Every stage keeps its database under `build/atoll_tc/` (`build/atoll_tc_1g25/` for the 1.25 GHz grade) and reruns only when the content of its inputs changes.
 
 ## Tools
 
