@@ -249,7 +249,7 @@ The test command is
 
     make ci
 
-which runs, side by side, sign-off's function checks of HEAD's sources (`signoff run signoff/atoll_tc.toml --only lock,design,bench,coverage,mutants`), sign-off's bench at core_clk 0.8 ns on the 1.25 GHz RTL (`signoff run signoff/atoll_tc_1g25.toml --only bench`), the flow from synthesis through global placement with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supply connections, the floorplan, scan and scan-enable tree check, the Gray-bus report, equivalence of the placed netlist against the RTL, and sign-off's early checks on the placed DEF), and the unit benches, with the register block's bench at both grades and its two bad inputs, and the four-state reset check. From a clean clone with an empty HOME it passed 4 of 4 groups on commit ece6b75 in 34 min 19 s beside the release run of 1.4 and a mutants run, with mutants at 24 of 30 open as listed, and on 43d2678 in 19 min 29 s with little else running. The longest parts are sign-off's mutants and its early timing of the placed DEF on one thread. `.ci/run` calls it.
+which runs, side by side, sign-off's function checks of HEAD's sources (`signoff run signoff/atoll_tc.toml --only lock,design,bench,coverage,mutants`), sign-off's bench at core_clk 0.8 ns on the 1.25 GHz RTL (`signoff run signoff/atoll_tc_1g25.toml --only bench`), the flow from synthesis through global placement with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supply connections, the floorplan, scan and scan-enable tree check, the Gray-bus report, equivalence of the placed netlist against the RTL, and sign-off's early checks on the placed DEF), and the unit benches, with the register block's bench at both grades and its two bad inputs, and the four-state reset check. From a clean clone with an empty HOME it passed 4 of 4 groups on commit 3d46a6a in 32 min 15 s with nothing else running (mutants 24 of 30, open as listed), on commit ece6b75 in 34 min 19 s beside the release run of 1.4 and a mutants run, with mutants at 24 of 30 open as listed, and on 43d2678 in 19 min 29 s with little else running. The longest parts are sign-off's mutants and its early timing of the placed DEF on one thread. `.ci/run` calls it.
 
 Other targets: `make place` (through detailed placement), `make final` (the final layout of HEAD's sources), `make gds`, `make views` (the hand-off views and their checks), `make views-trial` (the abstract and the functional SS model under an empty top), `make views-commit` (copies the built views to `views/`), `make compensation` (the compensation table), `make layout-offsets`, `make netlist-calibration` (the calibration test on the final netlist with the layout's delays), `make final-picture`, `make own-checks`, `make scan-enable-report`, `make spare-check`, `make unit`, `make check-reset-x`, `make equiv-fold` (release 1.2's patched RTL against the synthesis of the sources, which fails on the mended sources by design), `make trial-1g25` (the 1.25 GHz trial through detailed placement, with its report and picture), `make gds-1g25`, `make report-1g25` and `make timing-1g25` (the 1.25 GHz grade to GDS in `build/atoll_tc_1g25`, its endpoint classes, trees, flavours, utilization and picture, and sign-off's timing group on it; any target takes `GRADE=1250` for that grade), `make metal-eco ECO_CHANGES=FILE` (a metal-only change on the final layout, written to `build/atoll_tc/metal_eco/`, which needs a sign-off configuration of its own with a `[frozen]` table, as release 1.2's `signoff/atoll_tc_eco.toml` at 433ffa5), `scripts/bench_bad_inputs.sh` (the bench on inputs that do not suit the grade), and `make signoff` (everything from the sources to the GDS and the views, then the whole sign-off run and the own checks; sign-off alone took about 196 minutes in the release run of 1.4 beside other runs and 146 minutes in that of 1.3 alone, and the whole command 204 minutes for the release run of 1.2 on a machine that ran a landing check beside it, 164 minutes for that of 1.1 and 107 minutes for that of 1.0 with `THREADS=8 SIGNOFF_JOBS=5`; sign-off alone needs up to about 16 GB, so nothing heavy may run beside it; `SIGNOFF_RECORD=1` records its figures and `SIGNOFF_RELEASE=1` applies the release bars). A release is rebuilt by the same command on a checkout of its own commit. Every stage keeps its database under `build/atoll_tc/` (`build/atoll_tc_1g25/` for the 1.25 GHz grade) and reruns only when the content of its inputs changes.
 
